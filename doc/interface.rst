@@ -1,0 +1,216 @@
+.. ===========================================================================
+.. interface.rst
+.. Ports, word formats, registers and ordering rules
+.. ===========================================================================
+
+==================================
+ETAWAH-ICIC interface specification
+==================================
+
+1 Ports
+=======
+
+The block has the ports below. Every input is driven by ``sg13g2_buf_4``.
+The link outputs load 50 fF, the carrier outputs 20 fF and the others 10 fF.
+
+==================  =====  =====  ========  =========================================================
+Port                Dir    Width  Side      Function
+==================  =====  =====  ========  =========================================================
+clk_core            in     1      north     Main clock, 108 MHz
+rst_n               in     1      north     Block reset, active low, asynchronous
+lnk_rx_rst_n        in     1      north     Link receiver reset, active low, asynchronous
+test_mode           in     1      north     Test mode, static in func
+scan_en             in     1      north     Scan shift enable
+scan_in             in     16     north     Scan chain inputs
+scan_out            out    16     north     Scan chain outputs
+car_in_data         in     32     west      Input word (section 2)
+car_in_valid        in     1      west      Input word valid
+car_in_ready        out    1      west      Input word accepted when valid and ready
+car_out_data        out    32     east      Output word (section 3)
+car_out_rel         out    8      east      Reliability of a carrier word, 0 on other words
+car_out_hdr         out    1      east      Output word is a header, trailer or read-back word
+car_out_valid       out    1      east      Output word valid
+car_out_ready       in     1      east      Output word accepted when valid and ready
+lnk_rx_clk          in     1      south     Forwarded clock from the partner, 27 MHz
+lnk_rx_d            in     8      south     Receive lanes, one bit per lnk_rx_clk edge
+lnk_rx_frame        in     1      south     Receive frame lane
+lnk_tx_clk          out    1      south     Forwarded clock to the partner, clk_core / 4
+lnk_tx_d            out    8      south     Transmit lanes
+lnk_tx_frame        out    1      south     Transmit frame lane
+==================  =====  =====  ========  =========================================================
+
+Both carrier ports follow the usual valid/ready rule: a word moves in a
+cycle in which valid and ready are both high at the rising edge of
+clk_core. A valid word and its data stay unchanged until accepted. The
+block never lowers car_out_valid or changes car_out_data before the word is
+accepted.
+
+2 Input words
+=============
+
+Bit 31 of car_in_data tells a carrier word (0) from a header word (1).
+
+2.1 Carrier word
+----------------
+
+=======  ========  ==========================================
+Bits     Field     Meaning
+=======  ========  ==========================================
+31       0         Carrier word
+30       pilot     Scattered pilot carrier
+29       polarity  1 when the pilot's reference value is -1
+28       0         Reserved, ignored
+27:14    re        Real part, 14-bit two's complement
+13:0     im        Imaginary part, 14-bit two's complement
+=======  ========  ==========================================
+
+2.2 Header words
+----------------
+
+=======  ===================================================================
+Bits     Field
+=======  ===================================================================
+31       1
+30:28    type: 0 symbol start, 1 register write, 2 register read
+27:20    address (write and read)
+19:16    reserved, ignored
+15:0     symbol index (symbol start) or data (write)
+=======  ===================================================================
+
+A symbol start opens a symbol of NCAR carriers, with NCAR and the other
+settings taken from the registers as they stand when the header is accepted
+(the symbol context). The next NCAR carrier words are carriers 0 to NCAR-1
+of that symbol. Register writes and reads may stand between any two words.
+Carrier words outside a symbol are dropped and counted in HDR_ERRORS. A
+symbol start that arrives before the open symbol has NCAR carriers first
+completes the open symbol with zero carriers (pilot flag clear), during
+which car_in_ready is low, and counts one HDR_ERRORS. A header of types 3
+to 7 is dropped and counted in HDR_ERRORS.
+
+3 Output words
+==============
+
+car_out_hdr is 1 on header, trailer and read-back words, whose type stands
+in bits 31:28. car_out_rel is 0 on these words.
+
+================  ====  =========================================================
+Word              Type  Fields
+================  ====  =========================================================
+Carrier           -     31:16 re, 15:0 im (16-bit two's complement), rel on car_out_rel
+Symbol header     1     16 master, 15:0 symbol index, other bits 0
+Symbol trailer    2     27:24 dropped reads (0 to 15), 22 remote used, 21:20 window B,
+                        19:18 window A, 17 remote late, 16 remote CRC good, 15:0 index
+Read-back         3     27:20 address, 15:0 data, other bits 0
+================  ====  =========================================================
+
+For every accepted symbol the output carries its header, then its NCAR
+carriers in order (master only), then its trailer. A slave symbol has no
+carriers. In the trailer, remote used is set when at least one carrier used
+branch B. Remote CRC good is set when the paired remote symbol was complete
+and its CRC matched. Remote late is set when the solver gave up the remote
+branch in this symbol. Window A and window B give the windows used
+(window B is 0 when no remote symbol was paired).
+
+4 Registers
+===========
+
+Registers are 16 bits. Writes to read-only or unused addresses are ignored,
+and reads of unused addresses return 0.
+
+=======  ===========  ====  =======  ============================================================
+Address  Name         Type  Reset    Function
+=======  ===========  ====  =======  ============================================================
+0x00     ID           RO    0x1C1C   Block identifier
+0x01     NCAR         RW    2809     Carriers per symbol, written values limited to 8..2809
+0x02     PASSES       RW    P max    Requested passes, the context takes min(PASSES, P max)
+0x03     MODE         RW    0x0001   Bit 0 master, bit 1 link enable
+0x04     WINDOW       RW    0        Bit 0 override enable, bits 2:1 override window
+0x05     THR1         RW    64       Slope metric threshold for window 1
+0x06     THR2         RW    256      Slope metric threshold for window 2
+0x07     THR3         RW    1024     Slope metric threshold for window 3
+0x08     TRACK        RW    0x0042   Bits 3:0 ALPHA shift, bits 7:4 BETA shift
+0x09     NOISE        RW    256      Noise term, sigma2 = NOISE << 8
+0x10     STATUS       RO    0        Bit 0 history A valid, bit 1 history B valid,
+                                     bit 2 receiver flush active, bit 3 transmitter running
+0x11     SYMBOLS      RO    0        Symbol starts accepted, wraps at 16 bits
+0x12     CRC_ERRORS   RO    0        Paired remote symbols with a CRC mismatch, saturating
+0x13     MISSED       RO    0        Symbols that gave up or lacked their remote symbol, saturating
+0x14     LINK_DROPS   RO    0        Remote words dropped, saturating
+0x15     HDR_ERRORS   RO    0        Stray carriers, short symbols and unknown headers, saturating
+0x16     READ_DROPS   RO    0        Read requests dropped for a full reply queue, saturating
+0x17     PASS_MAX     RO    P max    Pass maximum of this build
+0x18     NUM_MACS     RO    M        CMAC units of this build
+=======  ===========  ====  =======  ============================================================
+
+MODE bits 0 and 1 of the context decide the role and the link use of a
+symbol. MODE bit 1 as it stands also starts and stops the transmitter.
+
+5 Link
+======
+
+5.1 Framing
+-----------
+
+Each direction has eight data lanes and a frame lane, sampled on both edges
+of the forwarded clock. One beat is the value of the lanes between two
+edges. A 32-bit word takes four beats, bits 31:24 first and bits 7:0 last.
+The first beat of a word follows a rising edge of the forwarded clock. The
+frame lane is high on the first two beats of a word and low on the last two
+and on idle beats. The transmitter sends words and idle pairs of beats, so
+a receiver finds a word start at a rising-edge beat with the frame lane high.
+
+A forwarded symbol is its symbol start word as received on car_in, its NCAR
+carrier words (with the zero carriers of a short symbol), and a CRC word
+(bit 31 set, type 4 in bits 30:28, the CRC in bits 15:0). Register words are
+not forwarded. The CRC is CRC-16 with polynomial 0x1021 and initial value
+0xFFFF, without reflection or final inversion, over the symbol start word
+and the carrier words, each taken from bit 31 down.
+
+The transmitter runs while MODE bit 1 is set or words wait in its FIFO,
+and runs lnk_tx_clk for four more periods after its last word, so that the
+partner can commit that word. Otherwise lnk_tx_clk and the lanes are held
+low. The lanes change one clk_core period (9.259 ns) after each edge of
+lnk_tx_clk.
+
+5.2 Receiver
+------------
+
+The receiver takes a word at a rising-edge beat with the frame lane high,
+followed by a falling-edge beat with it high and two beats with it low.
+Any other sequence drops the partial word and counts it in LINK_DROPS. A
+word that finds the RX FIFO full is dropped and counted. Pairing and the
+remote deadline follow the block specification (ETAWAH-ICIC inter-carrier
+interference canceller, section 5).
+
+6 Ordering rules
+================
+
+The table gives the outcome wherever two requests meet on one resource.
+
+=============================================  ==============================================================
+Case                                           Outcome
+=============================================  ==============================================================
+Register write against the symbol in flight    The write changes the register at once. The context of a
+                                               symbol is taken at its header, so the write acts from the next
+                                               symbol start after it on car_in, in every unit.
+Register read against the symbol in flight     The value is taken when the read is accepted, after every
+                                               write ahead of it on car_in. The reply follows the trailer of
+                                               the last symbol whose header was accepted before the read, or
+                                               is sent at once between symbols when that trailer is already
+                                               out or no symbol has started.
+Several reads in one symbol                    Up to 8 replies are held per symbol and 16 in all. A read
+                                               beyond them is dropped, counted in READ_DROPS and in the
+                                               trailer's dropped-read field. A read never stalls car_in.
+Read-back against carriers on car_out          Read-back words never stand inside a symbol (between a header
+                                               and its trailer).
+Local against remote symbol                    Paired by index (block specification, section 5).
+Remote symbol late, missing or wrong index     The symbol waits at most 2,500 cycles in all, then goes on
+                                               local-only; later symbols pair by index again.
+rst_n against traffic                          car_in_ready is low; the words in flight are lost; after the
+                                               release the first accepted word is taken as usual.
+lnk_rx_rst_n against traffic                   Link words are dropped; the remote symbol in progress is given
+                                               up; the local branch goes on; the next remote symbol start
+                                               after the release pairs as usual.
+car_out_ready low                              The pipeline stalls behind out_port and car_in_ready falls when
+                                               the stores are full; no word is lost.
+=============================================  ==============================================================

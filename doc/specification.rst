@@ -1,0 +1,472 @@
+.. ===========================================================================
+.. specification.rst
+.. ETAWAH-ICIC block specification
+.. ===========================================================================
+
+=====================================
+ETAWAH-ICIC inter-carrier interference canceller
+=====================================
+
+1 Design
+========
+
+The block ``icic`` cancels the Doppler leakage between neighbouring carriers
+of an ISDB-T receiver in 4K mode (2,809 active carriers). Two dies each hold
+one copy. Each copy forwards its own FFT output over a chip-to-chip link when
+the link is enabled. The copy configured as master also receives the
+partner's carriers as branch B, windows and tracks both branches, and solves
+ten complex taps per carrier over both branches and the neighbours k-2 to
+k+2. The copy configured as slave forwards its carriers and keeps its
+canceller idle.
+
+The block is one flat level on IHP SG13G2 at 108 MHz with twelve SRAM macros.
+Port names, word formats, registers and ordering rules are given in the
+interface specification (ETAWAH-ICIC interface specification). This document
+defines the function bit-exactly, the pipeline, memories, clocks, modes, the
+floorplan and the power plan.
+
+1.1 Notation
+------------
+
+All arithmetic is on two's complement integers. ``sat16(x)`` limits x to
+[-32768, 32767] and ``sat32(x)`` to [-2^31, 2^31-1]. ``x >> s`` is an
+arithmetic shift right (floor). ``rnd(x, s)`` is ``(x + 2^(s-1)) >> s`` for
+s >= 1, computed without overflow. ``bitlen(x)`` of an unsigned x is the
+number of bits up to and including its highest set bit (0 for x = 0).
+Complex values have a real and an imaginary part of the stated width, and
+``conj`` negates the imaginary part (with ``sat16`` where the part is 16
+bits). A complex product ``a*b`` is ``(a.re*b.re - a.im*b.im,
+a.re*b.im + a.im*b.re)``, exact. Carrier positions outside 0 to NCAR-1 read
+as zero wherever a neighbour is taken.
+
+2 Units and pipeline
+====================
+
+The table below lists the units. Each is one module in one file, and the
+instance names are fixed because the floorplan scripts find them by name.
+
+=============  ==========================  ================  =======================================================
+Unit           Instance                    Clock             Function
+=============  ==========================  ================  =======================================================
+ingest         u_ingest                    clk_core          Parses car_in, feeds branch A and the transmitter
+cfg_regs       u_cfg                       clk_core          Registers, counters, symbol contexts
+lnk_rx         u_lnk_rx                    lnk_rx_clk, core  Capture, alignment, RX FIFO, CRC check, pairing
+lnk_tx         u_lnk_tx                    core and divided  CRC, TX FIFO, serializer, lanes, forwarded clock
+window         u_window_a, u_window_b      clk_core          Five-tap cosine-sum convolution, symbol store writes
+tracker        u_tracker_a, u_tracker_b    clk_core          Gain and slope per carrier, coefficient store
+solver         u_solver                    clk_core          Setup, MRC taps, P passes on NUM_MACS CMAC units
+cmac           u_solver.u_cmac[i]          clk_core          One complex multiply-accumulate unit
+equalizer      u_eq                        clk_core          Applies the ten taps, reliability
+out_port       u_out                       clk_core          Headers, carriers, trailers and read-back on car_out
+=============  ==========================  ================  =======================================================
+
+A carrier k of local symbol s enters on car_in and goes to window A, tracker
+A and, when the link is enabled, the transmitter. Window A writes its result
+Y_A[k] into the symbol store of branch A. Tracker A updates the gain G and
+slope S of carrier k in the coefficient store of branch A. The partner's
+carriers arrive over the link and go through window B and tracker B in the
+same way. The solver reads the coefficients of both branches, forms MRC taps
+and refines them in P passes. The equalizer reads the ten windowed samples
+Y_A[k-2..k+2] and Y_B[k-2..k+2], applies the taps and sends the carrier to
+out_port.
+
+Settings that change per symbol are captured into a symbol context when
+ingest accepts the symbol header, and every unit works on symbol s with
+context s. The contexts sit in four slots of u_cfg, addressed by a two-bit
+sequence number that counts accepted headers.
+
+3 Arithmetic
+============
+
+3.1 Window
+----------
+
+Branch b uses window w(s) for symbol s, one of four cosine-sum windows
+applied as a five-tap convolution across carriers. X[k] is the 14-bit input
+carrier (real and imaginary parts alike)::
+
+    Y[k] = sat16(rnd(c0*X[k] + c1*(X[k-1] + X[k+1]) + c2*(X[k-2] + X[k+2]), 12))
+
+The coefficients are Q14. The leakage factor lambda enters the solver.
+
+==  ===========  ======  ======  ====  ======
+w   Window       c0      c1      c2    lambda
+==  ===========  ======  ======  ====  ======
+0   rectangular  16384   0       0     2608
+1   Hamming      8847    -3768   0     1638
+2   Hann         8192    -4096   0     1311
+3   Blackman     6881    -4096   655   983
+==  ===========  ======  ======  ====  ======
+
+The window of a symbol is the context's override when ``win_ovr_en`` is
+set. Otherwise it follows the slope metric m of the branch's previous
+completed symbol (section 3.2): 0 if m < THR1, else 1 if m < THR2, else 2 if
+m < THR3, else 3. A symbol whose history count h (section 5.3) is 0 takes
+m = 0. The tracker of the branch makes this choice when it starts the
+symbol and keeps it in ``win_sel[s]`` for the window, the solver and the
+trailer.
+
+3.2 Tracker
+-----------
+
+The tracker of branch b reads the unwindowed carriers of the symbol in
+order. For a pilot carrier (pilot flag set) the measured gain is::
+
+    M[k] = sat16(4 * X[k])       polarity 0
+    M[k] = sat16(-4 * X[k])      polarity 1
+
+A hold register keeps the most recent pilot measurement of the current
+symbol. Carrier k has a measurement Mh[k] if some pilot j <= k of the
+symbol has been seen, and Mh[k] is then M[j] of the latest such j. The hold
+is empty at the start of each symbol.
+
+The history count h of the branch (0, 1 or 2, section 5) is taken at the
+start of the symbol. With G and S the stored values of the previous symbol,
+the new values G' and S' are:
+
+======  ===============================  =====================================
+h       Carrier with Mh                  Carrier without Mh
+======  ===============================  =====================================
+0       G' = Mh, S' = 0                  G' = 0, S' = 0
+1       G' = Mh, S' = sat16(Mh - G)      G' = sat16(G + S), S' = S
+2       see below                        G' = sat16(G + S), S' = S
+======  ===============================  =====================================
+
+For h = 2 with a measurement, with a = ALPHA and b = BETA of the context::
+
+    P  = sat16(G + S)
+    e  = Mh - P                      (17 bits)
+    G' = sat16(P + (e >> a))
+    S' = sat16(S + (e >> b))
+
+With h = 0 the stored values are not read, so the unknown contents after
+reset never reach the result. The slope metric of the symbol is the sum,
+over its pilot carriers, of ``|S'.re| + |S'.im|`` (32 bits, saturating),
+and ``m = min(65535, sum >> 8)``.
+
+3.3 Solver setup
+----------------
+
+For each branch b and position i the solver forms the leakage term
+``q[b,i] = (lambda(w_b) * S[b,i]) >> 14`` for each part, with the window
+w_b that branch b uses in this symbol, and takes ``g[b,i] = G[b,i]``. The
+noise term is ``sigma2 = NOISE << 8`` (unsigned). From these (all exact)::
+
+    D[b,i] = |g[b,i]|^2 + 2*|q[b,i]|^2
+    E[b,i] = conj(g[b,i-1]) * (-q[b,i]) + conj(q[b,i-1]) * g[b,i]
+    F[b,i] = conj(q[b,i-2]) * (-q[b,i])
+    X[i]   = conj(g[A,i]) * g[B,i] + 2 * conj(q[A,i]) * q[B,i]
+
+For carrier k the step exponent is::
+
+    L     = bitlen(max over i = k-2..k+2 of (D[A,i] + D[B,i]) + sigma2)
+    e     = L + 2
+    s     = max(e - 14, 0)
+    e_eff = s + 14
+
+The ten taps of carrier k are numbered t = 5*b + (m + 2) for branch b
+(A = 0, B = 1) and neighbour m = -2..2. The pass matrix T has 48 entries, all
+Q14 and 16 bits a part, built with ``-(v >> s)`` taken part by part and
+limited by sat16:
+
+==============================  =============================================
+Entry                           Value
+==============================  =============================================
+T(t, t)                         sat16(16384 - ((D[b,k+m] + sigma2) >> s)), im 0
+T(t, t+1), m' = m + 1           -(E[b,k+m+1] >> s)
+T(t, t-1), m' = m - 1           -(conj(E[b,k+m]) >> s)
+T(t, t+2), m' = m + 2           -(F[b,k+m+2] >> s)
+T(t, t-2), m' = m - 2           -(conj(F[b,k+m]) >> s)
+T(A m, B m)                     -(X[k+m] >> s)
+T(B m, A m)                     -(conj(X[k+m]) >> s)
+==============================  =============================================
+
+Row t holds the same-branch columns with |m' - m| <= 2 in rising m', then
+the column of the other branch at the same m. Rows have 4, 5, 6, 5 and 4
+entries for m = -2..2 in each branch, 48 in all. The offset vector is
+``c[t] = sat16(p[t] << (27 - e_eff))``, or ``sat16(p[t] >> (e_eff - 27))``
+where e_eff > 27, part by part, with::
+
+    p[b, 0]  = conj(g[b,k])
+    p[b, -1] = conj(q[b,k-1])
+    p[b, +1] = -conj(q[b,k+1])
+    p[b, +-2] = 0
+
+This is a Richardson step ``w' = w - mu*(R*w - p*2^27)`` on the normal
+equations of the leakage model ``Y[b,i] = g[b,i]*x[i] + q[b,i]*(x[i+1] -
+x[i-1])``, with mu = 2^-e_eff. The same-branch terms with |m' - m| <= 2 are
+exact, and the cross-branch terms are kept at equal m only. The step mu
+keeps mu times the largest eigenvalue of R below 1/2, so the passes
+converge.
+
+3.4 MRC taps
+------------
+
+The starting taps of carrier k are zero except the centre tap of each
+branch::
+
+    den  = |g[A,k]|^2 + |g[B,k]|^2 + sigma2          (unsigned)
+    L    = bitlen(den)
+    d16  = (den << (34 - L)) >> 18                    (16 bits, top bit set)
+    r    = min(floor(2^31 / d16), 65535)
+    sh   = L - 12
+    w[b,0] = sat16(rnd(conj(g[b,k]) * r, sh))         sh > 0
+    w[b,0] = sat16((conj(g[b,k]) * r) << -sh)         sh <= 0
+
+For den = 0 every tap is zero.
+
+3.5 Passes
+----------
+
+A pass computes new taps from the taps of the previous pass, row by row::
+
+    acc = c[t] << 14
+    for each column j of row t, in row order:
+        acc = sat32(acc + T(t, j) * w[j])             (each part)
+    w'[t] = sat16(rnd(acc, 14))
+
+The context's pass count P (0 to the pass maximum) sets how many passes
+run. P = 0 leaves the MRC taps.
+
+3.6 Equalizer and reliability
+-----------------------------
+
+The output carrier accumulates the ten products in tap order::
+
+    acc = 0
+    for t = 0..9:  acc = sat32(acc + w[t] * Y[b, k+m])   (each part)
+    out = sat16(rnd(acc, 15))
+    rel = min(255, (|g[A,k]|^2 + |g[B,k]|^2) >> 20)
+
+3.7 Local-only carriers
+-----------------------
+
+A carrier is local-only when its symbol does not use the remote branch
+(section 5), or from the carrier at which the solver gives up the remote
+branch to the end of the symbol. For a local-only carrier every g[B,i],
+q[B,i] and Y[B,i] is zero, so that the B taps stay zero and no unknown
+store contents reach the output.
+
+4 Pass schedule
+===============
+
+Each CMAC unit holds one carrier at a time and runs its P passes back to
+back. Carrier k goes to unit k mod NUM_MACS, and the units start their
+carriers in turn, 48*P/NUM_MACS cycles apart. A unit takes one product per
+cycle, so its accumulator, a 32-bit complex add with saturation, closes in
+one cycle. Rows run in tap order within a pass, and every row of pass p+1
+reads taps of pass p only. The tap that row 0 of pass p+1 needs last
+(tap 5, the first row of branch B) is written 20 cycles before that row
+starts, which is more than the unit's pipeline latency. The unit therefore
+never waits between passes.
+
+With M = NUM_MACS and P passes the array needs 48*P/M cycles per carrier.
+The pass maximum is the largest P with ``P*48*2809/M + 1500 <= 56133``,
+where 1,500 cycles cover the pipeline fill and drain of a symbol.
+
+==========  =========  ==================  =================
+NUM_MACS    P max      Cycles per carrier  Cycles per symbol
+==========  =========  ==================  =================
+3           1          16.0                44,944
+9           3          16.0                44,944
+10          4          19.2                53,933
+14          5          17.1                48,161
+==========  =========  ==================  =================
+
+The setup (section 3.3) for one carrier takes at most 16 cycles, so it
+never limits the array.
+
+5 Remote branch
+===============
+
+5.1 Pairing
+-----------
+
+Local and remote symbols are paired by the symbol index in their headers.
+The receiver compares each remote header with the local symbols that ingest
+has accepted and the solver has not finished. A remote symbol with the
+index of such a symbol is paired with it. A remote symbol whose index is
+older than all of them is discarded with its words. A remote symbol whose
+index is newer than all of them is held in the RX FIFO until ingest accepts
+the local header with that index. Remote words outside a symbol are
+dropped. Remote carriers beyond the local NCAR are dropped, and a remote
+symbol with fewer carriers than NCAR is incomplete.
+
+Remote carrier k of a paired symbol s is written into the stores of branch
+B only after the equalizer has read carrier k+3 of symbol s-1, as for the
+local branch, and only after the solver has finished symbol s-1. The history
+count of branch B that tracker B uses for s is therefore the one left by
+the end of symbol s-1.
+
+5.2 Use and deadline
+--------------------
+
+Symbol s uses the remote branch when its context has master and link_en
+set and the history count of branch B is 2 when the solver starts s.
+Carrier k of such a symbol waits until remote carriers up to min(k+2,
+NCAR-1) are in the stores of branch B, and the symbol's end waits for the
+remote CRC result. All these waits of one symbol share a budget of 2,500
+cycles. When the budget is spent the solver gives up the remote branch: the
+carrier it was waiting for and every later carrier of the symbol are
+local-only, and the receiver drops the rest of that remote symbol. A symbol
+that does not use the remote branch never waits for remote carriers. Its
+end waits, within the same budget, for the CRC result of a remote symbol
+that is paired with it and already streaming, so that the history count
+can rise.
+
+5.3 History count
+-----------------
+
+Each branch has a history count h of 0, 1 or 2. The count of branch A is
+cleared by rst_n and by a role change, and rises by one (up to 2) when
+tracker A completes a symbol. The count of branch B is cleared by rst_n, by
+lnk_rx_rst_n, by a CRC failure of a paired symbol, by a symbol that ends
+without a complete paired remote symbol, by a give-up and by a role change.
+It rises by one (up to 2) at the end of a symbol whose paired remote symbol
+was complete, passed its CRC and was not given up. The STATUS register shows
+both counts at 2 as "history valid".
+
+6 Memories
+==========
+
+The twelve macros are kit macros behind one wrapper module per macro type,
+with the macro instance ``u_macro`` inside. All BIST pins are tied inactive
+and A_DLY and B_DLY are tied to 1. Every read path is registered at the
+macro.
+
+=================  ================================  =====  =============================  ============================================
+Store              Macro                             Count  Instances                      Contents
+=================  ================================  =====  =============================  ============================================
+Symbol store       RM_IHPSG13_1P_1024x64_c2_bm_bist  4      u_sym_a0, u_sym_a1,            Y[2w] and Y[2w+1] in word w, word w in
+                                                            u_sym_b0, u_sym_b1             macro w mod 2 at address w div 2
+Coefficient store  RM_IHPSG13_1P_1024x64_c2_bm_bist  6      u_gs_a0..2, u_gs_b0..2         G.re, G.im, S.re, S.im of carrier k in macro
+                                                                                           k mod 3 at address k div 3
+RX FIFO            RM_IHPSG13_2P_256x32_c2_bm_bist   1      u_rxfifo_ram                   Link words, written on lnk_rx_clk
+TX FIFO            RM_IHPSG13_2P_256x32_c2_bm_bist   1      u_txfifo_ram                   Link words, read on the TX lane clock
+=================  ================================  =====  =============================  ============================================
+
+A 64-bit word holds its four 16-bit fields from bit 63 down in the order
+given. Three coefficient macros of one branch let the tracker read carrier
+k, and write it two cycles later, while it reads k+1 and k+2 from the
+others, so it takes one carrier a cycle. The solver reads the same macros in
+the cycles the tracker leaves free. The equalizer reads a symbol store word
+in the cycles the window leaves free.
+
+7 Clocks, resets and modes
+==========================
+
+=============  ==============================  =========  =========================================
+Clock          Source                          Period     Notes
+=============  ==============================  =========  =========================================
+clk_core       port clk_core                   9.259 ns   Main clock, 108 MHz
+lnk_rx_clk     port lnk_rx_clk                 37.037 ns  Forwarded by the partner, both edges used
+lnk_tx_clk     toggle register, port           37.037 ns  clk_core / 4, forwarded with the lanes
+lnk_tx_clk_*   divider and mux in u_lnk_tx     18.518 ns  Lane clock, clk_core / 2
+=============  ==============================  =========  =========================================
+
+``rst_n`` resets the whole block. It is asserted asynchronously everywhere
+except in the transmitter's clock divider and forwarded-clock register, and
+released through a reset synchronizer in each clock domain. In the
+transmitter the synchronized reset first lets a high phase of lnk_tx_clk
+finish and stops lnk_tx_clk low, and only then clears the divider, so that
+the partner never receives a short pulse.
+
+``lnk_rx_rst_n`` resets the receiver alone. In the lnk_rx_clk domain it
+clears the capture, alignment and FIFO write logic asynchronously. In
+clk_core it acts as a synchronous flush, asserted and released through a
+synchronizer: the read side of the RX FIFO is emptied, a remote symbol in
+progress is given up, and the history count of branch B is cleared. The
+synchronized write pointer passes one more flop than the flush, so the
+flush always arrives first. The local branch keeps running.
+
+Neither reset lets a port accept a transfer while the logic behind it is in
+reset: car_in_ready is low during rst_n and for the two cycles of its
+release, and link words received during lnk_rx_rst_n are dropped.
+
+====  ===================  ====================================================
+Mode  Held                 Clocks
+====  ===================  ====================================================
+func  test_mode = 0,       all of the above
+      scan_en = 0
+shift test_mode = 1,       clk_core at 40 ns reaches every flop
+      scan_en = 1,
+      rst_n = 1,
+      lnk_rx_rst_n = 1
+====  ===================  ====================================================
+
+In test mode a clock mux selects clk_core for the lnk_rx_clk domain and for
+the lane clock, every clock gate is held open by its test enable, and every
+reset synchronizer passes its reset pin, so that shifting through the
+synchronizer flops never resets a domain. Every flop is on one of 16 scan
+chains, and no chain ends on a synchronizer's first stage.
+
+8 Internal interfaces
+=====================
+
+8.1 Sequence numbers and progress
+---------------------------------
+
+Every accepted symbol start gets the next two-bit sequence number s and a
+context slot of that number in u_cfg (``ctx_q[s]``, ``ctx_valid[s]``).
+Ingest takes a slot only while it is free, and out_port frees it after the
+symbol's trailer and read-back words. Every unit takes the symbols in
+sequence order, a slave symbol included (which the solver and the
+equalizer skip in one cycle).
+
+A producer of stored data reports its progress as ``prog_seq`` and
+``prog_pos``: every symbol before prog_seq is finished, and positions 0 to
+prog_pos-1 of symbol prog_seq are written and can be read. A finished
+producer moves to the next number with prog_pos = 0. The equalizer reports
+``eq_seq`` and ``eq_pos`` the same way for the carriers it has sent.
+
+A producer may write carrier k of symbol s into a store only when
+``s == eq_seq``, or when ``s == eq_seq + 1`` and ``eq_pos >= k + 4``. Ingest
+applies this rule to branch A and lnk_rx to branch B, so the windows and
+trackers need no check of their own.
+
+8.2 Streams
+-----------
+
+A branch stream (``*_valid``, ``*_ready``, ``*_data``, ``*_pos``, ``*_seq``)
+carries carriers 0 to NCAR-1 of symbol s in order, with the context taken
+from ``ctx_q[s]``. Branch A's window and tracker take each carrier in the
+same cycle (the ready of the stream is the AND of both). Lnk_rx sends
+branch B the same way, completing a given-up or short remote symbol with
+zero carriers, so that the window and tracker of branch B always see whole
+symbols.
+
+8.3 Read services
+-----------------
+
+The window and the tracker own their macros and serve reads for the
+equalizer and the solver. A read request (``rd_req`` with ``rd_word`` or
+``rd_pos``) is taken in a cycle with ``rd_ack`` high, and its data comes
+with ``rd_valid`` exactly two cycles after the acknowledge. The owner's own
+accesses come first, so the reader retries until acknowledged.
+
+8.4 Clock gates
+---------------
+
+The coarse clock gates take enables that u_cfg registers on clk_core from
+each unit's ``wake`` output. A unit raises wake while it holds work or
+state that is not idle. u_cfg opens a gate while its unit is awake, while
+the reader of its stores is awake (the trackers for the solver, the windows
+for the equalizer), while any context slot of a master symbol is valid, and
+during rst_n. The receiver's core side is also open while MODE bit 1 is
+set, and the transmitter while its own wake is high. A unit on a gated
+clock ANDs every ready or acknowledge that it gives to another unit with
+its ``clk_en`` input, which is the enable of the current cycle, so that no
+transfer is taken in a cycle without a clock edge.
+
+8.5 Remote control
+------------------
+
+The solver reports ``sol_seq`` (the symbol it is on, as a progress number),
+a pulse ``sol_end`` with ``sol_end_seq`` when a symbol's end is complete
+and the history count is updated, and a pulse ``giveup`` with
+``giveup_seq``. Lnk_rx reports ``rb_paired`` with ``rb_seq`` while a remote
+symbol is paired with local symbol rb_seq and streaming, and a pulse
+``rb_done`` with ``rb_crc_ok`` and ``rb_complete`` when that remote symbol
+has ended (its CRC word taken, or given up and completed with zero
+carriers). The solver keeps the history count of branch B and gives it to
+tracker B on ``hist_b``.
