@@ -470,3 +470,103 @@ symbol is paired with local symbol rb_seq and streaming, and a pulse
 has ended (its CRC word taken, or given up and completed with zero
 carriers). The solver keeps the history count of branch B and gives it to
 tracker B on ``hist_b``.
+
+9 Floorplan
+===========
+
+The die is a rectangle of 3,280 x 2,050 um (6.72 mm2, 1.6:1) with a 10 um
+core inset, so the core is 3,260 x 2,030 um (6.62 mm2). Its long south edge
+faces the die edge at the link pads. The outline is recomputed at RTL
+freeze from the synthesized area, as section 9.2 describes.
+
+9.1 Macro placement
+-------------------
+
+The macros are placed in rows with their pins facing the logic. No macro is
+rotated by 90 degrees, because the Metal4 supply pins of every macro must
+cross the Metal5 straps of the grid.
+
+============================  ===========================================================
+Region                        Contents
+============================  ===========================================================
+North row, R0, pins south     u_gs_a0, u_gs_a1, u_gs_b1, u_gs_b0, with 40 um gaps
+South row, MX, pins north     u_sym_a0, u_rxfifo_ram, link gap of 200 um, u_txfifo_ram,
+                              u_sym_b0
+West band edge                u_gs_a2 (R0) above u_sym_a1 (MX), pins facing a shared strip
+East band edge                u_gs_b2 (R0) above u_sym_b1 (MX), pins facing a shared strip
+Centre band                   Ingest, window A and tracker A west; window B and tracker B
+                              east of the link; solver centre; equalizer and out_port east
+Above the FIFOs, link gap     Link logic, with the capture and lane registers next to the
+                              pins
+============================  ===========================================================
+
+The north row is 4 x 784.48 + 3 x 40 = 3,258 um wide, which fits the 3,260
+um core. The south row is 2 x 784.48 + 2 x 702.83 + 200 = 3,175 um wide.
+Halos are 10 um on macro edges without pins and 25 um on pin edges.
+
+9.2 Utilization
+---------------
+
+Utilization is the placed netlist's standard-cell area, scan flops
+included and before the clock tree and repair, over the core area less
+the macros and their halos, as a flow's core utilization is set. The
+target is 62%. The density after the clock tree and repair is reported
+beside it.
+
+==================================  ==========
+Item                                Area
+==================================  ==========
+Core                                6.618 mm2
+Ten 1024x64 macros (784.48 x 336.46)  2.640 mm2
+Two 256x32 macros (702.83 x 136.97)   0.193 mm2
+Halos                               0.41 mm2
+Core less macros and halos          3.38 mm2
+Standard cells at 62%               2.09 mm2
+==================================  ==========
+
+9.3 Pins and layers
+-------------------
+
+Pins follow the sides of the interface specification section 1: the
+clock, resets and scan on the north edge, car_in on the west, car_out on
+the east, and the link in the south link gap. The west and east pins stand
+clear of the band-edge macros. Signals use Metal1 to Metal5, and Metal5 is
+the only signal layer over the macros.
+
+The grid has Metal1 rails, Metal5 straps over every macro (crossing its
+Metal4 supply pins) and in the band, TopMetal1 vertical and TopMetal2
+horizontal straps, fed from TopMetal2 straps at the west and east edges.
+Static IR drop is at most 2.5% per rail.
+
+10 Clock tree and power
+=======================
+
+The clk_core root is at the north centre. Eight coarse clock gates sit near
+the root: one each for the solver, the equalizer, each window, each tracker,
+the transmitter and the core side of the receiver. Their enables come
+straight from registers of u_cfg on ordinary leaf clocks. Such an enable
+loses the difference between leaf and root insertion (about 2 ns) and
+still has about 7 ns for clock-to-output, up to 2 mm of buffered wire and
+the gate's setup.
+
+The macro clock pins are taken from a higher level of the clk_core tree
+than the flops, 0.8 to 1.5 ns ahead of the mean register arrival. At the
+slow corner the clock-to-output of the 1024x64 macro is 7.27 to 7.44 ns of
+the 9.259 ns period, so its capture flops stand within 100 um of the macro
+pins, and this offset serves both the read path and the macros' input hold
+(up to 1.05 ns at the slow corner). The offset is measured apart from the
+register skew.
+
+===============================  ============
+Target                           Value
+===============================  ============
+clk_core register skew           0.6 ns
+clk_core insertion               3.0 ns
+Macro clock offset               0.8 to 1.5 ns ahead of the mean register arrival
+lnk_rx_clk insertion             3.5 ns
+Idle standard-cell power         15% of full load at most
+===============================  ============
+
+Idle means no carriers, the link disabled and lnk_rx_clk stopped. With no
+symbol in flight every datapath gate is closed, so only ingest, u_cfg,
+out_port, the reset synchronizer and the tree up to the gates stay clocked.
