@@ -1,0 +1,1068 @@
+# ============================================================================
+# icic_model.py
+# Bit-exact reference model of the ICI canceller
+# ============================================================================
+
+from dataclasses import dataclass, field
+
+import numpy as np
+
+# ----------------------------------------------------------------------------
+# Sizes and limits
+# ----------------------------------------------------------------------------
+NCAR_MAX      = 2809
+NCAR_MIN      = 8
+GUARD_CYCLES  = 56133
+FILL_CYCLES   = 1500
+MACS_PER_PASS = 48
+PASSES_LIMIT  = 15
+READS_PER_SYM = 8
+READ_QUEUE    = 16
+ID_VALUE      = 0x1C1C
+
+# ----------------------------------------------------------------------------
+# Window tables, Q14
+# ----------------------------------------------------------------------------
+WIN_C0     = (16384,  8847,  8192,  6881)
+WIN_C1     = (    0, -3768, -4096, -4096)
+WIN_C2     = (    0,     0,     0,   655)
+WIN_LAMBDA = ( 2608,  1638,  1311,   983)
+
+# ----------------------------------------------------------------------------
+# Word formats
+# ----------------------------------------------------------------------------
+HDR_SYMBOL = 0
+HDR_WRITE  = 1
+HDR_READ   = 2
+HDR_CRC    = 4
+
+OUT_SYMBOL  = 1
+OUT_TRAILER = 2
+OUT_READ    = 3
+
+# ----------------------------------------------------------------------------
+# Register map
+# ----------------------------------------------------------------------------
+REG_ID         = 0x00
+REG_NCAR       = 0x01
+REG_PASSES     = 0x02
+REG_MODE       = 0x03
+REG_WINDOW     = 0x04
+REG_THR1       = 0x05
+REG_THR2       = 0x06
+REG_THR3       = 0x07
+REG_TRACK      = 0x08
+REG_NOISE      = 0x09
+REG_STATUS     = 0x10
+REG_SYMBOLS    = 0x11
+REG_CRC_ERRORS = 0x12
+REG_MISSED     = 0x13
+REG_LINK_DROPS = 0x14
+REG_HDR_ERRORS = 0x15
+REG_READ_DROPS = 0x16
+REG_PASS_MAX   = 0x17
+REG_NUM_MACS   = 0x18
+
+# Writable bits. MODE, WINDOW and TRACK keep only their defined fields.
+WRITE_MASK = {
+    REG_NCAR:   0xFFFF,
+    REG_PASSES: 0xFFFF,
+    REG_MODE:   0x0003,
+    REG_WINDOW: 0x0007,
+    REG_THR1:   0xFFFF,
+    REG_THR2:   0xFFFF,
+    REG_THR3:   0xFFFF,
+    REG_TRACK:  0x00FF,
+    REG_NOISE:  0xFFFF,
+}
+
+COUNTER_MAX = 0xFFFF
+
+
+def pass_max(num_macs):
+    """Largest P with P*48*2809/M + 1500 <= 56133, limited to the 4-bit field."""
+    budget = (GUARD_CYCLES - FILL_CYCLES) * num_macs
+    p = budget // (MACS_PER_PASS * NCAR_MAX)
+    return min(p, PASSES_LIMIT)
+
+
+# ----------------------------------------------------------------------------
+# Word builders
+# ----------------------------------------------------------------------------
+def carrier_word(re, im, pilot=False, polarity=False):
+    return ((int(bool(pilot)) << 30) | (int(bool(polarity)) << 29)
+            | ((re & 0x3FFF) << 14) | (im & 0x3FFF))
+
+
+def symbol_word(index):
+    return (1 << 31) | (HDR_SYMBOL << 28) | (index & 0xFFFF)
+
+
+def write_word(address, data):
+    return (1 << 31) | (HDR_WRITE << 28) | ((address & 0xFF) << 20) | (data & 0xFFFF)
+
+
+def read_word(address):
+    return (1 << 31) | (HDR_READ << 28) | ((address & 0xFF) << 20)
+
+
+def crc_word(crc):
+    return (1 << 31) | (HDR_CRC << 28) | (crc & 0xFFFF)
+
+
+def with_crc(words):
+    """A forwarded symbol: its words followed by their CRC word."""
+    return list(words) + [crc_word(crc16_words(words))]
+
+
+def header_type(word):
+    return (word >> 28) & 7
+
+
+# ----------------------------------------------------------------------------
+# Link CRC (interface specification, section 5.1)
+# ----------------------------------------------------------------------------
+def crc16_bytes(data, crc=0xFFFF):
+    for byte in data:
+        crc ^= byte << 8
+        for _ in range(8):
+            crc = ((crc << 1) ^ 0x1021) if crc & 0x8000 else (crc << 1)
+            crc &= 0xFFFF
+    return crc
+
+
+def _crc_table():
+    table = []
+    for byte in range(256):
+        table.append(crc16_bytes(bytes([byte]), 0))
+    return table
+
+
+CRC_TABLE = _crc_table()
+
+
+def crc16_words(words, crc=0xFFFF):
+    for word in words:
+        for shift in (24, 16, 8, 0):
+            byte = (word >> shift) & 0xFF
+            crc = ((crc << 8) & 0xFFFF) ^ CRC_TABLE[((crc >> 8) ^ byte) & 0xFF]
+    return crc
+
+
+# ----------------------------------------------------------------------------
+# Integer primitives (block specification, section 1.1)
+# ----------------------------------------------------------------------------
+# These take Python ints or int64 arrays. Magnitudes stay below 2^43, so
+# int64 holds every intermediate exactly.
+
+def sat16(x):
+    return np.clip(np.asarray(x, dtype=np.int64), -32768, 32767)
+
+
+def sat32(x):
+    return np.clip(np.asarray(x, dtype=np.int64), -(1 << 31), (1 << 31) - 1)
+
+
+def rnd(x, s):
+    x = np.asarray(x, dtype=np.int64)
+    s = np.asarray(s, dtype=np.int64)
+    return (x + np.left_shift(np.int64(1), s - 1)) >> s
+
+
+def bitlen(x):
+    x = np.asarray(x, dtype=np.int64)
+    return np.frexp(x.astype(np.float64))[1].astype(np.int64)
+
+
+def cmul(a, b):
+    return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
+
+
+def cadd(a, b):
+    return (a[0] + b[0], a[1] + b[1])
+
+
+def conj(a):
+    return (a[0], -a[1])
+
+
+def conj16(a):
+    return (a[0], sat16(-a[1]))
+
+
+def mag2(a):
+    return a[0] * a[0] + a[1] * a[1]
+
+
+def _int64(x):
+    return np.asarray(x, dtype=np.int64)
+
+
+# ----------------------------------------------------------------------------
+# Window (section 3.1)
+# ----------------------------------------------------------------------------
+def window(x, w):
+    """Windows one part (re or im) of a symbol's carriers with window w."""
+    x = _int64(x)
+    n = len(x)
+    padded = np.zeros(n + 4, dtype=np.int64)
+    padded[2:n + 2] = x
+    acc = (WIN_C0[w] * padded[2:n + 2]
+           + WIN_C1[w] * (padded[1:n + 1] + padded[3:n + 3])
+           + WIN_C2[w] * (padded[0:n] + padded[4:n + 4]))
+    return sat16(rnd(acc, 12))
+
+
+def select_window(ctx, metric_previous, hist):
+    if ctx.win_ovr_en:
+        return ctx.win_ovr_sel
+    m = metric_previous if hist else 0
+    if m < ctx.thr1:
+        return 0
+    if m < ctx.thr2:
+        return 1
+    if m < ctx.thr3:
+        return 2
+    return 3
+
+
+# ----------------------------------------------------------------------------
+# Tracker (section 3.2)
+# ----------------------------------------------------------------------------
+def pilot_measure(x, polarity):
+    """M[k] of one part. Polarity 1 negates before the limit."""
+    x = _int64(x)
+    return np.where(_int64(polarity) != 0, sat16(-4 * x), sat16(4 * x))
+
+
+def track(pilot, polarity, x, g, s, hist, alpha, beta):
+    """New gain and slope of one branch over one symbol.
+
+    pilot and polarity are 0/1 arrays, x, g and s complex pairs of arrays
+    (g and s are the stored values of the previous symbol, unread for
+    hist 0). Returns (g_new, s_new, metric).
+    """
+    pilot = _int64(pilot) != 0
+    n = len(pilot)
+    measured = (pilot_measure(x[0], polarity), pilot_measure(x[1], polarity))
+
+    # hold register
+    last = np.where(pilot, np.arange(n), -1)
+    last = np.maximum.accumulate(last) if n else last
+    held = last >= 0
+    pick = np.maximum(last, 0)
+    mh = (measured[0][pick], measured[1][pick])
+
+    zero = np.zeros(n, dtype=np.int64)
+    if hist == 0:
+        g_new = (np.where(held, mh[0], 0), np.where(held, mh[1], 0))
+        s_new = (zero, zero.copy())
+    elif hist == 1:
+        g_new = tuple(np.where(held, mh[i], sat16(g[i] + s[i])) for i in range(2))
+        s_new = tuple(np.where(held, sat16(mh[i] - g[i]), s[i]) for i in range(2))
+    else:
+        g_new = []
+        s_new = []
+        for i in range(2):
+            predicted = sat16(g[i] + s[i])
+            error = mh[i] - predicted
+            g_new.append(np.where(held, sat16(predicted + (error >> alpha)), predicted))
+            s_new.append(np.where(held, sat16(s[i] + (error >> beta)), s[i]))
+        g_new = tuple(g_new)
+        s_new = tuple(s_new)
+
+    total = int(np.sum(np.abs(s_new[0][pilot]) + np.abs(s_new[1][pilot])))
+    total = min(total, (1 << 31) - 1)
+    metric = min(COUNTER_MAX, total >> 8)
+    return (_int64(g_new[0]), _int64(g_new[1])), (_int64(s_new[0]), _int64(s_new[1])), metric
+
+
+# ----------------------------------------------------------------------------
+# Solver setup (section 3.3)
+# ----------------------------------------------------------------------------
+def leakage(s, factor):
+    return (_int64(s[0]) * factor >> 14, _int64(s[1]) * factor >> 14)
+
+
+def neighbourhood(a, n):
+    """Positions k-2..k+2 of a length-n array for every k, zero outside."""
+    a = _int64(a)
+    pad = np.zeros(n + 4, dtype=np.int64)
+    pad[2:n + 2] = a[:n]
+    return np.stack([pad[d:d + n] for d in range(5)])
+
+
+def _negated_shift(v, s):
+    return (sat16(-(v[0] >> s)), sat16(-(v[1] >> s)))
+
+
+def _row_columns():
+    rows = []
+    for b in range(2):
+        for m in range(-2, 3):
+            columns = [5 * b + m_prime + 2 for m_prime in range(max(-2, m - 2), min(2, m + 2) + 1)]
+            columns.append(5 * (1 - b) + m + 2)
+            rows.append(columns)
+    return rows
+
+
+# Column taps of each row of T, in row order
+ROW_COLUMNS = _row_columns()
+
+
+def setup(g, q, sigma2):
+    """Pass matrix, offset vector and step shift for a set of carriers.
+
+    g and q are complex pairs of int arrays shaped (2, 5, n): branch,
+    neighbour k-2..k+2 and carrier. Returns (rows, c, s): rows[t] is a list
+    of (column tap, T entry) in row order, c[t] the offset of tap t and s
+    the step shift, all per carrier.
+    """
+    gr, gi = _int64(g[0]), _int64(g[1])
+    qr, qi = _int64(q[0]), _int64(q[1])
+    n = gr.shape[2]
+
+    # terms of the normal equations
+    d = gr * gr + gi * gi + 2 * (qr * qr + qi * qi)
+    e_terms = cadd(cmul(conj16((gr[:, 0:4], gi[:, 0:4])), (-qr[:, 1:5], -qi[:, 1:5])),
+                   cmul(conj((qr[:, 0:4], qi[:, 0:4])), (gr[:, 1:5], gi[:, 1:5])))
+    f_terms = cmul(conj((qr[:, 0:3], qi[:, 0:3])), (-qr[:, 2:5], -qi[:, 2:5]))
+    x_terms = cadd(cmul(conj16((gr[0], gi[0])), (gr[1], gi[1])),
+                   cmul((2 * qr[0], -2 * qi[0]), (qr[1], qi[1])))
+
+    # step exponent
+    largest = np.max(d[0] + d[1], axis=0) + sigma2
+    s = np.maximum(bitlen(largest) + 2 - 14, 0)
+    e_eff = s + 14
+
+    def e_at(b, pos):
+        return (e_terms[0][b, pos + 1], e_terms[1][b, pos + 1])
+
+    def f_at(b, pos):
+        return (f_terms[0][b, pos], f_terms[1][b, pos])
+
+    rows = []
+    for b in range(2):
+        for m in range(-2, 3):
+            entries = []
+            for column in ROW_COLUMNS[5 * b + m + 2][:-1]:
+                m_prime = column - 5 * b - 2
+                if m_prime == m:
+                    diagonal = sat16(16384 - ((d[b, m + 2] + sigma2) >> s))
+                    entries.append((column, (diagonal, np.zeros(n, dtype=np.int64))))
+                elif m_prime == m + 1:
+                    entries.append((column, _negated_shift(e_at(b, m + 1), s)))
+                elif m_prime == m - 1:
+                    entries.append((column, _negated_shift(conj(e_at(b, m)), s)))
+                elif m_prime == m + 2:
+                    entries.append((column, _negated_shift(f_at(b, m + 2), s)))
+                else:
+                    entries.append((column, _negated_shift(conj(f_at(b, m)), s)))
+            cross = (x_terms[0][m + 2], x_terms[1][m + 2])
+            if b == 1:
+                cross = conj(cross)
+            entries.append((5 * (1 - b) + m + 2, _negated_shift(cross, s)))
+            rows.append(entries)
+
+    # offset vector
+    left = np.maximum(27 - e_eff, 0)
+    right = np.maximum(e_eff - 27, 0)
+    zero = np.zeros(n, dtype=np.int64)
+    c = []
+    for b in range(2):
+        p_vector = [
+            (zero, zero),
+            conj((qr[b, 1], qi[b, 1])),
+            conj16((gr[b, 2], gi[b, 2])),
+            (-qr[b, 3], qi[b, 3]),
+            (zero, zero),
+        ]
+        for p in p_vector:
+            c.append((sat16((p[0] << left) >> right), sat16((p[1] << left) >> right)))
+    return rows, c, s
+
+
+# ----------------------------------------------------------------------------
+# MRC taps (section 3.4)
+# ----------------------------------------------------------------------------
+def reciprocal(den):
+    """r and L of section 3.4, with r = 0 where den is 0."""
+    den = _int64(den)
+    length = bitlen(den)
+    live = den > 0
+    d16 = (den << np.maximum(34 - length, 0)) >> 18
+    r = np.minimum((1 << 31) // np.where(live, d16, 1), 65535)
+    return np.where(live, r, 0), length
+
+
+def mrc(g_a, g_b, sigma2):
+    """Starting taps from the centre gains of both branches."""
+    g_a = (_int64(g_a[0]), _int64(g_a[1]))
+    g_b = (_int64(g_b[0]), _int64(g_b[1]))
+    n = g_a[0].shape[0]
+    den = mag2(g_a) + mag2(g_b) + sigma2
+    r, length = reciprocal(den)
+    sh = length - 12
+
+    zero = np.zeros(n, dtype=np.int64)
+    taps = [(zero, zero) for _ in range(10)]
+    for t, g in ((2, g_a), (7, g_b)):
+        part = []
+        for v in conj16(g):
+            product = v * r
+            down = sat16(rnd(product, np.maximum(sh, 1)))
+            up = sat16(product << np.maximum(-sh, 0))
+            part.append(np.where(den > 0, np.where(sh > 0, down, up), 0))
+        taps[t] = (part[0], part[1])
+    return taps
+
+
+# ----------------------------------------------------------------------------
+# Passes (section 3.5)
+# ----------------------------------------------------------------------------
+def run_passes(rows, c, taps, passes):
+    for _ in range(passes):
+        new = []
+        for t in range(10):
+            acc_re = c[t][0] << 14
+            acc_im = c[t][1] << 14
+            for column, entry in rows[t]:
+                product = cmul(entry, taps[column])
+                acc_re = sat32(acc_re + product[0])
+                acc_im = sat32(acc_im + product[1])
+            new.append((sat16(rnd(acc_re, 14)), sat16(rnd(acc_im, 14))))
+        taps = new
+    return taps
+
+
+# ----------------------------------------------------------------------------
+# Equalizer and reliability (section 3.6)
+# ----------------------------------------------------------------------------
+def equalize(taps, y):
+    """Output carriers from taps and windowed samples shaped (2, 5, n)."""
+    yr, yi = _int64(y[0]), _int64(y[1])
+    acc_re = np.zeros(yr.shape[2], dtype=np.int64)
+    acc_im = np.zeros(yr.shape[2], dtype=np.int64)
+    for t in range(10):
+        b, d = divmod(t, 5)
+        product = cmul(taps[t], (yr[b, d], yi[b, d]))
+        acc_re = sat32(acc_re + product[0])
+        acc_im = sat32(acc_im + product[1])
+    return sat16(rnd(acc_re, 15)), sat16(rnd(acc_im, 15))
+
+
+def reliability(g_a, g_b):
+    return np.minimum(255, (mag2(g_a) + mag2(g_b)) >> 20)
+
+
+# ----------------------------------------------------------------------------
+# One symbol through solver and equalizer
+# ----------------------------------------------------------------------------
+def solve_symbol(g_a, s_a, win_a, y_a, g_b, s_b, win_b, y_b, remote, noise, passes):
+    """Output carriers of one master symbol.
+
+    Per-position arrays (complex pairs, length n) of both branches go in,
+    with remote[k] true where carrier k uses branch B. Returns
+    (out_re, out_im, rel, taps).
+    """
+    remote = np.asarray(remote, dtype=bool)
+    n = remote.shape[0]
+    sigma2 = int(noise) << 8
+    q_a = leakage(s_a, WIN_LAMBDA[win_a])
+    q_b = leakage(s_b, WIN_LAMBDA[win_b])
+    mask = remote.astype(np.int64)
+
+    def both(a_part, b_part):
+        return np.stack([neighbourhood(a_part, n), neighbourhood(b_part, n) * mask])
+
+    g = (both(g_a[0], g_b[0]), both(g_a[1], g_b[1]))
+    q = (both(q_a[0], q_b[0]), both(q_a[1], q_b[1]))
+    y = (both(y_a[0], y_b[0]), both(y_a[1], y_b[1]))
+
+    rows, c, _ = setup(g, q, sigma2)
+    centre_a = (g[0][0, 2], g[1][0, 2])
+    centre_b = (g[0][1, 2], g[1][1, 2])
+    taps = mrc(centre_a, centre_b, sigma2)
+    taps = run_passes(rows, c, taps, passes)
+    out_re, out_im = equalize(taps, y)
+    rel = reliability(centre_a, centre_b)
+    return out_re, out_im, rel, taps
+
+
+# ----------------------------------------------------------------------------
+# Records
+# ----------------------------------------------------------------------------
+class Drain:
+    """Marker in the input list: the block has emptied its pipeline here."""
+
+    def __repr__(self):
+        return "DRAIN"
+
+
+DRAIN = Drain()
+
+
+@dataclass
+class RemoteSymbol:
+    words: list
+    giveup_at: int | None = None
+    flush_before: bool = False
+
+
+@dataclass
+class Context:
+    index: int
+    ncar: int
+    passes: int
+    master: bool
+    link_en: bool
+    role_change: bool
+    win_ovr_en: bool
+    win_ovr_sel: int
+    thr1: int
+    thr2: int
+    thr3: int
+    alpha: int
+    beta: int
+    noise: int
+
+
+@dataclass
+class SymbolRecord:
+    """One accepted symbol.
+
+    paired is the position of the partner's symbol in the remote list, and
+    giveup the first local-only carrier after a give-up (NCAR when the
+    give-up came at the symbol's end). The g, s and y arrays are the
+    tracker's new values and the windowed samples of each branch.
+    """
+
+    index: int
+    seq: int
+    ordinal: int
+    ctx: Context
+    master: bool
+    header_word: int
+    words: list = field(default_factory=list)
+    short: bool = False
+    paired: int | None = None
+    use_remote: bool = False
+    giveup: int | None = None
+    remote_used: bool = False
+    remote_late: bool = False
+    crc_good: bool = False
+    win_a: int = 0
+    win_b: int = 0
+    metric_a: int = 0
+    metric_b: int = 0
+    hist_a_before: int = 0
+    hist_a_after: int = 0
+    hist_b_before: int = 0
+    hist_b_after: int = 0
+    dropped_reads: int = 0
+    unwritten_reads: int = 0
+    carriers: list = field(default_factory=list)
+    replies: list = field(default_factory=list)
+    taps: list | None = None
+    g_a: tuple | None = None
+    s_a: tuple | None = None
+    y_a: tuple | None = None
+    g_b: tuple | None = None
+    s_b: tuple | None = None
+    y_b: tuple | None = None
+
+
+@dataclass
+class Result:
+    out: list
+    tx: list
+    symbols: list
+    registers: dict
+    remote: list
+    open_symbol: SymbolRecord | None = None
+
+
+@dataclass
+class _Remote:
+    index: int | None = None
+    carriers: list = field(default_factory=list)
+    crc_seen: bool = False
+    crc_ok: bool = False
+    stray: int = 0
+    symbol_words: int = 0
+
+
+@dataclass
+class _Request:
+    address: int
+    value: int | None
+    released: int
+    mode: int
+
+
+@dataclass
+class _Snapshot:
+    crc_errors: int = 0
+    missed: int = 0
+    link_drops: int = 0
+    hist_a: int = 0
+    hist_b: int = 0
+
+
+class _Store:
+    """Coefficient store of one branch."""
+
+    def __init__(self):
+        self.g = (np.zeros(NCAR_MAX, dtype=np.int64), np.zeros(NCAR_MAX, dtype=np.int64))
+        self.s = (np.zeros(NCAR_MAX, dtype=np.int64), np.zeros(NCAR_MAX, dtype=np.int64))
+        self.written = np.zeros(NCAR_MAX, dtype=bool)
+
+
+# ----------------------------------------------------------------------------
+# Block model
+# ----------------------------------------------------------------------------
+def _newer(a, b):
+    """True when index a is newer than index b (16-bit wrap)."""
+    return 1 <= ((a - b) & 0xFFFF) <= 0x7FFF
+
+
+def _sat_add(value, increment):
+    return min(COUNTER_MAX, value + increment)
+
+
+def _parse_carriers(words):
+    w = np.asarray(words, dtype=np.int64)
+    pilot = (w >> 30) & 1
+    polarity = (w >> 29) & 1
+    re = (w >> 14) & 0x3FFF
+    im = w & 0x3FFF
+    re = np.where(re >= 0x2000, re - 0x4000, re)
+    im = np.where(im >= 0x2000, im - 0x4000, im)
+    return pilot, polarity, (re, im)
+
+
+def _parse_remote(words):
+    remote = _Remote()
+    inside = False
+    for word in words:
+        header = word >> 31
+        if not inside:
+            if header and header_type(word) == HDR_SYMBOL and remote.index is None:
+                remote.index = word & 0xFFFF
+                remote.symbol_words = 1
+                crc = crc16_words([word])
+                inside = True
+            else:
+                remote.stray += 1
+        elif not header:
+            remote.carriers.append(word)
+            remote.symbol_words += 1
+            crc = crc16_words([word], crc)
+        elif header_type(word) == HDR_CRC:
+            remote.crc_seen = True
+            remote.crc_ok = (word & 0xFFFF) == crc
+            remote.symbol_words += 1
+            inside = False
+        else:
+            remote.stray += 1
+    return remote
+
+
+class IcicModel:
+    """Untimed, bit-exact model of the block from reset.
+
+    run() takes the car_in words in order and the partner's symbols, and
+    returns every car_out word, every forwarded link word and a record per
+    symbol. Each run starts from reset.
+
+    Timing enters in three places, and the model fixes each one:
+
+    * The caller gives each remote give-up as RemoteSymbol.giveup_at. A
+      remote symbol without a CRC word is given up when its carriers run
+      out.
+    * A symbol's trailer (and the replies held for it) is taken as sent
+      when the first carrier of the second symbol after it is accepted,
+      because the store rule keeps ingest from writing that carrier before
+      then. The DRAIN marker in the input list says that every trailer
+      so far is out. A read is held for the last accepted symbol unless
+      that symbol's trailer is out, so the 8-per-symbol and 16-in-all
+      limits and the dropped-read count follow from these points.
+    * The outcome of a symbol (its CRC error, miss, dropped remote words
+      and history counts) reaches the registers when its trailer is sent.
+
+    A symbol still open at the end of the input gives no car_out word, and
+    the registers in the result are those after every other symbol.
+
+    Register reads are exact for ID, the writable registers, SYMBOLS,
+    HDR_ERRORS, READ_DROPS, PASS_MAX and NUM_MACS. CRC_ERRORS, MISSED,
+    LINK_DROPS and STATUS bits 0 and 1 are exact after a DRAIN marker, and
+    elsewhere lag as described above. LINK_DROPS counts the words of
+    discarded symbols, stray words, carriers beyond NCAR and the words
+    after a give-up (all words after the first giveup_at carriers), so it
+    can differ from the block by the few carriers that the receiver has
+    passed on when it gives up. STATUS bit 2 reads 0 and bit 3 follows
+    MODE bit 1.
+    """
+
+    def __init__(self, num_macs=10):
+        self.num_macs = num_macs
+        self.pass_max = pass_max(num_macs)
+
+    # ------------------------------------------------------------------------
+    # Input parsing, registers and read-back
+    # ------------------------------------------------------------------------
+    def _reset_registers(self):
+        return {
+            REG_NCAR:   NCAR_MAX,
+            REG_PASSES: self.pass_max,
+            REG_MODE:   0x0001,
+            REG_WINDOW: 0,
+            REG_THR1:   64,
+            REG_THR2:   256,
+            REG_THR3:   1024,
+            REG_TRACK:  0x0042,
+            REG_NOISE:  256,
+        }
+
+    def _context(self, registers, index, previous_master):
+        master = bool(registers[REG_MODE] & 1)
+        return Context(
+            index=index,
+            ncar=registers[REG_NCAR],
+            passes=min(registers[REG_PASSES], self.pass_max),
+            master=master,
+            link_en=bool(registers[REG_MODE] & 2),
+            role_change=previous_master is not None and master != previous_master,
+            win_ovr_en=bool(registers[REG_WINDOW] & 1),
+            win_ovr_sel=(registers[REG_WINDOW] >> 1) & 3,
+            thr1=registers[REG_THR1],
+            thr2=registers[REG_THR2],
+            thr3=registers[REG_THR3],
+            alpha=registers[REG_TRACK] & 0xF,
+            beta=(registers[REG_TRACK] >> 4) & 0xF,
+            noise=registers[REG_NOISE],
+        )
+
+    def _read_now(self, address, registers, count):
+        """Value of a read when it is accepted, or None for a symbol outcome."""
+        if address in registers:
+            return registers[address]
+        constant = {
+            REG_ID:         ID_VALUE,
+            REG_SYMBOLS:    count["symbols"],
+            REG_HDR_ERRORS: count["hdr_errors"],
+            REG_READ_DROPS: count["read_drops"],
+            REG_PASS_MAX:   self.pass_max,
+            REG_NUM_MACS:   self.num_macs & 0xFFFF,
+        }
+        if address in constant:
+            return constant[address]
+        if address in (REG_STATUS, REG_CRC_ERRORS, REG_MISSED, REG_LINK_DROPS):
+            return None
+        return 0
+
+    def _parse(self, local_words):
+        registers = self._reset_registers()
+        symbols = []
+        requests = []
+        plan = []
+        count = {"symbols": 0, "hdr_errors": 0, "read_drops": 0}
+        held = {}
+        state = {"open": None, "released": 0, "previous_master": None}
+
+        def release(upto):
+            if upto > state["released"]:
+                state["released"] = upto
+                for j in [j for j in held if j < upto]:
+                    del held[j]
+
+        def add_carrier(symbol, word):
+            symbol.words.append(word)
+            if len(symbol.words) == 1:
+                release(symbol.ordinal - 1)
+            if len(symbol.words) == symbol.ctx.ncar:
+                state["open"] = None
+
+        def hdr_error():
+            count["hdr_errors"] = _sat_add(count["hdr_errors"], 1)
+
+        for word in local_words:
+            current = state["open"]
+            if isinstance(word, Drain):
+                release(current.ordinal if current is not None else len(symbols))
+                continue
+            word = int(word) & 0xFFFFFFFF
+
+            # carriers
+            if not word >> 31:
+                if current is None:
+                    hdr_error()
+                else:
+                    add_carrier(current, word)
+                continue
+
+            kind = header_type(word)
+            address = (word >> 20) & 0xFF
+
+            # symbol start, completing a short symbol first
+            if kind == HDR_SYMBOL:
+                if current is not None:
+                    current.short = True
+                    hdr_error()
+                    while state["open"] is not None:
+                        add_carrier(current, 0)
+                ordinal = len(symbols)
+                ctx = self._context(registers, word & 0xFFFF, state["previous_master"])
+                state["previous_master"] = ctx.master
+                symbols.append(SymbolRecord(index=ctx.index, seq=ordinal & 3, ordinal=ordinal,
+                                            ctx=ctx, master=ctx.master, header_word=word))
+                state["open"] = symbols[-1]
+                count["symbols"] = (count["symbols"] + 1) & 0xFFFF
+                plan.append(("symbol", ordinal))
+
+            elif kind == HDR_WRITE:
+                if address in WRITE_MASK:
+                    value = word & WRITE_MASK[address]
+                    if address == REG_NCAR:
+                        value = min(max(value, NCAR_MIN), NCAR_MAX)
+                    registers[address] = value
+
+            # read: sent at once, held for the last symbol, or dropped
+            elif kind == HDR_READ:
+                request = _Request(address, self._read_now(address, registers, count),
+                                   state["released"], registers[REG_MODE])
+                latest = symbols[-1] if symbols else None
+                if latest is None or latest.ordinal < state["released"]:
+                    requests.append(request)
+                    plan.append(("reply", len(requests) - 1))
+                    continue
+                j = latest.ordinal
+                if held.get(j, 0) >= READS_PER_SYM or sum(held.values()) >= READ_QUEUE:
+                    count["read_drops"] = _sat_add(count["read_drops"], 1)
+                    latest.dropped_reads += 1
+                    continue
+                held[j] = held.get(j, 0) + 1
+                requests.append(request)
+                latest.replies.append(len(requests) - 1)
+
+            else:
+                hdr_error()
+
+        return symbols, requests, plan, registers, count, state["open"]
+
+    # ------------------------------------------------------------------------
+    # Pairing (block specification, section 5.1)
+    # ------------------------------------------------------------------------
+    def _pair(self, symbols, remote):
+        candidates = [j for j, s in enumerate(symbols) if s.ctx.master and s.ctx.link_en]
+        parsed = []
+        outcome = []
+        drops_at = {}
+        flush_at = []
+        p = 0
+        for n, partner in enumerate(remote):
+            parse = _parse_remote(partner.words)
+            parsed.append(parse)
+            at = candidates[p] if p < len(candidates) else None
+            if partner.flush_before:
+                flush_at.append(at)
+            if parse.stray:
+                drops_at[at] = drops_at.get(at, 0) + parse.stray
+            if parse.index is None:
+                outcome.append("none")
+                continue
+            while p < len(candidates) and _newer(parse.index, symbols[candidates[p]].index):
+                p += 1
+            if p < len(candidates) and symbols[candidates[p]].index == parse.index:
+                symbols[candidates[p]].paired = n
+                outcome.append("paired")
+                p += 1
+            elif p < len(candidates):
+                drops_at[candidates[p]] = drops_at.get(candidates[p], 0) + parse.symbol_words
+                outcome.append("discarded")
+            else:
+                outcome.append("held")
+        return parsed, outcome, drops_at, flush_at
+
+    # ------------------------------------------------------------------------
+    # Symbol processing
+    # ------------------------------------------------------------------------
+    def _branch(self, store, words, ncar, hist, ctx, metric_previous, record):
+        pilot, polarity, x = _parse_carriers(words)
+        win = select_window(ctx, metric_previous, hist)
+        g_old = (store.g[0][:ncar], store.g[1][:ncar])
+        s_old = (store.s[0][:ncar], store.s[1][:ncar])
+        if hist:
+            record.unwritten_reads += int(np.count_nonzero(~store.written[:ncar]))
+        g, s, metric = track(pilot, polarity, x, g_old, s_old, hist, ctx.alpha, ctx.beta)
+        store.g[0][:ncar] = g[0]
+        store.g[1][:ncar] = g[1]
+        store.s[0][:ncar] = s[0]
+        store.s[1][:ncar] = s[1]
+        store.written[:ncar] = True
+        y = (window(x[0], win), window(x[1], win))
+        return win, g, s, y, metric
+
+    def run(self, local_words, remote=None):
+        remote = list(remote or [])
+        symbols, requests, plan, registers, count, open_symbol = self._parse(local_words)
+        parsed, outcome, drops_at, flush_at = self._pair(symbols, remote)
+        done = [s for s in symbols if s is not open_symbol]
+
+        store_a = _Store()
+        store_b = _Store()
+        metric_a = 0
+        metric_b = 0
+        now = _Snapshot()
+        snapshots = []
+
+        for j, symbol in enumerate(done):
+            ctx = symbol.ctx
+            ncar = ctx.ncar
+            if ctx.role_change:
+                now.hist_a = 0
+                now.hist_b = 0
+            if j in flush_at:
+                now.hist_b = 0
+            now.link_drops = _sat_add(now.link_drops, drops_at.get(j, 0))
+            symbol.hist_a_before = now.hist_a
+            symbol.hist_b_before = now.hist_b
+
+            # branch A
+            win_a, g_a, s_a, y_a, metric_a = self._branch(
+                store_a, symbol.words, ncar, now.hist_a, ctx, metric_a, symbol)
+            symbol.win_a = win_a
+            symbol.metric_a = metric_a
+            symbol.g_a, symbol.s_a, symbol.y_a = g_a, s_a, y_a
+            now.hist_a = min(now.hist_a + 1, 2)
+
+            # remote branch use and give-up
+            partner = parsed[symbol.paired] if symbol.paired is not None else None
+            use = ctx.master and ctx.link_en and now.hist_b == 2
+            giveup_at = None
+            if partner is not None:
+                giveup_at = remote[symbol.paired].giveup_at
+                if giveup_at is None and not partner.crc_seen:
+                    giveup_at = min(len(partner.carriers), ncar)
+            elif use:
+                giveup_at = 0
+            first_local = ncar
+            if use and giveup_at is not None:
+                first_local = next((k for k in range(ncar) if min(k + 2, ncar - 1) >= giveup_at), ncar)
+            gave_up = giveup_at is not None
+            symbol.use_remote = use
+            symbol.giveup = first_local if gave_up else None
+
+            # branch B, completed with zero carriers
+            words_b = [0] * ncar
+            if partner is not None:
+                kept = min(len(partner.carriers), ncar)
+                if gave_up:
+                    kept = min(kept, giveup_at)
+                words_b[:kept] = partner.carriers[:kept]
+            win_b, g_b, s_b, y_b, metric_b = self._branch(
+                store_b, words_b, ncar, now.hist_b, ctx, metric_b, symbol)
+            symbol.win_b = win_b if partner is not None else 0
+            symbol.metric_b = metric_b
+            symbol.g_b, symbol.s_b, symbol.y_b = g_b, s_b, y_b
+
+            # solver and equalizer
+            if ctx.master:
+                remote_mask = np.zeros(ncar, dtype=bool)
+                if use:
+                    remote_mask[:first_local] = True
+                out_re, out_im, rel, taps = solve_symbol(
+                    g_a, s_a, win_a, y_a, g_b, s_b, win_b, y_b, remote_mask, ctx.noise, ctx.passes)
+                symbol.carriers = list(zip(out_re.tolist(), out_im.tolist(), rel.tolist()))
+                symbol.taps = taps
+                symbol.remote_used = bool(use and first_local > 0)
+
+            # symbol end
+            complete = partner is not None and len(partner.carriers) >= ncar
+            checked = partner is not None and partner.crc_seen and not gave_up
+            symbol.remote_late = gave_up
+            symbol.crc_good = bool(complete and checked and partner.crc_ok)
+            if checked and not partner.crc_ok:
+                now.crc_errors = _sat_add(now.crc_errors, 1)
+            if ctx.master and ctx.link_en and (partner is None or gave_up):
+                now.missed = _sat_add(now.missed, 1)
+            if partner is not None:
+                dropped = max(len(partner.carriers) - ncar, 0)
+                if gave_up:
+                    dropped = partner.symbol_words - 1 - min(len(partner.carriers), ncar, giveup_at)
+                now.link_drops = _sat_add(now.link_drops, dropped)
+            now.hist_b = min(now.hist_b + 1, 2) if symbol.crc_good else 0
+            symbol.hist_a_after = now.hist_a
+            symbol.hist_b_after = now.hist_b
+            snapshots.append(_Snapshot(**vars(now)))
+
+        # events past the last finished symbol
+        if len(done) in flush_at or None in flush_at:
+            now.hist_b = 0
+        for at, drops in drops_at.items():
+            if at is None or at >= len(done):
+                now.link_drops = _sat_add(now.link_drops, drops)
+
+        def status(snapshot, mode):
+            return (int(snapshot.hist_a == 2) | (int(snapshot.hist_b == 2) << 1)
+                    | (((mode >> 1) & 1) << 3))
+
+        def reply(request):
+            value = request.value
+            if value is None:
+                released = min(request.released, len(done))
+                snapshot = snapshots[released - 1] if released else _Snapshot()
+                value = {
+                    REG_STATUS:     status(snapshot, request.mode),
+                    REG_CRC_ERRORS: snapshot.crc_errors,
+                    REG_MISSED:     snapshot.missed,
+                    REG_LINK_DROPS: snapshot.link_drops,
+                }[request.address]
+            return (1, (OUT_READ << 28) | (request.address << 20) | (value & 0xFFFF), 0)
+
+        # car_out
+        out = []
+        for item, ref in plan:
+            if item == "reply":
+                out.append(reply(requests[ref]))
+                continue
+            symbol = symbols[ref]
+            if symbol is open_symbol:
+                break
+            out.append((1, (OUT_SYMBOL << 28) | (int(symbol.master) << 16) | symbol.index, 0))
+            for re, im, rel in symbol.carriers:
+                out.append((0, ((re & 0xFFFF) << 16) | (im & 0xFFFF), rel))
+            trailer = ((OUT_TRAILER << 28)
+                       | (min(symbol.dropped_reads, 15) << 24)
+                       | (int(symbol.remote_used) << 22)
+                       | (symbol.win_b << 20)
+                       | (symbol.win_a << 18)
+                       | (int(symbol.remote_late) << 17)
+                       | (int(symbol.crc_good) << 16)
+                       | symbol.index)
+            out.append((1, trailer, 0))
+            for index in symbol.replies:
+                out.append(reply(requests[index]))
+
+        # lnk_tx
+        tx = []
+        for symbol in symbols:
+            if not symbol.ctx.link_en:
+                continue
+            words = [symbol.header_word] + symbol.words
+            tx.extend(words)
+            if symbol is not open_symbol:
+                tx.append(crc_word(crc16_words(words)))
+
+        # registers after the pipeline has drained
+        final = {address: 0 for address in range(256)}
+        for address in final:
+            value = self._read_now(address, registers, count)
+            final[address] = value if value is not None else 0
+        final[REG_STATUS] = status(now, registers[REG_MODE])
+        final[REG_CRC_ERRORS] = now.crc_errors
+        final[REG_MISSED] = now.missed
+        final[REG_LINK_DROPS] = now.link_drops
+
+        return Result(out=out, tx=tx, symbols=done, registers=final,
+                      remote=outcome, open_symbol=open_symbol)

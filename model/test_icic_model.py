@@ -1,0 +1,500 @@
+# ============================================================================
+# test_icic_model.py
+# Arithmetic checks of the reference model
+# ============================================================================
+
+import re
+from pathlib import Path
+
+import numpy as np
+
+from model.icic_model import (
+    WIN_C0, WIN_C1, WIN_C2, WIN_LAMBDA, Context, ROW_COLUMNS, bitlen, conj16,
+    equalize, leakage, mrc, pass_max, pilot_measure, reciprocal, reliability,
+    rnd, run_passes, sat16, sat32, select_window, setup, solve_symbol, track,
+    window,
+)
+
+ROOT = Path(__file__).resolve().parent.parent
+
+
+def pair(re_values, im_values):
+    return (np.array(re_values, dtype=np.int64), np.array(im_values, dtype=np.int64))
+
+
+def grid(values):
+    """Complex pair shaped (2, 5, 1) from {(branch, d): (re, im)}."""
+    re_part = np.zeros((2, 5, 1), dtype=np.int64)
+    im_part = np.zeros((2, 5, 1), dtype=np.int64)
+    for (b, d), (x, y) in values.items():
+        re_part[b, d + 2, 0] = x
+        im_part[b, d + 2, 0] = y
+    return re_part, im_part
+
+
+def entry(rows, t, col):
+    for c, value in rows[t]:
+        if c == col:
+            return int(value[0][0]), int(value[1][0])
+    raise KeyError(col)
+
+
+def context(**kw):
+    base = dict(index=0, ncar=8, passes=0, master=True, link_en=False, role_change=False,
+                win_ovr_en=False, win_ovr_sel=0, thr1=64, thr2=256, thr3=1024,
+                alpha=2, beta=4, noise=256)
+    base.update(kw)
+    return Context(**base)
+
+
+# ----------------------------------------------------------------------------
+# Primitives
+# ----------------------------------------------------------------------------
+def test_saturation_limits():
+    assert sat16(40000) == 32767
+    assert sat16(-40000) == -32768
+    assert sat16(32767) == 32767
+    assert sat16(-32768) == -32768
+    assert sat32(1 << 31) == (1 << 31) - 1
+    assert sat32(-(1 << 31) - 5) == -(1 << 31)
+
+
+def test_rounding_half_up():
+    assert rnd(5, 1) == 3
+    assert rnd(-5, 1) == -2
+    assert rnd(6, 2) == 2
+    assert rnd(-6, 2) == -1
+    assert rnd(2047, 12) == 0
+    assert rnd(2048, 12) == 1
+    assert rnd(-2048, 12) == 0
+    assert rnd(-2049, 12) == -1
+
+
+def test_bitlen():
+    values = [0, 1, 2, 3, 255, 256, (1 << 33) - 1, 1 << 33]
+    assert bitlen(np.array(values)).tolist() == [0, 1, 2, 2, 8, 9, 33, 34]
+
+
+def test_conj_saturates_16_bit_part():
+    re_part, im_part = conj16(pair([5, -32768], [-32768, 7]))
+    assert re_part.tolist() == [5, -32768]
+    assert im_part.tolist() == [32767, -7]
+
+
+def test_pass_max_formula():
+    assert [pass_max(m) for m in (3, 9, 10, 14)] == [1, 3, 4, 5]
+    assert pass_max(2) == 0
+    assert pass_max(64) == 15
+
+
+# ----------------------------------------------------------------------------
+# Window
+# ----------------------------------------------------------------------------
+def test_window_tables_match_package():
+    text = (ROOT / "rtl" / "icic_pkg.sv").read_text()
+
+    def table(name):
+        body = re.search(rf"function automatic logic (?:signed )?\[15:0\] {name}\(.*?endfunction",
+                         text, re.S).group(0)
+        values = {}
+        for key, sign, number in re.findall(r"(2'd\d|default):\s+return (-?)16's?d(\d+);", body):
+            values[key] = int(number) * (-1 if sign else 1)
+        return [values.get(f"2'd{w}", values.get("default")) for w in range(4)]
+
+    assert table("win_c0") == list(WIN_C0)
+    assert table("win_c1") == list(WIN_C1)
+    assert table("win_c2") == list(WIN_C2)
+    assert table("win_lambda") == list(WIN_LAMBDA)
+
+
+def test_window_tables_match_specification():
+    assert WIN_C0 == (16384, 8847, 8192, 6881)
+    assert WIN_C1 == (0, -3768, -4096, -4096)
+    assert WIN_C2 == (0, 0, 0, 655)
+    assert WIN_LAMBDA == (2608, 1638, 1311, 983)
+
+
+def test_window_impulse():
+    x = [100, 0, 0, 0, 0, 0, 0, 0]
+    assert window(x, 0).tolist()[:3] == [400, 0, 0]
+    assert window(x, 1).tolist()[:3] == [216, -92, 0]
+    assert window(x, 2).tolist()[:3] == [200, -100, 0]
+    assert window(x, 3).tolist()[:4] == [168, -100, 16, 0]
+
+
+def test_window_edges_read_zero():
+    x = [0, 0, 0, 0, 0, 0, 0, 100]
+    assert window(x, 3).tolist()[-3:] == [16, -100, 168]
+
+
+def test_window_rounding_and_limit():
+    assert window([1, 0, 0, 0], 2).tolist()[:2] == [2, -1]
+    assert window([8192, 0, 0, 0], 0).tolist()[0] == 32767
+    assert window([-8192, 0, 0, 0], 0).tolist()[0] == -32768
+
+
+def test_window_selection():
+    ctx = context(thr1=10, thr2=20, thr3=30)
+    assert [select_window(ctx, m, 1) for m in (0, 9, 10, 19, 20, 29, 30, 65535)] == \
+        [0, 0, 1, 1, 2, 2, 3, 3]
+    assert select_window(ctx, 65535, 0) == 0
+    assert select_window(context(thr1=0), 0, 0) == 1
+    assert select_window(context(win_ovr_en=True, win_ovr_sel=3), 0, 0) == 3
+
+
+# ----------------------------------------------------------------------------
+# Tracker
+# ----------------------------------------------------------------------------
+PILOT    = [0, 1, 0, 1]
+POLARITY = [0, 0, 0, 1]
+SAMPLES  = pair([1, 100, 7, 10], [1, -50, 7, 20])
+STORED_G = pair([300] * 4, [0] * 4)
+STORED_S = pair([5] * 4, [-5] * 4)
+
+
+def test_pilot_measure():
+    assert pilot_measure([100, -8192, -8192], [0, 1, 0]).tolist() == [400, 32767, -32768]
+
+
+def test_tracker_history_0():
+    g, s, metric = track(PILOT, POLARITY, SAMPLES, STORED_G, STORED_S, 0, 2, 4)
+    assert g[0].tolist() == [0, 400, 400, -40]
+    assert g[1].tolist() == [0, -200, -200, -80]
+    assert s[0].tolist() == [0, 0, 0, 0]
+    assert s[1].tolist() == [0, 0, 0, 0]
+    assert metric == 0
+
+
+def test_tracker_history_1():
+    g, s, metric = track(PILOT, POLARITY, SAMPLES, STORED_G, STORED_S, 1, 2, 4)
+    assert g[0].tolist() == [305, 400, 400, -40]
+    assert g[1].tolist() == [-5, -200, -200, -80]
+    assert s[0].tolist() == [5, 100, 100, -340]
+    assert s[1].tolist() == [-5, -200, -200, -80]
+    assert metric == 2
+
+
+def test_tracker_history_2():
+    g, s, metric = track(PILOT, POLARITY, SAMPLES, STORED_G, STORED_S, 2, 2, 4)
+    assert g[0].tolist() == [305, 328, 328, 218]
+    assert g[1].tolist() == [-5, -54, -54, -24]
+    assert s[0].tolist() == [5, 10, 10, -17]
+    assert s[1].tolist() == [-5, -18, -18, -10]
+    assert metric == 0
+
+
+def test_tracker_saturation():
+    full = pair([32767], [32767])
+    g, s, _ = track([1], [0], pair([-8192], [-8192]), full, full, 2, 0, 0)
+    assert (g[0][0], s[0][0]) == (-32768, -32768)
+    g, s, _ = track([0], [0], pair([0], [0]), full, full, 1, 0, 0)
+    assert (g[0][0], s[0][0]) == (32767, 32767)
+
+
+def test_tracker_metric_limit():
+    n = 300
+    low = pair([-32768] * n, [-32768] * n)
+    g, s, metric = track([1] * n, [0] * n, pair([8191] * n, [8191] * n), low, low, 1, 0, 0)
+    assert s[0][0] == 32767
+    assert metric == 65535
+
+
+# ----------------------------------------------------------------------------
+# Solver setup
+# ----------------------------------------------------------------------------
+def test_leakage_term():
+    q = leakage(pair([16384, -16384, 100], [0, 1, -1]), 2608)
+    assert q[0].tolist() == [2608, -2608, 15]
+    assert q[1].tolist() == [0, 0, -1]
+
+
+def test_row_structure():
+    assert [len(row) for row in ROW_COLUMNS] == [4, 5, 6, 5, 4] * 2
+    assert ROW_COLUMNS[0] == [0, 1, 2, 5]
+    assert ROW_COLUMNS[2] == [0, 1, 2, 3, 4, 7]
+    assert ROW_COLUMNS[9] == [7, 8, 9, 4]
+
+
+def test_setup_unshifted():
+    g = grid({(0, -1): (3, 4), (0, 0): (10, -2), (0, 1): (5, 0), (1, 0): (6, 1)})
+    q = grid({(0, -2): (1, 1), (0, -1): (1, 2), (0, 0): (2, -1), (0, 1): (0, 3),
+              (0, 2): (-2, 0), (1, 0): (1, -1)})
+    rows, c, s = setup(g, q, 0)
+    assert s.tolist() == [0]
+
+    # diagonal
+    assert [entry(rows, t, t) for t in range(10)] == [
+        (16380, 0), (16349, 0), (16270, 0), (16341, 0), (16376, 0),
+        (16384, 0), (16384, 0), (16343, 0), (16384, 0), (16384, 0)]
+
+    # same-branch neighbours
+    assert entry(rows, 0, 1) == (-7, -1)
+    assert entry(rows, 0, 2) == (1, -3)
+    assert entry(rows, 1, 0) == (-7, 1)
+    assert entry(rows, 1, 2) == (-4, 11)
+    assert entry(rows, 1, 3) == (6, 3)
+    assert entry(rows, 2, 0) == (1, 3)
+    assert entry(rows, 2, 1) == (-4, -11)
+    assert entry(rows, 2, 3) == (-16, 25)
+    assert entry(rows, 2, 4) == (-4, -2)
+    assert entry(rows, 3, 1) == (6, -3)
+    assert entry(rows, 3, 2) == (-16, -25)
+    assert entry(rows, 3, 4) == (-10, 0)
+    assert entry(rows, 4, 2) == (-4, 2)
+    assert entry(rows, 4, 3) == (-10, 0)
+
+    # cross-branch
+    assert entry(rows, 2, 7) == (-64, -20)
+    assert entry(rows, 7, 2) == (-64, 20)
+    assert entry(rows, 0, 5) == (0, 0)
+
+    # offsets, shifted left by 13 and limited
+    assert [(int(v[0][0]), int(v[1][0])) for v in c] == [
+        (0, 0), (8192, -16384), (32767, 16384), (0, 24576), (0, 0),
+        (0, 0), (0, 0), (32767, -8192), (0, 0), (0, 0)]
+
+
+def test_setup_shifted_floor():
+    g = grid({(0, 0): (16000, -9), (0, 1): (8000, 0)})
+    q = grid({(0, -1): (-17, 9), (0, 0): (-3, 5)})
+    rows, c, s = setup(g, q, 65536)
+    assert s.tolist() == [16]
+    assert entry(rows, 2, 2) == (12477, 0)
+    assert entry(rows, 3, 3) == (15407, 0)
+    assert entry(rows, 1, 1) == (16383, 0)
+    assert entry(rows, 7, 7) == (16383, 0)
+    assert entry(rows, 2, 3) == (1, 1)
+    assert entry(rows, 3, 2) == (1, 0)
+    assert entry(rows, 2, 1) == (5, -2)
+    assert entry(rows, 1, 2) == (5, 3)
+    assert (int(c[1][0][0]), int(c[1][1][0])) == (-3, -2)
+    assert (int(c[2][0][0]), int(c[2][1][0])) == (2000, 1)
+    assert (int(c[3][0][0]), int(c[3][1][0])) == (0, 0)
+
+
+# ----------------------------------------------------------------------------
+# MRC taps and reciprocal
+# ----------------------------------------------------------------------------
+def test_reciprocal_corners():
+    r, length = reciprocal([0, 1, 1 << 20, (1 << 21) - 1, 65535 << 2, 1065536])
+    assert r.tolist() == [0, 65535, 65535, 32768, 32768, 64492]
+    assert length.tolist() == [0, 1, 21, 21, 18, 21]
+
+
+def test_mrc_single_branch():
+    taps = mrc(pair([16000], [0]), pair([0], [0]), 65536)
+    assert (taps[2][0][0], taps[2][1][0]) == (8386, 0)
+    assert all(int(taps[t][0][0]) == 0 and int(taps[t][1][0]) == 0 for t in range(10) if t != 2)
+
+
+def test_mrc_zero_denominator():
+    taps = mrc(pair([0], [0]), pair([0], [0]), 0)
+    assert all(int(taps[t][0][0]) == 0 and int(taps[t][1][0]) == 0 for t in range(10))
+
+
+def test_mrc_tiny_denominator():
+    taps = mrc(pair([1, 0], [0, 1]), pair([0, 0], [0, 0]), 0)
+    assert taps[2][0].tolist() == [32767, 0]
+    assert taps[2][1].tolist() == [0, -32768]
+
+
+def test_mrc_large_denominator():
+    low = pair([-32768], [-32768])
+    taps = mrc(low, low, 65535 << 8)
+    assert (taps[2][0][0], taps[2][1][0]) == (-1020, 1020)
+    assert (taps[7][0][0], taps[7][1][0]) == (-1020, 1020)
+
+
+# ----------------------------------------------------------------------------
+# Passes
+# ----------------------------------------------------------------------------
+def one(x, y):
+    return (np.array([x], dtype=np.int64), np.array([y], dtype=np.int64))
+
+
+def test_pass_row():
+    rows = [[] for _ in range(10)]
+    rows[0] = [(0, one(16000, 0)), (1, one(-300, 400)), (5, one(0, -1000))]
+    c = [one(0, 0) for _ in range(10)]
+    c[0] = one(100, -200)
+    c[3] = one(-7, 9)
+    taps = [one(0, 0) for _ in range(10)]
+    taps[0] = one(1000, 2000)
+    taps[1] = one(-500, 100)
+    taps[5] = one(30000, -30000)
+    new = run_passes(rows, c, taps, 1)
+    assert (new[0][0][0], new[0][1][0]) == (-748, -92)
+    assert (new[3][0][0], new[3][1][0]) == (-7, 9)
+    assert (new[1][0][0], new[1][1][0]) == (0, 0)
+
+
+def test_pass_saturates_in_column_order():
+    big = one(32767, 0)
+    rows = [[] for _ in range(10)]
+    rows[0] = [(0, big), (1, big), (2, one(-32768, 0)), (3, one(-32768, 0))]
+    c = [one(0, 0) for _ in range(10)]
+    c[0] = big
+    taps = [big for _ in range(10)]
+    new = run_passes(rows, c, taps, 1)
+    assert (new[0][0][0], new[0][1][0]) == (4, 0)
+
+
+def test_zero_passes_keep_mrc():
+    taps = [one(t, -t) for t in range(10)]
+    assert run_passes([[]] * 10, [one(0, 0)] * 10, taps, 0) is taps
+
+
+def test_mrc_is_fixed_point_of_flat_pass():
+    g = grid({(0, 0): (16000, 0)})
+    q = grid({})
+    rows, c, _ = setup(g, q, 65536)
+    taps = mrc(pair([16000], [0]), pair([0], [0]), 65536)
+    new = run_passes(rows, c, taps, 1)
+    assert (new[2][0][0], new[2][1][0]) == (8386, 0)
+
+
+# ----------------------------------------------------------------------------
+# Equalizer and reliability
+# ----------------------------------------------------------------------------
+def test_equalizer_sum():
+    taps = [one(0, 0) for _ in range(10)]
+    taps[1] = one(1000, -500)
+    taps[7] = one(-300, 200)
+    y = grid({(0, -1): (2000, 3000), (1, 0): (-1000, 500), (0, 0): (9999, 9999)})
+    out = equalize(taps, y)
+    assert (out[0][0], out[1][0]) == (113, 50)
+
+
+def test_equalizer_rounding():
+    taps = [one(0, 0) for _ in range(10)]
+    taps[2] = one(1, 0)
+    for acc, expected in ((16384, 1), (16383, 0), (-16384, 0), (-16385, -1)):
+        out = equalize(taps, grid({(0, 0): (acc, 0)}))
+        assert out[0][0] == expected
+
+
+def test_equalizer_saturates_in_tap_order():
+    big = one(32767, 0)
+    taps = [big, big, big, one(-32768, 0), one(-32768, 0)] + [one(0, 0)] * 5
+    y = grid({(0, d): (32767, 0) for d in range(-2, 3)})
+    out = equalize(taps, y)
+    assert out[0][0] == 2
+
+
+def test_reliability():
+    assert reliability(pair([1000, 32767], [1000, 32767]), pair([1000, 0], [0, 0])).tolist() == [2, 255]
+
+
+# ----------------------------------------------------------------------------
+# Local-only carriers and convergence
+# ----------------------------------------------------------------------------
+def test_local_only_carriers_ignore_branch_b():
+    rng = np.random.default_rng(7)
+    n = 12
+
+    def rand(scale):
+        return pair(rng.integers(-scale, scale, n), rng.integers(-scale, scale, n))
+
+    g_a, s_a, y_a = rand(12000), rand(4000), rand(20000)
+    g_b, s_b, y_b = rand(12000), rand(4000), rand(20000)
+    zero = pair([0] * n, [0] * n)
+    remote = np.arange(n) < 5
+    out = solve_symbol(g_a, s_a, 1, y_a, g_b, s_b, 2, y_b, remote, 256, 3)
+    local = solve_symbol(g_a, s_a, 1, y_a, zero, zero, 2, zero, np.zeros(n, bool), 256, 3)
+    assert out[0][5:].tolist() == local[0][5:].tolist()
+    assert out[1][5:].tolist() == local[1][5:].tolist()
+    assert out[0][:5].tolist() != local[0][:5].tolist()
+    for t in range(5, 10):
+        assert not np.any(out[3][t][0][5:]) and not np.any(out[3][t][1][5:])
+
+
+def leaky_channel(seed, n):
+    """Two branches of the leakage model with random gains and slopes."""
+    rng = np.random.default_rng(seed)
+    x = pair(rng.choice([-1, 1], n), rng.choice([-1, 1], n))
+    branches = []
+    for _ in range(2):
+        g = pair(rng.integers(-12000, 12000, n), rng.integers(-12000, 12000, n))
+        s = pair(rng.integers(-9000, 9000, n), rng.integers(-9000, 9000, n))
+        q = leakage(s, WIN_LAMBDA[0])
+        nxt = (np.append(x[0][1:], 0), np.append(x[1][1:], 0))
+        prv = (np.insert(x[0][:-1], 0, 0), np.insert(x[1][:-1], 0, 0))
+        diff = (nxt[0] - prv[0], nxt[1] - prv[1])
+        y = (g[0] * x[0] - g[1] * x[1] + q[0] * diff[0] - q[1] * diff[1],
+             g[0] * x[1] + g[1] * x[0] + q[0] * diff[1] + q[1] * diff[0])
+        branches.append((g, s, q, (sat16(y[0]), sat16(y[1]))))
+    return x, branches
+
+
+def residual(passes, seed=3, n=400):
+    """Mean squared error of the output against 4096*x."""
+    x, ((g_a, s_a, _, y_a), (g_b, s_b, _, y_b)) = leaky_channel(seed, n)
+    out = solve_symbol(g_a, s_a, 0, y_a, g_b, s_b, 0, y_b, np.ones(n, bool), 16, passes)
+    err = (out[0] - 4096 * x[0]) ** 2 + (out[1] - 4096 * x[1]) ** 2
+    return float(np.mean(err[3:-3]))
+
+
+def test_passes_reduce_interference():
+    errors = [residual(p) for p in (0, 1, 2, 4, 8)]
+    assert all(later < earlier for earlier, later in zip(errors, errors[1:]))
+    assert errors[-1] < 0.65 * errors[0]
+
+
+def float_taps(branches, k, n, sigma2, passes):
+    """Richardson step of section 3.3 in floating point for carrier k."""
+    g = [b[0][0] + 1j * b[0][1] for b in branches]
+    q = [b[2][0] + 1j * b[2][1] for b in branches]
+
+    def at(a, i):
+        return a[i] if 0 <= i < n else 0
+
+    def d_term(b, i):
+        return abs(at(g[b], i)) ** 2 + 2 * abs(at(q[b], i)) ** 2
+
+    def e_term(b, i):
+        return np.conj(at(g[b], i - 1)) * -at(q[b], i) + np.conj(at(q[b], i - 1)) * at(g[b], i)
+
+    def f_term(b, i):
+        return np.conj(at(q[b], i - 2)) * -at(q[b], i)
+
+    def x_term(i):
+        return np.conj(at(g[0], i)) * at(g[1], i) + 2 * np.conj(at(q[0], i)) * at(q[1], i)
+
+    big = max(d_term(0, k + m) + d_term(1, k + m) for m in range(-2, 3)) + sigma2
+    e_eff = max(int(big).bit_length() + 2, 14)
+    r = np.zeros((10, 10), complex)
+    p = np.zeros(10, complex)
+    for b in range(2):
+        for m in range(-2, 3):
+            t = 5 * b + m + 2
+            r[t, t] = d_term(b, k + m) + sigma2
+            if m < 2:
+                r[t, t + 1] = e_term(b, k + m + 1)
+                r[t + 1, t] = np.conj(e_term(b, k + m + 1))
+            if m < 1:
+                r[t, t + 2] = f_term(b, k + m + 2)
+                r[t + 2, t] = np.conj(f_term(b, k + m + 2))
+            r[t, 5 * (1 - b) + m + 2] = x_term(k + m) if b == 0 else np.conj(x_term(k + m))
+        p[5 * b + 1] = np.conj(at(q[b], k - 1))
+        p[5 * b + 2] = np.conj(g[b][k])
+        p[5 * b + 3] = -np.conj(at(q[b], k + 1))
+    den = abs(g[0][k]) ** 2 + abs(g[1][k]) ** 2 + sigma2
+    w = np.zeros(10, complex)
+    w[2] = np.conj(g[0][k]) * 2 ** 27 / den
+    w[7] = np.conj(g[1][k]) * 2 ** 27 / den
+    for _ in range(passes):
+        w = w - 2.0 ** -e_eff * (r @ w - p * 2 ** 27)
+    return w
+
+
+def test_passes_follow_floating_point_step():
+    n = 60
+    x, branches = leaky_channel(5, n)
+    (g_a, s_a, _, y_a), (g_b, s_b, _, y_b) = branches
+    for passes in (1, 4):
+        out = solve_symbol(g_a, s_a, 0, y_a, g_b, s_b, 0, y_b, np.ones(n, bool), 16, passes)
+        fixed = out[3]
+        for k in range(3, n - 3):
+            ref = float_taps(branches, k, n, 16 << 8, passes)
+            got = np.array([fixed[t][0][k] + 1j * fixed[t][1][k] for t in range(10)])
+            assert np.max(np.abs(got - ref)) <= 2 + 0.005 * np.max(np.abs(ref))

@@ -1,0 +1,253 @@
+# ============================================================================
+# test_link.py
+# Link CRC, forwarding and remote pairing of the model
+# ============================================================================
+
+import numpy as np
+
+from model.icic_model import (
+    DRAIN, REG_CRC_ERRORS, REG_LINK_DROPS, REG_MISSED, REG_MODE, REG_NCAR, REG_STATUS,
+    IcicModel, RemoteSymbol, carrier_word, crc16_bytes, crc16_words, crc_word,
+    read_word, symbol_word, with_crc, write_word,
+)
+
+NCAR = 8
+
+
+def body(index, seed, ncar=NCAR):
+    rng = np.random.default_rng(seed)
+    words = [symbol_word(index)]
+    for k in range(ncar):
+        words.append(carrier_word(int(rng.integers(-6000, 6000)), int(rng.integers(-6000, 6000)),
+                                  pilot=k % 3 == 0, polarity=bool(rng.integers(2))))
+    return words
+
+
+def local(indices, ncar=NCAR, mode=3):
+    words = [write_word(REG_NCAR, ncar), write_word(REG_MODE, mode)]
+    for i in indices:
+        words += body(i, i, ncar)
+    return words
+
+
+def remote(index, ncar=NCAR, **kw):
+    return RemoteSymbol(with_crc(body(index, 1000 + index, ncar)), **kw)
+
+
+def run(indices, remotes, ncar=NCAR):
+    return IcicModel().run(local(indices, ncar) + [DRAIN], remotes)
+
+
+def trailers(res):
+    return [data for hdr, data, _ in res.out if hdr and data >> 28 == 2]
+
+
+def carriers(res):
+    return [data for hdr, data, _ in res.out if not hdr]
+
+
+# ----------------------------------------------------------------------------
+# CRC
+# ----------------------------------------------------------------------------
+def bitwise_crc(data):
+    crc = 0xFFFF
+    for byte in data:
+        for bit in range(7, -1, -1):
+            top = (crc >> 15) ^ ((byte >> bit) & 1)
+            crc = (crc << 1) & 0xFFFF
+            if top:
+                crc ^= 0x1021
+    return crc
+
+
+def test_crc_check_value():
+    assert crc16_bytes(b"123456789") == 0x29B1
+    assert bitwise_crc(b"123456789") == 0x29B1
+    assert crc16_bytes(b"9", crc16_words([0x31323334, 0x35363738])) == 0x29B1
+
+
+def test_crc_words_match_bytes():
+    rng = np.random.default_rng(11)
+    for length in (1, 2, 7, 100):
+        words = [int(w) for w in rng.integers(0, 1 << 32, length, dtype=np.uint64)]
+        data = b"".join(w.to_bytes(4, "big") for w in words)
+        assert crc16_words(words) == crc16_bytes(data) == bitwise_crc(data)
+
+
+# ----------------------------------------------------------------------------
+# Forwarding
+# ----------------------------------------------------------------------------
+def test_forwarded_words():
+    first = body(4, 4)
+    first[0] |= 0x000F0000
+    words = [write_word(REG_NCAR, NCAR), write_word(REG_MODE, 3)] + first[:3]
+    words += [write_word(REG_MODE, 1), read_word(REG_MODE)] + first[3:]
+    words += body(5, 5) + [write_word(REG_MODE, 2)] + body(6, 6)
+    res = IcicModel().run(words)
+    third = body(6, 6)
+    assert res.tx == first + [crc_word(crc16_words(first))] + third + [crc_word(crc16_words(third))]
+    assert res.tx[NCAR + 1] >> 16 == 0xC000
+
+
+# ----------------------------------------------------------------------------
+# Pairing
+# ----------------------------------------------------------------------------
+def test_older_remote_discarded():
+    res = run([10, 11, 12], [remote(9), remote(10), remote(11), remote(12)])
+    assert res.remote == ["discarded", "paired", "paired", "paired"]
+    assert [s.paired for s in res.symbols] == [1, 2, 3]
+    assert [s.hist_b_after for s in res.symbols] == [1, 2, 2]
+    assert res.symbols[2].remote_used
+    assert res.registers[REG_LINK_DROPS] == NCAR + 2
+    assert res.registers[REG_MISSED] == 0
+
+
+def test_newer_remote_waits():
+    res = run([10, 11, 12], [remote(11), remote(12)])
+    assert res.remote == ["paired", "paired"]
+    assert [s.paired for s in res.symbols] == [None, 0, 1]
+    assert res.registers[REG_MISSED] == 1
+    assert [(t >> 16) & 1 for t in trailers(res)] == [0, 1, 1]
+
+
+def test_remote_without_local_symbol_discarded():
+    res = run([5, 7], [remote(6), remote(7)])
+    assert res.remote == ["discarded", "paired"]
+    assert [s.paired for s in res.symbols] == [None, 1]
+    assert res.registers[REG_MISSED] == 1
+
+
+def test_index_wraps():
+    res = run([65535, 0], [remote(65534), remote(65535), remote(0)])
+    assert res.remote == ["discarded", "paired", "paired"]
+    res = run([65535, 0, 1], [remote(0), remote(65535), remote(1)])
+    assert res.remote == ["paired", "discarded", "paired"]
+    assert [s.paired for s in res.symbols] == [None, 0, 2]
+
+
+def test_only_master_symbols_with_link_pair():
+    words = local([5], mode=1) + [write_word(REG_MODE, 2)] + body(6, 6) + [write_word(REG_MODE, 3)]
+    words += body(7, 7)
+    res = IcicModel().run(words, [remote(5), remote(6), remote(7)])
+    assert res.remote == ["discarded", "discarded", "paired"]
+    assert res.registers[REG_MISSED] == 0
+
+
+def test_late_remote_given_up_and_pairing_resumes():
+    indices = list(range(6))
+    late = [remote(i, giveup_at=0 if i == 2 else None) for i in indices]
+    res = run(indices, late)
+    assert [s.hist_b_before for s in res.symbols] == [0, 1, 2, 0, 1, 2]
+    assert [s.use_remote for s in res.symbols] == [False, False, True, False, False, True]
+    assert [s.paired for s in res.symbols] == indices
+    given_up = res.symbols[2]
+    assert given_up.giveup == 0 and given_up.remote_late
+    assert not given_up.remote_used and not given_up.crc_good
+    for t in range(5, 10):
+        assert not np.any(given_up.taps[t][0]) and not np.any(given_up.taps[t][1])
+    assert res.symbols[3].crc_good and res.symbols[5].remote_used
+    assert [(t >> 17) & 1 for t in trailers(res)] == [0, 0, 1, 0, 0, 0]
+    assert res.registers[REG_MISSED] == 1
+    assert res.registers[REG_LINK_DROPS] == NCAR + 1
+    assert res.registers[REG_CRC_ERRORS] == 0
+
+    missing = run(indices, [remote(i) for i in indices if i != 2])
+    assert carriers(missing) == carriers(res)
+
+
+def test_crc_failure_clears_history():
+    remotes = [remote(i) for i in range(6)]
+    remotes[2].words[-1] ^= 1
+    res = run(range(6), remotes)
+    assert [s.hist_b_after for s in res.symbols] == [1, 2, 0, 1, 2, 2]
+    assert [s.remote_used for s in res.symbols] == [False, False, True, False, False, True]
+    assert [(t >> 16) & 1 for t in trailers(res)] == [1, 1, 0, 1, 1, 1]
+    assert res.registers[REG_CRC_ERRORS] == 1
+    assert res.registers[REG_MISSED] == 0
+
+
+def test_giveup_mid_symbol():
+    ncar = 16
+    remotes = [remote(i, ncar) for i in range(3)]
+    remotes[2].giveup_at = 5
+    res = run(range(3), remotes, ncar)
+    cut = res.symbols[2]
+    assert cut.giveup == 3 and cut.remote_used and cut.remote_late
+    assert res.registers[REG_LINK_DROPS] == ncar - 5 + 1
+
+    remotes[2].giveup_at = 0
+    early = run(range(3), remotes, ncar)
+    assert early.symbols[2].carriers[3:] == cut.carriers[3:]
+    assert early.symbols[2].carriers[:3] != cut.carriers[:3]
+
+
+def test_giveup_waiting_for_crc():
+    remotes = [remote(i) for i in range(4)]
+    remotes[2].giveup_at = NCAR
+    res = run(range(4), remotes)
+    end = res.symbols[2]
+    assert end.giveup == NCAR and end.remote_used and end.remote_late and not end.crc_good
+    assert res.symbols[3].hist_b_before == 0
+    assert res.registers[REG_LINK_DROPS] == 1
+    assert res.registers[REG_MISSED] == 1
+
+    complete = run(range(4), [remote(i) for i in range(4)])
+    assert complete.symbols[2].carriers == end.carriers
+
+
+def test_missing_crc_word_is_given_up():
+    remotes = [remote(i) for i in range(3)]
+    remotes[2].words.pop()
+    res = run(range(3), remotes)
+    assert res.symbols[2].remote_late and res.symbols[2].giveup == NCAR
+    assert res.registers[REG_CRC_ERRORS] == 0
+
+
+def test_giveup_on_symbol_not_using_remote():
+    res = run(range(2), [remote(0, giveup_at=NCAR), remote(1)])
+    first = res.symbols[0]
+    assert not first.use_remote and first.remote_late and not first.remote_used
+    assert [s.hist_b_after for s in res.symbols] == [0, 1]
+    assert res.registers[REG_MISSED] == 1
+
+
+def test_short_remote_symbol():
+    remotes = [remote(i) for i in range(4)]
+    remotes[2] = RemoteSymbol(with_crc(body(2, 1002)[:6]))
+    res = run(range(4), remotes)
+    short = res.symbols[2]
+    assert short.remote_used and not short.crc_good and not short.remote_late
+    assert short.hist_b_after == 0
+    assert res.registers[REG_CRC_ERRORS] == 0
+    assert (short.y_b[0][7], short.y_b[1][7]) == (0, 0)
+
+
+def test_remote_carriers_beyond_ncar():
+    remotes = [RemoteSymbol(with_crc(body(0, 1000, NCAR + 2)))]
+    res = run([0], remotes)
+    assert res.symbols[0].crc_good
+    assert res.registers[REG_LINK_DROPS] == 2
+
+
+def test_stray_remote_words():
+    words = [carrier_word(1, 1)] + with_crc(body(0, 1000)) + [carrier_word(2, 2), (1 << 31) | (5 << 28)]
+    res = run([0], [RemoteSymbol(words)])
+    assert res.symbols[0].crc_good
+    assert res.registers[REG_LINK_DROPS] == 3
+
+
+def test_flush_clears_history():
+    remotes = [remote(i) for i in range(4)]
+    remotes[2].flush_before = True
+    res = run(range(4), remotes)
+    assert [s.hist_b_before for s in res.symbols] == [0, 1, 0, 1]
+    assert not res.symbols[2].use_remote and res.symbols[2].crc_good
+
+
+def test_link_counters_read_after_drain():
+    remotes = [remote(i) for i in range(3)]
+    remotes[1].words[-1] ^= 1
+    words = local(range(3)) + [DRAIN] + [read_word(a) for a in (REG_CRC_ERRORS, REG_MISSED, REG_LINK_DROPS, REG_STATUS)]
+    res = IcicModel().run(words, remotes + [remote(9)])
+    values = [data & 0xFFFF for hdr, data, _ in res.out if hdr and data >> 28 == 3]
+    assert values == [1, 0, 0, 1 | 8]
