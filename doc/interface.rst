@@ -154,7 +154,7 @@ symbol. MODE bit 1 as it stands also starts and stops the transmitter.
 Each direction has eight data lanes and a frame lane, sampled on both edges
 of the forwarded clock. One beat is the value of the lanes between two
 edges. A 32-bit word takes four beats, bits 31:24 first and bits 7:0 last.
-The first beat of a word follows a rising edge of the forwarded clock. The
+The first beat of a word is captured by a rising edge of the forwarded clock. The
 frame lane is high on the first two beats of a word and low on the last two
 and on idle beats. The transmitter sends words and idle pairs of beats, so
 a receiver finds a word start at a rising-edge beat with the frame lane high.
@@ -177,7 +177,12 @@ lnk_tx_clk.
 
 The receiver takes a word at a rising-edge beat with the frame lane high,
 followed by a falling-edge beat with it high and two beats with it low.
-Any other sequence drops the partial word and counts it in LINK_DROPS. A
+Any other sequence drops the partial word and counts it in LINK_DROPS. The
+receiver leaves its reset two rising edges of lnk_rx_clk after
+lnk_rx_rst_n rises, and lnk_rx_rst_n must stay low for at least two
+clk_core cycles so that the flush is seen. After every start from a
+stopped clock the transmitter sends two idle pairs of beats before its
+first word, so that the partner's reset synchronizer has released. A
 word that finds the RX FIFO full is dropped and counted. Pairing and the
 remote deadline follow the block specification (ETAWAH-ICIC inter-carrier
 interference canceller, section 5).

@@ -147,20 +147,36 @@ and ``m = min(65535, sum >> 8)``.
 3.3 Solver setup
 ----------------
 
-For each branch b and position i the solver forms the leakage term
-``q[b,i] = (lambda(w_b) * S[b,i]) >> 14`` for each part, with the window
-w_b that branch b uses in this symbol, and takes ``g[b,i] = G[b,i]``. The
-noise term is ``sigma2 = NOISE << 8`` (unsigned). From these (all exact)::
+The solver models each windowed sample as a sum over three transmitted
+carriers, ``Y[b,i] = a[b,i,-1]*x[i-1] + a[b,i,0]*x[i] + a[b,i,+1]*x[i+1]``.
+The coefficients hold the window's own spreading of the gains (c0 and c1 of
+the window w_b that branch b uses in this symbol) and the first-order
+Doppler leakage q of the slope, reduced by the window's lambda. The
+window's c2 term is left out of the model. With ``g[b,i] = G[b,i]``, the
+noise term ``sigma2 = NOISE << 8`` (unsigned), and each part taken
+separately::
 
-    D[b,i] = |g[b,i]|^2 + 2*|q[b,i]|^2
-    E[b,i] = conj(g[b,i-1]) * (-q[b,i]) + conj(q[b,i-1]) * g[b,i]
-    F[b,i] = conj(q[b,i-2]) * (-q[b,i])
-    X[i]   = conj(g[A,i]) * g[B,i] + 2 * conj(q[A,i]) * q[B,i]
+    q[b,i]    = (lambda(w_b) * S[b,i]) >> 14
+    a[b,i,0]  = (c0(w_b) * g[b,i]) >> 14
+    a[b,i,+1] = ((c1(w_b) * g[b,i+1]) >> 14) + q[b,i]
+    a[b,i,-1] = ((c1(w_b) * g[b,i-1]) >> 14) - q[b,i]
+
+g is zero at positions outside 0 to NCAR-1, and every a of such a position
+is zero. The entries of the normal equations follow exactly::
+
+    D[b,i] = |a[b,i,-1]|^2 + |a[b,i,0]|^2 + |a[b,i,+1]|^2
+    E[b,i] = conj(a[b,i-1,0]) * a[b,i,-1] + conj(a[b,i-1,+1]) * a[b,i,0]
+    F[b,i] = conj(a[b,i-2,+1]) * a[b,i,-1]
+    X[i]   = conj(a[A,i,-1]) * a[B,i,-1] + conj(a[A,i,0]) * a[B,i,0]
+             + conj(a[A,i,+1]) * a[B,i,+1]
+
+E[b,i] is the entry R(i-1, i), F[b,i] the entry R(i-2, i) and X[i] the
+cross-branch entry at position i.
 
 For carrier k the step exponent is::
 
     L     = bitlen(max over i = k-2..k+2 of (D[A,i] + D[B,i]) + sigma2)
-    e     = L + 2
+    e     = L + 1
     s     = max(e - 14, 0)
     e_eff = s + 14
 
@@ -187,17 +203,17 @@ entries for m = -2..2 in each branch, 48 in all. The offset vector is
 ``c[t] = sat16(p[t] << (27 - e_eff))``, or ``sat16(p[t] >> (e_eff - 27))``
 where e_eff > 27, part by part, with::
 
-    p[b, 0]  = conj(g[b,k])
-    p[b, -1] = conj(q[b,k-1])
-    p[b, +1] = -conj(q[b,k+1])
+    p[b, 0]  = conj(a[b,k,0])
+    p[b, -1] = conj(a[b,k-1,+1])
+    p[b, +1] = conj(a[b,k+1,-1])
     p[b, +-2] = 0
 
 This is a Richardson step ``w' = w - mu*(R*w - p*2^27)`` on the normal
-equations of the leakage model ``Y[b,i] = g[b,i]*x[i] + q[b,i]*(x[i+1] -
-x[i-1])``, with mu = 2^-e_eff. The same-branch terms with |m' - m| <= 2 are
-exact, and the cross-branch terms are kept at equal m only. The step mu
-keeps mu times the largest eigenvalue of R below 1/2, so the passes
-converge.
+equations of the model above, with mu = 2^-e_eff. The same-branch terms
+with |m' - m| <= 2 are exact, and the cross-branch terms are kept at equal
+m only. A row sum of |R| is at most about 2.7 times its diagonal for the
+Hann window, so mu times the largest eigenvalue of R stays below 1.4, and
+the passes converge.
 
 3.4 MRC taps
 ------------
@@ -205,13 +221,13 @@ converge.
 The starting taps of carrier k are zero except the centre tap of each
 branch::
 
-    den  = |g[A,k]|^2 + |g[B,k]|^2 + sigma2          (unsigned)
+    den  = |a[A,k,0]|^2 + |a[B,k,0]|^2 + sigma2      (unsigned)
     L    = bitlen(den)
     d16  = (den << (34 - L)) >> 18                    (16 bits, top bit set)
     r    = min(floor(2^31 / d16), 65535)
     sh   = L - 12
-    w[b,0] = sat16(rnd(conj(g[b,k]) * r, sh))         sh > 0
-    w[b,0] = sat16((conj(g[b,k]) * r) << -sh)         sh <= 0
+    w[b,0] = sat16(rnd(conj(a[b,k,0]) * r, sh))       sh > 0
+    w[b,0] = sat16((conj(a[b,k,0]) * r) << -sh)       sh <= 0
 
 For den = 0 every tap is zero.
 
@@ -260,21 +276,25 @@ reads taps of pass p only. The tap that row 0 of pass p+1 needs last
 starts, which is more than the unit's pipeline latency. The unit therefore
 never waits between passes.
 
-With M = NUM_MACS and P passes the array needs 48*P/M cycles per carrier.
-The pass maximum is the largest P with ``P*48*2809/M + 1500 <= 56133``,
-where 1,500 cycles cover the pipeline fill and drain of a symbol.
+With M = NUM_MACS and P passes, and one cycle for a unit to load its next
+carrier, the array needs (48*P + 1)/M cycles per carrier. The pass maximum
+is the largest P with ``P*48*2809/M + 1500 <= 56133``, where 1,500 cycles
+cover the pipeline fill and drain of a symbol. The table gives the steady
+state for a symbol of 2,809 carriers, from the schedule model
+(model/schedule.py) with a pipeline latency of four cycles.
 
 ==========  =========  ==================  =================
 NUM_MACS    P max      Cycles per carrier  Cycles per symbol
 ==========  =========  ==================  =================
-3           1          16.0                44,944
-9           3          16.0                44,944
-10          4          19.2                53,933
-14          5          17.1                48,161
+3           1          16.3                45,913
+9           3          16.1                45,385
+10          4          19.3                54,387
+14          5          17.2                48,578
 ==========  =========  ==================  =================
 
-The setup (section 3.3) for one carrier takes at most 16 cycles, so it
-never limits the array.
+The setup (section 3.3) takes at most 16 cycles per carrier. It limits the
+array only where (48*P + 1)/M is shorter, which happens when PASSES is set
+below the pass maximum.
 
 5 Remote branch
 ===============
@@ -283,8 +303,8 @@ never limits the array.
 -----------
 
 Local and remote symbols are paired by the symbol index in their headers.
-The receiver compares each remote header with the local symbols that ingest
-has accepted and the solver has not finished. A remote symbol with the
+The receiver compares each remote header with the local master symbols with
+link_en set that ingest has accepted and the solver has not finished. A remote symbol with the
 index of such a symbol is paired with it. A remote symbol whose index is
 older than all of them is discarded with its words. A remote symbol whose
 index is newer than all of them is held in the RX FIFO until ingest accepts
@@ -318,10 +338,13 @@ can rise.
 -----------------
 
 Each branch has a history count h of 0, 1 or 2. The count of branch A is
-cleared by rst_n and by a role change, and rises by one (up to 2) when
-tracker A completes a symbol. The count of branch B is cleared by rst_n, by
+cleared by rst_n and by a symbol whose role or NCAR differs from the
+previous symbol's, and rises by one (up to 2) when tracker A completes a
+symbol. The second rule keeps a symbol that grows NCAR from reading
+coefficient store positions that the previous symbol never wrote. The count of branch B is cleared by rst_n, by
 lnk_rx_rst_n, by a CRC failure of a paired symbol, by a symbol that ends
-without a complete paired remote symbol, by a give-up and by a role change.
+without a complete paired remote symbol, by a give-up and by a symbol whose
+role or NCAR differs from the previous symbol's.
 It rises by one (up to 2) at the end of a symbol whose paired remote symbol
 was complete, passed its CRC and was not given up. The STATUS register shows
 both counts at 2 as "history valid".
@@ -408,8 +431,12 @@ chains, and no chain ends on a synchronizer's first stage.
 
 Every accepted symbol start gets the next two-bit sequence number s and a
 context slot of that number in u_cfg (``ctx_q[s]``, ``ctx_valid[s]``).
-Ingest takes a slot only while it is free, and out_port frees it after the
-symbol's trailer and read-back words. Every unit takes the symbols in
+Ingest takes a slot only while it and the slot after it are free, so at
+most three symbols are held at once, and out_port frees a slot after the
+symbol's trailer and read-back words. With all four slots in use, a
+skipped slave symbol could let a producer report the same two-bit number
+as the symbol still in the equalizer. The index of a symbol start reaches
+u_cfg on reg_wdata together with ctx_push. Every unit takes the symbols in
 sequence order, a slave symbol included (which the solver and the
 equalizer skip in one cycle).
 
