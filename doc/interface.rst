@@ -134,7 +134,8 @@ Address  Name         Type  Reset    Function
                                      bit 2 receiver flush active, bit 3 transmitter running
 0x11     SYMBOLS      RO    0        Symbol starts accepted, wraps at 16 bits
 0x12     CRC_ERRORS   RO    0        Paired remote symbols with a CRC mismatch, saturating
-0x13     MISSED       RO    0        Symbols that gave up or lacked their remote symbol, saturating
+0x13     MISSED       RO    0        Remote-enabled symbols that gave up or ended without a complete
+                                     paired remote symbol, saturating
 0x14     LINK_DROPS   RO    0        Remote words dropped, saturating
 0x15     HDR_ERRORS   RO    0        Stray carriers, short symbols and unknown headers, saturating
 0x16     READ_DROPS   RO    0        Read requests dropped for a full reply queue, saturating
@@ -209,8 +210,9 @@ Several reads in one symbol                    Up to 8 replies are held per symb
 Read-back against carriers on car_out          Read-back words never stand inside a symbol (between a header
                                                and its trailer).
 Local against remote symbol                    Paired by index (block specification, section 5).
-Remote symbol late, missing or wrong index     The symbol waits at most 2,500 cycles in all, then goes on
-                                               local-only; later symbols pair by index again.
+Remote symbol late, missing or wrong index     The remote branch may trail the local one by about 2,500
+                                               cycles (125 carriers); beyond that the symbol goes on
+                                               local-only, and later symbols pair by index again.
 rst_n against traffic                          car_in_ready is low; the words in flight are lost; after the
                                                release the first accepted word is taken as usual.
 lnk_rx_rst_n against traffic                   Link words are dropped; the remote symbol in progress is given

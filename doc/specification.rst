@@ -17,7 +17,8 @@ the link is enabled. The copy configured as master also receives the
 partner's carriers as branch B, windows and tracks both branches, and solves
 ten complex taps per carrier over both branches and the neighbours k-2 to
 k+2. The copy configured as slave forwards its carriers and keeps its
-canceller idle.
+canceller idle: a slave symbol reaches neither the windows nor the trackers,
+and its trailer reports windows 0.
 
 The block is one flat level on IHP SG13G2 at 108 MHz with twelve SRAM macros.
 Port names, word formats, registers and ordering rules are given in the
@@ -307,8 +308,9 @@ The receiver compares each remote header with the local master symbols with
 link_en set that ingest has accepted and the solver has not finished. A remote symbol with the
 index of such a symbol is paired with it. A remote symbol whose index is
 older than all of them is discarded with its words. A remote symbol whose
-index is newer than all of them is held in the RX FIFO until ingest accepts
-the local header with that index. Remote words outside a symbol are
+index is newer than all of them, or that arrives while there is no such
+local symbol, is held in the RX FIFO until ingest accepts a local header
+that decides it. Remote words outside a symbol are
 dropped. Remote carriers beyond the local NCAR are dropped, and a remote
 symbol with fewer carriers than NCAR is incomplete.
 
@@ -325,14 +327,19 @@ Symbol s uses the remote branch when its context has master and link_en
 set and the history count of branch B is 2 when the solver starts s.
 Carrier k of such a symbol waits until remote carriers up to min(k+2,
 NCAR-1) are in the stores of branch B, and the symbol's end waits for the
-remote CRC result. All these waits of one symbol share a budget of 2,500
-cycles. When the budget is spent the solver gives up the remote branch: the
-carrier it was waiting for and every later carrier of the symbol are
-local-only, and the receiver drops the rest of that remote symbol. A symbol
-that does not use the remote branch never waits for remote carriers. Its
-end waits, within the same budget, for the CRC result of a remote symbol
-that is paired with it and already streaming, so that the history count
-can rise.
+remote CRC result. The solver gives up the remote branch of the symbol
+when, while it waits for remote data, the stores of branch A hold 125 or
+more carriers of the symbol beyond those of branch B (about 2,500 cycles
+at the shortest-guard carrier rate), or when a single wait has lasted 2,500
+cycles. The carrier it was waiting for and every later carrier of the
+symbol are then local-only, and the receiver drops the rest of that remote
+symbol. The remote branch may therefore trail the local branch by about
+2,500 cycles in all, however the waits fall, and a steady remote lag below
+that costs nothing: the solver, which needs 19.3 cycles per carrier, only
+idles until each remote carrier arrives. A symbol that does not use the
+remote branch never waits for remote carriers. Its end waits, by the same
+single-wait limit, for the CRC result of a remote symbol that is paired
+with it and already streaming, so that the history count can rise.
 
 5.3 History count
 -----------------

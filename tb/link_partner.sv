@@ -1,0 +1,208 @@
+// ============================================================================
+// link_partner.sv
+// Partner die's link transmitter for the testbench
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module link_partner (
+  input  logic       clk_core,
+  input  logic       released,
+  input  longint     cycle,
+  input  int         accepted,
+  output logic       lnk_rx_clk,
+  output logic [7:0] lnk_rx_d,
+  output logic       lnk_rx_frame,
+  output logic       lnk_rx_rst_n,
+  output logic       done,
+  output int         position,
+  output int         errors
+);
+
+  localparam int ENTRIES = 16384;
+
+  // Entries: [95:92] op, [91:72] sync word, [71:52] delay, [51:32] parameter, [31:0] word
+  localparam logic [3:0]  LINK_WORD  = 4'h0;
+  localparam logic [3:0]  LINK_STOP  = 4'h1;
+  localparam logic [3:0]  LINK_RESET = 4'h2;
+  localparam logic [3:0]  LINK_CLOCK = 4'h3;
+  localparam logic [3:0]  LINK_END   = 4'hF;
+  localparam logic [19:0] NO_SYNC    = 20'hFFFFF;
+
+  // 27 MHz forwarded clock: each half period is two quarters of 9.259 ns, one
+  // of them 1 ps longer on the low half, so that a period is 37.037 ns.
+  localparam real QUARTER      = 9.259;
+  localparam real QUARTER_LONG = 9.260;
+  localparam real RESET_OFFSET = 2.0;
+  localparam real START_OFFSET = 3.7;
+
+  localparam int RESET_NONE    = 0;
+  localparam int RESET_ASSERT  = 1;
+  localparam int RESET_RELEASE = 2;
+
+  logic [95:0] mem [ENTRIES];
+  longint      accept_cycle [ENTRIES];
+  int          count;
+  int          index;
+  logic [7:0]  junk;
+  string       test_name;
+
+  // --------------------------------------------------------------------------
+  // Local words taken on car_in, for the partner's schedule
+  // --------------------------------------------------------------------------
+  always @(accepted) begin
+    if (accepted > 0) begin
+      accept_cycle[accepted - 1] = cycle;
+    end
+  end
+
+  // An entry is due once its local word has been taken and the delay has passed
+  function automatic logic is_due(input logic [95:0] entry);
+    int     sync;
+    longint delay;
+
+    if (entry[91:72] == NO_SYNC) begin
+      return 1'b1;
+    end
+    sync  = int'(entry[91:72]);
+    delay = longint'(entry[71:52]);
+    return accepted > sync && cycle >= accept_cycle[sync] + delay;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Beats
+  // --------------------------------------------------------------------------
+  // One beat starts at a clock edge, drives the lanes a quarter period later
+  // and ends with the next edge. A reset of the receiver may change 2 ns after
+  // the starting edge.
+  task automatic beat(input logic [7:0] data, input logic frame, input int reset_action);
+    if (reset_action != RESET_NONE) begin
+      #(RESET_OFFSET);
+      lnk_rx_rst_n = (reset_action == RESET_RELEASE);
+      #(QUARTER - RESET_OFFSET);
+    end else begin
+      #(QUARTER);
+    end
+    lnk_rx_d     = data;
+    lnk_rx_frame = frame;
+    #(lnk_rx_clk ? QUARTER : QUARTER_LONG);
+    lnk_rx_clk = ~lnk_rx_clk;
+  endtask
+
+  task automatic idle_pair();
+    repeat (2) begin
+      junk = {junk[6:0], junk[7] ^ junk[5] ^ junk[4] ^ junk[3]};
+      beat(junk, 1'b0, RESET_NONE);
+    end
+  endtask
+
+  // Words and idle pairs start on a falling edge, so that a word's first beat
+  // is captured by the rising edge: bits 31:24 first, frame high on two beats.
+  task automatic send_word(input logic [31:0] word, input logic [3:0] frames, input int reset_action);
+    beat(word[31:24], frames[3], reset_action);
+    beat(word[23:16], frames[2], RESET_NONE);
+    beat(word[15:8],  frames[1], RESET_NONE);
+    beat(word[7:0],   frames[0], RESET_NONE);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Schedule
+  // --------------------------------------------------------------------------
+  initial begin : transmit
+    logic [95:0] entry;
+    logic        running;
+
+    lnk_rx_clk   = 1'b0;
+    lnk_rx_d     = 8'h00;
+    lnk_rx_frame = 1'b0;
+    lnk_rx_rst_n = 1'b1;
+    done         = 1'b0;
+    position     = 0;
+    errors       = 0;
+    junk         = 8'h5A;
+    running      = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    #1.0;
+    lnk_rx_rst_n = 1'b0;
+    $readmemh({"tests/cases/", test_name, "_link.hex"}, mem);
+    count = int'(mem[0][31:0]);
+    if ($isunknown(mem[0]) || count < 1 || count > ENTRIES) begin
+      $display("no partner schedule for test %s", test_name);
+      errors = 1;
+      count = 0;
+    end
+
+    wait (released);
+    lnk_rx_rst_n = 1'b1;
+    for (index = 1; index < count; index++) begin
+      entry = mem[index];
+      position = index;
+      case (entry[95:92])
+        LINK_CLOCK: begin
+          while (!is_due(entry)) begin
+            @(posedge clk_core);
+          end
+          #(START_OFFSET);
+          lnk_rx_clk = 1'b1;
+          beat(junk, 1'b0, RESET_NONE);
+          running = 1'b1;
+        end
+        LINK_WORD: begin
+          while (!is_due(entry)) begin
+            idle_pair();
+          end
+          send_word(entry[31:0], entry[35:32], RESET_NONE);
+        end
+        LINK_STOP: begin
+          repeat (int'(entry[51:32])) begin
+            idle_pair();
+          end
+          #(QUARTER);
+          lnk_rx_d     = 8'h00;
+          lnk_rx_frame = 1'b0;
+          while (!is_due(entry)) begin
+            @(posedge clk_core);
+          end
+          #(START_OFFSET);
+          lnk_rx_clk = 1'b1;
+          beat(8'h00, 1'b0, RESET_NONE);
+          idle_pair();
+        end
+        LINK_RESET: begin
+          while (!is_due(entry)) begin
+            idle_pair();
+          end
+
+          // Words sent while the receiver is held in reset are lost
+          if (entry[51:32] == '0) begin
+            beat(junk, 1'b0, RESET_ASSERT);
+            beat(junk, 1'b0, RESET_NONE);
+          end
+          for (int n = 0; n < int'(entry[51:32]); n++) begin
+            index++;
+            send_word(mem[index][31:0], mem[index][35:32], n == 0 ? RESET_ASSERT : RESET_NONE);
+          end
+
+          // The next word starts in the first beat after the release
+          index++;
+          send_word(mem[index][31:0], mem[index][35:32], RESET_RELEASE);
+        end
+        LINK_END: begin
+          done = 1'b1;
+        end
+        default: begin
+          $display("partner entry %0d has no known operation", index);
+          errors++;
+        end
+      endcase
+    end
+
+    done = 1'b1;
+    while (running) begin
+      idle_pair();
+    end
+  end
+
+endmodule
