@@ -3,9 +3,9 @@
 .. Ports, word formats, registers and ordering rules
 .. ===========================================================================
 
-==================================
+===================================
 ETAWAH-ICIC interface specification
-==================================
+===================================
 
 1 Ports
 =======
@@ -125,9 +125,9 @@ Address  Name         Type  Reset    Function
 0x02     PASSES       RW    P max    Requested passes, the context takes min(PASSES, P max)
 0x03     MODE         RW    0x0001   Bit 0 master, bit 1 link enable
 0x04     WINDOW       RW    0        Bit 0 override enable, bits 2:1 override window
-0x05     THR1         RW    64       Slope metric threshold for window 1
-0x06     THR2         RW    256      Slope metric threshold for window 2
-0x07     THR3         RW    1024     Slope metric threshold for window 3
+0x05     THR1         RW    16384    Slope metric threshold for window 1
+0x06     THR2         RW    32768    Slope metric threshold for window 2
+0x07     THR3         RW    65535    Slope metric threshold for window 3
 0x08     TRACK        RW    0x0042   Bits 3:0 ALPHA shift, bits 7:4 BETA shift
 0x09     NOISE        RW    256      Noise term, sigma2 = NOISE << 8
 0x10     STATUS       RO    0        Bit 0 history A valid, bit 1 history B valid,

@@ -3,9 +3,9 @@
 .. ETAWAH-ICIC block specification
 .. ===========================================================================
 
-=====================================
+================================================
 ETAWAH-ICIC inter-carrier interference canceller
-=====================================
+================================================
 
 1 Design
 ========
@@ -99,6 +99,10 @@ w   Window       c0      c1      c2    lambda
 3   Blackman     6881    -4096   655   983
 ==  ===========  ======  ======  ====  ======
 
+Windows 1 to 3 confine the leakage of a fast-changing channel, but they
+attenuate the carriers near the symbol edges, so even exact taps reach
+only about 14, 8 and 5 dB on a channel without Doppler. The threshold
+reset values therefore keep the rectangular window except at high slope.
 The window of a symbol is the context's override when ``win_ovr_en`` is
 set. Otherwise it follows the slope metric m of the branch's previous
 completed symbol (section 3.2): 0 if m < THR1, else 1 if m < THR2, else 2 if
@@ -152,85 +156,89 @@ The solver models each windowed sample as a sum over three transmitted
 carriers, ``Y[b,i] = a[b,i,-1]*x[i-1] + a[b,i,0]*x[i] + a[b,i,+1]*x[i+1]``.
 The coefficients hold the window's own spreading of the gains (c0 and c1 of
 the window w_b that branch b uses in this symbol) and the first-order
-Doppler leakage q of the slope, reduced by the window's lambda. The
+Doppler leakage q of the slope, reduced by the window's lambda and turned
+by -j as a linear gain change within the symbol leaks through the DFT. The
 window's c2 term is left out of the model. With ``g[b,i] = G[b,i]``, the
 noise term ``sigma2 = NOISE << 8`` (unsigned), and each part taken
 separately::
 
-    q[b,i]    = (lambda(w_b) * S[b,i]) >> 14
+    v[b,i]    = (lambda(w_b) * S[b,i]) >> 14
+    q[b,i]    = (v[b,i].im, -v[b,i].re)
     a[b,i,0]  = (c0(w_b) * g[b,i]) >> 14
     a[b,i,+1] = ((c1(w_b) * g[b,i+1]) >> 14) + q[b,i]
     a[b,i,-1] = ((c1(w_b) * g[b,i-1]) >> 14) - q[b,i]
 
 g is zero at positions outside 0 to NCAR-1, and every a of such a position
-is zero. The entries of the normal equations follow exactly::
+is zero. Each branch has its own normal equations, whose entries follow
+exactly::
 
     D[b,i] = |a[b,i,-1]|^2 + |a[b,i,0]|^2 + |a[b,i,+1]|^2
     E[b,i] = conj(a[b,i-1,0]) * a[b,i,-1] + conj(a[b,i-1,+1]) * a[b,i,0]
     F[b,i] = conj(a[b,i-2,+1]) * a[b,i,-1]
-    X[i]   = conj(a[A,i,-1]) * a[B,i,-1] + conj(a[A,i,0]) * a[B,i,0]
-             + conj(a[A,i,+1]) * a[B,i,+1]
 
-E[b,i] is the entry R(i-1, i), F[b,i] the entry R(i-2, i) and X[i] the
-cross-branch entry at position i.
+E[b,i] is the entry R_b(i-1, i) and F[b,i] the entry R_b(i-2, i). For
+carrier k each branch has its own step exponent::
 
-For carrier k the step exponent is::
-
-    L     = bitlen(max over i = k-2..k+2 of (D[A,i] + D[B,i]) + sigma2)
-    e     = L + 1
-    s     = max(e - 14, 0)
-    e_eff = s + 14
+    L_b     = bitlen(max over i = k-2..k+2 of D[b,i] + sigma2)
+    e_b     = L_b + 1
+    s_b     = max(e_b - 14, 0)
+    e_eff_b = s_b + 14
 
 The ten taps of carrier k are numbered t = 5*b + (m + 2) for branch b
-(A = 0, B = 1) and neighbour m = -2..2. The pass matrix T has 48 entries, all
-Q14 and 16 bits a part, built with ``-(v >> s)`` taken part by part and
-limited by sat16:
+(A = 0, B = 1) and neighbour m = -2..2. The pass matrix T has 38 entries,
+all Q14 and 16 bits a part, built with ``-(v >> s_b)`` taken part by part
+and limited by sat16:
 
-==============================  =============================================
+==============================  ===============================================
 Entry                           Value
-==============================  =============================================
-T(t, t)                         sat16(16384 - ((D[b,k+m] + sigma2) >> s)), im 0
-T(t, t+1), m' = m + 1           -(E[b,k+m+1] >> s)
-T(t, t-1), m' = m - 1           -(conj(E[b,k+m]) >> s)
-T(t, t+2), m' = m + 2           -(F[b,k+m+2] >> s)
-T(t, t-2), m' = m - 2           -(conj(F[b,k+m]) >> s)
-T(A m, B m)                     -(X[k+m] >> s)
-T(B m, A m)                     -(conj(X[k+m]) >> s)
-==============================  =============================================
+==============================  ===============================================
+T(t, t)                         sat16(16384 - ((D[b,k+m] + sigma2) >> s_b)), im 0
+T(t, t+1), m' = m + 1           -(E[b,k+m+1] >> s_b)
+T(t, t-1), m' = m - 1           -(conj(E[b,k+m]) >> s_b)
+T(t, t+2), m' = m + 2           -(F[b,k+m+2] >> s_b)
+T(t, t-2), m' = m - 2           -(conj(F[b,k+m]) >> s_b)
+==============================  ===============================================
 
-Row t holds the same-branch columns with |m' - m| <= 2 in rising m', then
-the column of the other branch at the same m. Rows have 4, 5, 6, 5 and 4
-entries for m = -2..2 in each branch, 48 in all. The offset vector is
-``c[t] = sat16(p[t] << (27 - e_eff))``, or ``sat16(p[t] >> (e_eff - 27))``
-where e_eff > 27, part by part, with::
+Row t holds the columns of its own branch with ``|m' - m| <= 2`` in rising
+m'. Rows have 3, 4, 5, 4 and 3 entries for m = -2..2, 19 per branch and 38
+in all. The offset vector uses the MRC weight beta_b of each branch, with
+den, L and r of section 3.4, and ``sh(x, n)`` meaning ``x << n`` for n >= 0
+and ``x >> -n`` for n < 0::
 
-    p[b, 0]  = conj(a[b,k,0])
-    p[b, -1] = conj(a[b,k-1,+1])
-    p[b, +1] = conj(a[b,k+1,-1])
+    beta_b    = min(32767, (|a[b,k,0]|^2 * r) >> L)
+    p[b, 0]   = conj(a[b,k,0])
+    p[b, -1]  = conj(a[b,k-1,+1])
+    p[b, +1]  = conj(a[b,k+1,-1])
     p[b, +-2] = 0
+    c[t]      = sat16(sh(p[t] * beta_b, 10 - e_eff_b))     (each part)
 
-This is a Richardson step ``w' = w - mu*(R*w - p*2^27)`` on the normal
-equations of the model above, with mu = 2^-e_eff. The same-branch terms
-with |m' - m| <= 2 are exact, and the cross-branch terms are kept at equal
-m only. A row sum of |R| is at most about 2.7 times its diagonal for the
-Hann window, so mu times the largest eigenvalue of R stays below 1.4, and
-the passes converge.
+For each branch this is a Richardson step
+``w_b' = w_b - mu_b*(R_b*w_b - beta_b*p_b*2^25)``, with mu_b = 2^-e_eff_b
+and beta_b in Q15. R_b is the exact Gram matrix of the branch's five-sample
+model plus sigma2 on its diagonal, so it is positive definite. A row sum of
+``|R_b|`` is at most about 2.7 times its diagonal for the Hann window, so mu_b
+times the largest eigenvalue of R_b stays below 1.4, and the passes
+converge. Each branch's fixed point cancels its own leakage towards the
+target beta_b*x. The weights beta_A + beta_B are close to 1 and combine
+the branches as the MRC taps do, which the fixed point reaches exactly
+when there is no leakage.
 
 3.4 MRC taps
 ------------
 
 The starting taps of carrier k are zero except the centre tap of each
-branch::
+branch. Taps are scaled so that a tap of 2^25/a carries a unit carrier::
 
     den  = |a[A,k,0]|^2 + |a[B,k,0]|^2 + sigma2      (unsigned)
     L    = bitlen(den)
     d16  = (den << (34 - L)) >> 18                    (16 bits, top bit set)
     r    = min(floor(2^31 / d16), 65535)
-    sh   = L - 12
+    sh   = L - 10
     w[b,0] = sat16(rnd(conj(a[b,k,0]) * r, sh))       sh > 0
     w[b,0] = sat16((conj(a[b,k,0]) * r) << -sh)       sh <= 0
 
-For den = 0 every tap is zero.
+For den = 0 every tap and both weights are zero. The scale keeps the taps
+within 16 bits down to ``|a[b,k,0]|`` = 1,024.
 
 3.5 Passes
 ----------
@@ -252,7 +260,7 @@ The output carrier accumulates the ten products in tap order::
 
     acc = 0
     for t = 0..9:  acc = sat32(acc + w[t] * Y[b, k+m])   (each part)
-    out = sat16(rnd(acc, 15))
+    out = sat16(rnd(acc, 13))
     rel = min(255, (|g[A,k]|^2 + |g[B,k]|^2) >> 20)
 
 3.7 Local-only carriers
@@ -261,40 +269,42 @@ The output carrier accumulates the ten products in tap order::
 A carrier is local-only when its symbol does not use the remote branch
 (section 5), or from the carrier at which the solver gives up the remote
 branch to the end of the symbol. For a local-only carrier every g[B,i],
-q[B,i] and Y[B,i] is zero, so that the B taps stay zero and no unknown
-store contents reach the output.
+q[B,i] and Y[B,i] is zero, hence every a[B,i,d] and beta_B, so that the B
+taps stay zero and no unknown store contents reach the output.
 
 4 Pass schedule
 ===============
 
 Each CMAC unit holds one carrier at a time and runs its P passes back to
 back. Carrier k goes to unit k mod NUM_MACS, and the units start their
-carriers in turn, 48*P/NUM_MACS cycles apart. A unit takes one product per
-cycle, so its accumulator, a 32-bit complex add with saturation, closes in
-one cycle. Rows run in tap order within a pass, and every row of pass p+1
-reads taps of pass p only. The tap that row 0 of pass p+1 needs last
-(tap 5, the first row of branch B) is written 20 cycles before that row
-starts, which is more than the unit's pipeline latency. The unit therefore
-never waits between passes.
+carriers in turn. A unit takes one product per cycle, so its accumulator,
+a 32-bit complex add with saturation, closes in one cycle. Rows run in tap
+order within a pass, and every row of pass p+1 reads taps of pass p only,
+so the unit holds two tap sets. A row reads taps of its own branch only,
+and the last of them that row 0 of pass p+1 needs (tap 2, the end of row
+2) is written 26 cycles before that row starts, less the unit's pipeline
+latency. The unit therefore never waits between passes. A unit loads its
+next carrier only after the equalizer has taken the final taps of the
+previous one.
 
 With M = NUM_MACS and P passes, and one cycle for a unit to load its next
-carrier, the array needs (48*P + 1)/M cycles per carrier. The pass maximum
-is the largest P with ``P*48*2809/M + 1500 <= 56133``, where 1,500 cycles
+carrier, the array needs (38*P + 1)/M cycles per carrier. The pass maximum
+is the largest P with ``P*38*2809/M + 1500 <= 56133``, where 1,500 cycles
 cover the pipeline fill and drain of a symbol. The table gives the steady
 state for a symbol of 2,809 carriers, from the schedule model
-(model/schedule.py) with a pipeline latency of four cycles.
+(model/schedule.py).
 
-==========  =========  ==================  =================
-NUM_MACS    P max      Cycles per carrier  Cycles per symbol
-==========  =========  ==================  =================
-3           1          16.3                45,913
-9           3          16.1                45,385
-10          4          19.3                54,387
-14          5          17.2                48,578
-==========  =========  ==================  =================
+==========  =========  ==================
+NUM_MACS    P max      Cycles per carrier
+==========  =========  ==================
+3           1          13.0
+9           4          17.0
+10          5          19.1
+14          7          19.1
+==========  =========  ==================
 
-The setup (section 3.3) takes at most 16 cycles per carrier. It limits the
-array only where (48*P + 1)/M is shorter, which happens when PASSES is set
+The setup (section 3.3) takes at most 13 cycles per carrier. It limits the
+array only where (38*P + 1)/M is shorter, which happens when PASSES is set
 below the pass maximum.
 
 5 Remote branch
@@ -324,9 +334,11 @@ the end of symbol s-1.
 --------------------
 
 Symbol s uses the remote branch when its context has master and link_en
-set and the history count of branch B is 2 when the solver starts s.
-Carrier k of such a symbol waits until remote carriers up to min(k+2,
-NCAR-1) are in the stores of branch B, and the symbol's end waits for the
+set and the history count of branch B is 2 when the solver starts s. The
+solver starts s only after the end of s-1, so that this count includes
+the outcome of s-1's remote symbol.
+Carrier k of such a symbol waits until remote carriers up to min(k+3,
+NCAR-1) are in the stores of branch B (a[B,k+2,+1] reads G[B,k+3]), and the symbol's end waits for the
 remote CRC result. The solver gives up the remote branch of the symbol
 when, while it waits for remote data, the stores of branch A hold 125 or
 more carriers of the symbol beyond those of branch B (about 2,500 cycles
@@ -413,16 +425,13 @@ Neither reset lets a port accept a transfer while the logic behind it is in
 reset: car_in_ready is low during rst_n and for the two cycles of its
 release, and link words received during lnk_rx_rst_n are dropped.
 
-====  ===================  ====================================================
-Mode  Held                 Clocks
-====  ===================  ====================================================
-func  test_mode = 0,       all of the above
-      scan_en = 0
-shift test_mode = 1,       clk_core at 40 ns reaches every flop
-      scan_en = 1,
-      rst_n = 1,
-      lnk_rx_rst_n = 1
-====  ===================  ====================================================
+=====  ================================================  =====================================
+Mode   Held                                              Clocks
+=====  ================================================  =====================================
+func   test_mode = 0, scan_en = 0                        All of the above
+shift  test_mode = 1, scan_en = 1, rst_n = 1,            clk_core at 40 ns reaches every flop
+       lnk_rx_rst_n = 1
+=====  ================================================  =====================================
 
 In test mode a clock mux selects clk_core for the lnk_rx_clk domain and for
 the lane clock, every clock gate is held open by its test enable, and every
@@ -454,9 +463,14 @@ producer moves to the next number with prog_pos = 0. The equalizer reports
 ``eq_seq`` and ``eq_pos`` the same way for the carriers it has sent.
 
 A producer may write carrier k of symbol s into a store only when
-``s == eq_seq``, or when ``s == eq_seq + 1`` and ``eq_pos >= k + 4``. Ingest
-applies this rule to branch A and lnk_rx to branch B, so the windows and
-trackers need no check of their own.
+``s == eq_seq``, when ``s == eq_seq + 1`` and ``eq_pos >= k + 4``, or when
+``s == eq_seq - 1`` (a given-up remote symbol completed with zero carriers
+after the equalizer has moved on, whose positions nothing reads). A
+finished producer moves its prog_seq into the next slot only once that
+slot's context is valid, so a producer is never more than two symbols
+ahead of the equalizer and the two-bit numbers cannot alias. Ingest
+applies the write rule to branch A and lnk_rx to branch B, so the windows
+and trackers need no check of their own.
 
 8.2 Streams
 -----------
@@ -547,16 +561,16 @@ the macros and their halos, as a flow's core utilization is set. The
 target is 62%. The density after the clock tree and repair is reported
 beside it.
 
-==================================  ==========
-Item                                Area
-==================================  ==========
-Core                                6.618 mm2
-Ten 1024x64 macros (784.48 x 336.46)  2.640 mm2
-Two 256x32 macros (702.83 x 136.97)   0.193 mm2
-Halos                               0.41 mm2
-Core less macros and halos          3.38 mm2
-Standard cells at 62%               2.09 mm2
-==================================  ==========
+======================================  ==========
+Item                                    Area
+======================================  ==========
+Core                                    6.618 mm2
+Ten 1024x64 macros (784.48 x 336.46)    2.640 mm2
+Two 256x32 macros (702.83 x 136.97)     0.193 mm2
+Halos                                   0.41 mm2
+Core less macros and halos              3.38 mm2
+Standard cells at 62%                   2.09 mm2
+======================================  ==========
 
 9.3 Pins and layers
 -------------------

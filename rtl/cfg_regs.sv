@@ -95,9 +95,9 @@ module cfg_regs
       passes_q <= PASS_MAX_VAL;
       mode_q   <= 2'b01;
       window_q <= 3'd0;
-      thr1_q   <= 16'd64;
-      thr2_q   <= 16'd256;
-      thr3_q   <= 16'd1024;
+      thr1_q   <= 16'd16384;
+      thr2_q   <= 16'd32768;
+      thr3_q   <= 16'd65535;
       track_q  <= 8'h42;
       noise_q  <= 16'd256;
     end else if (reg_wr) begin
@@ -190,8 +190,9 @@ module cfg_regs
   // Symbol contexts
   // --------------------------------------------------------------------------
   ctx_t snapshot;
-  logic last_master_q;
-  logic pushed_q;
+  logic        last_master_q;
+  logic [11:0] last_ncar_q;
+  logic        pushed_q;
 
   // During ctx_push, reg_wdata carries the symbol index of the start word.
   always_comb begin
@@ -201,6 +202,7 @@ module cfg_regs
     snapshot.master      = mode_q[0];
     snapshot.link_en     = mode_q[1];
     snapshot.role_change = pushed_q && (mode_q[0] != last_master_q);
+    snapshot.ncar_change = pushed_q && (ncar_q != last_ncar_q);
     snapshot.win_ovr_en  = window_q[0];
     snapshot.win_ovr_sel = window_q[2:1];
     snapshot.thr1        = thr1_q;
@@ -214,9 +216,11 @@ module cfg_regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_master_q <= 1'b0;
+      last_ncar_q   <= 12'd0;
       pushed_q      <= 1'b0;
     end else if (ctx_push) begin
       last_master_q <= mode_q[0];
+      last_ncar_q   <= ncar_q;
       pushed_q      <= 1'b1;
     end
   end

@@ -15,7 +15,7 @@ package icic_pkg;
   localparam int NUM_SLOTS     = 4;
   localparam int GUARD_CYCLES  = 56133;   // shortest guard interval, 108 MHz cycles
   localparam int FILL_CYCLES   = 1500;    // pipeline fill and drain allowance
-  localparam int MACS_PER_PASS = 48;
+  localparam int MACS_PER_PASS = 38;
   localparam int REMOTE_BUDGET = 2500;    // remote wait cycles per symbol
   localparam int READS_PER_SYM = 8;
   localparam int READ_QUEUE    = 16;
@@ -75,6 +75,7 @@ package icic_pkg;
     logic        master;
     logic        link_en;
     logic        role_change;  // role differs from the previous symbol's
+    logic        ncar_change;  // carrier count differs from the previous symbol's
     logic        win_ovr_en;
     logic [1:0]  win_ovr_sel;
     logic [15:0] thr1;

@@ -405,7 +405,8 @@ module lnk_rx
   );
 
   // The store rule is taken one position ahead, so that the registered result
-  // also holds for the carrier after the one sent now. The solver position is
+  // also holds for the carrier after the one sent now. A symbol one behind the
+  // equalizer is the zero completion of a given-up symbol, which nothing reads. The solver position is
   // compared with the next sequence number, so that it holds from the first
   // cycle after pairing.
   always_ff @(posedge clk or negedge rst_core_n) begin
@@ -415,6 +416,7 @@ module lnk_rx
       passed_q <= 1'b0;
     end else begin
       ok_q     <= (seq_q == eq_seq) |
+                  (seq_q == eq_seq - SEQ_W'(1)) |
                   ((seq_q == eq_seq + SEQ_W'(1)) & ({1'b0, pos_q} + 13'd5 <= eq_pos));
       here_q   <= (sol_seq == seq_next);
       passed_q <= (seq_next == sol_seq - SEQ_W'(1));
