@@ -128,7 +128,7 @@ Address  Name         Type  Reset    Function
 0x05     THR1         RW    16384    Slope metric threshold for window 1
 0x06     THR2         RW    32768    Slope metric threshold for window 2
 0x07     THR3         RW    65535    Slope metric threshold for window 3
-0x08     TRACK        RW    0x0042   Bits 3:0 ALPHA shift, bits 7:4 BETA shift
+0x08     TRACK        RW    0x0021   Bits 3:0 ALPHA shift, bits 7:4 BETA shift
 0x09     NOISE        RW    256      Noise term, sigma2 = NOISE << 8
 0x10     STATUS       RO    0        Bit 0 history A valid, bit 1 history B valid,
                                      bit 2 receiver flush active, bit 3 transmitter running

@@ -215,13 +215,14 @@ and ``x >> -n`` for n < 0::
 For each branch this is a Richardson step
 ``w_b' = w_b - mu_b*(R_b*w_b - beta_b*p_b*2^25)``, with mu_b = 2^-e_eff_b
 and beta_b in Q15. R_b is the exact Gram matrix of the branch's five-sample
-model plus sigma2 on its diagonal, so it is positive definite. A row sum of
+model plus sigma2 on its diagonal, so it is positive definite for NOISE of
+1 or more. A row sum of
 ``|R_b|`` is at most about 2.7 times its diagonal for the Hann window, so mu_b
 times the largest eigenvalue of R_b stays below 1.4, and the passes
 converge. Each branch's fixed point cancels its own leakage towards the
 target beta_b*x. The weights beta_A + beta_B are close to 1 and combine
-the branches as the MRC taps do, which the fixed point reaches exactly
-when there is no leakage.
+the branches as the MRC taps do, and the fixed point stays within a few
+LSB of the MRC taps when there is no leakage.
 
 3.4 MRC taps
 ------------
@@ -347,7 +348,7 @@ cycles. The carrier it was waiting for and every later carrier of the
 symbol are then local-only, and the receiver drops the rest of that remote
 symbol. The remote branch may therefore trail the local branch by about
 2,500 cycles in all, however the waits fall, and a steady remote lag below
-that costs nothing: the solver, which needs 19.3 cycles per carrier, only
+that costs nothing: the solver, which needs 19.1 cycles per carrier, only
 idles until each remote carrier arrives. A symbol that does not use the
 remote branch never waits for remote carriers. Its end waits, by the same
 single-wait limit, for the CRC result of a remote symbol that is paired

@@ -14,7 +14,7 @@ NCAR_MAX      = 2809
 NCAR_MIN      = 8
 GUARD_CYCLES  = 56133
 FILL_CYCLES   = 1500
-MACS_PER_PASS = 48
+MACS_PER_PASS = 38
 PASSES_LIMIT  = 15
 READS_PER_SYM = 8
 READ_QUEUE    = 16
@@ -80,7 +80,7 @@ COUNTER_MAX = 0xFFFF
 
 
 def pass_max(num_macs):
-    """Largest P with P*48*2809/M + 1500 <= 56133, limited to the 4-bit field."""
+    """Largest P with P*38*2809/M + 1500 <= 56133, limited to the 4-bit field."""
     budget = (GUARD_CYCLES - FILL_CYCLES) * num_macs
     p = budget // (MACS_PER_PASS * NCAR_MAX)
     return min(p, PASSES_LIMIT)
@@ -152,7 +152,7 @@ def crc16_words(words, crc=0xFFFF):
 # ----------------------------------------------------------------------------
 # Integer primitives (block specification, section 1.1)
 # ----------------------------------------------------------------------------
-# These take Python ints or int64 arrays. Magnitudes stay below 2^43, so
+# These take Python ints or int64 arrays. Magnitudes stay below 2^47, so
 # int64 holds every intermediate exactly.
 
 def sat16(x):
@@ -281,7 +281,9 @@ def track(pilot, polarity, x, g, s, hist, alpha, beta):
 # Solver setup (section 3.3)
 # ----------------------------------------------------------------------------
 def leakage(s, factor):
-    return (_int64(s[0]) * factor >> 14, _int64(s[1]) * factor >> 14)
+    """q of one branch: the slope reduced by lambda and turned by -j."""
+    v = (_int64(s[0]) * factor >> 14, _int64(s[1]) * factor >> 14)
+    return (v[1], -v[0])
 
 
 def neighbourhood(a, n):
@@ -292,6 +294,21 @@ def neighbourhood(a, n):
     return np.stack([pad[d:d + n] for d in range(5)])
 
 
+def coefficients(g, s, w):
+    """a[i,-1], a[i,0] and a[i,+1] of one branch at every position i.
+
+    g and s are complex pairs of arrays over the symbol's positions, w the
+    branch's window. Each result is a complex pair of the same length.
+    """
+    n = len(g[0])
+    q = leakage(s, WIN_LAMBDA[w])
+    around = [neighbourhood(part, n) for part in g]
+    a_zero = tuple(WIN_C0[w] * around[i][2] >> 14 for i in range(2))
+    a_plus = tuple((WIN_C1[w] * around[i][3] >> 14) + q[i] for i in range(2))
+    a_minus = tuple((WIN_C1[w] * around[i][1] >> 14) - q[i] for i in range(2))
+    return a_minus, a_zero, a_plus
+
+
 def _negated_shift(v, s):
     return (sat16(-(v[0] >> s)), sat16(-(v[1] >> s)))
 
@@ -300,9 +317,7 @@ def _row_columns():
     rows = []
     for b in range(2):
         for m in range(-2, 3):
-            columns = [5 * b + m_prime + 2 for m_prime in range(max(-2, m - 2), min(2, m + 2) + 1)]
-            columns.append(5 * (1 - b) + m + 2)
-            rows.append(columns)
+            rows.append([5 * b + m_prime + 2 for m_prime in range(max(-2, m - 2), min(2, m + 2) + 1)])
     return rows
 
 
@@ -310,29 +325,33 @@ def _row_columns():
 ROW_COLUMNS = _row_columns()
 
 
-def setup(g, q, sigma2):
-    """Pass matrix, offset vector and step shift for a set of carriers.
+def setup(a, sigma2):
+    """Pass matrix, offset vector and step shifts for a set of carriers.
 
-    g and q are complex pairs of int arrays shaped (2, 5, n): branch,
-    neighbour k-2..k+2 and carrier. Returns (rows, c, s): rows[t] is a list
-    of (column tap, T entry) in row order, c[t] the offset of tap t and s
-    the step shift, all per carrier.
+    a is (a[-1], a[0], a[+1]), each a complex pair of int arrays shaped
+    (2, 5, n): branch, position k-2..k+2 and carrier. Returns (rows, c, s):
+    rows[t] is a list of (column tap, T entry) in row order, c[t] the offset
+    of tap t and s[b] the step shift of branch b, all per carrier.
+
+    Every a part lies in the 16-bit range, so conj saturates as for any
+    16-bit part. This matters only for a[0] of the rectangular window,
+    which equals g.
     """
-    gr, gi = _int64(g[0]), _int64(g[1])
-    qr, qi = _int64(q[0]), _int64(q[1])
-    n = gr.shape[2]
+    minus, centre, plus = [(_int64(v[0]), _int64(v[1])) for v in a]
+    n = centre[0].shape[2]
+
+    def span(v, first, last):
+        return (v[0][:, first:last], v[1][:, first:last])
 
     # terms of the normal equations
-    d = gr * gr + gi * gi + 2 * (qr * qr + qi * qi)
-    e_terms = cadd(cmul(conj16((gr[:, 0:4], gi[:, 0:4])), (-qr[:, 1:5], -qi[:, 1:5])),
-                   cmul(conj((qr[:, 0:4], qi[:, 0:4])), (gr[:, 1:5], gi[:, 1:5])))
-    f_terms = cmul(conj((qr[:, 0:3], qi[:, 0:3])), (-qr[:, 2:5], -qi[:, 2:5]))
-    x_terms = cadd(cmul(conj16((gr[0], gi[0])), (gr[1], gi[1])),
-                   cmul((2 * qr[0], -2 * qi[0]), (qr[1], qi[1])))
+    d = mag2(minus) + mag2(centre) + mag2(plus)
+    e_terms = cadd(cmul(conj16(span(centre, 0, 4)), span(minus, 1, 5)),
+                   cmul(conj16(span(plus, 0, 4)), span(centre, 1, 5)))
+    f_terms = cmul(conj16(span(plus, 0, 3)), span(minus, 2, 5))
 
-    # step exponent
-    largest = np.max(d[0] + d[1], axis=0) + sigma2
-    s = np.maximum(bitlen(largest) + 2 - 14, 0)
+    # step exponents
+    largest = np.max(d, axis=1) + sigma2
+    s = np.maximum(bitlen(largest) + 1 - 14, 0)
     e_eff = s + 14
 
     def e_at(b, pos):
@@ -345,40 +364,37 @@ def setup(g, q, sigma2):
     for b in range(2):
         for m in range(-2, 3):
             entries = []
-            for column in ROW_COLUMNS[5 * b + m + 2][:-1]:
+            for column in ROW_COLUMNS[5 * b + m + 2]:
                 m_prime = column - 5 * b - 2
                 if m_prime == m:
-                    diagonal = sat16(16384 - ((d[b, m + 2] + sigma2) >> s))
+                    diagonal = sat16(16384 - ((d[b, m + 2] + sigma2) >> s[b]))
                     entries.append((column, (diagonal, np.zeros(n, dtype=np.int64))))
                 elif m_prime == m + 1:
-                    entries.append((column, _negated_shift(e_at(b, m + 1), s)))
+                    entries.append((column, _negated_shift(e_at(b, m + 1), s[b])))
                 elif m_prime == m - 1:
-                    entries.append((column, _negated_shift(conj(e_at(b, m)), s)))
+                    entries.append((column, _negated_shift(conj(e_at(b, m)), s[b])))
                 elif m_prime == m + 2:
-                    entries.append((column, _negated_shift(f_at(b, m + 2), s)))
+                    entries.append((column, _negated_shift(f_at(b, m + 2), s[b])))
                 else:
-                    entries.append((column, _negated_shift(conj(f_at(b, m)), s)))
-            cross = (x_terms[0][m + 2], x_terms[1][m + 2])
-            if b == 1:
-                cross = conj(cross)
-            entries.append((5 * (1 - b) + m + 2, _negated_shift(cross, s)))
+                    entries.append((column, _negated_shift(conj(f_at(b, m)), s[b])))
             rows.append(entries)
 
-    # offset vector
-    left = np.maximum(27 - e_eff, 0)
-    right = np.maximum(e_eff - 27, 0)
+    # offset vector, weighted by beta
+    beta = mrc_weights((centre[0][0, 2], centre[1][0, 2]), (centre[0][1, 2], centre[1][1, 2]), sigma2)
+    left = np.maximum(10 - e_eff, 0)
+    right = np.maximum(e_eff - 10, 0)
     zero = np.zeros(n, dtype=np.int64)
     c = []
     for b in range(2):
         p_vector = [
             (zero, zero),
-            conj((qr[b, 1], qi[b, 1])),
-            conj16((gr[b, 2], gi[b, 2])),
-            (-qr[b, 3], qi[b, 3]),
+            conj16((plus[0][b, 1], plus[1][b, 1])),
+            conj16((centre[0][b, 2], centre[1][b, 2])),
+            conj16((minus[0][b, 3], minus[1][b, 3])),
             (zero, zero),
         ]
         for p in p_vector:
-            c.append((sat16((p[0] << left) >> right), sat16((p[1] << left) >> right)))
+            c.append(tuple(sat16((part * beta[b] << left[b]) >> right[b]) for part in p))
     return rows, c, s
 
 
@@ -395,20 +411,28 @@ def reciprocal(den):
     return np.where(live, r, 0), length
 
 
-def mrc(g_a, g_b, sigma2):
-    """Starting taps from the centre gains of both branches."""
-    g_a = (_int64(g_a[0]), _int64(g_a[1]))
-    g_b = (_int64(g_b[0]), _int64(g_b[1]))
-    n = g_a[0].shape[0]
-    den = mag2(g_a) + mag2(g_b) + sigma2
+def mrc_weights(a_a, a_b, sigma2):
+    """beta_A and beta_B in Q15 from the centre coefficients a[A,k,0] and a[B,k,0]."""
+    a_a = (_int64(a_a[0]), _int64(a_a[1]))
+    a_b = (_int64(a_b[0]), _int64(a_b[1]))
+    r, length = reciprocal(mag2(a_a) + mag2(a_b) + sigma2)
+    return tuple(np.minimum(32767, (mag2(centre) * r) >> length) for centre in (a_a, a_b))
+
+
+def mrc(a_a, a_b, sigma2):
+    """Starting taps from the centre coefficients a[A,k,0] and a[B,k,0]."""
+    a_a = (_int64(a_a[0]), _int64(a_a[1]))
+    a_b = (_int64(a_b[0]), _int64(a_b[1]))
+    n = a_a[0].shape[0]
+    den = mag2(a_a) + mag2(a_b) + sigma2
     r, length = reciprocal(den)
-    sh = length - 12
+    sh = length - 10
 
     zero = np.zeros(n, dtype=np.int64)
     taps = [(zero, zero) for _ in range(10)]
-    for t, g in ((2, g_a), (7, g_b)):
+    for t, centre in ((2, a_a), (7, a_b)):
         part = []
-        for v in conj16(g):
+        for v in conj16(centre):
             product = v * r
             down = sat16(rnd(product, np.maximum(sh, 1)))
             up = sat16(product << np.maximum(-sh, 0))
@@ -448,7 +472,7 @@ def equalize(taps, y):
         product = cmul(taps[t], (yr[b, d], yi[b, d]))
         acc_re = sat32(acc_re + product[0])
         acc_im = sat32(acc_im + product[1])
-    return sat16(rnd(acc_re, 15)), sat16(rnd(acc_im, 15))
+    return sat16(rnd(acc_re, 13)), sat16(rnd(acc_im, 13))
 
 
 def reliability(g_a, g_b):
@@ -468,24 +492,22 @@ def solve_symbol(g_a, s_a, win_a, y_a, g_b, s_b, win_b, y_b, remote, noise, pass
     remote = np.asarray(remote, dtype=bool)
     n = remote.shape[0]
     sigma2 = int(noise) << 8
-    q_a = leakage(s_a, WIN_LAMBDA[win_a])
-    q_b = leakage(s_b, WIN_LAMBDA[win_b])
     mask = remote.astype(np.int64)
 
     def both(a_part, b_part):
         return np.stack([neighbourhood(a_part, n), neighbourhood(b_part, n) * mask])
 
-    g = (both(g_a[0], g_b[0]), both(g_a[1], g_b[1]))
-    q = (both(q_a[0], q_b[0]), both(q_a[1], q_b[1]))
+    # local-only carriers see every B coefficient as zero
+    a_a = coefficients(g_a, s_a, win_a)
+    a_b = coefficients(g_b, s_b, win_b)
+    a = tuple((both(a_a[j][0], a_b[j][0]), both(a_a[j][1], a_b[j][1])) for j in range(3))
     y = (both(y_a[0], y_b[0]), both(y_a[1], y_b[1]))
 
-    rows, c, _ = setup(g, q, sigma2)
-    centre_a = (g[0][0, 2], g[1][0, 2])
-    centre_b = (g[0][1, 2], g[1][1, 2])
-    taps = mrc(centre_a, centre_b, sigma2)
+    rows, c, _ = setup(a, sigma2)
+    taps = mrc((a[1][0][0, 2], a[1][1][0, 2]), (a[1][0][1, 2], a[1][1][1, 2]), sigma2)
     taps = run_passes(rows, c, taps, passes)
     out_re, out_im = equalize(taps, y)
-    rel = reliability(centre_a, centre_b)
+    rel = reliability(g_a, (_int64(g_b[0]) * mask, _int64(g_b[1]) * mask))
     return out_re, out_im, rel, taps
 
 
@@ -525,6 +547,7 @@ class Context:
     alpha: int
     beta: int
     noise: int
+    ncar_change: bool = False
 
 
 @dataclass
@@ -534,7 +557,8 @@ class SymbolRecord:
     paired is the position of the partner's symbol in the remote list, and
     giveup the first local-only carrier after a give-up (NCAR when the
     give-up came at the symbol's end). The g, s and y arrays are the
-    tracker's new values and the windowed samples of each branch.
+    tracker's new values and the windowed samples of each branch, and
+    stay None for a slave symbol.
     """
 
     index: int
@@ -677,18 +701,33 @@ class IcicModel:
 
     Timing enters in three places, and the model fixes each one:
 
-    * The caller gives each remote give-up as RemoteSymbol.giveup_at. A
+    * The caller gives each remote give-up as RemoteSymbol.giveup_at, the
+      number of remote carriers in the stores of branch B at that point. A
       remote symbol without a CRC word is given up when its carriers run
-      out.
+      out. Carrier k reads the B gains up to position k+3 (a[B,k+2,+1]),
+      so it is local-only when min(k+3, NCAR-1) >= giveup_at. Which lag
+      or wait sets off the give-up is left to the caller.
     * A symbol's trailer (and the replies held for it) is taken as sent
-      when the first carrier of the second symbol after it is accepted,
-      because the store rule keeps ingest from writing that carrier before
-      then. The DRAIN marker in the input list says that every trailer
+      when the first carrier of the second symbol after it is accepted.
+      The store rule holds that carrier back until the equalizer has
+      finished the symbol, and ingest takes a context slot only while the
+      next one is free too, so the header of the third symbol waits for
+      the trailer and replies, and replies are pending for at most three
+      symbols. The DRAIN marker in the input list says that every trailer
       so far is out. A read is held for the last accepted symbol unless
       that symbol's trailer is out, so the 8-per-symbol and 16-in-all
       limits and the dropped-read count follow from these points.
     * The outcome of a symbol (its CRC error, miss, dropped remote words
       and history counts) reaches the registers when its trailer is sent.
+
+    A symbol whose role or NCAR differs from that of the symbol accepted
+    just before it clears the history counts of both branches. The
+    previous symbol is the previous local symbol in sequence order, slave
+    symbols and symbols without the link included, for branch B as well as
+    for branch A. A slave symbol passes neither the windows nor the
+    trackers, so it leaves the coefficient stores, the slope metrics and
+    the history count of branch A as they were, and its trailer reports
+    windows 0.
 
     A symbol still open at the end of the input gives no car_out word, and
     the registers in the result are those after every other symbol.
@@ -717,14 +756,16 @@ class IcicModel:
             REG_PASSES: self.pass_max,
             REG_MODE:   0x0001,
             REG_WINDOW: 0,
-            REG_THR1:   64,
-            REG_THR2:   256,
-            REG_THR3:   1024,
-            REG_TRACK:  0x0042,
+            REG_THR1:   16384,
+            REG_THR2:   32768,
+            REG_THR3:   65535,
+            REG_TRACK:  0x0021,
             REG_NOISE:  256,
         }
 
-    def _context(self, registers, index, previous_master):
+    def _context(self, registers, index, previous):
+        """Context of a symbol start. previous is the context of the symbol
+        accepted before it, of either role, or None after reset."""
         master = bool(registers[REG_MODE] & 1)
         return Context(
             index=index,
@@ -732,7 +773,7 @@ class IcicModel:
             passes=min(registers[REG_PASSES], self.pass_max),
             master=master,
             link_en=bool(registers[REG_MODE] & 2),
-            role_change=previous_master is not None and master != previous_master,
+            role_change=previous is not None and master != previous.master,
             win_ovr_en=bool(registers[REG_WINDOW] & 1),
             win_ovr_sel=(registers[REG_WINDOW] >> 1) & 3,
             thr1=registers[REG_THR1],
@@ -741,6 +782,7 @@ class IcicModel:
             alpha=registers[REG_TRACK] & 0xF,
             beta=(registers[REG_TRACK] >> 4) & 0xF,
             noise=registers[REG_NOISE],
+            ncar_change=previous is not None and registers[REG_NCAR] != previous.ncar,
         )
 
     def _read_now(self, address, registers, count):
@@ -768,7 +810,7 @@ class IcicModel:
         plan = []
         count = {"symbols": 0, "hdr_errors": 0, "read_drops": 0}
         held = {}
-        state = {"open": None, "released": 0, "previous_master": None}
+        state = {"open": None, "released": 0, "previous": None}
 
         def release(upto):
             if upto > state["released"]:
@@ -812,8 +854,8 @@ class IcicModel:
                     while state["open"] is not None:
                         add_carrier(current, 0)
                 ordinal = len(symbols)
-                ctx = self._context(registers, word & 0xFFFF, state["previous_master"])
-                state["previous_master"] = ctx.master
+                ctx = self._context(registers, word & 0xFFFF, state["previous"])
+                state["previous"] = ctx
                 symbols.append(SymbolRecord(index=ctx.index, seq=ordinal & 3, ordinal=ordinal,
                                             ctx=ctx, master=ctx.master, header_word=word))
                 state["open"] = symbols[-1]
@@ -919,7 +961,7 @@ class IcicModel:
         for j, symbol in enumerate(done):
             ctx = symbol.ctx
             ncar = ctx.ncar
-            if ctx.role_change:
+            if ctx.role_change or ctx.ncar_change:
                 now.hist_a = 0
                 now.hist_b = 0
             if j in flush_at:
@@ -928,13 +970,14 @@ class IcicModel:
             symbol.hist_a_before = now.hist_a
             symbol.hist_b_before = now.hist_b
 
-            # branch A
-            win_a, g_a, s_a, y_a, metric_a = self._branch(
-                store_a, symbol.words, ncar, now.hist_a, ctx, metric_a, symbol)
-            symbol.win_a = win_a
-            symbol.metric_a = metric_a
-            symbol.g_a, symbol.s_a, symbol.y_a = g_a, s_a, y_a
-            now.hist_a = min(now.hist_a + 1, 2)
+            # branch A, skipped by a slave symbol
+            if ctx.master:
+                win_a, g_a, s_a, y_a, metric_a = self._branch(
+                    store_a, symbol.words, ncar, now.hist_a, ctx, metric_a, symbol)
+                symbol.win_a = win_a
+                symbol.metric_a = metric_a
+                symbol.g_a, symbol.s_a, symbol.y_a = g_a, s_a, y_a
+                now.hist_a = min(now.hist_a + 1, 2)
 
             # remote branch use and give-up
             partner = parsed[symbol.paired] if symbol.paired is not None else None
@@ -948,26 +991,26 @@ class IcicModel:
                 giveup_at = 0
             first_local = ncar
             if use and giveup_at is not None:
-                first_local = next((k for k in range(ncar) if min(k + 2, ncar - 1) >= giveup_at), ncar)
+                first_local = next((k for k in range(ncar) if min(k + 3, ncar - 1) >= giveup_at), ncar)
             gave_up = giveup_at is not None
             symbol.use_remote = use
             symbol.giveup = first_local if gave_up else None
 
             # branch B, completed with zero carriers
-            words_b = [0] * ncar
-            if partner is not None:
-                kept = min(len(partner.carriers), ncar)
-                if gave_up:
-                    kept = min(kept, giveup_at)
-                words_b[:kept] = partner.carriers[:kept]
-            win_b, g_b, s_b, y_b, metric_b = self._branch(
-                store_b, words_b, ncar, now.hist_b, ctx, metric_b, symbol)
-            symbol.win_b = win_b if partner is not None else 0
-            symbol.metric_b = metric_b
-            symbol.g_b, symbol.s_b, symbol.y_b = g_b, s_b, y_b
-
-            # solver and equalizer
             if ctx.master:
+                words_b = [0] * ncar
+                if partner is not None:
+                    kept = min(len(partner.carriers), ncar)
+                    if gave_up:
+                        kept = min(kept, giveup_at)
+                    words_b[:kept] = partner.carriers[:kept]
+                win_b, g_b, s_b, y_b, metric_b = self._branch(
+                    store_b, words_b, ncar, now.hist_b, ctx, metric_b, symbol)
+                symbol.win_b = win_b if partner is not None else 0
+                symbol.metric_b = metric_b
+                symbol.g_b, symbol.s_b, symbol.y_b = g_b, s_b, y_b
+
+                # solver and equalizer
                 remote_mask = np.zeros(ncar, dtype=bool)
                 if use:
                     remote_mask[:first_local] = True
@@ -984,7 +1027,7 @@ class IcicModel:
             symbol.crc_good = bool(complete and checked and partner.crc_ok)
             if checked and not partner.crc_ok:
                 now.crc_errors = _sat_add(now.crc_errors, 1)
-            if ctx.master and ctx.link_en and (partner is None or gave_up):
+            if ctx.master and ctx.link_en and (gave_up or not complete):
                 now.missed = _sat_add(now.missed, 1)
             if partner is not None:
                 dropped = max(len(partner.carriers) - ncar, 0)

@@ -172,13 +172,13 @@ def test_giveup_mid_symbol():
     remotes[2].giveup_at = 5
     res = run(range(3), remotes, ncar)
     cut = res.symbols[2]
-    assert cut.giveup == 3 and cut.remote_used and cut.remote_late
+    assert cut.giveup == 2 and cut.remote_used and cut.remote_late
     assert res.registers[REG_LINK_DROPS] == ncar - 5 + 1
 
     remotes[2].giveup_at = 0
     early = run(range(3), remotes, ncar)
-    assert early.symbols[2].carriers[3:] == cut.carriers[3:]
-    assert early.symbols[2].carriers[:3] != cut.carriers[:3]
+    assert early.symbols[2].carriers[2:] == cut.carriers[2:]
+    assert early.symbols[2].carriers[:2] != cut.carriers[:2]
 
 
 def test_giveup_waiting_for_crc():
@@ -219,7 +219,13 @@ def test_short_remote_symbol():
     assert short.remote_used and not short.crc_good and not short.remote_late
     assert short.hist_b_after == 0
     assert res.registers[REG_CRC_ERRORS] == 0
+    assert res.registers[REG_MISSED] == 1
     assert (short.y_b[0][7], short.y_b[1][7]) == (0, 0)
+
+    remotes[0] = RemoteSymbol(with_crc(body(0, 1000)[:3]))
+    res = run(range(4), remotes)
+    assert not res.symbols[0].use_remote and res.symbols[0].paired == 0
+    assert res.registers[REG_MISSED] == 2
 
 
 def test_remote_carriers_beyond_ncar():
@@ -242,6 +248,29 @@ def test_flush_clears_history():
     res = run(range(4), remotes)
     assert [s.hist_b_before for s in res.symbols] == [0, 1, 0, 1]
     assert not res.symbols[2].use_remote and res.symbols[2].crc_good
+
+
+def test_ncar_change_clears_history():
+    sizes = [8, 8, 8, 16, 16, 16, 8]
+    words = [write_word(REG_MODE, 3)]
+    for i, ncar in enumerate(sizes):
+        words += [write_word(REG_NCAR, ncar)] + body(i, i, ncar)
+    remotes = [remote(i, ncar) for i, ncar in enumerate(sizes)]
+    res = IcicModel().run(words + [DRAIN], remotes)
+    assert [s.hist_a_before for s in res.symbols] == [0, 1, 2, 0, 1, 2, 0]
+    assert [s.hist_b_before for s in res.symbols] == [0, 1, 2, 0, 1, 2, 0]
+    assert [s.use_remote for s in res.symbols] == [False, False, True, False, False, True, False]
+    assert [(t >> 16) & 0x41 for t in trailers(res)] == [1, 1, 0x41, 1, 1, 0x41, 1]
+    assert res.registers[REG_STATUS] & 3 == 0
+
+
+def test_ncar_change_on_symbol_without_link_clears_history():
+    words = [write_word(REG_MODE, 1)]
+    for i, ncar in enumerate([8, 8, 12, 12, 12]):
+        words += [write_word(REG_NCAR, ncar)] + body(i, i, ncar)
+    res = IcicModel().run(words)
+    assert [s.hist_a_before for s in res.symbols] == [0, 1, 0, 1, 2]
+    assert [s.ctx.ncar_change for s in res.symbols] == [False, False, True, False, False]
 
 
 def test_link_counters_read_after_drain():

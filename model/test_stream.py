@@ -127,8 +127,8 @@ def test_register_reset_values():
                  0x10, 0x11, 0x12, 0x13, 0x14, 0x15, 0x16, 0x17, 0x18, 0x19, 0xFF]
     res = IcicModel(num_macs=14).run([read_word(a) for a in addresses])
     values = [data & 0xFFFF for _, data, _ in res.out]
-    assert values == [0x1C1C, 2809, 5, 1, 0, 64, 256, 1024, 0x42, 256, 0,
-                      0, 0, 0, 0, 0, 0, 0, 5, 14, 0, 0]
+    assert values == [0x1C1C, 2809, 7, 1, 0, 16384, 32768, 65535, 0x21, 256, 0,
+                      0, 0, 0, 0, 0, 0, 0, 7, 14, 0, 0]
     assert [(data >> 20) & 0xFF for _, data, _ in res.out] == addresses
     assert all(hdr == 1 and rel == 0 and data >> 28 == 3 for hdr, data, rel in res.out)
 
@@ -147,12 +147,12 @@ def test_register_writes_and_limits():
              write_word(0x40, 0x55), read_word(0x40)]
     res = IcicModel().run(words)
     values = [data & 0xFFFF for _, data, _ in res.out]
-    assert values == [8, 2809, 9, 3, 7, 0xFF, 0xBEEF, 0x1C1C, 4, 10, 0]
+    assert values == [8, 2809, 9, 3, 7, 0xFF, 0xBEEF, 0x1C1C, 5, 10, 0]
 
 
 def test_passes_limited_in_context():
     res = IcicModel().run(setup_words(passes=9) + data_symbol(1, 1))
-    assert res.symbols[0].ctx.passes == 4
+    assert res.symbols[0].ctx.passes == 5
 
 
 def test_config_write_acts_at_next_symbol_start():
@@ -161,7 +161,7 @@ def test_config_write_acts_at_next_symbol_start():
     words += data_symbol(1, 1)[3:] + data_symbol(2, 2, ncar=12)
     res = IcicModel().run(words)
     first, second = res.symbols
-    assert (first.ctx.ncar, first.master, first.ctx.passes) == (NCAR, True, 4)
+    assert (first.ctx.ncar, first.master, first.ctx.passes) == (NCAR, True, 5)
     assert (second.ctx.ncar, second.master, second.ctx.passes) == (12, False, 1)
     assert not first.short and res.registers[REG_HDR_ERRORS] == 0
     assert kinds(res.out) == "H" + "C" * NCAR + "T" + "HT"
@@ -239,16 +239,28 @@ def test_reads_after_drain_are_not_limited():
 # ----------------------------------------------------------------------------
 def test_slave_symbols():
     words = setup_words(mode=1) + data_symbol(1, 1) + data_symbol(2, 2)
-    words += [write_word(REG_MODE, 2)] + data_symbol(3, 3)
+    words += [write_word(REG_MODE, 2), write_word(REG_WINDOW, 0b111)] + data_symbol(3, 3)
     words += [write_word(REG_MODE, 0)] + data_symbol(4, 4)
     words += [write_word(REG_MODE, 1)] + data_symbol(5, 5)
     res = IcicModel().run(words)
     assert kinds(res.out) == ("H" + "C" * NCAR + "T") * 2 + "HT" * 2 + "H" + "C" * NCAR + "T"
     slave_header = res.out[2 * (NCAR + 2)]
     assert slave_header == (1, (1 << 28) | 3, 0)
+    assert res.out[2 * (NCAR + 2) + 1] == (1, (2 << 28) | 3, 0)
     assert res.tx == data_symbol(3, 3) + [(0xC << 28) | crc16_words(data_symbol(3, 3))]
-    assert [s.hist_a_before for s in res.symbols] == [0, 1, 0, 1, 0]
+    assert [s.hist_a_before for s in res.symbols] == [0, 1, 0, 0, 0]
+    assert [s.hist_a_after for s in res.symbols] == [1, 2, 0, 0, 1]
     assert [s.master for s in res.symbols] == [True, True, False, False, True]
+    assert res.symbols[2].g_a is None and res.symbols[3].y_a is None
+    assert res.symbols[4].win_a == 3
+
+
+def test_slave_symbols_leave_history_a_invalid():
+    words = setup_words(mode=0) + data_symbol(1, 1) + data_symbol(2, 2) + data_symbol(3, 3)
+    words += [DRAIN, read_word(REG_STATUS)]
+    res = IcicModel().run(words)
+    assert reply_values(res.out)[REG_STATUS] == 0
+    assert res.registers[REG_STATUS] == 0
 
 
 def test_static_channel_window_change_keeps_slope_zero():

@@ -98,7 +98,7 @@ module cfg_regs
       thr1_q   <= 16'd16384;
       thr2_q   <= 16'd32768;
       thr3_q   <= 16'd65535;
-      track_q  <= 8'h42;
+      track_q  <= 8'h21;
       noise_q  <= 16'd256;
     end else if (reg_wr) begin
       case (reg_addr)
