@@ -1,0 +1,78 @@
+# ============================================================================
+# config.mk
+# Layout configuration of the ICI canceller
+# ============================================================================
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME     = icic
+export DESIGN_NICKNAME = icic
+export PLATFORM        = ihp-sg13g2
+
+# ----------------------------------------------------------------------------
+# Netlist and constraints
+# ----------------------------------------------------------------------------
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/icic_synth.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/icic_func.sdc
+
+# ----------------------------------------------------------------------------
+# Kit views of the macros, two corners
+# ----------------------------------------------------------------------------
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+export NUM_CORES = 4
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Die of 3,280 x 2,050 um with the core 10 um inside it
+export DIE_AREA  = 0 0 3280 2050
+export CORE_AREA = 10 10 3270 2040
+
+export MAKE_TRACKS        = $(FLOW_DIR)/tracks.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = Metal5
+
+export REMOVE_ABC_BUFFERS = 1
+
+# Flops become their scan twins before the grid is built
+export PRE_MACRO_PLACE_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/link_place.tcl
+
+# Macro keep-outs in um, on edges without pins and on the pin edge. The
+# stock macro placer, which only finds the macros fixed, adds none of its own.
+export MACRO_HALO_SIDE  = 10
+export MACRO_HALO_PINS  = 25
+export MACRO_PLACE_HALO = 0 0
+
+export PDN_TCL      = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_pins.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Timing-driven global placement stays off: with the scan flops in, it left
+# 0.4 ns less slack after repair.
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.70
+
+export SCAN_CHAIN_COUNT              = 16
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pin_place.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/link_place.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl

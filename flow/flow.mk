@@ -1,0 +1,55 @@
+# ============================================================================
+# flow.mk
+# Layout targets from the netlist through placement
+# ============================================================================
+
+# The stock flow runs through PNR_FLOW of tools/tools.mk. The netlist and
+# constraints enter it as its synthesis results, and -o keeps it from
+# synthesizing again.
+FLOW_CONFIG  := $(abspath flow/config.mk)
+FLOW_WORK    := $(abspath build/flow)
+FLOW_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/icic/base
+FLOW_NETLIST ?= $(abspath $(NETLIST))
+FLOW_SDC     ?= $(abspath $(SDC_FUNC))
+FLOW_IMAGE    = $(FLOW_WORK)/place.png
+
+FLOW_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+            $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+FLOW_MAKE = $(PNR_FLOW) --no-print-directory \
+            DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+            SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
+            -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: floorplan place place-image place-check flow-clean
+
+# A new netlist or SDC starts the layout afresh
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC)
+	rm -rf $(FLOW_RESULTS)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+
+floorplan: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) $(FLOW_RESULTS)/2_floorplan.odb
+
+FLOW_IMAGE_CMD = QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(FLOW_LEFS)" IMAGE_DEF=$(FLOW_RESULTS)/3_place.def \
+                 IMAGE_FILE=$(FLOW_IMAGE) openroad -exit -no_init flow/place_image.tcl
+
+place: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_IMAGE_CMD)
+
+place-image:
+	$(FLOW_IMAGE_CMD)
+
+place-check:
+	python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) \
+	  --def $(FLOW_RESULTS)/3_place.def --scan-def $(FLOW_RESULTS)/3_1_place_scan.def
+
+# Hook scripts are no prerequisites of the stock flow's stages, so a changed
+# hook needs this before the next run.
+flow-clean:
+	rm -f $(FLOW_RESULTS)/[2-6]_*
