@@ -304,9 +304,9 @@ NUM_MACS    P max      Cycles per carrier
 14          7          19.1
 ==========  =========  ==================
 
-The setup (section 3.3) takes at most 13 cycles per carrier. It limits the
-array only where (38*P + 1)/M is shorter, which happens when PASSES is set
-below the pass maximum.
+The setup (section 3.3) takes at most 16 cycles per carrier. Where
+(38*P + 1)/M is shorter, the setup sets the rate, which stays within the
+19.98 cycles per carrier of the shortest guard interval.
 
 5 Remote branch
 ===============
