@@ -6,7 +6,7 @@
 module icic
   import icic_pkg::*;
 #(
-  parameter int NUM_MACS = 10
+  parameter int NUM_MACS = 3
 ) (
   input  logic        clk_core,
   input  logic        rst_n,
@@ -295,6 +295,7 @@ module icic
     .clk_en      (en_tracker_a),
     .rst_n       (rst_core_n),
     .ctx_q       (ctx_q),
+    .ctx_valid   (ctx_valid),
     .s_valid     (a_valid),
     .s_ready     (a_ready_tracker),
     .s_data      (a_data),
@@ -431,6 +432,7 @@ module icic
     .clk_en      (en_tracker_b),
     .rst_n       (rst_core_n),
     .ctx_q       (ctx_q),
+    .ctx_valid   (ctx_valid),
     .s_valid     (b_valid),
     .s_ready     (b_ready_tracker),
     .s_data      (b_data),

@@ -137,8 +137,7 @@ module solver
 
   // Symbol seq has started in tracker B (its window choice is valid)
   assign b_started = ((trk_b_seq == seq_q) && (trk_b_pos != 13'd0))
-                  || (trk_b_seq == seq_q + 2'd1)
-                  || (trk_b_seq == seq_q + 2'd2);
+                  || (trk_b_seq == seq_q + 2'd1);
 
   assign end_wait     = (sym_q == SYM_END) && !done_q && !rx_flush && !gave_up_q
                      && (use_remote_q || paired_q);
@@ -337,15 +336,15 @@ module solver
   assign in_range = (jp_q >= 12'd2) && (jp_q < ncar_q + 12'd2);
   assign b_active = use_remote_q && !gave_up_q;
 
-  // A producer is never more than two symbols ahead, so three ahead means
-  // one behind (a tracker stays on the number after its last symbol until
-  // the next master symbol reaches it).
+  // Tracker A passes over valid slave slots as fast as the solver skips
+  // them, so two ahead is a finished short symbol, never two behind. Tracker
+  // B streams a symbol only once the solver is on it, so for branch B only
+  // one ahead means finished.
   assign a_readable = ((trk_a_seq == seq_q) && (trk_a_pos > {1'b0, pos}))
                    || (trk_a_seq == seq_q + 2'd1)
                    || (trk_a_seq == seq_q + 2'd2);
   assign b_readable = ((trk_b_seq == seq_q) && (trk_b_pos > {1'b0, pos}))
-                   || (trk_b_seq == seq_q + 2'd1)
-                   || (trk_b_seq == seq_q + 2'd2);
+                   || (trk_b_seq == seq_q + 2'd1);
 
   assign fetch_wait_b = (fetch_q == F_REQ_B) && !b_readable;
 
@@ -354,9 +353,11 @@ module solver
   logic [12:0] b_count;
   logic [13:0] lag;
 
-  assign a_count    = (trk_a_seq == seq_q) ? trk_a_pos : {1'b0, ncar_q};
+  assign a_count    = (trk_a_seq == seq_q) ? trk_a_pos
+                    : ((trk_a_seq == seq_q + 2'd1) || (trk_a_seq == seq_q + 2'd2)) ? {1'b0, ncar_q}
+                    : 13'd0;
   assign b_count    = (trk_b_seq == seq_q) ? trk_b_pos
-                    : ((trk_b_seq == seq_q + 2'd1) || (trk_b_seq == seq_q + 2'd2)) ? {1'b0, ncar_q}
+                    : (trk_b_seq == seq_q + 2'd1) ? {1'b0, ncar_q}
                     : 13'd0;
   assign lag        = {1'b0, a_count} - {1'b0, b_count};
   assign lag_spent  = !lag[13] && (lag >= 14'(LAG_LIMIT));

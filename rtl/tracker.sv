@@ -14,6 +14,7 @@ module tracker
   /* verilator lint_off UNUSEDSIGNAL */
   // Index, passes, noise and the link fields belong to other units.
   input  ctx_t             ctx_q [NUM_SLOTS],
+  input  logic [NUM_SLOTS-1:0] ctx_valid,
   /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic             s_valid,
@@ -365,6 +366,8 @@ module tracker
         prog_seq <= st4_seq;
         prog_pos <= st4_first ? 13'd1 : prog_pos + 13'd1;
       end
+    end else if (prog_pos == 13'd0 && ctx_valid[prog_seq] && !ctx_q[prog_seq].master) begin
+      prog_seq <= prog_seq + 2'd1;
     end
 
   // --------------------------------------------------------------------------

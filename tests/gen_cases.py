@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -16,7 +17,18 @@ sys.path.insert(0, str(ROOT))
 from model.icic_model import DRAIN, IcicModel, RemoteSymbol, crc16_words  # noqa: E402
 
 COMMAND = "python3 tests/gen_cases.py"
-NUM_MACS = 10
+
+
+def design_num_macs():
+    """NUM_MACS as the top level sets it, so that the cases follow the build."""
+    text = (ROOT / "rtl" / "icic.sv").read_text()
+    match = re.search(r"parameter\s+int\s+NUM_MACS\s*=\s*(\d+)", text)
+    if match is None:
+        raise SystemExit("gen_cases: NUM_MACS not found in rtl/icic.sv")
+    return int(match.group(1))
+
+
+NUM_MACS = design_num_macs()
 
 # ----------------------------------------------------------------------------
 # Word formats
