@@ -35,8 +35,9 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC)
 floorplan: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_MAKE) $(FLOW_RESULTS)/2_floorplan.odb
 
-FLOW_IMAGE_CMD = QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(FLOW_LEFS)" IMAGE_DEF=$(FLOW_RESULTS)/3_place.def \
-                 IMAGE_FILE=$(FLOW_IMAGE) openroad -exit -no_init flow/place_image.tcl
+# The picture is drawn by KLayout from the exchange DEF, coloured by unit
+FLOW_IMAGE_CMD = klayout -zz -r flow/place_image.py -rd def_file=$(FLOW_RESULTS)/3_place.def \
+                 -rd lefs="$(FLOW_LEFS)" -rd out=$(FLOW_IMAGE)
 
 place: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_MAKE) $(FLOW_RESULTS)/3_place.odb
