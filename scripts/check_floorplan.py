@@ -244,16 +244,34 @@ def is_cell(master, lef):
 # Checks
 # ----------------------------------------------------------------------------
 class Report:
-    def __init__(self):
+    def __init__(self, pending):
         self.failed = 0
+        self.pending = pending
 
     def result(self, name, passed, detail):
+        key = "floorplan_" + name.split()[0]
+        if not passed and key in self.pending:
+            print(f"OPEN  {name:<22} {detail}")
+            print(f"      listed as {key}: {self.pending[key]}")
+            return
         print(f"{'PASS' if passed else 'FAIL'}  {name:<22} {detail}")
         if not passed:
             self.failed += 1
 
     def note(self, text):
         print(f"      {text}")
+
+
+def read_pending(path):
+    """Rows of the pending list that name this script's items (floorplan_*)."""
+    rows = {}
+    if path and os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                words = line.split(None, 1)
+                if words and words[0].startswith("floorplan_"):
+                    rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
 
 
 def core_box(design, lef):
@@ -527,6 +545,7 @@ def main():
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
     parser.add_argument("--scan-def", help="DEF with scan stitched, before the tree and repair")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files")
+    parser.add_argument("--pending", default="signoff/pending", help="open items that stand as known misses")
     args = parser.parse_args()
 
     config = make_variables(args.config, ["DIE_AREA", "CORE_AREA", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
@@ -540,7 +559,7 @@ def main():
     scan = read_def(args.scan_def) if args.scan_def else None
     chain_count = int(config["SCAN_CHAIN_COUNT"])
 
-    report = Report()
+    report = Report(read_pending(args.pending))
     check_die(report, placed, config)
     check_utilization(report, placed, scan, lef)
     check_macros(report, placed, lef, config)

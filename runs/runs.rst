@@ -1,0 +1,68 @@
+.. ===========================================================================
+.. runs.rst
+.. Table of the layout runs
+.. ===========================================================================
+
+====
+Runs
+====
+
+Each row is one run of the flow on the full-size design. Slacks are at the
+slow corner in the func mode, with ideal clocks before the clock tree. A
+dash marks a figure that the stage does not give. The records beside this
+table describe the runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 9 10 16 9 9 9 9 9 12
+
+   * - Run
+     - NUM_MACS
+     - Stage reached
+     - Cells (synthesis)
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Std-cell area (mm2)
+   * - synth_num_macs_10
+     - 10
+     - synthesis
+     - 192,006
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2.88
+   * - place_num_macs_10
+     - 10
+     - detailed placement
+     - 192,006
+     - -3.82
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3.38 (97.9%)
+   * - place_num_macs_5
+     - 5
+     - detailed placement
+     - about 136,000
+     - met
+     - 0
+     - \-
+     - \-
+     - \-
+     - 2.24 (65.1%)
+   * - place_num_macs_3
+     - 3
+     - detailed placement
+     - 112,544
+     - +0.18
+     - 0
+     - -0.59 (before the tree)
+     - \-
+     - \-
+     - 1.95 (56.7%)
