@@ -46,8 +46,17 @@ NETLIST          := $(SYNTH_DIR)/icic_synth.v
 # command line build another width for a trial.
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT)
+# Synthesis reruns when the content of its inputs changes, not their dates
+STAMPS := $(BUILD)/stamps
+
+$(STAMPS)/synth.sha: FORCE
+	@python3 scripts/stamp.py $@ $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk
+
+$(NETLIST): $(STAMPS)/synth.sha
 	$(run_synthesis)
+
+.PHONY: FORCE
+FORCE:
 
 # ----------------------------------------------------------------------------
 # Equivalence of the synthesized netlist with the RTL
@@ -67,3 +76,34 @@ cells: $(NETLIST)
 # Layout
 # ----------------------------------------------------------------------------
 include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Exchange DEF for sign-off
+# ----------------------------------------------------------------------------
+# The grid's generated vias are written as rectangles so that the sign-off
+# reader takes the placed DEF.
+PLACE_SIGNOFF_DEF = $(FLOW_RESULTS)/3_place_signoff.def
+
+$(PLACE_SIGNOFF_DEF): $(FLOW_RESULTS)/3_place.def
+	python3 flow/def_vias.py $< $@
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+SIGNOFF      ?= signoff
+SIGNOFF_CFG  := signoff/icic.toml
+CI_OUT       := $(BUILD)/signoff/ci
+
+.PHONY: ci model-test function-check early-check
+
+model-test:
+	python3 -m pytest -q model
+
+function-check:
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/function
+
+early-check: $(PLACE_SIGNOFF_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(PLACE_SIGNOFF_DEF) -j 8 --out $(CI_OUT)/early
+
+ci: model-test function-check synth equivalence place place-check early-check
+
