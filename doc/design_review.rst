@@ -33,7 +33,7 @@ it. A cover marked "planned" has no run yet.
      - Pass p+1 needs all taps of pass p; packing products only across carriers gives 56,180 to 64,607 cycles a symbol against 56,133
      - high
      - Each CMAC unit runs one carrier's passes back to back, rows in tap order, so no unit waits between passes (block specification section 4)
-     - model/schedule.py hazard and cycle count; bench run workload (symbol_cycles, latency_cycles)
+     - model/schedule.py hazard and cycle count; bench run workload (symbol_cycles 56,096, latency_cycles 56,368)
    * - R2
      - Equalizer of 3,000 cells holds two multipliers, needing 20 cycles a carrier
      - medium
@@ -43,7 +43,7 @@ it. A cover marked "planned" has no run yet.
      - Windowed pilots mix data into the gain estimate, and a window change reads as a 50% slope
      - medium
      - Trackers take unwindowed pilots; window leakage enters the solver through lambda (sections 3.2, 3.3)
-     - model test of a static channel with a window change; bench run window
+     - model test of a static channel with a window change; bench run window_static
    * - R4
      - A configuration write reaches the solver while it is still in the previous symbol
      - medium
@@ -53,12 +53,12 @@ it. A cover marked "planned" has no run yet.
      - A stopped or restarted partner hangs the master
      - high
      - Pairing by index, a bound on the remote lag, local-only fall-back, four trailing forwarded-clock periods (section 5)
-     - bench run partner
+     - bench runs partner_stop and pairing
    * - R6
      - Bad remote history stays in tracker B; unwritten stores read after reset
      - high
      - History count per branch with load mode (sections 3.2, 5.3)
-     - bench runs crc, rx_reset, rst; the four-state reset simulation (planned)
+     - bench runs crc_injection, reset_link, reset_core; the four-state reset simulation (planned)
    * - R7
      - Reset synchronizer flops on the chains reset a domain in shift
      - medium
@@ -83,32 +83,32 @@ it. A cover marked "planned" has no run yet.
      - A remote symbol 6,000 cycles late leaves branch B one symbol behind for good
      - high
      - At each local symbol older remote symbols are discarded and a newer one is held for its own local symbol (section 5.1)
-     - model pairing test; bench run partner
+     - model pairing test; bench runs partner_stop and pairing
    * - R12
      - A per-carrier remote wait of 5,000 cycles breaks the latency limit
      - high
      - The remote branch may trail by 125 carriers or one wait of 2,500 cycles; a symbol not using branch B never waits for its carriers (5.2)
-     - bench run partner (latency_cycles of the late symbols); model give-up test
+     - bench runs partner_stop and pairing; model give-up test
    * - R13
      - An asynchronous rst_n clears the forwarded-clock register and sends a runt pulse into the partner
      - medium
      - The divider and the toggle register stop through a synchronous sequence that finishes the high phase first (section 7)
-     - Four-state simulation of the transmitter through reset; bench run rst
+     - Four-state simulation of the transmitter through reset; bench run reset_core
    * - R14
      - lnk_rx_rst_n clears clk_core flops asynchronously while branch B is streaming
      - medium
      - In clk_core the receiver reset is a synchronized flush, and the write pointer passes one more synchronizer stage (section 7)
-     - bench run rx_reset; crossing check
+     - bench run reset_link; crossing check (planned)
    * - R15
      - Several read requests in one symbol deadlock car_in
      - medium
      - At most 8 replies a symbol and 16 in all; the excess is dropped and counted, and a read never stalls car_in (interface specification, section 6)
-     - bench run reads; model read-back tests
+     - bench run backpressure (reads beyond the limit); model read-back tests
    * - R16
      - A summed remote budget of 2,500 cycles is spent by any steady lag of one cycle or more, since the solver is faster than the input
      - high
      - The bound is a lag of 125 carriers or a single wait of 2,500 cycles, so a steady lag costs nothing (section 5.2)
-     - bench run workload with the partner 100 cycles behind; bench run partner
+     - bench run workload with the partner 100 cycles behind; bench runs partner_stop and pairing
    * - R17
      - A local-only symbol whose remote symbol is given up at its end leaves the zero completion of branch B blocked by the store rule; branch B stalls until reset
      - high
