@@ -308,6 +308,13 @@ The setup (section 3.3) takes at most 16 cycles per carrier. Where
 (38*P + 1)/M is shorter, the setup sets the rate, which stays within the
 19.98 cycles per carrier of the shortest guard interval.
 
+The first full synthesis (NUM_MACS = 10) gave 11,724 cells a CMAC unit and
+74,770 for the rest of the block, so three units come nearest the
+estimate of 110,000 cells, and the block is built with NUM_MACS = 3. Its
+pass maximum is 1, the array needs 13.0 cycles per carrier, and the setup
+sets the rate at 16 cycles per carrier, 44,944 cycles for a symbol of
+2,809 carriers.
+
 5 Remote branch
 ===============
 
