@@ -251,6 +251,7 @@ module icic
   // Progress
   logic [SEQ_W-1:0] win_a_seq, win_b_seq, trk_a_seq, trk_b_seq;
   logic [12:0]      win_a_pos, win_b_pos, trk_a_pos, trk_b_pos;
+  logic [2:0]       trk_a_gen, trk_b_gen;
 
   // Window choice per slot
   logic [1:0] win_sel_a [NUM_SLOTS];
@@ -295,7 +296,6 @@ module icic
     .clk_en      (en_tracker_a),
     .rst_n       (rst_core_n),
     .ctx_q       (ctx_q),
-    .ctx_valid   (ctx_valid),
     .s_valid     (a_valid),
     .s_ready     (a_ready_tracker),
     .s_data      (a_data),
@@ -317,6 +317,7 @@ module icic
     .rd_data     (gs_a_rd_data),
     .prog_seq    (trk_a_seq),
     .prog_pos    (trk_a_pos),
+    .prog_gen    (trk_a_gen),
     .wake        (wake_tracker_a)
   );
 
@@ -432,7 +433,6 @@ module icic
     .clk_en      (en_tracker_b),
     .rst_n       (rst_core_n),
     .ctx_q       (ctx_q),
-    .ctx_valid   (ctx_valid),
     .s_valid     (b_valid),
     .s_ready     (b_ready_tracker),
     .s_data      (b_data),
@@ -454,6 +454,7 @@ module icic
     .rd_data     (gs_b_rd_data),
     .prog_seq    (trk_b_seq),
     .prog_pos    (trk_b_pos),
+    .prog_gen    (trk_b_gen),
     .wake        (wake_tracker_b)
   );
 
@@ -489,8 +490,10 @@ module icic
     .ctx_valid        (ctx_valid),
     .trk_a_seq        (trk_a_seq),
     .trk_a_pos        (trk_a_pos),
+    .trk_a_gen        (trk_a_gen),
     .trk_b_seq        (trk_b_seq),
     .trk_b_pos        (trk_b_pos),
+    .trk_b_gen        (trk_b_gen),
     .win_sel_a        (win_sel_a),
     .win_sel_b        (win_sel_b),
     .gs_a_rd_req      (gs_a_rd_req),

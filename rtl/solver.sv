@@ -15,10 +15,16 @@ module solver
   input  ctx_t                 ctx_q [NUM_SLOTS],
   input  logic [NUM_SLOTS-1:0] ctx_valid,
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The trackers' two-bit numbers alias after skipped slave symbols; the
+  // three-bit symbol counts below are compared instead.
   input  logic [SEQ_W-1:0]     trk_a_seq,
-  input  logic [12:0]          trk_a_pos,
   input  logic [SEQ_W-1:0]     trk_b_seq,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [12:0]          trk_a_pos,
+  input  logic [2:0]           trk_a_gen,
   input  logic [12:0]          trk_b_pos,
+  input  logic [2:0]           trk_b_gen,
   input  logic [1:0]           win_sel_a [NUM_SLOTS],
   input  logic [1:0]           win_sel_b [NUM_SLOTS],
 
@@ -136,8 +142,16 @@ module solver
   assign hist_start = (ctx.role_change || ctx.ncar_change) ? 2'd0 : hist_q;
 
   // Symbol seq has started in tracker B (its window choice is valid)
-  assign b_started = ((trk_b_seq == seq_q) && (trk_b_pos != 13'd0))
-                  || (trk_b_seq == seq_q + 2'd1);
+  // Tracker positions against this symbol, in symbol starts modulo 8: 0 on
+  // it, 1 or 2 past it, 5 to 7 not yet on it
+  logic [2:0] a_ahead;
+  logic [2:0] b_ahead;
+
+  assign a_ahead = trk_a_gen - ctx.gen;
+  assign b_ahead = trk_b_gen - ctx.gen;
+
+  assign b_started = ((b_ahead == 3'd0) && (trk_b_pos != 13'd0))
+                  || (b_ahead == 3'd1);
 
   assign end_wait     = (sym_q == SYM_END) && !done_q && !rx_flush && !gave_up_q
                      && (use_remote_q || paired_q);
@@ -336,15 +350,14 @@ module solver
   assign in_range = (jp_q >= 12'd2) && (jp_q < ncar_q + 12'd2);
   assign b_active = use_remote_q && !gave_up_q;
 
-  // Tracker A passes over valid slave slots as fast as the solver skips
-  // them, so two ahead is a finished short symbol, never two behind. Tracker
-  // B streams a symbol only once the solver is on it, so for branch B only
-  // one ahead means finished.
-  assign a_readable = ((trk_a_seq == seq_q) && (trk_a_pos > {1'b0, pos}))
-                   || (trk_a_seq == seq_q + 2'd1)
-                   || (trk_a_seq == seq_q + 2'd2);
-  assign b_readable = ((trk_b_seq == seq_q) && (trk_b_pos > {1'b0, pos}))
-                   || (trk_b_seq == seq_q + 2'd1);
+  // Two ahead is a finished short symbol of branch A. Tracker B streams a
+  // symbol only once the solver is on it, so for branch B only one ahead
+  // means finished.
+  assign a_readable = ((a_ahead == 3'd0) && (trk_a_pos > {1'b0, pos}))
+                   || (a_ahead == 3'd1)
+                   || (a_ahead == 3'd2);
+  assign b_readable = ((b_ahead == 3'd0) && (trk_b_pos > {1'b0, pos}))
+                   || (b_ahead == 3'd1);
 
   assign fetch_wait_b = (fetch_q == F_REQ_B) && !b_readable;
 
@@ -353,11 +366,11 @@ module solver
   logic [12:0] b_count;
   logic [13:0] lag;
 
-  assign a_count    = (trk_a_seq == seq_q) ? trk_a_pos
-                    : ((trk_a_seq == seq_q + 2'd1) || (trk_a_seq == seq_q + 2'd2)) ? {1'b0, ncar_q}
+  assign a_count    = (a_ahead == 3'd0) ? trk_a_pos
+                    : ((a_ahead == 3'd1) || (a_ahead == 3'd2)) ? {1'b0, ncar_q}
                     : 13'd0;
-  assign b_count    = (trk_b_seq == seq_q) ? trk_b_pos
-                    : (trk_b_seq == seq_q + 2'd1) ? {1'b0, ncar_q}
+  assign b_count    = (b_ahead == 3'd0) ? trk_b_pos
+                    : (b_ahead == 3'd1) ? {1'b0, ncar_q}
                     : 13'd0;
   assign lag        = {1'b0, a_count} - {1'b0, b_count};
   assign lag_spent  = !lag[13] && (lag >= 14'(LAG_LIMIT));

@@ -14,7 +14,6 @@ module tracker
   /* verilator lint_off UNUSEDSIGNAL */
   // Index, passes, noise and the link fields belong to other units.
   input  ctx_t             ctx_q [NUM_SLOTS],
-  input  logic [NUM_SLOTS-1:0] ctx_valid,
   /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic             s_valid,
@@ -45,6 +44,7 @@ module tracker
 
   output logic [SEQ_W-1:0] prog_seq,
   output logic [12:0]      prog_pos,
+  output logic [2:0]       prog_gen,
   output logic             wake
 );
 
@@ -352,6 +352,7 @@ module tracker
       win_sel  <= '{default: '0};
       prog_seq <= '0;
       prog_pos <= '0;
+      prog_gen <= '0;
     end else if (st4_valid) begin
       if (st4_pilot)
         metric <= metric_next;
@@ -362,12 +363,12 @@ module tracker
       if (st4_last) begin
         prog_seq <= st4_seq + 2'd1;
         prog_pos <= '0;
+        prog_gen <= ctx_q[st4_seq].gen + 3'd1;
       end else begin
         prog_seq <= st4_seq;
         prog_pos <= st4_first ? 13'd1 : prog_pos + 13'd1;
+        prog_gen <= ctx_q[st4_seq].gen;
       end
-    end else if (prog_pos == 13'd0 && ctx_valid[prog_seq] && !ctx_q[prog_seq].master) begin
-      prog_seq <= prog_seq + 2'd1;
     end
 
   // --------------------------------------------------------------------------
