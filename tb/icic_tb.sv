@@ -17,6 +17,7 @@ module icic_tb;
   localparam logic [3:0] IN_RESET    = 4'h1;
   localparam logic [3:0] IN_WAIT_OUT = 4'h2;
   localparam logic [3:0] IN_READY    = 4'h3;
+  localparam logic [3:0] IN_FILL     = 4'h4;
   localparam logic [3:0] IN_END      = 4'hF;
 
   // car_out entries: [63:60] kind, [59:52] flags, [47:40] rel, [32] hdr, [31:0] data
@@ -90,6 +91,7 @@ module icic_tb;
   event        sample;
   logic        released;
   logic        reset_acted;
+  logic        reset_clocked;
   longint      cycle;
   int          core_resets;
   longint      release_time;
@@ -107,6 +109,8 @@ module icic_tb;
   logic [1:0]  ready_policy;
   int          ready_percent;
   logic [31:0] idle_data;
+  int          fill_carriers;
+  longint      fill_end;
 
   int          out_index;
   int          out_segment;
@@ -172,6 +176,7 @@ module icic_tb;
     started       = 1'b0;
     released      = 1'b0;
     reset_acted   = 1'b0;
+    reset_clocked = 1'b0;
     cycle         = 0;
     core_resets   = 0;
     release_time  = 0;
@@ -189,6 +194,8 @@ module icic_tb;
     ready_policy  = READY_ALWAYS;
     ready_percent = 100;
     idle_data     = 32'h1357_9BDF;
+    fill_carriers = 0;
+    fill_end      = 0;
     out_index     = 1;
     out_segment   = 0;
     out_segment_words = 0;
@@ -282,9 +289,17 @@ module icic_tb;
     released = 1'b1;
   end
 
-  // Outputs are judged from the first sample that rst_n has reached
-  always @(sample) begin
+  // Outputs are judged from the first sample after a clk_core edge inside
+  // rst_n. A simulator applies an asynchronous reset on its edge, so a flop
+  // behind a reset synchronizer that starts low is cleared only by that edge.
+  always @(posedge clk_core) begin
     if (!rst_n) begin
+      reset_clocked <= 1'b1;
+    end
+  end
+
+  always @(sample) begin
+    if (!rst_n && reset_clocked) begin
       reset_acted = 1'b1;
     end
   end
@@ -327,6 +342,7 @@ module icic_tb;
     rst_n = 1'b0;
     take_away();
     core_resets++;
+    fill_end = 0;
     repeat (hold) @(posedge clk_core);
     #(period_ns * 0.3);
     rst_n = 1'b1;
@@ -369,6 +385,16 @@ module icic_tb;
             due = cycle;
           end
           take_away();
+
+          // A zero fill moves at most one carrier a cycle on branch A, so
+          // car_in_ready stays low for at least m - 1 edges after the start.
+          if (fill_carriers > 0) begin
+            fill_end = cycle + longint'(fill_carriers) - 1;
+            fill_carriers = 0;
+          end
+        end
+        IN_FILL: begin
+          fill_carriers = int'(entry[51:32]);
         end
         IN_RESET: begin
           pulse_reset(int'(entry[51:32]), in_mem[in_index + 1][31:0]);
@@ -503,6 +529,8 @@ module icic_tb;
         end
       end else if (cycle < release_time + 2 && car_in_ready !== 1'b0) begin
         fail("car_in_ready rose within two cycles of the rst_n release");
+      end else if (cycle < fill_end && car_in_ready !== 1'b0) begin
+        fail("car_in_ready is high during a zero fill");
       end
 
       if (rst_n) begin

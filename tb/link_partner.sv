@@ -134,6 +134,14 @@ module link_partner (
       count = 0;
     end
 
+    // The forwarded clock runs two periods inside the first reset. A simulator
+    // applies an asynchronous reset on its edge, so a receive flop whose reset
+    // synchronizer starts low would otherwise keep its random start value.
+    repeat (4) begin
+      #(QUARTER * 2.0);
+      lnk_rx_clk = ~lnk_rx_clk;
+    end
+
     wait (released);
     lnk_rx_rst_n = 1'b1;
     for (index = 1; index < count; index++) begin

@@ -161,6 +161,20 @@ def carrier_words(received, pilot, polarity, scale=1400.0):
     return [carrier_word(re[k], im[k], pilot[k], polarity[k]) for k in range(len(received))]
 
 
+def carrier_parts(word):
+    re = (word >> 14) & 0x3FFF
+    im = word & 0x3FFF
+    return re - ((re & 0x2000) << 1), im - ((im & 0x2000) << 1)
+
+
+def faint_pilots(words):
+    """Pilots at a tenth of their level and data five times louder, clipped."""
+    for k, word in enumerate(words):
+        factor = 0.1 if (word >> 30) & 1 else 5.0
+        re, im = (int(np.clip(round(part * factor), -8192, 8191)) for part in carrier_parts(word))
+        words[k] = carrier_word(re, im, (word >> 30) & 1, (word >> 29) & 1, (word >> 28) & 1)
+
+
 # ----------------------------------------------------------------------------
 # Stream entries
 # ----------------------------------------------------------------------------
@@ -169,6 +183,7 @@ IN_WORD = 0x0
 IN_RESET = 0x1
 IN_WAIT_OUT = 0x2
 IN_READY = 0x3
+IN_FILL = 0x4
 IN_FLAG_FIRST = 0x01
 
 READY_ALWAYS = 0
@@ -233,6 +248,8 @@ class Case:
         self.cycles = 2000
         self.figures = False
         self.clock_started = False
+        self.master = True        # MODE bit 0 as it stands
+        self.fill = 0             # zero carriers that the next symbol start adds
 
     # -- car_in side ---------------------------------------------------------
     def local_word(self, word, gap=1, flags=0):
@@ -243,6 +260,8 @@ class Case:
         return self.words - 1
 
     def write(self, address, value, gap=1):
+        if address == REG_MODE:
+            self.master = bool(value & MODE_MASTER)
         return self.local_word(write_word(address, value), gap)
 
     def read(self, address, gap=1):
@@ -261,6 +280,8 @@ class Case:
     def reset(self, cycles=12):
         self.car_in.append((IN_RESET, 0, cycles, 0))
         self.segments.append(Segment())
+        self.master = True
+        self.fill = 0
         self.cycles += cycles + 200
 
     def leave_open(self, index, bits):
@@ -293,22 +314,26 @@ class Case:
 
     def symbol(self, number, index=None, ncar=None, pace=20, remote="normal", delay=100, pause=0,
                cut=None, after_reset=None, given=None, inserts=None, measure=False,
-               symbol_extra=(0, 0), tweak=None):
+               symbol_extra=(0, 0), tweak=None, shape=None):
         """One local symbol with the matching remote symbol.
 
         remote: None (partner silent), 'normal', or a dict of changes: index, crc_flip,
         carrier_flip (position, mask), garble (position), short (count), stop (after,
-        restart offset from the header), late (cycles), flush (position, words in reset),
-        flush_before.
+        restart offset from the header, optional delay in cycles), late (cycles), flush
+        (position, words in reset), flush_before.
         cut: carriers given before a block reset, after which after_reset(case) runs and
         the rest arrives as stray carriers. given: carriers given before the next header
         (a short symbol). inserts: {position: [words]} put before that carrier.
+        shape changes the carrier words of both dies, tweak those of this die alone.
         """
         ncar = self.ncar if ncar is None else ncar
         index = number if index is None else index
         carriers, pilot, polarity = self.broadcast.symbol(number, ncar)
         local_words = carrier_words(self.local_channel.receive(carriers), pilot, polarity)
         remote_words = carrier_words(self.remote_channel.receive(carriers), pilot, polarity)
+        if shape is not None:
+            shape(local_words)
+            shape(remote_words)
         if tweak is not None:
             tweak(local_words)
         gaps = self.gaps(ncar + 1, pace)
@@ -317,6 +342,9 @@ class Case:
 
         # Local words
         segment = self.segments[-1]
+        if self.fill:
+            self.car_in.append((IN_FILL, 0, self.fill, 0))
+            self.fill = 0
         header_at = self.local_word(symbol_word(index, *symbol_extra), gaps[0])
         positions = []
         for k, word in enumerate(local_words[:given]):
@@ -331,6 +359,8 @@ class Case:
             positions.append(self.local_word(word, gaps[k + 1], flags))
         if measure:
             self.figures = True
+        if given is not None and given < ncar and self.master:
+            self.fill = ncar - given
 
         if remote is None:
             return
@@ -352,6 +382,7 @@ class Case:
         if changes.get("crc_flip"):
             crc ^= changes["crc_flip"]
         sent.append(crc_word(crc))
+        positions = positions or [header_at]
         positions += [positions[-1]] * (len(sent) - 2 - len(positions))
         syncs = [header_at] + positions[:len(sent) - 2] + [positions[-1]]
         late = changes.get("late", 0)
@@ -363,7 +394,8 @@ class Case:
             sync = syncs[0] if late else syncs[j]
             wait = delay + late
             if "stop" in changes and j == 1 + changes["stop"][0]:
-                self.link_stop(header_at + changes["stop"][1], 0)
+                restart = changes["stop"]
+                self.link_stop(header_at + restart[1], restart[2] if len(restart) > 2 else 0)
             if "flush" in changes and j == 1 + changes["flush"][0]:
                 self.link_reset(sync, wait, changes["flush"][1])
             broken = "garble" in changes and j == 1 + changes["garble"]
@@ -654,6 +686,19 @@ def partner_stop():
     case.symbol(4, 0x0504, pace=20, remote=None)
     for number in range(5, 8):
         case.symbol(number, 0x0500 + number, pace=20)
+
+    # The partner pauses after 850 of 1024 carriers of symbol 10, when branch A
+    # already holds the whole symbol and symbol 11 has started. The solver then
+    # waits with 174 carriers between the branches and gives up at once, long
+    # before the partner resumes within the single-wait limit.
+    ncar = 1024
+    case.write(REG_NCAR, ncar, 1)
+    for number in range(8, 10):
+        case.symbol(number, 0x0500 + number, ncar=ncar, pace=20)
+    case.wait_out()
+    resume = 1 + ncar + 1 + 840
+    case.symbol(10, 0x050A, ncar=ncar, pace=4, remote={"stop": (850, resume, 1000)})
+    case.symbol(11, 0x050B, ncar=ncar, pace="burst")
     closing_reads(case)
     return case
 
@@ -723,6 +768,10 @@ def window_static():
     for number, window in enumerate(overrides):
         case.write(REG_WINDOW, window, 1)
         case.symbol(number, 0x0800 + number, pace=20)
+
+    # Small gains and loud data saturate the equalizer output at both limits
+    for number in range(len(overrides), len(overrides) + 3):
+        case.symbol(number, 0x0800 + number, pace=20, shape=faint_pilots)
     closing_reads(case, STATUS_READS + (REG_WINDOW, REG_THR1))
     return case
 
@@ -745,8 +794,13 @@ def backpressure():
     case.symbol(8, 0x0908, pace="burst", remote=None, inserts={0: [read_word(REG_MODE)]})
     case.ready(READY_RANDOM, 30)
     case.write(REG_MODE, LINKED, 1)
+
+    # Symbols 9 and 10 take one read more than a symbol holds
+    case.wait_out()
+    nine = {4 * j: [read_word(REG_SYMBOLS)] for j in range(9)}
     for number in range(9, 13):
-        case.symbol(number, 0x0900 + number, pace="burst" if number % 2 == 0 else 20)
+        case.symbol(number, 0x0900 + number, pace="burst" if number % 2 == 0 else 20,
+                    inserts=nine if number in (9, 10) else None)
     closing_reads(case)
     return case
 
@@ -782,6 +836,10 @@ def headers():
     case.local_word(carrier_word(3, 4, pilot=True), 5)
     for number in range(6, 9):
         case.symbol(number, number - 2, pace=20)
+
+    # A start straight behind a start leaves the whole symbol to the zero fill
+    case.symbol(9, 7, pace=20, given=0)
+    case.symbol(10, 8, pace="burst")
     closing_reads(case)
     return case
 
