@@ -15,7 +15,7 @@ and worked concrete cases through it. A second reading of the plan added
 cases R11 to R15. The specification changed the pass schedule and the
 solver's leakage model, and a further review of those changes by a reader
 who had no part in them, together with the reference model's own checks,
-gave R16 to R27. The table lists each failing case, its severity, the fix
+gave R16 to R27. R28 is a weakness that a probe of the bench found. The table lists each failing case, its severity, the fix
 now in the specification (ETAWAH-ICIC inter-carrier interference
 canceller, cited as "block specification") and the test or run that covers
 it. A cover marked "planned" has no run yet.
@@ -164,3 +164,9 @@ it. A cover marked "planned" has no run yet.
      - medium
      - q is v turned by -j (section 3.3)
      - model Doppler test
+   * - R28
+     - A probe of the bench cleared MODE bit 1 while the transmitter idled with its clock running; in one of four phases the last high phase of lnk_tx_clk lasted three clk_core periods (27.8 ns) instead of two
+     - low
+     - No fix yet. The phase is longer, never shorter, and the lanes are idle then, so the partner takes no false word; the transmitter's stop sequence is to be aligned to a full period
+     - none committed (the probe stays out of the runs until fixed)
+
