@@ -116,7 +116,20 @@ module lnk_tx
     stop_seq <= {stop_seq[4:0] & {5{stop_req}}, stop_req};
   end
 
-  assign lane_clear_n = ~stop_seq[5];
+  // In test mode the clear follows the reset pin, which shift holds high, so
+  // that shifting through stop_seq never clears the lane side registers. A
+  // kit multiplexer is placed because a mux of gates in front of the clears
+  // could glitch.
+  logic stop_clear_n;
+
+  assign stop_clear_n = ~stop_seq[5];
+
+  sg13g2_mux2_1 u_clear_mux (
+    .A0 (stop_clear_n),
+    .A1 (rst_core_n),
+    .S  (test_mode),
+    .X  (lane_clear_n)
+  );
 
   always_ff @(posedge clk) begin
     halt_q <= stop_seq[2] | (lane_idle & ~link_en & ~avail);
