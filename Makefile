@@ -94,7 +94,11 @@ SIGNOFF      ?= signoff
 SIGNOFF_CFG  := signoff/icic.toml
 CI_OUT       := $(BUILD)/signoff/ci
 
-.PHONY: ci model-test function-check early-check
+.PHONY: ci model-test function-check early-check equivalence-layout
+
+# The last netlist of the layout flow against the RTL
+equivalence-layout: $(FLOW_RESULTS)/3_place.odb
+	$(call run_layout_equivalence,$(FLOW_RESULTS)/3_place.odb)
 
 model-test:
 	python3 -m pytest -q model
@@ -105,5 +109,5 @@ function-check:
 early-check: $(PLACE_SIGNOFF_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(PLACE_SIGNOFF_DEF) -j 8 --out $(CI_OUT)/early
 
-ci: model-test function-check synth equivalence place place-check early-check
+ci: model-test function-check synth equivalence place place-check early-check equivalence-layout
 
