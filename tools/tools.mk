@@ -39,6 +39,28 @@ define run_equivalence
 	    status=$$?; tail -20 $(EQCHECK_DIR)/eqcheck.log; exit $$status
 endef
 
+# Layout netlist against the RTL, in the functional mode: the reference
+# drops the scan outputs, the netlist copy too, and scan_en is held low.
+EQLAYOUT_JOB    := tools/eqcheck_layout_job.yaml
+EQLAYOUT_DIR     = $(realpath $(BUILD))/eqcheck_layout
+
+define run_layout_equivalence
+	rm -rf $(EQLAYOUT_DIR)
+	mkdir -p $(EQLAYOUT_DIR)/in
+	$(GATESYN) ref --top $(TOP) $(foreach lib,$(LIB_SLOW) $(MACRO_LIBS_SLOW),--lib $(lib)) --remove-port scan_out \
+	    --ignore-assertions -o $(EQLAYOUT_DIR)/in/ref_noscan.v $(RTL_FILES) > $(EQLAYOUT_DIR)/ref.log 2>&1 \
+	    || { tail -20 $(EQLAYOUT_DIR)/ref.log; exit 1; }
+	printf 'read_db %s\nwrite_verilog %s\n' $(1) $(EQLAYOUT_DIR)/layout.v > $(EQLAYOUT_DIR)/write.tcl
+	$(LAYPNR) -exit -no_init $(EQLAYOUT_DIR)/write.tcl > $(EQLAYOUT_DIR)/write.log 2>&1
+	python3 scripts/drop_outputs.py $(EQLAYOUT_DIR)/layout.v $(EQLAYOUT_DIR)/in/layout_noscan.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQLAYOUT_DIR)/in/
+	cp $(LIB_SLOW) $(MACRO_LIBS_SLOW) $(EQLAYOUT_DIR)/in/
+	sed 's/@THREADS@/$(EQCHECK_THREADS)/' $(EQLAYOUT_JOB) > $(EQLAYOUT_DIR)/in/job.yaml
+	cd $(EQLAYOUT_DIR) && /usr/bin/time -f 'wall %e s, peak %M kB' \
+	    $(EQCHECK) --config in/job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -20 $(EQLAYOUT_DIR)/eqcheck.log; exit $$status
+endef
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
@@ -56,3 +78,13 @@ PNR_THREADS     ?= 4
 PNR_FLOW         = $(MAKE) -f $(FLOW_HOME)/Makefile \
                    OPENROAD_EXE=$(LAYPNR) \
                    NUM_CORES=$(PNR_THREADS)
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+# The router runs the timing scripts, and the simulator the netlist benches
+# without the cells' timing blocks.
+CHECK_PNR         ?= $(LAYPNR) -exit -no_init -threads $(PNR_THREADS)
+CHECK_SIM         ?= $(SIM) --threads 4
+CHECK_NETLIST_SIM ?= $(CHECK_SIM) -nospecify
+
