@@ -626,3 +626,29 @@ Idle standard-cell power         15% of full load at most
 Idle means no carriers, the link disabled and lnk_rx_clk stopped. With no
 symbol in flight every datapath gate is closed, so only ingest, u_cfg,
 out_port, the reset synchronizer and the tree up to the gates stay clocked.
+
+11 Outline at RTL freeze
+========================
+
+The placed netlist at NUM_MACS = 3 has 1.953 mm2 of standard cells, scan
+flops included, before the clock tree and repair (run place_num_macs_3).
+At 62% these cells need 3.150 mm2 of free core. With the macros (2.833
+mm2) and their halos (0.41 mm2) the core would be 6.39 mm2, which at 1.6:1
+and a 10 um inset gives a die of 3,218 x 2,019 um (6.50 mm2).
+
+=====================================  ===============  =================
+Item                                   62% outline      Built outline
+=====================================  ===============  =================
+Core width (um)                        3,198            3,260
+Core height (um)                       1,999            2,030
+Die (um)                               3,218 x 2,019    3,280 x 2,050
+Die area (mm2)                         6.50             6.72
+Utilization                            62%              56.7%
+=====================================  ===============  =================
+
+The north row of four coefficient macros with its three pin gaps is
+3,258 um wide, so the 62% core is too narrow for the floorplan of section
+9. The block keeps the die that the row needs, under the 7 mm2 limit, and
+its utilization is 56.7%. Reaching 62% on this floorplan would take
+NUM_MACS = 4 (about 124,000 cells) or another arrangement of the macro
+rows.

@@ -42,6 +42,43 @@ stage  = "layout"
 reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_lnk_rx.wgray_q", "u_lnk_rx.rgray_q", "u_lnk_rx.dgray_q"]
+reason = "Gray-coded RX FIFO write, read and drop-count pointers, each through a cell_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_core.sync_q", "u_lnk_rx.u_rx_rst_sync.sync_q"]
+modes  = ["func"]
+reason = "block reset, asserted asynchronously and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["lnk_rx_rst_n"]
+to     = ["u_lnk_rx.u_rx_rst_sync.sync_q", "u_lnk_rx.u_sync_flush.sync_q"]
+modes  = ["func"]
+reason = "receiver reset: a reset synchronizer in the lnk_rx_clk domain and a synchronized flush in clk_core"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_lnk_rx.fall_d_q*"]
+to     = ["scan_lockup_*"]
+modes  = ["func"]
+reason = "scan path only: the lockup latch after the falling-edge capture flops feeds only the scan input of the next chain element, which scan_en = 0 deselects in func mode"
+
+# ----------------------------------------------------------------------------
+# Listed structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where the clock edge changes along a scan chain"
+
+# ----------------------------------------------------------------------------
 # Power and decks
 # ----------------------------------------------------------------------------
 [power]
