@@ -16,6 +16,10 @@ export PLATFORM        = ihp-sg13g2
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/icic_synth.v
 export SDC_FILE            ?= $(PROJECT_DIR)/constraints/icic_func.sdc
 
+# The top-level Makefile exports the kit's own technology LEF for synthesis.
+# The layout takes the platform's, whose via rules sign-off reads.
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+
 # ----------------------------------------------------------------------------
 # Kit views of the macros, two corners
 # ----------------------------------------------------------------------------
@@ -59,6 +63,11 @@ export MACRO_HALO_SIDE  = 10
 export MACRO_HALO_PINS  = 25
 export MACRO_PLACE_HALO = 0 0
 
+# Rows are cut back to the side halo, and the SRAM read capture registers
+# are fixed beside the macro pins
+export TAPCELL_TCL      = $(FLOW_DIR)/tapcell.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/capture_place.tcl
+
 export PDN_TCL      = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_pins.tcl
 
@@ -76,3 +85,38 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pin_place.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/link_place.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The gates are held at the root and the SRAM clock pins are built this far
+# ahead of the registers, in ns. Timing repair waits for the constraints to
+# be read again on the built tree.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export CTS_ARGS               = -max_skew 0.3 -latency_as_skew
+export MACRO_CLOCK_AHEAD      = 1.1
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold into the SRAMs needs the margin at the fast corner
+export HOLD_SLACK_MARGIN  = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# Slew and load repairs keep 10% of each limit in hand for the extracted
+# wires. The repair after global routing keeps more (post_global_route.tcl).
+export CAP_MARGIN  = 10
+export SLEW_MARGIN = 10
+
+# A timing report from an input that selects a clock ahead of its reference
+# pin does not end, so the stock metrics stay off and the hooks report.
+export SKIP_REPORT_METRICS = 1
+
+# ----------------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+
+# Fillers only: the kit's decap cells break Metal1 spacing beside some cells
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

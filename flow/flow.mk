@@ -1,17 +1,18 @@
 # ============================================================================
 # flow.mk
-# Layout targets from the netlist through placement
+# Layout targets from the netlist to the final DEF and GDS
 # ============================================================================
 
 # The stock flow runs through PNR_FLOW of tools/tools.mk. The netlist and
 # constraints enter it as its synthesis results, and -o keeps it from
 # synthesizing again.
 FLOW_CONFIG  := $(abspath flow/config.mk)
-FLOW_WORK    := $(abspath build/flow)
+FLOW_WORK    ?= $(abspath build/flow)
 FLOW_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/icic/base
 FLOW_NETLIST ?= $(abspath $(NETLIST))
 FLOW_SDC     ?= $(abspath $(SDC_FUNC))
 FLOW_IMAGE    = $(FLOW_WORK)/place.png
+ROUTE_IMAGE   = $(FLOW_WORK)/route.png
 
 FLOW_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
             $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -23,7 +24,7 @@ FLOW_MAKE = $(PNR_FLOW) --no-print-directory \
             SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
             -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place place-image place-check flow-clean
+.PHONY: floorplan place place-image place-check cts grt route final route-image flow-clean route-clean
 
 # A new netlist or SDC starts the layout afresh
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC)
@@ -50,7 +51,32 @@ place-check:
 	python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) \
 	  --def $(FLOW_RESULTS)/3_place.def --scan-def $(FLOW_RESULTS)/3_1_place_scan.def
 
-# Hook scripts are no prerequisites of the stock flow's stages, so a changed
-# hook needs this before the next run.
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+cts: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) $(FLOW_RESULTS)/4_cts.odb
+
+grt: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) $(FLOW_RESULTS)/5_1_grt.odb
+
+route: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) $(FLOW_RESULTS)/5_route.odb
+
+ROUTE_IMAGE_CMD = klayout -zz -r flow/place_image.py -rd def_file=$(FLOW_RESULTS)/6_final.def \
+                  -rd lefs="$(FLOW_LEFS)" -rd out=$(ROUTE_IMAGE)
+
+final: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds
+	$(ROUTE_IMAGE_CMD)
+
+route-image:
+	$(ROUTE_IMAGE_CMD)
+
+# Hook scripts and LEF settings are no prerequisites of the stock flow's
+# stages, so a change to them needs this before the next run.
 flow-clean:
-	rm -f $(FLOW_RESULTS)/[2-6]_*
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
+
+route-clean:
+	rm -f $(FLOW_RESULTS)/[4-6]_*

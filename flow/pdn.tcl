@@ -23,14 +23,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 
 # Each Metal5 strap lies centred on a rail of its own net, and the straps are
-# 7 rows apart so that power and ground alternate.
+# 7 rows apart so that power and ground alternate. They stay under 1.4 um
+# wide, because a wider Metal5 wire needs two cuts in every Via4, and the
+# split stacks from the rails below land with one.
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set row        [lindex [$block getRows] 0]
 set row_index  [expr { ([lindex [$row getOrigin] 1] - [[$block getCoreArea] yMin]) / round(3.78 * $dbu) }]
 set power_rail [expr { ($row_index + ([$row getOrient] == "R0")) % 2 }]
 set rail_power [expr { $power_rail * 3.78 }]
-set m5_width   2.0
+set m5_width   1.2
 set m5_offset  [expr { $rail_power + 2 * 3.78 - $m5_width / 2 }]
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
@@ -54,9 +56,12 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # ----------------------------------------------------------------------------
 # The macros' supply pins run upright on Metal4: VDD! in the periphery
 # along the pin edge (39 um deep), VDDARRAY! over the array. Metal5 straps
-# every 15 um cross both and drop vias on each.
+# every 15 um cross both and drop vias on each. The core grid keeps the
+# side halo away from each macro, where no cell stands. Without it a rail's
+# stack to a TopMetal1 strap that crosses a macro edge overlapped the
+# macro grid's own vias to that strap.
 define_pdn_grid -macro -name sram -cells {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} \
-  -voltage_domains CORE
+  -voltage_domains CORE -halo $::env(MACRO_HALO_SIDE)
 
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 15.0 -offset 4.0
 

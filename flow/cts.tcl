@@ -1,0 +1,83 @@
+# ============================================================================
+# cts.tcl
+# Clock gates at the root and early macro clocks
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc find_macro { unit } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getType] == "BLOCK" && [string match "${unit}?u_macro" [$inst getName]] } {
+      return $inst
+    }
+  }
+  utl::error FLW 841 "No macro instance found for $unit."
+}
+
+# ----------------------------------------------------------------------------
+# Coarse clock gates
+# ----------------------------------------------------------------------------
+# clk_core enters through the middle gap of the north row. The eight gates
+# stand in two rows of four just south of that gap, and are held there,
+# because the tree builder would otherwise move each to the middle of its
+# registers.
+set west [[find_macro u_gs_a1] getBBox]
+set east [[find_macro u_gs_b1] getBBox]
+set gate_x    [expr { ([$west xMax] + [$east xMin]) / 2 }]
+set gate_y    [expr { [$west yMin] - round(30.0 * $dbu) }]
+set gate_step [expr { round(12.0 * $dbu) }]
+set row_step  [expr { round(2 * 3.78 * $dbu) }]
+
+set gates {}
+foreach inst [$block getInsts] {
+  if { [string match {u_cg_*} [$inst getName]] && [[$inst getMaster] findMTerm GCLK] != "NULL" } {
+    lappend gates [$inst getName]
+  }
+}
+set gates [lmap name [lsort $gates] { $block findInst $name }]
+if { [llength $gates] != 8 } {
+  utl::error FLW 842 "Found [llength $gates] coarse clock gates, not 8."
+}
+
+set index 0
+foreach gate $gates {
+  set column [expr { $index % 4 }]
+  set row    [expr { $index / 4 }]
+  $gate setLocation [expr { $gate_x + round(($column - 1.5) * $gate_step) }] [expr { $gate_y - $row * $row_step }]
+  $gate setPlacementStatus PLACED
+  incr index
+}
+detailed_placement
+foreach gate $gates {
+  $gate setPlacementStatus FIRM
+  lassign [$gate getLocation] x y
+  puts [format "Clock gate %-24s at %8.2f %8.2f" [$gate getName] [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+}
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+# A negative latency on each SRAM clock pin of clk_core, which the tree
+# builder turns into skew (-latency_as_skew in CTS_ARGS) and then removes.
+# The macros are then clocked from a higher level of the tree, ahead of the
+# registers, for the read paths and the macros' input hold.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if { ![string match {*_CLK} $name] || [string match {*BIST*} $name] } {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/$name"]
+    with_output_to_variable arrival [list report_arrival -scene [[lindex [sta::scenes] 0] name] $pin]
+    if { [string first "(clk_core ^)" $arrival] >= 0 } {
+      lappend macro_pins $pin
+    }
+  }
+}
+set_clock_latency [expr { -$::env(MACRO_CLOCK_AHEAD) }] $macro_pins
+puts "Macro clock pins ahead by $::env(MACRO_CLOCK_AHEAD) ns: [llength $macro_pins]"
