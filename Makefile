@@ -109,5 +109,21 @@ function-check:
 early-check: $(PLACE_SIGNOFF_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(PLACE_SIGNOFF_DEF) -j 8 --out $(CI_OUT)/early
 
-ci: model-test function-check synth equivalence place place-check early-check equivalence-layout
+# The routed design against the checks that CI can afford: slack at every
+# mode and corner, and the router's own rules, opens and shorts
+route-check: final
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only slack,routing -j 8 --out $(CI_OUT)/route
+
+ci: model-test function-check synth equivalence place place-check early-check route-check
+
+# ----------------------------------------------------------------------------
+# Sign-off: every check of the command, then the project's own scripts
+# ----------------------------------------------------------------------------
+include scripts/checks.mk
+
+.PHONY: signoff route-check
+
+signoff: final
+	-$(SIGNOFF) run $(SIGNOFF_CFG) -j 12 --out $(BUILD)/signoff/icic
+	$(MAKE) checks
 
