@@ -125,5 +125,5 @@ include scripts/checks.mk
 
 signoff: final
 	-$(SIGNOFF) run $(SIGNOFF_CFG) -j 12 --out $(BUILD)/signoff/icic
-	$(MAKE) checks
+	$(MAKE) -k checks
 
