@@ -58,12 +58,12 @@ it. A cover marked "planned" has no run yet.
      - Bad remote history stays in tracker B; unwritten stores read after reset
      - high
      - History count per branch with load mode (sections 3.2, 5.3)
-     - bench runs crc_injection, reset_link, reset_core; the four-state reset simulation (planned)
+     - bench runs crc_injection, reset_link, reset_core; the four-state reset simulation (checks_1)
    * - R7
      - Reset synchronizer flops on the chains reset a domain in shift
      - medium
      - Synchronizers pass their reset pin in test mode; shift holds both resets high
-     - Scan shift simulation (planned)
+     - Scan shift simulation through all 16 chains on the routed netlist (checks_1)
    * - R8
      - 62% utilization after repair does not fit 7 mm2
      - high
@@ -73,12 +73,12 @@ it. A cover marked "planned" has no run yet.
      - TX lanes lag the forwarded clock by more than the window
      - medium
      - Forwarded clock from a falling-edge toggle on the same lane clock, after the same mux
-     - Sign-off slack on lnk_tx outputs and the per-lane skew report (planned)
+     - Sign-off slack on the lnk_tx outputs at every corner and the per-lane link skew report at both corners (checks_1)
    * - R10
      - Root-clocked enables and early macro clocks break the skew target
      - medium
      - Leaf-clocked enables; macro offset measured apart (section 10)
-     - Skew and insertion script (planned)
+     - Skew, insertion and macro offset script at both corners (checks_1; the fast-corner offset is open)
    * - R11
      - A remote symbol 6,000 cycles late leaves branch B one symbol behind for good
      - high
@@ -98,7 +98,7 @@ it. A cover marked "planned" has no run yet.
      - lnk_rx_rst_n clears clk_core flops asynchronously while branch B is streaming
      - medium
      - In clk_core the receiver reset is a synchronized flush, and the write pointer passes one more synchronizer stage (section 7)
-     - bench run reset_link; crossing check (planned)
+     - bench run reset_link; the sign-off crossing check (signoff_full_1)
    * - R15
      - Several read requests in one symbol deadlock car_in
      - medium
