@@ -127,3 +127,23 @@ signoff: final
 	-$(SIGNOFF) run $(SIGNOFF_CFG) -j 12 --out $(BUILD)/signoff/icic
 	$(MAKE) -k checks
 
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, LEF, netlist, SPEF and the SDC of both modes, and a Liberty view of
+# each corner, each written in a session of its own so that one corner's
+# delays never reach another's view.
+HANDOFF_DIR := $(BUILD)/handoff
+
+.PHONY: handoff
+
+handoff: final
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/
+	cp constraints/icic_func.sdc constraints/icic_shift.sdc $(HANDOFF_DIR)/
+	for corner in abstract slow typ fast; do \
+	  HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner \
+	  HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef HANDOFF_SDC=$(abspath constraints/icic_func.sdc) \
+	    $(CHECK_PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 || exit 1; \
+	done
+
