@@ -109,9 +109,27 @@ function-check:
 early-check: $(PLACE_SIGNOFF_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(PLACE_SIGNOFF_DEF) -j 8 --out $(CI_OUT)/early
 
-# The routed design against the checks that CI can afford: slack at every
+# ----------------------------------------------------------------------------
+# Timing ECO on the routed design
+# ----------------------------------------------------------------------------
+# The round reads sign-off's own extraction of the routed layout, since the
+# flow's nominal rules read the slow corner's setup optimistic. The
+# extraction runs on a copy of the configuration that names 6_final.
+ECO_EXTRACT     := $(BUILD)/signoff/eco_extract
+ECO_EXTRACT_CFG := $(BUILD)/eco_extract.toml
+
+.PHONY: eco-extract eco-layout
+
+eco-extract: final
+	sed 's#/7_eco\.#/6_final.#' $(SIGNOFF_CFG) > $(ECO_EXTRACT_CFG)
+	$(SIGNOFF) run $(ECO_EXTRACT_CFG) --only parasitics -j 8 --out $(ECO_EXTRACT)
+
+eco-layout: eco-extract
+	$(MAKE) eco ECO_SPEF_DIR=$(ECO_EXTRACT)/parasitics
+
+# The final layout against the checks that CI can afford: slack at every
 # mode and corner, and the router's own rules, opens and shorts
-route-check: final
+route-check: eco-layout
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only slack,routing -j 8 --out $(CI_OUT)/route
 
 ci: model-test function-check synth equivalence place place-check early-check route-check
@@ -123,7 +141,7 @@ include scripts/checks.mk
 
 .PHONY: signoff route-check
 
-signoff: final
+signoff: eco-layout
 	-$(SIGNOFF) run $(SIGNOFF_CFG) -j 12 --out $(BUILD)/signoff/icic
 	$(MAKE) -k checks
 
@@ -137,13 +155,13 @@ HANDOFF_DIR := $(BUILD)/handoff
 
 .PHONY: handoff
 
-handoff: final
+handoff: eco-layout
 	mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/
+	cp $(FLOW_RESULTS)/7_eco.gds $(FLOW_RESULTS)/7_eco.spef $(HANDOFF_DIR)/
 	cp constraints/icic_func.sdc constraints/icic_shift.sdc $(HANDOFF_DIR)/
 	for corner in abstract slow typ fast; do \
-	  HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner \
-	  HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef HANDOFF_SDC=$(abspath constraints/icic_func.sdc) \
+	  HANDOFF_DB=$(FLOW_RESULTS)/7_eco.odb HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner \
+	  HANDOFF_SPEF=$(FLOW_RESULTS)/7_eco.spef HANDOFF_SDC=$(abspath constraints/icic_func.sdc) \
 	    $(CHECK_PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 || exit 1; \
 	done
 

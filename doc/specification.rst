@@ -627,8 +627,13 @@ Idle means no carriers, the link disabled and lnk_rx_clk stopped. With no
 symbol in flight every datapath gate is closed, so only ingest, u_cfg,
 out_port, the reset synchronizer and the tree up to the gates stay clocked.
 
-11 Outline at RTL freeze
-========================
+11 RTL freeze and outline
+=========================
+
+The RTL is frozen at commit 08fc8e2, after the whole sign-off run and the
+project's checks on the routed design called for no further change of
+function. From then on an RTL change needs a reason from a report, a
+review finding or a failing test.
 
 The placed netlist at NUM_MACS = 3 has 1.953 mm2 of standard cells, scan
 flops included, before the clock tree and repair (run place_num_macs_3).

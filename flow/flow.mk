@@ -24,7 +24,7 @@ FLOW_MAKE = $(PNR_FLOW) --no-print-directory \
             SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
             -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place place-image place-check cts grt route final route-image flow-clean route-clean
+.PHONY: floorplan place place-image place-check cts grt route final route-image eco flow-clean route-clean
 
 # A new netlist or SDC starts the layout afresh
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC)
@@ -72,6 +72,35 @@ final: $(FLOW_RESULTS)/1_2_yosys.v
 
 route-image:
 	$(ROUTE_IMAGE_CMD)
+
+# ----------------------------------------------------------------------------
+# Timing ECO on the routed design
+# ----------------------------------------------------------------------------
+# The round runs in a variant of its own, which it leaves as 6_1_fill.odb,
+# so the final stage reports, extracts and merges it as it does the main
+# layout. ECO_SPEF_DIR may name sign-off's extracted corners of 6_final
+# (CORNER_*.spef). Without them the round extracts with the kit's nominal
+# rules, which read the slow corner's setup optimistic. A further round
+# starts from 7_eco.odb copied as 6_final.odb into a work folder of its own.
+ECO_RESULTS   = $(FLOW_WORK)/results/ihp-sg13g2/icic/eco
+ECO_SPEF_DIR ?=
+
+# Margins in ns. They cover only the rerouted nets, so they are far smaller
+# than the flow's margins for estimated wires.
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN  ?= 0.03
+
+eco: $(FLOW_RESULTS)/6_final.odb
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	$(FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
+	  ECO_SOURCE=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_RESULTS)/1_2_yosys.sdc \
+	  ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR))) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+	for ext in odb def gds v spef; do \
+	  if [ -f $(ECO_RESULTS)/6_final.$$ext ]; then cp $(ECO_RESULTS)/6_final.$$ext $(FLOW_RESULTS)/7_eco.$$ext; fi; \
+	done
 
 # Hook scripts and LEF settings are no prerequisites of the stock flow's
 # stages, so a change to them needs this before the next run.

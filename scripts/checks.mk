@@ -11,7 +11,7 @@ CHECK_RESULTS ?= $(or $(FLOW_RESULTS),build/flow/results/ihp-sg13g2/icic/base)
 
 # Layout under test, routed by default. CHECK_SPEF is optional: without it a
 # routed database is extracted and a placed one estimated.
-CHECK_DB      ?= $(CHECK_RESULTS)/6_final.odb
+CHECK_DB      ?= $(CHECK_RESULTS)/7_eco.odb
 CHECK_SPEF    ?=
 CHECK_CORNERS := slow fast
 

@@ -9,8 +9,8 @@ patience = 3
 
 [files]
 synth = "build/synth/icic_synth.v"
-def   = "build/flow/results/ihp-sg13g2/icic/base/6_final.def"
-gds   = "build/flow/results/ihp-sg13g2/icic/base/6_final.gds"
+def   = "build/flow/results/ihp-sg13g2/icic/base/7_eco.def"
+gds   = "build/flow/results/ihp-sg13g2/icic/base/7_eco.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
