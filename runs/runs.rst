@@ -66,3 +66,34 @@ table describe the runs that decided something.
      - \-
      - \-
      - 1.95 (56.7%)
+   * - route_num_macs_3
+     - 3
+     - GDS
+     - 112,544
+     - +0.416 (sign-off)
+     - 0
+     - +0.035
+     - 1 track on 3 to 5 edges
+     - 0
+     - 2.07
+   * - signoff_full_1
+     - 3
+     - GDS, whole sign-off
+     - 112,567
+     - -0.633 (sign-off)
+     - -10.29
+     - +0.016
+     - \-
+     - 0
+     - 2.07
+   * - eco_1 (round 1)
+     - 3
+     - ECO on the routed layout
+     - 112,567
+     - +0.0017 (sign-off)
+     - 0
+     - +0.016
+     - \-
+     - 0
+     - 2.07
+
