@@ -96,4 +96,14 @@ table describe the runs that decided something.
      - \-
      - 0
      - 2.07
+   * - signoff_full_2
+     - 3
+     - GDS, whole sign-off after the ECO
+     - 112,555
+     - +0.0017 (sign-off)
+     - 0
+     - +0.016
+     - \-
+     - 0
+     - 2.07
 
