@@ -114,3 +114,14 @@ max = 56133
 [[goal]]
 figure = "bench_latency_cycles"
 max = 59133
+
+# Outline: the die that 62% utilization gives the frozen netlist, at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 6500000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61
