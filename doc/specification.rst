@@ -396,11 +396,41 @@ TX FIFO            RM_IHPSG13_2P_256x32_c2_bm_bist   1      u_txfifo_ram        
 =================  ================================  =====  =============================  ============================================
 
 A 64-bit word holds its four 16-bit fields from bit 63 down in the order
-given. Three coefficient macros of one branch let the tracker read carrier
-k, and write it two cycles later, while it reads k+1 and k+2 from the
-others, so it takes one carrier a cycle. The solver reads the same macros in
-the cycles the tracker leaves free. The equalizer reads a symbol store word
-in the cycles the window leaves free.
+given. The equalizer reads a symbol store word in the cycles the window
+leaves free.
+
+6.1 Coefficient store timing
+----------------------------
+
+Every input of a coefficient macro comes straight from a port register of
+its tracker (``port_men_q``, ``port_wen_q``, ``port_ren_q``,
+``port_addr_q`` and ``port_din_q``, one set per macro), and the layout
+places these registers beside the macro pins. Three macros of one branch
+let the tracker read one carrier and write another in the same cycle, so
+it takes one carrier a cycle. The solver reads the same macros in the
+cycles the tracker leaves free.
+
+The table gives the steps of carrier k, taken from the stream in cycle T.
+
+=====  ==================================================================
+Cycle  Step
+=====  ==================================================================
+T+1    Read of G and S decided (stage 1), skipped for h = 0
+T+2    Read at the macro pins
+T+4    Stored word in the capture register, update (stage 4)
+T+5    Position reported, with the window choice at a first carrier, and
+       write decided (stage 5)
+T+6    Write at the macro pins, or up to two cycles later
+=====  ==================================================================
+
+The write reaches its macro four cycles after the read. After a gap in a
+burst it can meet the read of carrier k+3 in the same macro, and at a
+symbol start the read of a new symbol's carrier. The read goes first and
+the write waits in a late slot of one entry until its macro is free, which
+takes at most two cycles. The window choice of a symbol is made at its
+first carrier's stage 4 from the metric with the carrier then in stage 5
+added, so that a symbol that follows the one before without a gap still
+sees its last pilot.
 
 7 Clocks, resets and modes
 ==========================
@@ -495,10 +525,21 @@ symbols.
 -----------------
 
 The window and the tracker own their macros and serve reads for the
-equalizer and the solver. A read request (``rd_req`` with ``rd_word`` or
-``rd_pos``) is taken in a cycle with ``rd_ack`` high, and its data comes
-with ``rd_valid`` exactly two cycles after the acknowledge. The owner's own
-accesses come first, so the reader retries until acknowledged.
+equalizer and the solver. A read request (``rd_req``) is taken in a cycle
+with ``rd_ack`` high. The owner's own accesses come first, so the reader
+retries until acknowledged.
+
+The window takes a word number (``rd_word``) and gives its data with
+``rd_valid`` exactly two cycles after the acknowledge. The tracker takes
+the macro and the address of position j (``rd_bank`` = j mod 3 and
+``rd_addr`` = j div 3), which the solver counts beside its position, so
+that no arithmetic on the position lies before the acknowledge. The request
+passes the port registers (section 6.1), and its data comes with
+``rd_valid`` exactly three cycles after the acknowledge.
+
+The tracker reports a position before its write has reached the macro. A
+write that has not yet gone keeps its macro busy, so a read that the
+report allows always returns the new word.
 
 8.4 Clock gates
 ---------------
@@ -657,3 +698,29 @@ The north row of four coefficient macros with its three pin gaps is
 its utilization is 56.7%. Reaching 62% on this floorplan would take
 NUM_MACS = 4 (about 124,000 cells) or another arrangement of the macro
 rows.
+
+Two changes were made after the freeze, both for timing, and neither
+changes the function. In the placement run the worst path before repair
+(-3.885 ns) went from the solver's position through a division by three in
+the tracker's read service to a coefficient macro's enable, so the solver
+now counts the macro and address of its position (section 8.3). In the
+sign-off run after the ECO the worst setup paths (+1.7 ps) ended at the
+A_DIN pins of the coefficient macros, so every coefficient macro input now
+comes from a port register beside the macro (section 6.1). The solver's
+reads of the coefficient stores take one cycle more, and a coefficient
+write reaches its macro three cycles later than before.
+
+The model tests (105 pass, 3 expected failures), the bench (all 12 runs
+pass), coverage (98.1% of lines and 97.2% of branches) and the
+equivalence check of the synthesized netlist (equivalent) were run again
+on the changed RTL. The table gives the figures that the changes could
+move. The standard cells grow by 2.3% in synthesis.
+
+=====================================  ==========  ==========
+Figure                                 Before      After
+=====================================  ==========  ==========
+Workload symbol_cycles                 56,096      56,096
+Workload latency_cycles                56,368      56,370
+Synthesized cells                      112,555     113,514
+Synthesized standard-cell area (um2)   1,665,971   1,705,011
+=====================================  ==========  ==========

@@ -242,10 +242,12 @@ module icic
   logic [10:0] sym_b_rd_word;
   logic [63:0] sym_b_rd_data;
   logic        gs_a_rd_req, gs_a_rd_ack, gs_a_rd_valid;
-  logic [POS_W-1:0] gs_a_rd_pos;
+  logic [1:0]  gs_a_rd_bank;
+  logic [9:0]  gs_a_rd_addr;
   logic [63:0] gs_a_rd_data;
   logic        gs_b_rd_req, gs_b_rd_ack, gs_b_rd_valid;
-  logic [POS_W-1:0] gs_b_rd_pos;
+  logic [1:0]  gs_b_rd_bank;
+  logic [9:0]  gs_b_rd_addr;
   logic [63:0] gs_b_rd_data;
 
   // Progress
@@ -311,7 +313,8 @@ module icic
     .mem_din     (gs_a_din),
     .mem_dout    (gs_a_dout),
     .rd_req      (gs_a_rd_req),
-    .rd_pos      (gs_a_rd_pos),
+    .rd_bank     (gs_a_rd_bank),
+    .rd_addr     (gs_a_rd_addr),
     .rd_ack      (gs_a_rd_ack),
     .rd_valid    (gs_a_rd_valid),
     .rd_data     (gs_a_rd_data),
@@ -448,7 +451,8 @@ module icic
     .mem_din     (gs_b_din),
     .mem_dout    (gs_b_dout),
     .rd_req      (gs_b_rd_req),
-    .rd_pos      (gs_b_rd_pos),
+    .rd_bank     (gs_b_rd_bank),
+    .rd_addr     (gs_b_rd_addr),
     .rd_ack      (gs_b_rd_ack),
     .rd_valid    (gs_b_rd_valid),
     .rd_data     (gs_b_rd_data),
@@ -497,12 +501,14 @@ module icic
     .win_sel_a        (win_sel_a),
     .win_sel_b        (win_sel_b),
     .gs_a_rd_req      (gs_a_rd_req),
-    .gs_a_rd_pos      (gs_a_rd_pos),
+    .gs_a_rd_bank     (gs_a_rd_bank),
+    .gs_a_rd_addr     (gs_a_rd_addr),
     .gs_a_rd_ack      (gs_a_rd_ack),
     .gs_a_rd_valid    (gs_a_rd_valid),
     .gs_a_rd_data     (gs_a_rd_data),
     .gs_b_rd_req      (gs_b_rd_req),
-    .gs_b_rd_pos      (gs_b_rd_pos),
+    .gs_b_rd_bank     (gs_b_rd_bank),
+    .gs_b_rd_addr     (gs_b_rd_addr),
     .gs_b_rd_ack      (gs_b_rd_ack),
     .gs_b_rd_valid    (gs_b_rd_valid),
     .gs_b_rd_data     (gs_b_rd_data),

@@ -29,12 +29,14 @@ module solver
   input  logic [1:0]           win_sel_b [NUM_SLOTS],
 
   output logic                 gs_a_rd_req,
-  output logic [POS_W-1:0]     gs_a_rd_pos,
+  output logic [1:0]           gs_a_rd_bank,
+  output logic [9:0]           gs_a_rd_addr,
   input  logic                 gs_a_rd_ack,
   input  logic                 gs_a_rd_valid,
   input  logic [63:0]          gs_a_rd_data,
   output logic                 gs_b_rd_req,
-  output logic [POS_W-1:0]     gs_b_rd_pos,
+  output logic [1:0]           gs_b_rd_bank,
+  output logic [9:0]           gs_b_rd_addr,
   input  logic                 gs_b_rd_ack,
   input  logic                 gs_b_rd_valid,
   input  logic [63:0]          gs_b_rd_data,
@@ -330,6 +332,8 @@ module solver
   // ==========================================================================
   logic [11:0]  jp_q;
   logic [11:0]  pos;
+  logic [1:0]   pos_bank_q;
+  logic [9:0]   pos_addr_q;
   logic         in_range;
   logic         a_readable;
   logic         b_readable;
@@ -345,7 +349,8 @@ module solver
   logic         item_in_range;
   logic         item_b_live;
 
-  // Position j = jp - 2; jp runs 0 to NCAR+4
+  // Position j = jp - 2; jp runs 0 to NCAR+4. Position j lives in macro
+  // j mod 3 at address j div 3, which count beside jp from j = 0 on.
   assign pos      = jp_q - 12'd2;
   assign in_range = (jp_q >= 12'd2) && (jp_q < ncar_q + 12'd2);
   assign b_active = use_remote_q && !gave_up_q;
@@ -378,22 +383,28 @@ module solver
   assign fetch_done   = (fetch_q == F_DONE);
 
   assign gs_a_rd_req = (fetch_q == F_REQ_A) && a_readable && clk_en;
-  assign gs_a_rd_pos = pos;
+  assign gs_a_rd_bank = pos_bank_q;
+  assign gs_a_rd_addr = pos_addr_q;
   assign gs_b_rd_req = (fetch_q == F_REQ_B) && b_readable && !gave_up_q && !rx_flush && clk_en;
-  assign gs_b_rd_pos = pos;
+  assign gs_b_rd_bank = pos_bank_q;
+  assign gs_b_rd_addr = pos_addr_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_q       <= F_IDLE;
       jp_q          <= 12'd0;
+      pos_bank_q    <= 2'd0;
+      pos_addr_q    <= 10'd0;
       item_in_range <= 1'b0;
       item_b_live   <= 1'b0;
     end else begin
       case (fetch_q)
         F_IDLE: begin
           if ((sym_q == SYM_IDLE) && ctx_valid[seq_q] && ctx.master) begin
-            jp_q    <= 12'd0;
-            fetch_q <= F_POS;
+            jp_q       <= 12'd0;
+            pos_bank_q <= 2'd0;
+            pos_addr_q <= 10'd0;
+            fetch_q    <= F_POS;
           end
         end
         F_POS: begin
@@ -431,6 +442,10 @@ module solver
             end else begin
               jp_q    <= jp_q + 12'd1;
               fetch_q <= F_POS;
+              if (jp_q >= 12'd2) begin
+                pos_bank_q <= (pos_bank_q == 2'd2) ? 2'd0 : pos_bank_q + 2'd1;
+                pos_addr_q <= (pos_bank_q == 2'd2) ? pos_addr_q + 10'd1 : pos_addr_q;
+              end
             end
           end
         end

@@ -37,7 +37,8 @@ module tracker
   input  logic [63:0]      mem_dout [3],
 
   input  logic             rd_req,
-  input  logic [POS_W-1:0] rd_pos,
+  input  logic [1:0]       rd_bank,
+  input  logic [9:0]       rd_addr,
   output logic             rd_ack,
   output logic             rd_valid,
   output logic [63:0]      rd_data,
@@ -174,7 +175,7 @@ module tracker
     end
 
   // --------------------------------------------------------------------------
-  // Stages 2 and 3: read latency, then update and write back
+  // Stages 2 to 4: port register, read latency, then update
   // --------------------------------------------------------------------------
   typedef struct packed {
     logic signed [15:0] mh_re;
@@ -194,7 +195,9 @@ module tracker
   update_t st1_out;
   update_t st2;
   update_t st3;
+  update_t st4;
   logic    st3_valid;
+  logic    st4_valid;
 
   assign st1_out.mh_re    = mh1_re;
   assign st1_out.mh_im    = mh1_im;
@@ -212,15 +215,18 @@ module tracker
   always_ff @(posedge clk) begin
     st2 <= st1_out;
     st3 <= st2;
+    st4 <= st3;
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       st2_valid <= 1'b0;
       st3_valid <= 1'b0;
+      st4_valid <= 1'b0;
     end else begin
       st2_valid <= st1_valid;
       st3_valid <= st2_valid;
+      st4_valid <= st3_valid;
     end
 
   logic [63:0]        capture [3];
@@ -230,10 +236,9 @@ module tracker
   logic signed [15:0] gain_im;
   logic signed [15:0] slope_re;
   logic signed [15:0] slope_im;
-  logic [63:0]        write_data;
 
   always_comb
-    case (st3.bank)
+    case (st4.bank)
       2'd0:    stored = capture[0];
       2'd1:    stored = capture[1];
       default: stored = capture[2];
@@ -241,16 +246,16 @@ module tracker
 
   // With no history the stored word is unread and may hold anything, so it
   // is cleared here rather than left to the update's selection.
-  assign stored_used = (st3.hist != 2'd0) ? stored : 64'h0;
+  assign stored_used = (st4.hist != 2'd0) ? stored : 64'h0;
 
   tracker_update u_update_re (
     .gain      (stored_used[63:48]),
     .slope     (stored_used[31:16]),
-    .held      (st3.mh_re),
-    .has_held  (st3.has),
-    .hist      (st3.hist),
-    .alpha_sh  (st3.alpha_sh),
-    .beta_sh   (st3.beta_sh),
+    .held      (st4.mh_re),
+    .has_held  (st4.has),
+    .hist      (st4.hist),
+    .alpha_sh  (st4.alpha_sh),
+    .beta_sh   (st4.beta_sh),
     .gain_new  (gain_re),
     .slope_new (slope_re)
   );
@@ -258,156 +263,170 @@ module tracker
   tracker_update u_update_im (
     .gain      (stored_used[47:32]),
     .slope     (stored_used[15:0]),
-    .held      (st3.mh_im),
-    .has_held  (st3.has),
-    .hist      (st3.hist),
-    .alpha_sh  (st3.alpha_sh),
-    .beta_sh   (st3.beta_sh),
+    .held      (st4.mh_im),
+    .has_held  (st4.has),
+    .hist      (st4.hist),
+    .alpha_sh  (st4.alpha_sh),
+    .beta_sh   (st4.beta_sh),
     .gain_new  (gain_im),
     .slope_new (slope_im)
   );
 
-  assign write_data = {gain_re, gain_im, slope_re, slope_im};
-
   // --------------------------------------------------------------------------
-  // Stage 4: deferred write, slope metric, window choice, progress
+  // Stage 5: write data, slope metric
   // --------------------------------------------------------------------------
-  // A new symbol restarts the banks, so its first reads can meet the last
-  // writes of the symbol before in one macro. Such a write waits here one
-  // cycle, when its macro is always free.
-  logic               defer;
-  logic               st4_valid;
-  logic               st4_defer;
-  logic [1:0]         st4_bank;
-  logic [9:0]         st4_addr;
-  logic signed [15:0] st4_gain_re;
-  logic signed [15:0] st4_gain_im;
-  logic signed [15:0] st4_slope_re;
-  logic signed [15:0] st4_slope_im;
-  logic               st4_pilot;
-  logic               st4_first;
-  logic               st4_last;
-  logic [SEQ_W-1:0]   st4_seq;
-  logic [1:0]         st4_hist;
-
-  assign defer = st3_valid & own_read & (st1_bank == st3.bank);
+  logic               st5_valid;
+  logic [1:0]         st5_bank;
+  logic [9:0]         st5_addr;
+  logic [63:0]        st5_data;
+  logic               st5_pilot;
+  logic               st5_first;
 
   always_ff @(posedge clk) begin
-    st4_bank     <= st3.bank;
-    st4_addr     <= st3.addr;
-    st4_gain_re  <= gain_re;
-    st4_gain_im  <= gain_im;
-    st4_slope_re <= slope_re;
-    st4_slope_im <= slope_im;
-    st4_pilot    <= st3.pilot;
-    st4_first    <= st3.first;
-    st4_last     <= st3.last;
-    st4_seq      <= st3.seq;
-    st4_hist     <= st3.hist;
+    st5_bank  <= st4.bank;
+    st5_addr  <= st4.addr;
+    st5_data  <= {gain_re, gain_im, slope_re, slope_im};
+    st5_pilot <= st4.pilot;
+    st5_first <= st4.first;
   end
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      st4_valid <= 1'b0;
-      st4_defer <= 1'b0;
-    end else begin
-      st4_valid <= st3_valid;
-      st4_defer <= defer;
-    end
+    if (!rst_n)
+      st5_valid <= 1'b0;
+    else
+      st5_valid <= st4_valid;
 
   // The sum of up to 4095 pilots stays below 2^28, so the 32-bit
   // saturation of the metric never acts and 28 bits hold it exactly.
   logic [27:0] metric;
   logic [27:0] metric_base;
+  logic [27:0] metric_sum;
   logic [27:0] metric_next;
   logic [15:0] flip_re;
   logic [15:0] flip_im;
+
+  // |x| is taken as (x xor sign) + sign, inside one sum.
+  assign flip_re     = st5_data[31:16] ^ {16{st5_data[31]}};
+  assign flip_im     = st5_data[15:0] ^ {16{st5_data[15]}};
+  assign metric_base = st5_first ? 28'h0 : metric;
+  assign metric_sum  = metric_base + {12'h0, flip_re} + {12'h0, flip_im}
+                     + {27'h0, st5_data[31]} + {27'h0, st5_data[15]};
+
+  always_comb
+    if (!st5_valid)
+      metric_next = metric;
+    else if (st5_pilot)
+      metric_next = metric_sum;
+    else if (st5_first)
+      metric_next = 28'h0;
+    else
+      metric_next = metric;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      metric <= '0;
+    else
+      metric <= metric_next;
+
+  // --------------------------------------------------------------------------
+  // Window choice and progress, at stage 4
+  // --------------------------------------------------------------------------
+  // The window waits for the first position of a symbol, so the choice is
+  // made a stage ahead of the metric. It takes the metric's next value,
+  // which holds the last carrier of the symbol before.
   logic [19:0] level;
   logic [1:0]  choice;
 
-  // |x| is taken as (x xor sign) + sign, inside one sum.
-  assign flip_re     = st4_slope_re ^ {16{st4_slope_re[15]}};
-  assign flip_im     = st4_slope_im ^ {16{st4_slope_im[15]}};
-  assign metric_base = st4_first ? 28'h0 : metric;
-  assign metric_next = metric_base + {12'h0, flip_re} + {12'h0, flip_im}
-                     + {27'h0, st4_slope_re[15]} + {27'h0, st4_slope_im[15]};
-  assign level       = (st4_hist == 2'd0) ? 20'h0 : metric[27:8];
+  assign level = (st4.hist == 2'd0) ? 20'h0 : metric_next[27:8];
 
   always_comb begin
-    if (ctx_q[st4_seq].win_ovr_en)
-      choice = ctx_q[st4_seq].win_ovr_sel;
-    else if (level < {4'h0, ctx_q[st4_seq].thr1})
+    if (ctx_q[st4.seq].win_ovr_en)
+      choice = ctx_q[st4.seq].win_ovr_sel;
+    else if (level < {4'h0, ctx_q[st4.seq].thr1})
       choice = 2'd0;
-    else if (level < {4'h0, ctx_q[st4_seq].thr2})
+    else if (level < {4'h0, ctx_q[st4.seq].thr2})
       choice = 2'd1;
-    else if (level < {4'h0, ctx_q[st4_seq].thr3})
+    else if (level < {4'h0, ctx_q[st4.seq].thr3})
       choice = 2'd2;
     else
       choice = 2'd3;
   end
 
+  // A position is reported while its write is still in stage 5. Until the
+  // write has gone its macro is busy, so the solver cannot read the
+  // position first.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      metric   <= '0;
       win_sel  <= '{default: '0};
       prog_seq <= '0;
       prog_pos <= '0;
       prog_gen <= '0;
     end else if (st4_valid) begin
-      if (st4_pilot)
-        metric <= metric_next;
-      else if (st4_first)
-        metric <= 28'h0;
-      if (st4_first)
-        win_sel[st4_seq] <= choice;
-      if (st4_last) begin
-        prog_seq <= st4_seq + 2'd1;
+      if (st4.first)
+        win_sel[st4.seq] <= choice;
+      if (st4.last) begin
+        prog_seq <= st4.seq + 2'd1;
         prog_pos <= '0;
-        prog_gen <= ctx_q[st4_seq].gen + 3'd1;
+        prog_gen <= ctx_q[st4.seq].gen + 3'd1;
       end else begin
-        prog_seq <= st4_seq;
-        prog_pos <= st4_first ? 13'd1 : prog_pos + 13'd1;
-        prog_gen <= ctx_q[st4_seq].gen;
+        prog_seq <= st4.seq;
+        prog_pos <= st4.first ? 13'd1 : prog_pos + 13'd1;
+        prog_gen <= ctx_q[st4.seq].gen;
       end
     end
 
   // --------------------------------------------------------------------------
-  // Read service and macro ports
+  // Macro access
   // --------------------------------------------------------------------------
-  logic [1:0]  solver_bank;
-  logic [9:0]  solver_addr;
+  // A carrier's write reaches its macro four cycles after its read. After
+  // a gap in a burst it can meet the read of the carrier three later, and
+  // at a symbol start the read of a new carrier. Such a write waits in the
+  // late slot until its macro is free, at most two cycles. Reads come
+  // first because their data is due at stage 4.
+  logic        late_valid;
+  logic        late_go;
+  logic        write_go;
+  logic        defer;
+  logic [1:0]  late_bank;
+  logic [9:0]  late_addr;
+  logic [63:0] late_data;
   logic [2:0]  read_hit;
   logic [2:0]  write_hit;
   logic [2:0]  late_hit;
+  logic [2:0]  solver_hit;
   logic [2:0]  busy;
-  logic        solver_busy;
-  logic [1:0]  solver_valid;
-  logic [1:0]  solver_pipe_bank [2];
-  logic [63:0] late_data;
 
-  // Four is one more than three, so the base-4 digits of a position add up
-  // to the same remainder. The short sum keeps the acknowledge path short.
-  function automatic logic [1:0] mod3(input logic [11:0] value);
-    logic [4:0] digits;
-    digits = 5'(value[1:0]) + 5'(value[3:2]) + 5'(value[5:4])
-           + 5'(value[7:6]) + 5'(value[9:8]) + 5'(value[11:10]);
-    return 2'(digits % 5'd3);
-  endfunction
-
-  assign solver_bank = mod3(rd_pos);
-  assign solver_addr = 10'(rd_pos / 12'd3);
-  assign late_data   = {st4_gain_re, st4_gain_im, st4_slope_re, st4_slope_im};
+  assign late_go  = late_valid & ~(own_read & (st1_bank == late_bank));
+  assign write_go = st5_valid & ~(own_read & (st1_bank == st5_bank))
+                  & ~(late_go & (late_bank == st5_bank));
+  assign defer    = st5_valid & ~write_go;
 
   always_comb
     for (int b = 0; b < 3; b++) begin
       read_hit[b]  = own_read & (st1_bank == 2'(b));
-      write_hit[b] = st3_valid & ~defer & (st3.bank == 2'(b));
-      late_hit[b]  = st4_defer & (st4_bank == 2'(b));
+      write_hit[b] = write_go & (st5_bank == 2'(b));
+      late_hit[b]  = late_go & (late_bank == 2'(b));
       busy[b]      = read_hit[b] | write_hit[b] | late_hit[b];
     end
 
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      late_valid <= 1'b0;
+    else
+      late_valid <= (late_valid & ~late_go) | defer;
+
+  always_ff @(posedge clk)
+    if (defer) begin
+      late_bank <= st5_bank;
+      late_addr <= st5_addr;
+      late_data <= st5_data;
+    end
+
+  // Solver reads take the macros that the tracker leaves free
+  logic solver_busy;
+
   always_comb
-    case (solver_bank)
+    case (rd_bank)
       2'd0:    solver_busy = busy[0];
       2'd1:    solver_busy = busy[1];
       default: solver_busy = busy[2];
@@ -416,40 +435,78 @@ module tracker
   assign rd_ack = rd_req & clk_en & ~solver_busy;
 
   always_comb
-    for (int b = 0; b < 3; b++) begin
-      mem_wen[b] = write_hit[b] | late_hit[b];
-      mem_ren[b] = read_hit[b] | (rd_ack & (solver_bank == 2'(b)));
-      mem_men[b] = mem_wen[b] | mem_ren[b];
-      if (late_hit[b])
-        mem_addr[b] = st4_addr;
-      else if (write_hit[b])
-        mem_addr[b] = st3.addr;
-      else if (read_hit[b])
-        mem_addr[b] = st1_addr;
-      else
-        mem_addr[b] = solver_addr;
-      mem_din[b] = late_hit[b] ? late_data : write_data;
+    for (int b = 0; b < 3; b++)
+      solver_hit[b] = rd_ack & (rd_bank == 2'(b));
+
+  // --------------------------------------------------------------------------
+  // Port registers
+  // --------------------------------------------------------------------------
+  // Every macro input comes straight from these registers, which the
+  // layout places beside the macro pins.
+  logic        port_men_q  [3];
+  logic        port_wen_q  [3];
+  logic        port_ren_q  [3];
+  logic [9:0]  port_addr_q [3];
+  logic [63:0] port_din_q  [3];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      port_men_q <= '{default: 1'b0};
+      port_wen_q <= '{default: 1'b0};
+      port_ren_q <= '{default: 1'b0};
+    end else begin
+      for (int b = 0; b < 3; b++) begin
+        port_wen_q[b] <= write_hit[b] | late_hit[b];
+        port_ren_q[b] <= read_hit[b] | solver_hit[b];
+        port_men_q[b] <= write_hit[b] | late_hit[b] | read_hit[b] | solver_hit[b];
+      end
     end
+
+  always_ff @(posedge clk)
+    for (int b = 0; b < 3; b++) begin
+      if (late_hit[b])
+        port_addr_q[b] <= late_addr;
+      else if (write_hit[b])
+        port_addr_q[b] <= st5_addr;
+      else if (read_hit[b])
+        port_addr_q[b] <= st1_addr;
+      else
+        port_addr_q[b] <= rd_addr;
+      port_din_q[b] <= late_hit[b] ? late_data : st5_data;
+    end
+
+  assign mem_men  = port_men_q;
+  assign mem_wen  = port_wen_q;
+  assign mem_ren  = port_ren_q;
+  assign mem_addr = port_addr_q;
+  assign mem_din  = port_din_q;
 
   // Macro outputs arrive late in the cycle, so they go straight into flops.
   always_ff @(posedge clk)
     for (int b = 0; b < 3; b++)
       capture[b] <= mem_dout[b];
 
+  // --------------------------------------------------------------------------
+  // Solver read data, three cycles after the acknowledge
+  // --------------------------------------------------------------------------
+  logic [2:0] solver_valid;
+  logic [1:0] solver_pipe_bank [3];
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       solver_valid     <= '0;
       solver_pipe_bank <= '{default: '0};
     end else begin
-      solver_valid        <= {solver_valid[0], rd_ack};
-      solver_pipe_bank[0] <= solver_bank;
+      solver_valid        <= {solver_valid[1:0], rd_ack};
+      solver_pipe_bank[0] <= rd_bank;
       solver_pipe_bank[1] <= solver_pipe_bank[0];
+      solver_pipe_bank[2] <= solver_pipe_bank[1];
     end
 
-  assign rd_valid = solver_valid[1];
+  assign rd_valid = solver_valid[2];
 
   always_comb
-    case (solver_pipe_bank[1])
+    case (solver_pipe_bank[2])
       2'd0:    rd_data = capture[0];
       2'd1:    rd_data = capture[1];
       default: rd_data = capture[2];
@@ -458,19 +515,38 @@ module tracker
   // --------------------------------------------------------------------------
   // Wake
   // --------------------------------------------------------------------------
-  assign wake = st1_valid | st2_valid | st3_valid | st4_valid | (|solver_valid);
+  // The clock enable follows wake a cycle late, which gives the port
+  // registers the edge that takes their last access into the macro.
+  assign wake = st1_valid | st2_valid | st3_valid | st4_valid | st5_valid
+              | late_valid | (|solver_valid);
 
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
   /* verilator lint_off SYNCASYNCNET */
-  // The reset only switches the check off.
+  // The reset only switches the checks off.
   property one_access_per_macro;
     @(posedge clk) disable iff (!rst_n)
-      ((late_hit & (write_hit | read_hit)) == 3'b000) && ((write_hit & read_hit) == 3'b000);
+      ((read_hit & write_hit) == 3'b000) && ((read_hit & late_hit) == 3'b000)
+      && ((write_hit & late_hit) == 3'b000) && ((solver_hit & busy) == 3'b000);
+  endproperty
+
+  // The late slot holds one write, so a write that cannot go in the cycle
+  // the slot stays full would be lost.
+  property late_slot_free;
+    @(posedge clk) disable iff (!rst_n)
+      !(late_valid && !late_go && defer);
+  endproperty
+
+  // No solver read reaches a macro that still owes a write.
+  property no_read_before_write;
+    @(posedge clk) disable iff (!rst_n)
+      rd_ack |-> !(late_valid && (late_bank == rd_bank)) && !(defer && (st5_bank == rd_bank));
   endproperty
   /* verilator lint_on SYNCASYNCNET */
 
   assert property (one_access_per_macro);
+  assert property (late_slot_free);
+  assert property (no_read_before_write);
 
 endmodule
