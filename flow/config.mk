@@ -14,7 +14,7 @@ export PLATFORM        = ihp-sg13g2
 # Netlist and constraints
 # ----------------------------------------------------------------------------
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/icic_synth.v
-export SDC_FILE            ?= $(PROJECT_DIR)/constraints/icic_func.sdc
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/icic_flow.sdc
 
 # The top-level Makefile exports the kit's own technology LEF for synthesis.
 # The layout takes the platform's, whose via rules sign-off reads.
@@ -41,9 +41,10 @@ export NUM_CORES = 4
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Die of 3,280 x 2,050 um with the core 10 um inside it
-export DIE_AREA  = 0 0 3280 2050
-export CORE_AREA = 10 10 3270 2040
+# Die of 3,224 x 2,015 um with the core 10 um inside it, from 62%
+# utilization of the placed cells (specification, floorplan section)
+export DIE_AREA  = 0 0 3224 2015
+export CORE_AREA = 10 10 3214 2005
 
 export MAKE_TRACKS        = $(FLOW_DIR)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -62,6 +63,11 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/link_place.tcl
 export MACRO_HALO_SIDE  = 10
 export MACRO_HALO_PINS  = 25
 export MACRO_PLACE_HALO = 0 0
+
+# Column order of the macros (macro_place.tcl) and the depth of the pin
+# channel that serves one macro, in um
+export MACRO_ARRANGEMENT    ?= nested
+export MACRO_SINGLE_CHANNEL  = 80
 
 # Rows are cut back to the side halo, and the SRAM read capture registers
 # are fixed beside the macro pins

@@ -6,26 +6,16 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc find_macro { unit } {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [[$inst getMaster] getType] == "BLOCK" && [string match "${unit}?u_macro" [$inst getName]] } {
-      return $inst
-    }
-  }
-  utl::error FLW 841 "No macro instance found for $unit."
-}
-
 # ----------------------------------------------------------------------------
 # Coarse clock gates
 # ----------------------------------------------------------------------------
-# clk_core enters through the middle gap of the north row. The eight gates
-# stand in two rows of four just south of that gap, and are held there,
-# because the tree builder would otherwise move each to the middle of its
-# registers.
-set west [[find_macro u_gs_a1] getBBox]
-set east [[find_macro u_gs_b1] getBBox]
-set gate_x    [expr { ([$west xMax] + [$east xMin]) / 2 }]
-set gate_y    [expr { [$west yMin] - round(30.0 * $dbu) }]
+# clk_core enters at the middle of the north edge. The eight gates stand in
+# two rows of four just south of its pin, and are held there, because the
+# tree builder would otherwise move each to the middle of its registers.
+set clock_pin [lindex [[$block findBTerm clk_core] getBPins] 0]
+set clock_box [$clock_pin getBBox]
+set gate_x    [expr { ([$clock_box xMin] + [$clock_box xMax]) / 2 }]
+set gate_y    [expr { [[$block getCoreArea] yMax] - round(40.0 * $dbu) }]
 set gate_step [expr { round(12.0 * $dbu) }]
 set row_step  [expr { round(2 * 3.78 * $dbu) }]
 

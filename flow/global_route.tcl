@@ -14,3 +14,4 @@ set_global_routing_layer_adjustment Metal2 0.25
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+

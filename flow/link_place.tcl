@@ -81,8 +81,8 @@ if { $region == "NULL" } {
   set halo_side [expr { round($::env(MACRO_HALO_SIDE) * [$block getDbUnitsPerMicron]) }]
   set rx_fifo [macro_box u_rxfifo_ram]
   set tx_fifo [macro_box u_txfifo_ram]
-  set x0 [expr { [$rx_fifo xMax] + $halo_side }]
-  set x1 [expr { [$tx_fifo xMin] - $halo_side }]
+  set x0 [expr { min([$rx_fifo xMax], [$tx_fifo xMax]) + $halo_side }]
+  set x1 [expr { max([$rx_fifo xMin], [$tx_fifo xMin]) - $halo_side }]
   set y0 [[$block getCoreArea] yMin]
   set y1 [expr { $y0 + round($fence_height * [$block getDbUnitsPerMicron]) }]
 

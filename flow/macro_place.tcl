@@ -3,8 +3,12 @@
 # Fixed places of the twelve SRAM macros
 # ============================================================================
 
-# Each macro's pins lie on its bottom edge in R0. No macro turns by 90
-# degrees, because its Metal4 supply pins must cross the Metal5 straps.
+# Each branch keeps its five 1024x64 macros in a column on its own side,
+# branch A west and branch B east, next to its window and tracker. The two
+# FIFOs stand on the south edge on either side of the link gap. Each
+# macro's pins lie on its bottom edge in R0 and on its top edge in MX. No
+# macro turns by 90 degrees, because its Metal4 supply pins must cross the
+# Metal5 straps.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -16,9 +20,6 @@ set core_y1 [$core yMax]
 
 set halo_side [expr { round($::env(MACRO_HALO_SIDE) * $dbu) }]
 set halo_pins [expr { round($::env(MACRO_HALO_PINS) * $dbu) }]
-
-# Channel between the two macros of a band-edge stack, in um
-set strip_height 200.0
 
 proc find_macro { unit } {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -51,41 +52,71 @@ set big_h   [$big getHeight]
 set small_w [$small getWidth]
 
 # ----------------------------------------------------------------------------
-# North row, pins facing south
+# Side columns
 # ----------------------------------------------------------------------------
-# Four macros span the core, leaving three equal gaps for the north pins.
-set north_y   [expr { $core_y1 - $big_h }]
-set north_gap [expr { ($core_x1 - $core_x0 - 4 * $big_w) / 3.0 }]
-set x $core_x0
-foreach unit {u_gs_a0 u_gs_a1 u_gs_b1 u_gs_b0} {
-  place_at $unit $x $north_y R0
-  set x [expr { $x + $big_w + $north_gap }]
+# Each column runs from the south edge, one entry a macro: store suffix,
+# orientation, and the space below it. Pin edges face each other across a
+# pin channel, so two macros share one. Space "pair" is such a shared
+# channel, "single" a channel that serves one pin edge, and "abut" the two
+# side halos between edges without pins. The pair channels share what the
+# core height leaves once the single channel has its depth.
+#
+#   stacked  gs2 faces its own channel under the north edge
+#   nested   gs2 stands at the north edge and faces down, so the three
+#            coefficient stores face two neighbouring channels
+set arrangements {
+  stacked {{sym0 MX none} {sym1 R0 pair} {gs0 MX abut} {gs1 R0 pair} {gs2 MX abut}}
+  nested  {{sym0 MX none} {sym1 R0 pair} {gs0 MX abut} {gs1 R0 pair} {gs2 R0 single}}
+}
+set arrangement $::env(MACRO_ARRANGEMENT)
+if { ![dict exists $arrangements $arrangement] } {
+  utl::error FLW 812 "Unknown macro arrangement $arrangement."
+}
+set column [dict get $arrangements $arrangement]
+
+set single_depth [expr { round($::env(MACRO_SINGLE_CHANNEL) * $dbu) }]
+set abut_depth   [expr { 2 * $halo_side }]
+
+# Either column has one single channel, inside it or under the north edge
+set spare [expr { $core_y1 - $core_y0 - [llength $column] * $big_h - $single_depth }]
+set pairs 0
+foreach entry $column {
+  switch [lindex $entry 2] {
+    pair   { incr pairs }
+    abut   { set spare [expr { $spare - $abut_depth }] }
+  }
+}
+set pair_depth [expr { $spare / $pairs }]
+if { $pair_depth < 2 * $halo_pins + round(30.0 * $dbu) } {
+  utl::error FLW 813 "Pin channels of [expr { $pair_depth / double($dbu) }] um are too narrow."
 }
 
-# ----------------------------------------------------------------------------
-# South row, pins facing north
-# ----------------------------------------------------------------------------
-# Symbol stores at the corners, FIFOs inside them, the link gap between.
-set south_gap 40.0
-set fifo_step [expr { $big_w + round($south_gap * $dbu) }]
-place_at u_sym_a0     $core_x0 $core_y0 MX
-place_at u_rxfifo_ram [expr { $core_x0 + $fifo_step }] $core_y0 MX
-place_at u_txfifo_ram [expr { $core_x1 - $fifo_step - $small_w }] $core_y0 MX
-place_at u_sym_b0     [expr { $core_x1 - $big_w }] $core_y0 MX
+foreach {side branch} {west a east b} {
+  set x [expr { $side == "west" ? $core_x0 : $core_x1 - $big_w }]
+  set y $core_y0
+  foreach entry $column {
+    lassign $entry store orient space
+    switch $space {
+      pair   { set y [expr { $y + $pair_depth }] }
+      single { set y [expr { $y + $single_depth }] }
+      abut   { set y [expr { $y + $abut_depth }] }
+    }
+    regexp {^([a-z]+)([0-9])$} $store -> kind index
+    place_at "u_${kind}_${branch}${index}" $x $y $orient
+    set y [expr { $y + $big_h }]
+  }
+}
+puts [format "Macro columns: %s, pair channels %.2f um, single channel %.2f um" \
+  $arrangement [expr { $pair_depth / double($dbu) }] [expr { $single_depth / double($dbu) }]]
 
 # ----------------------------------------------------------------------------
-# Band-edge stacks, pins facing the strip between them
+# FIFOs on the south edge
 # ----------------------------------------------------------------------------
-set band_y0 [expr { $core_y0 + $big_h }]
-set band_y1 $north_y
-set strip   [expr { round($strip_height * $dbu) }]
-set stack_y [expr { ($band_y0 + $band_y1 - 2 * $big_h - $strip) / 2 }]
-set upper_y [expr { $stack_y + $big_h + $strip }]
-
-place_at u_sym_a1 $core_x0 $stack_y MX
-place_at u_gs_a2  $core_x0 $upper_y R0
-place_at u_sym_b1 [expr { $core_x1 - $big_w }] $stack_y MX
-place_at u_gs_b2  [expr { $core_x1 - $big_w }] $upper_y R0
+# The TX FIFO takes branch A's carriers, so it stands west of the link gap,
+# and the RX FIFO, which feeds branch B, east of it. Their side halos meet
+# those of the columns. Pins face north.
+place_at u_txfifo_ram [expr { $core_x0 + $big_w + $halo_side }] $core_y0 MX
+place_at u_rxfifo_ram [expr { $core_x1 - $big_w - $halo_side - $small_w }] $core_y0 MX
 
 # ----------------------------------------------------------------------------
 # Keep-outs
@@ -112,4 +143,19 @@ foreach inst [$block getInsts] {
     [expr { $x1 / double($dbu) }] [expr { $y1 / double($dbu) }]] -inst [$inst getName]
   puts [format "Macro %-20s %-4s at %9.2f %9.2f" [$inst getName] [$inst getOrient] \
     [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]]
+}
+
+# ----------------------------------------------------------------------------
+# Pin channels
+# ----------------------------------------------------------------------------
+# Global placement keeps logic out of the channels between the macros, whose
+# mouths carry every bus of the macros around them. Only the registers that
+# face the pins (capture_place.tcl) and repair buffers stand there.
+source [file join [file dirname [info script]] channels.tcl]
+foreach channel [pin_channels] {
+  lassign $channel x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  $blockage setSoft
+  puts [format "Pin channel %9.2f %9.2f %9.2f %9.2f, soft blockage" \
+    [expr { $x0 / double($dbu) }] [expr { $y0 / double($dbu) }] [expr { $x1 / double($dbu) }] [expr { $y1 / double($dbu) }]]
 }

@@ -3,19 +3,23 @@
 # Pin regions by side, clear of the macros
 # ============================================================================
 
-# Regions follow the placed macros: north pins in the gaps of the north row,
-# the carrier ports beside the strips of the band-edge stacks, the link in
-# the gap between the FIFOs.
+# Regions follow the placed macros: north pins between the two columns,
+# the carrier ports at the mouth of each column's single pin channel, the
+# link in the gap between the FIFOs.
 set block [ord::get_db_block]
 set dbu   [expr { double([$block getDbUnitsPerMicron]) }]
 
-proc macro_box { unit } {
+proc macro_inst { unit } {
   foreach inst [[ord::get_db_block] getInsts] {
     if { [[$inst getMaster] getType] == "BLOCK" && [string match "${unit}?u_macro" [$inst getName]] } {
-      return [$inst getBBox]
+      return $inst
     }
   }
   utl::error FLW 821 "No macro instance found for $unit."
+}
+
+proc macro_box { unit } {
+  return [[macro_inst $unit] getBBox]
 }
 
 proc bits { name width } {
@@ -31,53 +35,89 @@ proc span { edge from to } {
 }
 
 # ----------------------------------------------------------------------------
-# North: three gaps of the north row
+# North: between the columns
 # ----------------------------------------------------------------------------
-# Pins stay 2 um inside each gap
-set gaps {}
-foreach {west east} {u_gs_a0 u_gs_a1 u_gs_a1 u_gs_b1 u_gs_b1 u_gs_b0} {
-  lappend gaps [list [expr { [[macro_box $west] xMax] / $dbu + 2.0 }] [expr { [[macro_box $east] xMin] / $dbu - 2.0 }]]
-}
+# Pins keep this far from the macros' edges, in um
+set clearance 30.0
 
-# Scan ports go to the gap nearest their chain, whose slabs run from west
-# to east. The clock and the controls take the middle gap.
+set north_from [expr { [[macro_box u_gs_a2] xMax] / $dbu + $clearance }]
+set north_to   [expr { [[macro_box u_gs_b2] xMin] / $dbu - $clearance }]
+set north_step [expr { ($north_to - $north_from) / 3.0 }]
+
+# Scan ports go to the third nearest their chain, whose slabs run from west
+# to east. The clock and the controls take the middle third.
 set north_groups {
   {0  5  {}}
   {6  10 {clk_core rst_n lnk_rx_rst_n test_mode scan_en}}
   {11 15 {}}
 }
-foreach gap $gaps group $north_groups {
-  lassign $gap from to
+set from $north_from
+foreach group $north_groups {
   lassign $group first last names
   for { set chain $first } { $chain <= $last } { incr chain } {
     lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
   }
-  set_io_pin_constraint -pin_names $names -region [span top $from $to]
+  set_io_pin_constraint -pin_names $names -region [span top $from [expr { $from + $north_step }]]
+  set from [expr { $from + $north_step }]
 }
 
 # ----------------------------------------------------------------------------
-# West and east: strips between the stacked macros
+# West and east: symbol store channels of the columns
 # ----------------------------------------------------------------------------
-# Pins keep this far from the macros' edges, in um
-set clearance 30.0
+# The carrier ports enter at the mouth of the channel between the two symbol
+# stores, next to the window and the equalizer. The coefficient store
+# channels carry the trackers' and the solver's buses and are kept free.
+# The channel lies in front of the pin edge of the second symbol store,
+# above it in MX and below it in R0, up to the next macro or the core edge.
+# The ports may stand beside the pin keep-outs, since no cell is placed at
+# the die edge there.
+set channel_clearance 12.0
 
-set west_from [expr { [[macro_box u_sym_a1] yMax] / $dbu + $clearance }]
-set west_to   [expr { [[macro_box u_gs_a2] yMin] / $dbu - $clearance }]
+proc channel_span { unit } {
+  set block [ord::get_db_block]
+  set dbu   [expr { double([$block getDbUnitsPerMicron]) }]
+  set box   [macro_box $unit]
+  set core  [$block getCoreArea]
+  set orient [[macro_inst $unit] getOrient]
+  if { $orient == "MX" } {
+    set from [$box yMax]
+    set to   [$core yMax]
+  } else {
+    set to   [$box yMin]
+    set from [$core yMin]
+  }
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set other [$inst getBBox]
+    if { [$other xMax] <= [$box xMin] || [$other xMin] >= [$box xMax] } {
+      continue
+    }
+    if { $orient == "MX" && [$other yMin] >= [$box yMax] } {
+      set to [expr { min($to, [$other yMin]) }]
+    } elseif { $orient != "MX" && [$other yMax] <= [$box yMin] } {
+      set from [expr { max($from, [$other yMax]) }]
+    }
+  }
+  return [list [expr { $from / $dbu }] [expr { $to / $dbu }]]
+}
+
+lassign [channel_span u_sym_a1] west_from west_to
 set_io_pin_constraint -pin_names [concat [bits car_in_data 32] car_in_valid car_in_ready] \
-  -region [span left $west_from $west_to]
+  -region [span left [expr { $west_from + $channel_clearance }] [expr { $west_to - $channel_clearance }]]
 
-set east_from [expr { [[macro_box u_sym_b1] yMax] / $dbu + $clearance }]
-set east_to   [expr { [[macro_box u_gs_b2] yMin] / $dbu - $clearance }]
+lassign [channel_span u_sym_b1] east_from east_to
 set_io_pin_constraint -pin_names [concat [bits car_out_data 32] [bits car_out_rel 8] car_out_hdr car_out_valid car_out_ready] \
-  -region [span right $east_from $east_to]
+  -region [span right [expr { $east_from + $channel_clearance }] [expr { $east_to - $channel_clearance }]]
 
 # ----------------------------------------------------------------------------
-# South: link gap, receiver west of the transmitter
+# South: link gap, transmitter west of the receiver
 # ----------------------------------------------------------------------------
-set link_from [expr { [[macro_box u_rxfifo_ram] xMax] / $dbu + $clearance }]
-set link_to   [expr { [[macro_box u_txfifo_ram] xMin] / $dbu - $clearance }]
+set link_from [expr { [[macro_box u_txfifo_ram] xMax] / $dbu + $clearance }]
+set link_to   [expr { [[macro_box u_rxfifo_ram] xMin] / $dbu - $clearance }]
 set link_mid  [expr { ($link_from + $link_to) / 2 }]
-set_io_pin_constraint -pin_names [concat lnk_rx_clk [bits lnk_rx_d 8] lnk_rx_frame] \
-  -region [span bottom $link_from $link_mid]
 set_io_pin_constraint -pin_names [concat lnk_tx_clk [bits lnk_tx_d 8] lnk_tx_frame] \
+  -region [span bottom $link_from $link_mid]
+set_io_pin_constraint -pin_names [concat lnk_rx_clk [bits lnk_rx_d 8] lnk_rx_frame] \
   -region [span bottom $link_mid $link_to]

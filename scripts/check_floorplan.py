@@ -17,7 +17,7 @@ import tempfile
 # ----------------------------------------------------------------------------
 DIE_AREA_MAX_MM2   = 7.0
 UTIL_TARGET_PCT    = 62.0
-UTIL_TOLERANCE_PCT = 5.0
+UTIL_TOLERANCE_PCT = 1.0
 HALO_SIDE_MIN_UM   = 9.5
 HALO_PINS_MIN_UM   = 20.0
 HALO_PINS_MAX_UM   = 30.0
@@ -160,7 +160,9 @@ def parse_statement(design, section, words):
                 pin["location"] = (int(words[index + 2]), int(words[index + 3]))
         design["pins"][name] = pin
     elif section == "BLOCKAGES":
-        if words[1] == "PLACEMENT":
+        # Soft blockages over the pin channels keep the placer's logic out
+        # but leave room for buffers, so they are no keep-outs
+        if words[1] == "PLACEMENT" and "SOFT" not in words:
             numbers = [int(value) for value in re.findall(r"-?\d+", " ".join(words[words.index("RECT"):]))]
             owner = words[words.index("COMPONENT") + 1] if "COMPONENT" in words else None
             design["blockages"].append((owner, numbers[:4]))
@@ -396,12 +398,10 @@ def check_pins(report, design, lef):
         "west": [box for box in boxes.values() if box[0] <= core[0] + units],
         "east": [box for box in boxes.values() if box[2] >= core[2] - units],
     }
+    fifos = [box for name, box in boxes.items() if any(name.startswith(unit) for unit in LINK_GAP)]
     gap = [None, None]
-    for name, box in boxes.items():
-        if name.startswith(LINK_GAP[0]):
-            gap[0] = box[2]
-        elif name.startswith(LINK_GAP[1]):
-            gap[1] = box[0]
+    if len(fifos) == 2:
+        gap = [min(box[2] for box in fifos), max(box[0] for box in fifos)]
 
     wrong = []
     checked = 0
