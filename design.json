@@ -76,7 +76,8 @@
       "+test=config",
       "+test=window_static",
       "+test=backpressure",
-      "+test=headers"
+      "+test=headers",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

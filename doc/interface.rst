@@ -19,7 +19,7 @@ Port                Dir    Width  Side      Function
 clk_core            in     1      north     Main clock, 108 MHz
 rst_n               in     1      north     Block reset, active low, asynchronous
 lnk_rx_rst_n        in     1      north     Link receiver reset, active low, asynchronous
-test_mode           in     1      north     Test mode, static in func
+test_mode           in     1      north     Test mode (section 5.3), static in func
 scan_en             in     1      north     Scan shift enable
 scan_in             in     16     north     Scan chain inputs
 scan_out            out    16     north     Scan chain outputs
@@ -82,10 +82,22 @@ settings taken from the registers as they stand when the header is accepted
 (the symbol context). The next NCAR carrier words are carriers 0 to NCAR-1
 of that symbol. Register writes and reads may stand between any two words.
 Carrier words outside a symbol are dropped and counted in HDR_ERRORS. A
-symbol start that arrives before the open symbol has NCAR carriers first
-completes the open symbol with zero carriers (pilot flag clear), during
-which car_in_ready is low, and counts one HDR_ERRORS. A header of types 3
-to 7 is dropped and counted in HDR_ERRORS.
+header of types 3 to 7 is dropped and counted in HDR_ERRORS.
+
+A symbol start that arrives before the open symbol has NCAR carriers first
+completes the open symbol with zero carriers (pilot flag clear) and counts
+one HDR_ERRORS. The block makes one zero carrier a cycle, the first in the
+cycle after the edge that accepts the start. car_in_ready falls at that edge
+and rises again at the edge that takes the last zero carrier. With m missing
+carriers and nothing holding them back, car_in_ready is therefore low for
+exactly m cycles, and the next word can be accepted at the (m+1)th rising
+edge after the start. A start accepted in the cycle right after the open
+symbol's own start waits one cycle for that symbol to open, so car_in_ready
+is then low for m+1 cycles. A zero carrier waits like any carrier while an
+earlier symbol still holds the stores (block specification, section 8.1) or
+the transmitter's FIFO is full, and each cycle of waiting keeps car_in_ready
+low one cycle longer. The stores never hold zero carriers back once every
+earlier symbol has left car_out.
 
 3 Output words
 ==============
@@ -188,6 +200,37 @@ word that finds the RX FIFO full is dropped and counted. Pairing and the
 remote deadline follow the block specification (ETAWAH-ICIC inter-carrier
 interference canceller, section 5).
 
+5.3 Test mode
+-------------
+
+With test_mode = 1 and scan_en = 0 the block works as in func mode, on
+clk_core alone. Clock muxes put clk_core in place of lnk_rx_clk and of the
+transmitter's lane clock, every clock gate is open, and every reset
+synchronizer passes its reset pin. Framing, words and ordering rules stay as
+in func mode. The table gives what changes at the link ports.
+
+================  ==================================  ==================================
+Item              func                                test_mode = 1, scan_en = 0
+================  ==================================  ==================================
+Lane clock        clk_core / 2                        clk_core
+lnk_tx_clk        clk_core / 4, each phase two        clk_core / 2, each phase one
+                  clk_core periods                    clk_core period
+lnk_tx_d, frame   Change one clk_core period after    Change on the rising edge of
+                  each edge of lnk_tx_clk             clk_core, half a period after each
+                                                      edge of lnk_tx_clk
+lnk_rx_clk        Forwarded clock, 27 MHz             Ignored, may be stopped
+lnk_rx_d, frame   Captured on both edges of           Captured on both edges of
+                  lnk_rx_clk                          clk_core, a beat a half period
+Receiver reset    Released two rising edges of        Released with lnk_rx_rst_n
+                  lnk_rx_clk after lnk_rx_rst_n
+================  ==================================  ==================================
+
+The transmitter sends a beat per clk_core period, so a word takes four
+clk_core periods. The receiver takes a beat per half period, with the first
+beat of a word captured by a rising edge of clk_core, so a received word
+takes two. The transmitter still runs lnk_tx_clk for four periods after its
+last word and holds it low when stopped.
+
 6 Ordering rules
 ================
 
@@ -204,9 +247,16 @@ Register read against the symbol in flight     The value is taken when the read 
                                                the last symbol whose header was accepted before the read, or
                                                is sent at once between symbols when that trailer is already
                                                out or no symbol has started.
+Register read against the trailer              A read accepted in the cycle in which the trailer of its
+                                               symbol is valid on car_out, or later, finds that trailer out.
+                                               Its reply follows the replies held for the symbol.
 Several reads in one symbol                    Up to 8 replies are held per symbol and 16 in all. A read
-                                               beyond them is dropped, counted in READ_DROPS and in the
-                                               trailer's dropped-read field. A read never stalls car_in.
+                                               beyond them is dropped and counted in READ_DROPS, and in the
+                                               trailer's dropped-read field (saturating at 15) when its reply
+                                               would have been held. A read never stalls car_in.
+Order of replies                               Replies leave car_out in the order in which their reads were
+                                               accepted on car_in, so the replies held for a symbol follow
+                                               its trailer in that order.
 Read-back against carriers on car_out          Read-back words never stand inside a symbol (between a header
                                                and its trailer).
 Local against remote symbol                    Paired by index (block specification, section 5).

@@ -18,6 +18,7 @@ module icic_tb;
   localparam logic [3:0] IN_WAIT_OUT = 4'h2;
   localparam logic [3:0] IN_READY    = 4'h3;
   localparam logic [3:0] IN_FILL     = 4'h4;
+  localparam logic [3:0] IN_TRAILER  = 4'h5;
   localparam logic [3:0] IN_END      = 4'hF;
 
   // car_out entries: [63:60] kind, [59:52] flags, [47:40] rel, [32] hdr, [31:0] data
@@ -110,7 +111,10 @@ module icic_tb;
   int          ready_percent;
   logic [31:0] idle_data;
   int          fill_carriers;
+  logic        fill_timed;
+  int          fill_low;
   longint      fill_end;
+  longint      fill_rise;
 
   int          out_index;
   int          out_segment;
@@ -143,6 +147,7 @@ module icic_tb;
   // --------------------------------------------------------------------------
   link_partner u_partner (
     .clk_core     (clk_core),
+    .test_mode    (test_mode),
     .released     (released),
     .cycle        (cycle),
     .accepted     (accepted),
@@ -157,6 +162,7 @@ module icic_tb;
 
   link_monitor u_monitor (
     .clk_core     (clk_core),
+    .test_mode    (test_mode),
     .rst_n        (rst_n),
     .reset_acted  (reset_acted),
     .core_resets  (core_resets),
@@ -195,7 +201,10 @@ module icic_tb;
     ready_percent = 100;
     idle_data     = 32'h1357_9BDF;
     fill_carriers = 0;
+    fill_timed    = 1'b0;
+    fill_low      = 0;
     fill_end      = 0;
+    fill_rise     = -1;
     out_index     = 1;
     out_segment   = 0;
     out_segment_words = 0;
@@ -227,9 +236,10 @@ module icic_tb;
     out_count = int'(out_mem[0][31:0]);
     watchdog  = longint'(in_mem[0][55:32]) * 256;
     figures   = in_mem[0][56];
+    test_mode = in_mem[0][57];
     out_done  = (out_mem[1][63:60] == OUT_END);
-    $display("test %s: %0d car_in entries, %0d car_out entries, clk_core %0.3f ns",
-             test_name, in_count, out_count, period_ns);
+    $display("test %s: %0d car_in entries, %0d car_out entries, clk_core %0.3f ns, test_mode %0d",
+             test_name, in_count, out_count, period_ns, test_mode);
     if ($isunknown({in_mem[0], out_mem[0]}) || in_count < 1 || in_count > ENTRIES
         || out_count < 1 || out_count > ENTRIES) begin
       $display("no case files for test %s under tests/cases", test_name);
@@ -318,12 +328,15 @@ module icic_tb;
   endtask
 
   // Wait until the word on car_in meets ready, count it, and return on the
-  // falling edge after the rising edge that takes it.
-  task automatic await_accept(input logic first_carrier);
-    forever begin
-      @(sample);
-      if (car_in_ready === 1'b1) begin
-        break;
+  // falling edge after the rising edge that takes it. A word offered at a
+  // sample is judged by the ready of that same sample first.
+  task automatic await_accept(input logic first_carrier, input logic offered_at_sample);
+    if (!(offered_at_sample && car_in_ready === 1'b1)) begin
+      forever begin
+        @(sample);
+        if (car_in_ready === 1'b1) begin
+          break;
+        end
       end
     end
     accepted++;
@@ -343,6 +356,7 @@ module icic_tb;
     take_away();
     core_resets++;
     fill_end = 0;
+    fill_rise = -1;
     repeat (hold) @(posedge clk_core);
     #(period_ns * 0.3);
     rst_n = 1'b1;
@@ -362,11 +376,13 @@ module icic_tb;
     logic [63:0] entry;
     longint      due;
     logic        pending;
+    logic        at_sample;
 
     wait (released);
     @(negedge clk_core);
     due = cycle;
     pending = 1'b0;
+    at_sample = 1'b0;
     for (in_index = 1; in_index < in_count; in_index++) begin
       entry = in_mem[in_index];
       case (entry[63:60])
@@ -380,7 +396,8 @@ module icic_tb;
             offer(entry[31:0]);
           end
           pending = 1'b0;
-          await_accept(entry[52]);
+          await_accept(entry[52], at_sample);
+          at_sample = 1'b0;
           if (due <= cycle) begin
             due = cycle;
           end
@@ -388,13 +405,36 @@ module icic_tb;
 
           // A zero fill moves at most one carrier a cycle on branch A, so
           // car_in_ready stays low for at least m - 1 edges after the start.
+          // A timed fill runs unhindered, and car_in_ready is low for exactly
+          // the cycles that the case gives and high in the next.
           if (fill_carriers > 0) begin
             fill_end = cycle + longint'(fill_carriers) - 1;
+            fill_rise = -1;
+            if (fill_timed) begin
+              fill_end  = cycle + longint'(fill_low);
+              fill_rise = fill_end;
+            end
             fill_carriers = 0;
           end
         end
         IN_FILL: begin
           fill_carriers = int'(entry[51:32]);
+          fill_timed    = entry[52];
+          fill_low      = int'(entry[31:0]);
+        end
+        IN_TRAILER: begin
+          take_away();
+          forever begin
+            @(sample);
+            if (car_out_valid === 1'b1 && car_out_hdr === 1'b1 && car_out_data[31:28] == 4'd2
+                && car_out_data[15:0] == entry[15:0]) begin
+              break;
+            end
+          end
+          offer(in_mem[in_index + 1][31:0]);
+          pending = 1'b1;
+          at_sample = 1'b1;
+          due = cycle;
         end
         IN_RESET: begin
           pulse_reset(int'(entry[51:32]), in_mem[in_index + 1][31:0]);
@@ -531,6 +571,8 @@ module icic_tb;
         fail("car_in_ready rose within two cycles of the rst_n release");
       end else if (cycle < fill_end && car_in_ready !== 1'b0) begin
         fail("car_in_ready is high during a zero fill");
+      end else if (cycle == fill_rise && car_in_ready !== 1'b1) begin
+        fail("car_in_ready is not high in the cycle after a zero fill");
       end
 
       if (rst_n) begin

@@ -7,6 +7,7 @@
 
 module link_monitor (
   input  logic       clk_core,
+  input  logic       test_mode,
   input  logic       rst_n,
   input  logic       reset_acted,
   input  int         core_resets,
@@ -38,6 +39,8 @@ module link_monitor (
   string       test_name;
 
   real         period;
+  real         phase;
+  real         lane_delay;
   real         last_core_edge;
   real         last_edge;
   real         last_rise;
@@ -60,6 +63,8 @@ module link_monitor (
     index            = 1;
     segment          = 0;
     period           = 0.0;
+    phase            = 0.0;
+    lane_delay       = 0.0;
     last_core_edge   = 0.0;
     last_edge        = 0.0;
     last_rise        = 0.0;
@@ -97,9 +102,14 @@ module link_monitor (
   // --------------------------------------------------------------------------
   // clk_core period and reset state
   // --------------------------------------------------------------------------
+  // The lane clock is clk_core / 2, or clk_core itself in test mode. Each
+  // phase of lnk_tx_clk is one lane clock period, and the lanes change half
+  // a lane clock period after each edge of lnk_tx_clk.
   always @(posedge clk_core) begin
     if (last_core_edge > 0.0) begin
-      period <= $realtime - last_core_edge;
+      period     <= $realtime - last_core_edge;
+      phase      <= ($realtime - last_core_edge) * (test_mode ? 1.0 : 2.0);
+      lane_delay <= ($realtime - last_core_edge) * (test_mode ? 0.5 : 1.0);
     end
     last_core_edge <= $realtime;
   end
@@ -153,12 +163,12 @@ module link_monitor (
 
       // Phases of the forwarded clock
       if (edge_seen && period > 0.0) begin
-        if (!lnk_tx_clk && ($realtime - last_rise < 2.0 * period - 0.05 * period
-                            || $realtime - last_rise > 2.0 * period + 0.05 * period)) begin
-          fail($sformatf("high phase of %0.3f ns, expected two clk_core periods", $realtime - last_rise));
+        if (!lnk_tx_clk && ($realtime - last_rise < phase - 0.05 * period
+                            || $realtime - last_rise > phase + 0.05 * period)) begin
+          fail($sformatf("high phase of %0.3f ns, expected %0.3f ns", $realtime - last_rise, phase));
         end
-        if (lnk_tx_clk && $realtime - last_fall < 2.0 * period - 0.05 * period) begin
-          fail($sformatf("low phase of %0.3f ns, shorter than two clk_core periods", $realtime - last_fall));
+        if (lnk_tx_clk && $realtime - last_fall < phase - 0.05 * period) begin
+          fail($sformatf("low phase of %0.3f ns, shorter than %0.3f ns", $realtime - last_fall, phase));
         end
       end
       if (lnk_tx_clk) begin
@@ -220,13 +230,15 @@ module link_monitor (
     end
   end
 
-  // Lanes change one clk_core period after each edge of lnk_tx_clk
+  // Lanes change one clk_core period after each edge of lnk_tx_clk, half a
+  // period in test mode
   always @(lnk_tx_d or lnk_tx_frame) begin
     if (reset_acted && rst_n === 1'b1 && $realtime > release_time + 40.0 * period
         && !$isunknown({lnk_tx_d, lnk_tx_frame})) begin
       if (!edge_seen) begin
         fail("lanes changed before lnk_tx_clk ever ran");
-      end else if ($realtime - last_edge < 0.95 * period || $realtime - last_edge > 1.05 * period) begin
+      end else if ($realtime - last_edge < lane_delay - 0.05 * period
+                   || $realtime - last_edge > lane_delay + 0.05 * period) begin
         fail($sformatf("lanes changed %0.3f ns after an edge of lnk_tx_clk", $realtime - last_edge));
       end
     end

@@ -7,6 +7,7 @@
 
 module link_partner (
   input  logic       clk_core,
+  input  logic       test_mode,
   input  logic       released,
   input  longint     cycle,
   input  int         accepted,
@@ -35,6 +36,11 @@ module link_partner (
   localparam real QUARTER_LONG = 9.260;
   localparam real RESET_OFFSET = 2.0;
   localparam real START_OFFSET = 3.7;
+
+  // In test mode the receiver captures on both edges of clk_core, so a beat
+  // lasts half a clk_core period and the lanes change a quarter period after
+  // each edge.
+  localparam real TEST_OFFSET  = QUARTER / 4.0;
 
   localparam int RESET_NONE    = 0;
   localparam int RESET_ASSERT  = 1;
@@ -79,14 +85,18 @@ module link_partner (
     if (reset_action != RESET_NONE) begin
       #(RESET_OFFSET);
       lnk_rx_rst_n = (reset_action == RESET_RELEASE);
-      #(QUARTER - RESET_OFFSET);
+      #((test_mode ? TEST_OFFSET : QUARTER) - RESET_OFFSET);
     end else begin
-      #(QUARTER);
+      #(test_mode ? TEST_OFFSET : QUARTER);
     end
     lnk_rx_d     = data;
     lnk_rx_frame = frame;
-    #(lnk_rx_clk ? QUARTER : QUARTER_LONG);
-    lnk_rx_clk = ~lnk_rx_clk;
+    if (test_mode) begin
+      @(clk_core);
+    end else begin
+      #(lnk_rx_clk ? QUARTER : QUARTER_LONG);
+      lnk_rx_clk = ~lnk_rx_clk;
+    end
   endtask
 
   task automatic idle_pair();
@@ -137,9 +147,12 @@ module link_partner (
     // The forwarded clock runs two periods inside the first reset. A simulator
     // applies an asynchronous reset on its edge, so a receive flop whose reset
     // synchronizer starts low would otherwise keep its random start value.
-    repeat (4) begin
-      #(QUARTER * 2.0);
-      lnk_rx_clk = ~lnk_rx_clk;
+    // Test mode takes clk_core instead and leaves lnk_rx_clk stopped.
+    if (!test_mode) begin
+      repeat (4) begin
+        #(QUARTER * 2.0);
+        lnk_rx_clk = ~lnk_rx_clk;
+      end
     end
 
     wait (released);
@@ -148,12 +161,18 @@ module link_partner (
       entry = mem[index];
       position = index;
       case (entry[95:92])
+        // In test mode the first beat starts at a rising edge of clk_core,
+        // so that every word starts at a falling one.
         LINK_CLOCK: begin
           while (!is_due(entry)) begin
             @(posedge clk_core);
           end
-          #(START_OFFSET);
-          lnk_rx_clk = 1'b1;
+          if (test_mode) begin
+            @(posedge clk_core);
+          end else begin
+            #(START_OFFSET);
+            lnk_rx_clk = 1'b1;
+          end
           beat(junk, 1'b0, RESET_NONE);
           running = 1'b1;
         end

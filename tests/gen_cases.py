@@ -184,7 +184,9 @@ IN_RESET = 0x1
 IN_WAIT_OUT = 0x2
 IN_READY = 0x3
 IN_FILL = 0x4
+IN_TRAILER = 0x5
 IN_FLAG_FIRST = 0x01
+IN_FLAG_TIMED = 0x01
 
 READY_ALWAYS = 0
 READY_NEVER = 1
@@ -250,6 +252,9 @@ class Case:
         self.clock_started = False
         self.master = True        # MODE bit 0 as it stands
         self.fill = 0             # zero carriers that the next symbol start adds
+        self.fill_timed = False   # that fill runs unhindered and is checked to the cycle
+        self.fill_empty = False   # the short symbol has no carrier of its own
+        self.test_mode = False    # test_mode held at 1 from the start
 
     # -- car_in side ---------------------------------------------------------
     def local_word(self, word, gap=1, flags=0):
@@ -277,11 +282,18 @@ class Case:
     def ready(self, policy, percent=50):
         self.car_in.append((IN_READY, 0, percent, policy))
 
+    def after_trailer(self, index):
+        """Offer the next word in the cycle in which the trailer of symbol index is on car_out."""
+        self.car_in.append((IN_TRAILER, 0, 0, index))
+        self.segments[-1].local.append(DRAIN)
+        self.cycles += 2000
+
     def reset(self, cycles=12):
         self.car_in.append((IN_RESET, 0, cycles, 0))
         self.segments.append(Segment())
         self.master = True
         self.fill = 0
+        self.fill_timed = False
         self.cycles += cycles + 200
 
     def leave_open(self, index, bits):
@@ -313,7 +325,7 @@ class Case:
         return [int(g) for g in np.maximum(1, np.round(self.rng.uniform(0.4, 1.6, count) * mean))]
 
     def symbol(self, number, index=None, ncar=None, pace=20, remote="normal", delay=100, pause=0,
-               cut=None, after_reset=None, given=None, inserts=None, measure=False,
+               cut=None, after_reset=None, given=None, timed_fill=False, inserts=None, measure=False,
                symbol_extra=(0, 0), tweak=None, shape=None):
         """One local symbol with the matching remote symbol.
 
@@ -323,7 +335,9 @@ class Case:
         (position, words in reset), flush_before.
         cut: carriers given before a block reset, after which after_reset(case) runs and
         the rest arrives as stray carriers. given: carriers given before the next header
-        (a short symbol). inserts: {position: [words]} put before that carrier.
+        (a short symbol). timed_fill: the zero fill of that short symbol is checked to
+        the cycle, so no earlier symbol may still be in the block when it runs.
+        inserts: {position: [words]} put before that carrier.
         shape changes the carrier words of both dies, tweak those of this die alone.
         """
         ncar = self.ncar if ncar is None else ncar
@@ -342,9 +356,14 @@ class Case:
 
         # Local words
         segment = self.segments[-1]
+        # A start taken in the cycle after the open symbol's own start waits
+        # one cycle for that symbol to open, so car_in_ready stays low one cycle
+        # longer than the fill.
         if self.fill:
-            self.car_in.append((IN_FILL, 0, self.fill, 0))
+            low = self.fill + int(self.fill_empty and gaps[0] == 1) if self.fill_timed else 0
+            self.car_in.append((IN_FILL, IN_FLAG_TIMED if self.fill_timed else 0, self.fill, low))
             self.fill = 0
+            self.fill_timed = False
         header_at = self.local_word(symbol_word(index, *symbol_extra), gaps[0])
         positions = []
         for k, word in enumerate(local_words[:given]):
@@ -361,6 +380,8 @@ class Case:
             self.figures = True
         if given is not None and given < ncar and self.master:
             self.fill = ncar - given
+            self.fill_timed = timed_fill
+            self.fill_empty = given == 0
 
         if remote is None:
             return
@@ -573,7 +594,7 @@ def write_case(case, folder):
                     for op, sync, delay, param, word in case.partner]
     link_entries.append(END << 92)
     watchdog = (case.cycles + 255) // 256
-    settings = (int(case.figures) << 56) | (watchdog << 32) | len(in_entries)
+    settings = (int(case.test_mode) << 57) | (int(case.figures) << 56) | (watchdog << 32) | len(in_entries)
     write_hex(folder / f"{case.name}_in.hex", in_entries, 16, settings)
     write_hex(folder / f"{case.name}_out.hex", out_entries, 16)
     write_hex(folder / f"{case.name}_tx.hex", tx_entries, 16)
@@ -801,6 +822,18 @@ def backpressure():
     for number in range(9, 13):
         case.symbol(number, 0x0900 + number, pace="burst" if number % 2 == 0 else 20,
                     inserts=nine if number in (9, 10) else None)
+
+    # Eleven reads of different registers back to back in symbol 13: eight
+    # replies follow its trailer in the order of the reads and three are
+    # dropped. The read taken in the cycle of the trailer comes after the eight.
+    case.wait_out()
+    case.ready(READY_ALWAYS)
+    eleven = [read_word(address) for address in
+              (REG_ID, REG_NCAR, REG_PASSES, REG_MODE, REG_WINDOW, REG_THR1, REG_THR2, REG_THR3,
+               REG_TRACK, REG_NOISE, REG_SYMBOLS)]
+    case.symbol(13, 0x090D, pace=20, inserts={10: eleven})
+    case.after_trailer(0x090D)
+    case.read(REG_READ_DROPS, 0)
     closing_reads(case)
     return case
 
@@ -840,12 +873,32 @@ def headers():
     # A start straight behind a start leaves the whole symbol to the zero fill
     case.symbol(9, 7, pace=20, given=0)
     case.symbol(10, 8, pace="burst")
+
+    # With every earlier symbol out of the block the fill runs unhindered, and
+    # car_in_ready is checked to the cycle
+    case.symbol(11, 9, pace=20, pause=3000, given=12, timed_fill=True)
+    case.symbol(12, 10, pace="burst")
+    case.symbol(13, 11, pace=20, pause=3000, given=0, timed_fill=True)
+    case.symbol(14, 12, pace="burst")
+    closing_reads(case)
+    return case
+
+
+def test_mode():
+    case = Case("test_mode", seed=112, ncar=24)
+    case.test_mode = True
+    setup(case, 24)
+    # Symbols 0 and 1 build the history of branch B, so that 2 and 3 use the
+    # remote symbols that the receiver captures on clk_core
+    for number in range(4):
+        case.symbol(number, 0x0A00 + number, pace=20 if number % 2 else "burst")
+    case.write(REG_MODE, MODE_MASTER, 1)
     closing_reads(case)
     return case
 
 
 CASES = [workload, idle, reset_core, reset_link, crc_injection, partner_stop, pairing, config,
-         window_static, backpressure, headers]
+         window_static, backpressure, headers, test_mode]
 
 
 def main():
