@@ -112,20 +112,21 @@ early-check: $(PLACE_SIGNOFF_DEF)
 # ----------------------------------------------------------------------------
 # Timing ECO on the routed design
 # ----------------------------------------------------------------------------
-# The round reads sign-off's own extraction of the routed layout, since the
-# flow's nominal rules read the slow corner's setup optimistic. The
-# extraction runs on a copy of the configuration that names 6_final.
-ECO_EXTRACT     := $(BUILD)/signoff/eco_extract
-ECO_EXTRACT_CFG := $(BUILD)/eco_extract.toml
+# Each round reads the project's own extraction of the routed layout at
+# each corner (flow/extract.tcl, run by the final stage), which equals the
+# sign-off extraction, since the router's own reads the resistance low.
+# The first round repairs func mode with the layout's constraints; the
+# second repairs hold in shift mode, whose input budgets on clk_core the
+# layout's constraints do not hold, and its final report times func mode
+# again on the new extraction.
+FLOW_VARIANTS := $(FLOW_WORK)/results/ihp-sg13g2/icic
 
-.PHONY: eco-extract eco-layout
+.PHONY: eco-layout
 
-eco-extract: final
-	sed 's#/7_eco\.#/6_final.#' $(SIGNOFF_CFG) > $(ECO_EXTRACT_CFG)
-	$(SIGNOFF) run $(ECO_EXTRACT_CFG) --only parasitics -j 8 --out $(ECO_EXTRACT)
-
-eco-layout: eco-extract
-	$(MAKE) eco ECO_SPEF_DIR=$(ECO_EXTRACT)/parasitics
+eco-layout: final
+	$(MAKE) eco ECO_SPEF_DIR=$(FLOW_RESULTS)/extracted
+	$(MAKE) eco ECO_VARIANT=eco_shift ECO_FROM=$(FLOW_VARIANTS)/eco/6_final.odb \
+	  ECO_SPEF_DIR=$(FLOW_VARIANTS)/eco/extracted ECO_SDC_FILE=constraints/icic_shift.sdc ECO_REPAIR=hold
 
 # The final layout against the checks that CI can afford: slack at every
 # mode and corner, and the router's own rules, opens and shorts
@@ -141,27 +142,71 @@ include scripts/checks.mk
 
 .PHONY: signoff route-check
 
-signoff: eco-layout
+# The hand-off builds the views that sign-off compares with views/ and
+# runs the link skew and power checks. The other project checks follow.
+signoff: handoff
 	-$(SIGNOFF) run $(SIGNOFF_CFG) -j 12 --out $(BUILD)/signoff/icic
-	$(MAKE) -k checks
+	$(MAKE) -k check-clocks reset-check scan-shift
 
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# GDS, LEF, netlist, SPEF and the SDC of both modes, and a Liberty view of
-# each corner, each written in a session of its own so that one corner's
-# delays never reach another's view.
-HANDOFF_DIR := $(BUILD)/handoff
+# The routed block as GDS, LEF, netlists, SPEF of each corner and the SDC of
+# both modes, a Liberty view of each mode and corner, each written in a
+# session of its own on that corner's extraction, and the link skew and idle
+# power reports.
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_LAYOUT  ?= $(FLOW_RESULTS)/7_eco
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift
+HANDOFF_BUILT   := icic.gds icic.v icic_pg.v $(foreach corner,$(HANDOFF_CORNERS),icic_$(corner).spef)
+HANDOFF_TEXT    := icic.lef icic_func.sdc icic_shift.sdc link_skew.rst idle_power.rst \
+                   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),icic_$(mode)_$(corner).lib))
+
+# HANDOFF_SPEF_slow, HANDOFF_SPEF_typ and HANDOFF_SPEF_fast may name a
+# corner's SPEF of the layout. A corner left out is extracted.
+handoff_spef = $(HANDOFF_DIR)/icic_$(1).spef
+
+define handoff_parasitics
+	$(if $(HANDOFF_SPEF_$(1)),cp $(HANDOFF_SPEF_$(1)) $(call handoff_spef,$(1)),$(call extract_corner,$(HANDOFF_LAYOUT).odb,$(1),$(call handoff_spef,$(1))))
+
+endef
+
+define handoff_liberty
+	HANDOFF_STEP=liberty HANDOFF_DB=$(HANDOFF_LAYOUT).odb HANDOFF_DIR=$(HANDOFF_DIR) \
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(call handoff_spef,$(2)) HANDOFF_SDC=constraints/icic_$(1).sdc \
+	  $(CHECK_PNR) flow/handoff.tcl > $(HANDOFF_DIR)/log/liberty_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/log/liberty_$(1)_$(2).log; exit 1; }
+
+endef
 
 .PHONY: handoff
 
-handoff: eco-layout
-	mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_RESULTS)/7_eco.gds $(FLOW_RESULTS)/7_eco.spef $(HANDOFF_DIR)/
+# The default layout is built first; one named on the command line is taken
+# as it stands.
+handoff: $(if $(filter command line,$(origin HANDOFF_LAYOUT)),,eco-layout)
+	@test -f $(HANDOFF_LAYOUT).odb -a -f $(HANDOFF_LAYOUT).gds \
+	  || { echo "handoff: no routed layout $(HANDOFF_LAYOUT).odb and .gds"; exit 1; }
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/log
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_parasitics,$(corner)))
+	cp $(HANDOFF_LAYOUT).gds $(HANDOFF_DIR)/icic.gds
 	cp constraints/icic_func.sdc constraints/icic_shift.sdc $(HANDOFF_DIR)/
-	for corner in abstract slow typ fast; do \
-	  HANDOFF_DB=$(FLOW_RESULTS)/7_eco.odb HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner \
-	  HANDOFF_SPEF=$(FLOW_RESULTS)/7_eco.spef HANDOFF_SDC=$(abspath constraints/icic_func.sdc) \
-	    $(CHECK_PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 || exit 1; \
-	done
+	HANDOFF_STEP=abstract HANDOFF_DB=$(HANDOFF_LAYOUT).odb HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(CHECK_PNR) flow/handoff.tcl > $(HANDOFF_DIR)/log/abstract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/log/abstract.log; exit 1; }
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_liberty,$(mode),$(corner))))
+	$(call run_link_skew,$(HANDOFF_LAYOUT).odb,$(call handoff_spef,slow),$(call handoff_spef,fast),$(HANDOFF_DIR)/link_skew.rst,keep)
+	-$(call run_idle_power,$(HANDOFF_LAYOUT).odb,$(call handoff_spef,typ),$(HANDOFF_DIR)/power,$(HANDOFF_DIR)/idle_power.rst)
+	grep -h '^Verdict' $(HANDOFF_DIR)/link_skew.rst $(HANDOFF_DIR)/idle_power.rst
+	! grep -q 'FAIL' $(HANDOFF_DIR)/link_skew.*.log $(HANDOFF_DIR)/idle_power.rst
 
+# The text views for commit and the list of every view's size and checksum.
+# Sign-off compares views/ with a later hand-off, so only this target
+# writes there.
+.PHONY: views
+
+views: handoff
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TEXT)) views/
+	python3 scripts/manifest.py --built $(HANDOFF_DIR) --views views --out views/MANIFEST.rst \
+	  $(HANDOFF_BUILT) $(HANDOFF_TEXT)

@@ -104,9 +104,11 @@ export CTS_ARGS               = -max_skew 0.3 -latency_as_skew
 export MACRO_CLOCK_AHEAD      = 1.1
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Hold into the SRAMs needs the margin at the fast corner
+# Hold into the SRAMs needs the margin at the fast corner. The setup margin
+# covers the spread of the estimates against the extraction at global route
+# (0.08 ns, runs/rc_correlation.rst).
 export HOLD_SLACK_MARGIN  = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.1
 
 # Slew and load repairs keep 10% of each limit in hand for the extracted
 # wires. The repair after global routing keeps more (post_global_route.tcl).
@@ -116,6 +118,10 @@ export SLEW_MARGIN = 10
 # A timing report from an input that selects a clock ahead of its reference
 # pin does not end, so the stock metrics stay off and the hooks report.
 export SKIP_REPORT_METRICS = 1
+
+# Wire values of the estimates, fitted to the kit's extraction rules, which
+# sign-off extracts with (runs/rc_correlation.rst)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
 
 # ----------------------------------------------------------------------------
 # Routing and finishing

@@ -11,7 +11,7 @@ source [file join [file dirname [info script]] clock_report.tcl]
 # ----------------------------------------------------------------------------
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 proc eco_slack_summary { label } {
   set figures {}
@@ -87,13 +87,21 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # Loads keep the same margin as the flow's own repairs, so the pin that
 # sign-off read at its 300 fF limit gets a stronger driver or a buffer.
-repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
-eco_slack_summary design
+# A hold round (ECO_REPAIR = hold) in a mode of its own leaves loads and
+# setup to the round of the layout's constraints.
+set eco_repair [expr { [info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "all" }]
+if { $eco_repair ni {all hold} } {
+  error "eco: ECO_REPAIR '$eco_repair' is neither all nor hold"
+}
+if { $eco_repair eq "all" } {
+  repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+  eco_slack_summary design
 
-# The margins are the ECO's own (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN), since
-# every net but the rerouted ones is timed on extracted wires.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-eco_slack_summary setup
+  # The margins are the ECO's own (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN), since
+  # every net but the rerouted ones is timed on extracted wires.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  eco_slack_summary setup
+}
 
 # Hold repair runs only where an end misses its margin, because the repair
 # also pads ends that already meet it (240 buffers on this design).
@@ -102,8 +110,10 @@ if { [sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(ECO_HOLD_MARGIN) } {
   eco_slack_summary hold
 }
 
-repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
-eco_slack_summary final_design
+if { $eco_repair eq "all" } {
+  repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+  eco_slack_summary final_design
+}
 
 # ----------------------------------------------------------------------------
 # Legalize the changed cells
@@ -199,4 +209,14 @@ global_connect
 check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# After a round in another mode, the final stage times the layout's own
+# constraints again, which the stage finds beside the database.
+if { $eco_repair eq "all" } {
+  write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+} else {
+  set sdc_file [open $::env(RESULTS_DIR)/6_1_fill.sdc w]
+  puts $sdc_file "set ::clock_tree_built 1"
+  puts $sdc_file "source [file normalize $::env(RESULTS_DIR)/1_2_yosys.sdc]"
+  close $sdc_file
+}

@@ -10,7 +10,7 @@ FLOW_CONFIG  := $(abspath flow/config.mk)
 FLOW_WORK    ?= $(abspath build/flow)
 FLOW_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/icic/base
 FLOW_NETLIST ?= $(abspath $(NETLIST))
-FLOW_SDC     ?= $(abspath $(SDC_FUNC))
+FLOW_SDC     ?= $(abspath constraints/icic_flow.sdc)
 FLOW_IMAGE    = $(FLOW_WORK)/place.png
 ROUTE_IMAGE   = $(FLOW_WORK)/route.png
 
@@ -27,11 +27,13 @@ FLOW_MAKE = $(PNR_FLOW) --no-print-directory \
 .PHONY: floorplan place place-image place-check cts grt route final route-image eco flow-clean route-clean
 
 # A new netlist or SDC starts the layout afresh
-$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC)
+# The layout's constraints source the functional ones from their own folder.
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC) $(SDC_FUNC)
 	rm -rf $(FLOW_RESULTS)
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp $(SDC_FUNC) $(FLOW_RESULTS)/$(notdir $(SDC_FUNC))
 
 floorplan: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_MAKE) $(FLOW_RESULTS)/2_floorplan.odb
@@ -76,14 +78,20 @@ route-image:
 # ----------------------------------------------------------------------------
 # Timing ECO on the routed design
 # ----------------------------------------------------------------------------
-# The round runs in a variant of its own, which it leaves as 6_1_fill.odb,
-# so the final stage reports, extracts and merges it as it does the main
-# layout. ECO_SPEF_DIR may name sign-off's extracted corners of 6_final
+# A round runs in a variant of its own (ECO_VARIANT), which it leaves as
+# 6_1_fill.odb, so the final stage reports, extracts and merges it as it
+# does the main layout, and the result is copied to 7_eco. ECO_SPEF_DIR
+# names the extracted corners of the layout that the round starts from
 # (CORNER_*.spef). Without them the round extracts with the kit's nominal
-# rules, which read the slow corner's setup optimistic. A further round
-# starts from 7_eco.odb copied as 6_final.odb into a work folder of its own.
-ECO_RESULTS   = $(FLOW_WORK)/results/ihp-sg13g2/icic/eco
+# rules, which read the slow corner's setup optimistic. ECO_SDC_FILE gives
+# the mode that the round repairs and ECO_REPAIR what it repairs: all
+# (loads, setup and hold) or hold.
+ECO_VARIANT  ?= eco
+ECO_RESULTS   = $(FLOW_WORK)/results/ihp-sg13g2/icic/$(ECO_VARIANT)
+ECO_FROM     ?= $(FLOW_RESULTS)/6_final.odb
 ECO_SPEF_DIR ?=
+ECO_SDC_FILE ?= $(FLOW_RESULTS)/1_2_yosys.sdc
+ECO_REPAIR   ?= all
 
 # Margins in ns. They cover only the rerouted nets, so they are far smaller
 # than the flow's margins for estimated wires.
@@ -93,11 +101,12 @@ ECO_HOLD_MARGIN  ?= 0.03
 eco: $(FLOW_RESULTS)/6_final.odb
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
-	$(FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
-	  ECO_SOURCE=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_RESULTS)/1_2_yosys.sdc \
+	cp $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/$(notdir $(SDC_FUNC)) $(ECO_RESULTS)/
+	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
+	  ECO_SOURCE=$(abspath $(ECO_FROM)) ECO_SDC=$(abspath $(ECO_SDC_FILE)) ECO_REPAIR=$(ECO_REPAIR) \
 	  ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR))) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	for ext in odb def gds v spef; do \
 	  if [ -f $(ECO_RESULTS)/6_final.$$ext ]; then cp $(ECO_RESULTS)/6_final.$$ext $(FLOW_RESULTS)/7_eco.$$ext; fi; \
 	done

@@ -1,58 +1,111 @@
 # ============================================================================
 # handoff.tcl
-# Hand-off views of the routed block, one corner a session
+# Hand-off views of the routed block, one session a view
 # ============================================================================
-# HANDOFF_DB is the routed database, HANDOFF_DIR the output folder and
-# HANDOFF_CORNER the corner of this session (slow, typ or fast), or "abstract"
-# for the LEF, netlist and constraints.
+# HANDOFF_DB is the routed database and HANDOFF_DIR the output folder.
+# HANDOFF_STEP is "abstract" for the LEF and the netlists, or "liberty" for
+# the timing view of HANDOFF_MODE (func or shift) at HANDOFF_CORNER (slow,
+# typ or fast), read with that corner's HANDOFF_SPEF and HANDOFF_SDC.
 
-set db     $::env(HANDOFF_DB)
-set out    $::env(HANDOFF_DIR)
-set corner $::env(HANDOFF_CORNER)
-set kit    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macros {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+proc fail { message } {
+  puts "handoff: FAIL: $message"
+  exit 1
+}
 
-# ----------------------------------------------------------------------------
-# Views that need no corner
-# ----------------------------------------------------------------------------
-if { $corner eq "abstract" } {
-  read_db $db
-  write_abstract_lef -bloat_occupied_layers $out/icic.lef
-  write_verilog $out/icic.v
-  exit
+foreach name {HANDOFF_DB HANDOFF_DIR HANDOFF_STEP} {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    fail "$name is not set"
+  }
+}
+set db   $::env(HANDOFF_DB)
+set out  $::env(HANDOFF_DIR)
+set step $::env(HANDOFF_STEP)
+
+# Replaces the writer's own first line by the project's banner
+proc add_banner { file comment description } {
+  set handle [open $file r]
+  set text [read $handle]
+  close $handle
+  set lines [split $text "\n"]
+  if { [string match "*generated-by*" [lindex $lines 0]] } {
+    set lines [lrange $lines 1 end]
+  }
+  set rule [string repeat = 75]
+  lassign $comment open middle close
+  set banner [list "$open $rule" "$middle [file tail $file]" "$middle $description" "$middle $rule$close"]
+  set handle [open $file w]
+  puts -nonewline $handle [join [concat $banner $lines] "\n"]
+  close $handle
 }
 
 # ----------------------------------------------------------------------------
-# Liberty of one corner
+# Abstract and netlists
 # ----------------------------------------------------------------------------
-# The SRAM views of the fast corner are the kit's -55 C ones.
-set names [dict create \
-  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
-  typ  {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C} \
-  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
-lassign [dict get $names $corner] cells macro_corner
+if { $step eq "abstract" } {
+  read_db $db
+  write_abstract_lef -bloat_occupied_layers $out/icic.lef
+  add_banner $out/icic.lef {# # ""} "Abstract of the routed block, written by flow/handoff.tcl"
+  write_verilog $out/icic.v
+  write_verilog -include_pwr_gnd $out/icic_pg.v
+  exit 0
+}
+if { $step ne "liberty" } {
+  fail "step '$step' is neither abstract nor liberty"
+}
 
-read_liberty $kit/sg13g2_stdcell/lib/$cells.lib
-foreach macro $macros {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
+# ----------------------------------------------------------------------------
+# Liberty of one mode and corner
+# ----------------------------------------------------------------------------
+foreach name {HANDOFF_MODE HANDOFF_CORNER HANDOFF_SPEF HANDOFF_SDC} {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    fail "$name is not set"
+  }
+}
+set mode   $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
+
+# The SRAM views of the fast corner are the kit's -55 C ones.
+set corners {
+  slow {slow_1p08V_125C slow_1p08V_125C "1.08 V, 125 C"}
+  typ  {typ_1p20V_25C   typ_1p20V_25C   "1.20 V, 25 C"}
+  fast {fast_1p32V_m40C fast_1p32V_m55C "1.32 V, -40 C"}
+}
+if { ![dict exists $corners $corner] } {
+  fail "corner '$corner' is none of [dict keys $corners]"
+}
+lassign [dict get $corners $corner] cell_corner macro_corner conditions
+
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib
+foreach macro {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+  read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$macro_corner.lib
 }
 read_db $db
 read_spef $::env(HANDOFF_SPEF)
+if { ![sta::parasitics_annotated [sta::get_port_pin [get_ports clk_core]] [sta::cmd_scene]] } {
+  fail "[file tail $::env(HANDOFF_SPEF)] does not belong to [file tail $db]"
+}
 
-# The views are written from the constraints without the input driver
-# lines, which would count the driving cell into every arc.
-set ::clock_tree_built 1
-set sdc_text [read [open $::env(HANDOFF_SDC)]]
+# The view is written from the constraints without the input driver lines,
+# which would count the driving cell into every arc.
+set handle [open $::env(HANDOFF_SDC) r]
+set sdc_text [read $handle]
+close $handle
 set kept {}
 foreach line [split $sdc_text "\n"] {
   if { ![string match "*set_driving_cell*" $line] } {
     lappend kept $line
   }
 }
-set plain [file join $out icic_func_nodriver.sdc]
+file mkdir $out/work
+set plain $out/work/icic_${mode}_${corner}_nodriver.sdc
 set handle [open $plain w]
 puts $handle [join $kept "\n"]
 close $handle
+
+set ::clock_tree_built 1
 read_sdc $plain
 
-write_timing_model -library_name icic_$corner $out/icic_$corner.lib
+set lib $out/icic_${mode}_$corner.lib
+write_timing_model -library_name icic_${mode}_$corner -cell_name icic $lib
+add_banner $lib {/* "  " " */"} "[string totitle $mode]-mode timing at $conditions, from flow/handoff.tcl"
+exit 0

@@ -3,6 +3,10 @@
 # Setup repair after placement and the exchange DEF
 # ============================================================================
 
+# The stock step loads the platform's wire values; the repair takes the
+# project's, which follow the extraction.
+source $::env(LAYER_PARASITICS_FILE)
+
 # Setup repair, then legalize
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)

@@ -1,0 +1,12 @@
+# ============================================================================
+# icic_flow.sdc
+# Layout constraints for repairs in both modes
+# ============================================================================
+
+# The layout repairs against the functional constraints with scan_en left
+# free, so that the scan paths between clk_core registers are timed too and
+# their hold is repaired with the rest. Sign-off reads the mode files, which
+# hold scan_en in each mode.
+source [file join [file dirname [info script]] icic_func.sdc]
+
+unset_case_analysis [get_ports scan_en]
