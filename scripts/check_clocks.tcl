@@ -169,8 +169,15 @@ judge "clk_core insertion" $high 0.0 $core_insertion_max
 set core_macros 0
 foreach entry [lsort -index 0 $macro_pins] {
   lassign $entry name clock value
-  if { $clock eq "clk_core" } {
+  if { $clock eq "clk_core" && $corner eq "slow" } {
     judge "macro offset $name" [expr { $core_mean - $value }] $macro_offset_min $macro_offset_max
+    incr core_macros
+  } elseif { $clock eq "clk_core" } {
+    # The window is a slow-corner figure (block specification, section 10).
+    # At the other corners sign-off's setup and hold to and from the macro
+    # pins judge the offset.
+    puts [format "%-44s %7.3f ns  window %5.3f to %5.3f at the slow corner, not judged here" \
+      "macro offset $name" [expr { $core_mean - $value }] $macro_offset_min $macro_offset_max]
     incr core_macros
   } else {
     puts [format "%-44s %7.3f ns  on %s, not judged" "macro arrival $name" $value $clock]

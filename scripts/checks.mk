@@ -9,10 +9,8 @@
 CHECKS_DIR    := build/checks
 CHECK_RESULTS ?= $(or $(FLOW_RESULTS),build/flow/results/ihp-sg13g2/icic/base)
 
-# Layout under test, routed by default. CHECK_SPEF is optional: without it a
-# routed database is extracted and a placed one estimated.
+# Layout under test, routed by default, with its DEF beside it
 CHECK_DB      ?= $(CHECK_RESULTS)/7_eco.odb
-CHECK_SPEF    ?=
 CHECK_CORNERS := slow fast
 
 .PHONY: checks check-clocks link-skew idle-power reset-check scan-shift
@@ -22,33 +20,74 @@ checks: check-clocks link-skew idle-power reset-check scan-shift
 # ----------------------------------------------------------------------------
 # Clock skew, insertion and macro offset, each corner
 # ----------------------------------------------------------------------------
-check-clocks:
+check-clocks: $(call spef_of,slow) $(call spef_of,fast)
 	mkdir -p $(CHECKS_DIR)
 	for corner in $(CHECK_CORNERS); do \
-	  CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$$corner \
+	  if [ $$corner = slow ]; then spef=$(call spef_of,slow); else spef=$(call spef_of,fast); fi; \
+	  CHECK_DB=$(CHECK_DB) CHECK_SPEF=$$spef CHECK_CORNER=$$corner \
 	    $(CHECK_PNR) scripts/check_clocks.tcl > $(CHECKS_DIR)/clocks.$$corner.log 2>&1; \
 	  status=$$?; grep -E '^(check clocks|clock |clk_core|macro|lnk_rx_clk)' $(CHECKS_DIR)/clocks.$$corner.log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
 # ----------------------------------------------------------------------------
-# Per-lane link skew, each corner
+# Parasitics of the layout under test
 # ----------------------------------------------------------------------------
-link-skew:
-	mkdir -p $(CHECKS_DIR)
-	for corner in $(CHECK_CORNERS); do \
-	  CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$$corner \
-	    $(CHECK_PNR) scripts/link_skew.tcl > $(CHECKS_DIR)/link.$$corner.log 2>&1; \
-	  status=$$?; grep -E '^(link skew|rx |tx )' $(CHECKS_DIR)/link.$$corner.log; \
-	  [ $$status -eq 0 ] || exit 1; \
-	done
+# CHECK_SPEF_slow, CHECK_SPEF_typ and CHECK_SPEF_fast name a corner's SPEF.
+# A corner left out is extracted from the layout into build/checks.
+EXTRACT_SCRIPT := flow/extract.tcl
+
+spef_of = $(or $(CHECK_SPEF_$(1)),$(CHECKS_DIR)/parasitics/$(basename $(notdir $(CHECK_DB))).$(1).spef)
+
+# The extraction runs in OpenROAD on the layout's DEF beside the database,
+# because the router extracts with an engine of its own that reads the
+# resistance low and has no corner factors (runs/rc_correlation.rst).
+EXTRACT_CMD  ?= openroad -no_splash -no_init -threads 1 -exit
+EXTRACT_LEFS ?= $(FLOW_LEFS)
+
+# One corner's extraction: $(1) database, $(2) corner, $(3) SPEF written
+define extract_corner
+	mkdir -p $(dir $(3))
+	EXTRACT_DEF=$(abspath $(basename $(1)).def) EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_CORNER=$(2) EXTRACT_SPEF=$(abspath $(3)) \
+	  $(EXTRACT_CMD) $(EXTRACT_SCRIPT) > $(basename $(3)).log 2>&1 || { tail -20 $(basename $(3)).log; exit 1; }
+endef
+
+$(CHECKS_DIR)/parasitics/%.spef: $(CHECK_DB) $(EXTRACT_SCRIPT)
+	$(call extract_corner,$(CHECK_DB),$(patsubst .%,%,$(suffix $*)),$@)
+
+# ----------------------------------------------------------------------------
+# Per-lane link skew, slow and fast corners
+# ----------------------------------------------------------------------------
+# Both corners run before the verdict. $(1) database, $(2) and $(3) the SPEF
+# of the slow and the fast corner, $(4) the report. With $(5) set, a miss
+# is left to the caller, which finds it in the logs.
+define run_link_skew
+	mkdir -p $(dir $(4))
+	rm -f $(4)
+	status=0; \
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then spef=$(2); else spef=$(3); fi; \
+	  CHECK_DB=$(1) CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_REPORT=$(4) \
+	    $(CHECK_PNR) scripts/link_skew.tcl > $(basename $(4)).$$corner.log 2>&1 || status=1; \
+	  grep -E '^(Verdict|link skew: FAIL)' $(basename $(4)).$$corner.log; \
+	done; \
+	$(if $(5),true,exit $$status)
+endef
+
+link-skew: $(call spef_of,slow) $(call spef_of,fast)
+	$(call run_link_skew,$(CHECK_DB),$(call spef_of,slow),$(call spef_of,fast),$(CHECKS_DIR)/link_skew.rst)
 
 # ----------------------------------------------------------------------------
 # Idle against full-load power from the bench's runs on the netlist
 # ----------------------------------------------------------------------------
-idle-power:
+# $(1) database, $(2) typical-corner SPEF, $(3) work folder, $(4) report
+define run_idle_power
 	python3 scripts/idle_power.py --sim "$(CHECK_NETLIST_SIM)" --pnr "$(CHECK_PNR)" \
-	  --db $(CHECK_DB) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --out $(CHECKS_DIR)/power
+	  --db $(1) --spef $(2) --out $(3) --report $(4)
+endef
+
+idle-power: $(call spef_of,typ)
+	$(call run_idle_power,$(CHECK_DB),$(call spef_of,typ),$(CHECKS_DIR)/power,$(CHECKS_DIR)/idle_power.rst)
 
 # ----------------------------------------------------------------------------
 # Control outputs through reset, four-state RTL

@@ -86,3 +86,26 @@ workload = "test=workload"
 
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Hand-off views, committed against those that make handoff builds
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/icic.lef"
+built     = "build/handoff/icic.lef"
+
+[[rebuilt]]
+committed = "views/icic_*.lib"
+built     = "build/handoff/icic_*.lib"
+
+[[rebuilt]]
+committed = "views/icic_*.sdc"
+built     = "build/handoff/icic_*.sdc"
+
+[[rebuilt]]
+committed = "views/link_skew.rst"
+built     = "build/handoff/link_skew.rst"
+
+[[rebuilt]]
+committed = "views/idle_power.rst"
+built     = "build/handoff/idle_power.rst"
