@@ -1,0 +1,780 @@
+.. ===========================================================================
+.. integration.rst
+.. Integration of the block into a chip
+.. ===========================================================================
+
+=============================
+ETAWAH-ICIC integration notes
+=============================
+
+1 Design
+========
+
+The block ``icic`` is delivered as one flat routed level on IHP SG13G2,
+with twelve SRAM macros inside, one supply domain and pins on all four
+edges. It runs at 108 MHz on clk_core and exchanges carriers with a
+second copy on the partner die over a source-synchronous link. The
+function, the registers and the word formats are defined in the block
+specification (ETAWAH-ICIC inter-carrier interference canceller) and the
+interface specification (ETAWAH-ICIC interface specification). This
+document gives what the chip must provide around the block and what the
+block delivers to it.
+
+1.1 Outline
+-----------
+
+The outline figures below come from the run records named in the last
+column. They belong to the first floorplan and will change with the new
+macro arrangement (section 10.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Value
+     - Source
+   * - Die
+     - 3,280 x 2,050 um (6.72 mm2, aspect 1.6)
+     - place_num_macs_3, signoff_full_2
+   * - Core
+     - 3,260 x 2,030 um, 10 um inside the die
+     - floorplan
+   * - Outline goal
+     - die at most 6.5 mm2, aspect 1.59 to 1.61
+     - sign-off limits (open, section 10.1)
+   * - Synthesized cells
+     - 112,555
+     - signoff_full_2
+   * - Standard-cell area
+     - 2.07 mm2
+     - signoff_full_2
+   * - Utilization before the clock tree
+     - 56.7%
+     - place_num_macs_3
+   * - Layers
+     - signals on Metal1 to Metal5, supply up to TopMetal2
+     - floorplan
+
+2 Pins
+======
+
+2.1 Sides, layers and budgets
+-----------------------------
+
+Every input is driven by an ``sg13g2_buf_4`` in the constraints, and each
+output carries the load in the last column. The carrier and scan budgets
+count from the clk_core edge as it reaches the registers of the block
+(the mean register arrival), not from the clk_core pin. An input budget
+is the window after that edge in which the outside path may change the
+pin. An output budget is the shortest and the longest time that the
+outside path may take from the pin to its capturing register, setup
+included. The link budgets count from each edge of the link clock at its
+pin and give the window in which the lanes change, required of the
+partner on lnk_rx and delivered by the block on lnk_tx. The sides come
+from the pin regions of the floorplan. Pins on the north and south edges
+are on Metal2 and those on the west and east edges on Metal3, the pin
+layers of the layout flow for this kit. The table gives the functional
+mode, and section 8.2 gives the shift mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 8 8 16 26 10
+
+   * - Pins
+     - Dir
+     - Side
+     - Layer
+     - Reference
+     - Budget (ns)
+     - Load
+   * - clk_core
+     - in
+     - north
+     - Metal2
+     - clock
+     - 9.259 ns period (section 3)
+     -
+   * - rst_n, lnk_rx_rst_n
+     - in
+     - north
+     - Metal2
+     - asynchronous
+     - at most 9.259 from the pin to the reset synchronizers
+     -
+   * - test_mode, scan_en
+     - in
+     - north
+     - Metal2
+     - static
+     - held at 0
+     -
+   * - scan_in[15:0]
+     - in
+     - north
+     - Metal2
+     - clk_core, mean arrival
+     - 0 to 3.7
+     -
+   * - scan_out[15:0]
+     - out
+     - north
+     - Metal2
+     - clk_core, mean arrival
+     - 0 to 4.6
+     - 10 fF
+   * - car_in_data[31:0], car_in_valid
+     - in
+     - west
+     - Metal3
+     - clk_core, mean arrival
+     - 0 to 3.7
+     -
+   * - car_in_ready
+     - out
+     - west
+     - Metal3
+     - clk_core, mean arrival
+     - 0 to 4.6
+     - 20 fF
+   * - car_out_data[31:0], car_out_rel[7:0], car_out_hdr, car_out_valid
+     - out
+     - east
+     - Metal3
+     - clk_core, mean arrival
+     - 0 to 4.6
+     - 20 fF
+   * - car_out_ready
+     - in
+     - east
+     - Metal3
+     - clk_core, mean arrival
+     - 0 to 3.7
+     -
+   * - lnk_rx_clk
+     - in
+     - south
+     - Metal2
+     - clock
+     - 37.037 ns period (section 3)
+     -
+   * - lnk_rx_d[7:0], lnk_rx_frame
+     - in
+     - south
+     - Metal2
+     - each lnk_rx_clk edge at its pin
+     - change 3.0 to 15.5185 after the edge
+     -
+   * - lnk_tx_clk
+     - out
+     - south
+     - Metal2
+     - clock
+     - clk_core / 4 (section 3)
+     - 50 fF
+   * - lnk_tx_d[7:0], lnk_tx_frame
+     - out
+     - south
+     - Metal2
+     - each lnk_tx_clk edge at its pin
+     - change 8.259 to 10.259 after the edge
+     - 50 fF
+
+In the functional mode scan_in is not used and scan_out follows the last
+flop of each chain, but both are timed as above. A receive window of 3.0
+to 15.5185 ns leaves the lanes stable from 3.0 ns before to 3.0 ns after
+each edge of lnk_rx_clk.
+
+2.2 Pin positions
+-----------------
+
+The positions below are taken from the routed layout that run
+signoff_full_2 judged (commit db7f97e). Each group lies within the span
+given along its edge, and the LEF holds every pin exactly. A signal pin
+is 0.2 x 0.72 um, reaching 0.72 um in from the die edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 30 16
+
+   * - Group
+     - Edge
+     - Span along the edge (um)
+     - Source
+   * - scan_in[5:0], scan_out[5:0]
+     - north
+     - x 797.28 to 831.84
+     - signoff_full_2
+   * - clk_core
+     - north
+     - x 1,621.92
+     - signoff_full_2
+   * - rst_n, lnk_rx_rst_n, test_mode, scan_en, scan_in[10:6], scan_out[10:6]
+     - north
+     - x 1,622.88 to 1,657.44
+     - signoff_full_2
+   * - scan_in[15:11], scan_out[15:11]
+     - north
+     - x 2,446.56 to 2,482.08
+     - signoff_full_2
+   * - car_in_data, car_in_valid, car_in_ready
+     - west
+     - y 952.98 to 980.70
+     - signoff_full_2
+   * - car_out_data, car_out_rel, car_out_hdr, car_out_valid, car_out_ready
+     - east
+     - y 952.98 to 988.26
+     - signoff_full_2
+   * - lnk_rx_clk, lnk_rx_d, lnk_rx_frame
+     - south
+     - x 1,567.20 to 1,575.84
+     - signoff_full_2
+   * - lnk_tx_clk, lnk_tx_d, lnk_tx_frame
+     - south
+     - x 1,653.60 to 1,712.16
+     - signoff_full_2
+   * - VDD, 40 TopMetal2 strap ends at each edge, 10 x 10 um
+     - west, east
+     - y centres 48.84 to 1,998.84, every 50
+     - signoff_full_2
+   * - VSS, 41 TopMetal2 strap ends at each edge, 10 x 10 um
+     - west, east
+     - y centres 23.84 to 2,023.84, every 50
+     - signoff_full_2
+
+3 Clocks
+========
+
+The block has two clock inputs and derives the transmit clocks from
+clk_core. The insertion delays below are from the pin to the registers
+(run checks_1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 14 14 18 14
+
+   * - Clock
+     - Source
+     - Period
+     - Edges used
+     - Relation
+     - Insertion, slow / fast
+   * - clk_core
+     - port clk_core
+     - 9.259 ns (108 MHz)
+     - rising
+     - reference
+     - 2.449 / 1.083 ns
+   * - lnk_rx_clk
+     - port lnk_rx_clk, forwarded by the partner
+     - 37.037 ns (27 MHz)
+     - both
+     - asynchronous to clk_core
+     - 0.984 / 0.421 ns
+   * - lnk_tx_clk_lane
+     - divider and test clock mux in u_lnk_tx
+     - 18.518 ns
+     - both
+     - clk_core / 2
+     - not reported
+   * - lnk_tx_clk
+     - port lnk_tx_clk, from a register on the lane clock
+     - 37.037 ns
+     - both, at the partner
+     - clk_core / 4
+     - not reported
+
+The clk_core tree is rooted at its pin on the north edge, and its
+register skew is 0.221 ns at the slow corner and 0.112 ns at the fast
+corner (checks_1). A chip tree that balances clk_core against the
+neighbours of the block must count this insertion, because the carrier
+and scan budgets of section 2.1 start at the mean register arrival. Every
+clock is timed with 0.28 ns of setup and 0.05 ns of hold uncertainty, and
+the jitter of the chip clocks at the pins must stay within it.
+
+clk_core and lnk_rx_clk are asynchronous to each other, and the two dies
+need not share a clock reference. Every path between the two domains ends
+in a synchronizer (the Gray-coded pointers of the RX FIFO and the Gray
+count of dropped words), and the constraints bound each
+such path to one clk_core period without a hold check.
+
+The lane clock and lnk_tx_clk are synchronous to clk_core. The lane
+registers change on the rising edges of the lane clock, and the
+forwarded-clock register samples the lane phase on its falling edges
+after the same test clock mux. Each edge of lnk_tx_clk therefore lies in
+the middle of a beat, and the lanes change one clk_core period (9.259 ns)
+after it. The high and low phases of lnk_tx_clk last two clk_core periods
+each, except at the stop of section 10.2.
+
+4 Resets
+========
+
+The block has two asynchronous resets, active low. The table gives what
+each clears and how long it must be held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 30 20
+
+   * - Reset
+     - Clears
+     - Release
+     - Held low at least
+   * - rst_n
+     - the whole block, with the registers of the interface specification at their reset values
+     - through a two-flop synchronizer in each clock domain
+     - 16 clk_core cycles with clk_core running
+   * - lnk_rx_rst_n
+     - the receiver, the remote symbol in progress and the history of branch B
+     - after two rising edges of lnk_rx_clk, and in clk_core through a synchronizer
+     - 2 clk_core cycles
+
+The clock divider and the forwarded-clock register of the transmitter
+take no asynchronous reset. During rst_n a six-cycle synchronous sequence
+lets a high phase of lnk_tx_clk finish and stops it low, so clk_core must
+run while rst_n is low. The four-state reset check holds rst_n low for 16
+cycles and finds every control output known from the eighth clk_core edge
+of reset (checks_1). car_in_ready stays low during rst_n and for two
+cycles after its release. Words received during lnk_rx_rst_n are dropped,
+and the local branch goes on.
+
+4.1 Start-up
+------------
+
+Both dies start in the same way, in any order, because symbols pair by
+index and an early remote symbol waits in the RX FIFO for its local
+header.
+
+1. Bring up the supply and clk_core with rst_n and lnk_rx_rst_n low and
+   test_mode and scan_en at 0. lnk_rx_clk may be stopped.
+2. Hold rst_n low for at least 16 clk_core cycles. lnk_rx_rst_n may follow
+   rst_n.
+3. Release both resets. Two cycles later car_in_ready rises.
+4. Write the registers through register-write headers on car_in. MODE is
+   0x0001 after reset (master, link off). MODE = 0x0003 makes the master
+   with the link and 0x0002 the slave with the link.
+5. MODE bit 1 starts the transmitter, whose first idle pairs release the
+   receiver of the partner (section 5.1).
+
+Note that a chip simulation from random register values must run
+lnk_rx_clk for a few edges during the first reset. A reset synchronizer
+that starts low gives the capture flops of the receiver no clearing edge,
+so they keep their start values until lnk_rx_clk moves. The testbench of
+the block runs two periods.
+
+4.2 Reset of this die while the partner runs
+--------------------------------------------
+
+The partner's receiver must be held in reset while this die is reset.
+
+1. Assert lnk_rx_rst_n of the partner at least two of its clk_core
+   cycles before rst_n of this die falls.
+2. Hold rst_n of this die low for at least 16 cycles, release it and write
+   its registers again.
+3. Release lnk_rx_rst_n of the partner after rst_n of this die has risen
+   and before MODE bit 1 is set again on this die.
+
+rst_n stops the transmitter within eight clk_core cycles and cuts the
+word on the lanes at that moment. A word cut after its first two beats
+is completed with idle beats when lnk_tx_clk starts again, and a running
+receiver would write it into its FIFO. Held in reset, the partner's
+receiver drops the word, gives up the remote symbol in progress and clears
+the history of branch B, while its local branch goes on. This die needs no
+separate lnk_rx_rst_n, because rst_n also resets its receiver, and remote
+words that arrive after the release are dropped up to the next remote
+symbol start. Whichever die was reset, the master uses branch B again from
+the third paired symbol on, because the history count of branch B must
+first reach 2 through two remote symbols that arrive complete with a good
+CRC (block specification, section 5.3).
+
+4.3 Reset of the partner while this die runs
+--------------------------------------------
+
+The same rule holds the other way round. The chip asserts lnk_rx_rst_n
+of this die at least two clk_core cycles before rst_n of the partner
+falls, and releases it after rst_n of the partner has risen and before
+the partner sets MODE bit 1 again. Its local branch and car_out go on
+meanwhile. A master gives up branch B of the symbols in flight within
+the remote deadline of 2,500 cycles (block specification, section 5.2)
+and uses it again as in section 4.2. The transmitter of this die keeps
+running, and its words are lost in the partner's reset. A partner that
+stops its link by clearing MODE bit 1 finishes its words and its trailing
+periods first, and needs no receiver reset (bench run partner_stop).
+
+5 Link
+======
+
+5.1 Start and stop
+------------------
+
+The transmitter runs while MODE bit 1 is set or words wait in its FIFO.
+After every start from a stopped clock it sends two idle pairs of beats
+before its first word. While running it sends words and idle pairs, and
+after its last word it runs lnk_tx_clk for four more periods (four idle
+pairs) before it stops. Stopped, lnk_tx_clk and every lane are held low.
+A word takes four beats, or two periods of lnk_tx_clk (74.07 ns), so the
+link carries at most one word every eight clk_core cycles. With MODE bit 1
+set each die forwards its own carriers, and a master also takes the
+partner's carriers as branch B.
+
+5.2 Partner requirements
+------------------------
+
+A partner that is not a copy of this block must follow the rules below,
+which the transmitter and the receiver of the block also follow. The
+framing and the symbol content are defined in the interface
+specification, section 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Rule
+   * - Forwarded clock
+     - At most 27 MHz, the rate at which the receive paths are timed, with phases of 18.518 ns, a beat on each edge and the clock held low when stopped
+   * - Receive timing
+     - Lanes and frame change at the pins of lnk_rx only within the receive window of section 2.1
+   * - Transmit timing
+     - The receiver of the partner must accept lanes that change within the transmit window of section 2.1, shifted by the skew of the path between the dies
+   * - Beats and words
+     - A word is four beats with bits 31:24 first, its first beat on a rising edge, frame high on the first two beats and low on the last two. Idle beats come in pairs with frame low.
+   * - Start
+     - Two idle pairs after every start from a stopped clock, because the reset synchronizer of the receiver runs on the forwarded clock and releases on its second rising edge
+   * - Stop
+     - Four more clock periods after the last word, because the receiver writes a word into its FIFO on the first rising edge after its last beat
+   * - Symbol
+     - The symbol start word as received on car_in, NCAR carrier words (zero carriers for a short symbol) and a CRC word. Register words are never forwarded.
+   * - CRC word
+     - Bit 31 set, type 4 in bits 30:28, the CRC in bits 15:0, other bits 0
+   * - CRC
+     - CRC-16 with polynomial 0x1021 and initial value 0xFFFF, without reflection or final inversion, over the start word and the carrier words, each from bit 31 down
+   * - Rate
+     - At most one word per two clock periods. A word that finds the RX FIFO (256 words) full is dropped and counted in LINK_DROPS.
+
+Between two copies of the block the lanes are stable for 8.259 ns either
+side of each edge at the sending pins and must be stable for 3.0 ns either
+side at the receiving pins. The path between the dies (pads, package and
+board) may therefore skew a lane against its clock by up to 5.259 ns
+either way. Inside the block the receive lanes reach their capture flops
+within 1.2 ns of the clock insertion (-0.885 to -0.691 ns at the slow
+corner), and the transmit lanes change within their window at both
+corners (checks_1). The link skew report of the hand-off lists every lane.
+
+6 Supply
+========
+
+6.1 Grid
+--------
+
+The block has one supply domain, VDD and VSS, at 1.20 V nominal and
+1.08 V to 1.32 V over the corners. The SRAM supplies VDD! and VDDARRAY!
+are joined to VDD inside the block, and VSS! to VSS, so the arrays cannot
+be supplied apart. The grid has the layers below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 22 38
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per net (um)
+     - Placement
+   * - Metal1
+     - horizontal
+     - 0.44
+     - 7.56 (a rail on every row edge)
+     - cell rails
+   * - Metal5
+     - horizontal
+     - 1.2
+     - 52.92
+     - over the core, each strap on a rail of its net
+   * - Metal5
+     - horizontal
+     - 2.0
+     - 15.0
+     - over every macro, crossing its Metal4 supply pins
+   * - TopMetal1
+     - vertical
+     - 6.0
+     - 50.0
+     - over the whole core
+   * - TopMetal2
+     - horizontal
+     - 10.0
+     - 50.0
+     - across the whole die, from the west edge to the east edge
+
+6.2 Feed
+--------
+
+The block is fed at the west and east ends of its TopMetal2 straps only.
+The last 10 um of each strap at either edge is a supply pin (section
+2.2), and the chip grid must reach every one of them at both edges on
+TopMetal2, for example from a TopMetal1 ring beside each edge, because
+the IR figure below was taken with that feed. No chip wiring may cross
+the block. Its grid takes TopMetal1 and TopMetal2 over the whole core,
+and the LEF obstructs the whole block on every layer that it uses.
+
+6.3 Static IR drop
+------------------
+
+The sign-off command gave the static drop below, with the grid fed at the
+supply pins of section 2.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Rail
+     - Static drop
+     - Limit
+     - Run
+   * - VDD
+     - 0.155%
+     - 2.5%
+     - signoff_full_2
+   * - VSS
+     - 0.163%
+     - 2.5%
+     - signoff_full_2
+
+The power on the sustained workload is 113.4 mW at the typical corner
+(signoff_full_2). Idle standard-cell power is 10.2% of the full-load
+standard-cell power, against a limit of 15% (checks_1).
+
+7 Memories
+==========
+
+The block holds ten ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` and two
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros of the kit. Their BIST and
+setting pins are tied inside the block, so they have no block pins, and
+the table gives the ties. The two-port macros serve the RX and TX FIFOs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 16 42
+
+   * - Pins
+     - Tied to
+     - Effect
+   * - A_BIST_EN, B_BIST_EN
+     - 0
+     - the functional address and controls are used
+   * - A_BIST_CLK, A_BIST_MEN, A_BIST_WEN, A_BIST_REN and those of port B
+     - 0
+     - the BIST port is idle
+   * - A_BIST_ADDR, A_BIST_DIN, A_BIST_BM and those of port B
+     - 0
+     - the BIST port is idle
+   * - A_BM, B_BM
+     - all ones
+     - every bit of a word is written
+   * - A_DLY, B_DLY
+     - 1
+     - the setting of the internal timing that the kit datasheet recommends
+   * - A_REN, B_WEN and B_DIN of the two FIFO macros
+     - 0
+     - port A only writes and port B only reads
+
+The macros are on no scan chain and cannot be reached through their BIST
+ports, so the memories are tested through the function only.
+
+8 Test mode and scan
+====================
+
+8.1 Test mode
+-------------
+
+test_mode = 1 selects clk_core at the test clock muxes of the lnk_rx_clk
+domain and of the lane clock, holds every clock gate open, and makes every
+reset synchronizer and the lane clear of the transmitter pass their reset
+pins. clk_core then reaches every flop, and shifting through the
+synchronizer flops never resets a domain. In the functional mode
+test_mode and scan_en must stay at 0.
+
+8.2 Scan shift
+--------------
+
+Shift runs on clk_core at 25 MHz (40 ns) from the clk_core pin, the only
+clock of the mode. The pins below must be held while the chains shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Pin
+     - Value
+     - Reason
+   * - test_mode
+     - 1
+     - test clocks, open gates and passed resets as in section 8.1
+   * - scan_en
+     - 1
+     - every flop takes its scan input
+   * - rst_n, lnk_rx_rst_n
+     - 1
+     - the synchronizers pass these pins straight to the clears in test mode
+   * - lnk_rx_clk, lnk_rx_d, lnk_rx_frame, car_in_data, car_in_valid, car_out_ready
+     - 0
+     - not used in shift, held at 0 by the shift check
+
+Chain i runs from scan_in[i] to scan_out[i], and every port is budgeted
+0 to 10.0 ns in this mode against the mean register arrival. The 16
+chains hold 15,982 flops (checks_1), and all 16 shift in the simulation
+of the routed netlist. In the layout of signoff_full_2 a chain holds 998
+to 1,009 flops, so 1,009 shift cycles load every chain. Chain 7 is the
+longest and begins with the ten falling-edge flops (the falling-edge
+capture of the receiver and the forwarded-clock register) and a lockup
+latch. No chain ends on the first stage of a synchronizer.
+
+The transmit lanes and lnk_tx_clk toggle with the shifted data, so the
+partner's receiver must be held in reset while this die is in test mode.
+Only the shift mode is constrained. A capture with test_mode = 1 and
+scan_en = 0 is untimed (section 10.2).
+
+9 Hand-off views
+================
+
+9.1 Views
+---------
+
+The views below make up the hand-off. The text views that a chip flow
+reads are committed in ``views/``, and the large views are built. The
+manifest in ``views/`` gives the size and SHA-256 sum of every built view,
+so that a rebuilt view can be checked against the committed record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - View
+     - Contents
+     - Where
+   * - GDS
+     - merged layout with the macros and fill
+     - built, in the manifest
+   * - LEF
+     - abstract with signal and supply pins and the obstructions
+     - ``views/``
+   * - Liberty, one per corner
+     - timing model of the functional mode at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAM views at -55 C)
+     - ``views/``
+   * - Netlist
+     - gate-level Verilog without supply pins, for timing and simulation
+     - built, in the manifest
+   * - Netlist with supply pins
+     - gate-level Verilog with VDD and VSS, for chip LVS
+     - built, in the manifest
+   * - SPEF, one per corner
+     - routed parasitics at slow (maximum RC), typical and fast (minimum RC)
+     - built, in the manifest
+   * - SDC
+     - constraints of the functional mode and of the shift mode
+     - ``views/``
+   * - Link skew report
+     - every lane of both directions at the slow and fast corners against the windows of section 2.1
+     - ``views/``
+   * - Idle power report
+     - standard-cell power of idle and of the workload by group, and their ratio against 15%
+     - ``views/``
+   * - Manifest
+     - each built view with its size and SHA-256 sum
+     - ``views/``
+
+The Liberty views are written from the functional constraints without
+their input driver lines, with propagated clocks, each in a session that
+loads only its own corner. The shift mode has no Liberty view and is
+timed at the chip level from the netlist, the SPEF and its SDC.
+
+9.2 Build
+---------
+
+``make handoff``, run from the repository root, builds the routed layout
+where its inputs have changed, extracts each corner and writes every view
+into ``build/handoff/``. It needs the IHP SG13G2 kit under PDK_ROOT, the
+layout flow and the sign-off command, as the README lists. The tools
+of each step are given in ``tools/README.rst``.
+
+10 Known limits and open items
+==============================
+
+10.1 Open items
+---------------
+
+The items below stand open on the pending list of the sign-off command
+(``signoff/pending``), each with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 16 16 26
+
+   * - Item
+     - Figure
+     - Target
+     - Run
+     - Effect on the chip
+   * - floorplan_utilization
+     - 56.7%
+     - 62%
+     - place_num_macs_3
+     - the die is larger than the cells need
+   * - icic:mutants
+     - 25 of 30 mutants caught
+     - 26
+     - signoff_full_2
+     - none, the five survivors change no output that the specification allows
+   * - clocks_macro_offset_fast
+     - 0.474 to 0.518 ns
+     - 0.8 to 1.5 ns
+     - checks_1
+     - setup and hold at the fast corner pass in sign-off
+   * - icic:goals:die_area_um2
+     - 6,724,000 um2
+     - at most 6,500,000 um2
+     - signoff_full_2
+     - the outline, pins and supply pins will move
+
+10.2 Other limits
+-----------------
+
+When MODE bit 1 is cleared while the transmitter idles with its clock
+running, the last high phase of lnk_tx_clk lasts three clk_core periods
+(27.8 ns) instead of two in one of four phases (Design review findings,
+R28). The phase is never shorter and the lanes are idle then, so a partner
+takes no false word, but its receiver must accept a high phase of up to
+27.8 ns at a stop. The RTL has no fix yet and no run covers the case.
+
+The macro arrangement is being redesigned for the outline goal, with the
+macros in a column on each side (branch A west, branch B east) and the
+FIFOs on the south edge beside the link gap. The pin sides of section 2.1
+stay, but the tables of sections 1.1, 2.2 and 6.3, the chain lengths of
+section 8.2 and every view will change with the new layout.
+
+The layout figures of run checks_1 (clock insertion and skew, link skew,
+idle power and scan shift) were taken on the layout before the ECO
+round of run eco_1, which resized 115 cells and rerouted 259 nets, and
+have not been taken again on the layout of signoff_full_2. The link skew
+and idle power reports in ``views/`` are written from the delivered
+layout.
+
+The functional setup margin at the slow corner is +0.0017 ns
+(signoff_full_2), on the write path of tracker A into a coefficient
+store. In the shift mode the setup margin at the lockup latch reads 0 ns
+(eco_1).
+
+A capture with test_mode = 1 and scan_en = 0 has no constraints, and no
+test patterns or fault coverage come with the block. No memory test is
+built in (section 7).
+
+Both SDC files source the SDC procedures of the sign-off command
+(``/opt/signoff/sdc.tcl``), whose ``at_mean_arrival`` refers the carrier
+and scan budgets to the mean register arrival. A chip timer without those
+procedures must give the same delays against clk_core with the mean
+register arrival added. The Liberty views need none of them.
+
+The reset procedure of section 4.2 follows from the stop sequence of the
+transmitter. No bench run cuts a word with rst_n while a receiver goes on
+listening.
