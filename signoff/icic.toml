@@ -65,10 +65,10 @@ reason = "receiver reset: a reset synchronizer in the lnk_rx_clk domain and a sy
 
 [[crossing]]
 scheme = "other"
-from   = ["u_lnk_rx.fall_d_q*"]
+from   = ["u_lnk_rx.fall_*"]
 to     = ["scan_lockup_*"]
 modes  = ["func"]
-reason = "scan path only: the lockup latch after the falling-edge capture flops feeds only the scan input of the next chain element, which scan_en = 0 deselects in func mode"
+reason = "scan path only: the lockup latch after a falling-edge capture flop of the lanes or the frame feeds only the scan input of the next chain element, which scan_en = 0 deselects in func mode"
 
 # ----------------------------------------------------------------------------
 # Listed structure
