@@ -13,6 +13,10 @@ CHECK_RESULTS ?= $(or $(FLOW_RESULTS),build/flow/results/ihp-sg13g2/icic/base)
 CHECK_DB      ?= $(CHECK_RESULTS)/7_eco.odb
 CHECK_CORNERS := slow fast
 
+# A corner's parasitics: CHECK_SPEF_slow, CHECK_SPEF_typ or CHECK_SPEF_fast,
+# else the extraction below
+spef_of = $(or $(CHECK_SPEF_$(1)),$(CHECKS_DIR)/parasitics/$(basename $(notdir $(CHECK_DB))).$(1).spef)
+
 .PHONY: checks check-clocks link-skew idle-power reset-check scan-shift
 
 checks: check-clocks link-skew idle-power reset-check scan-shift
@@ -37,7 +41,6 @@ check-clocks: $(call spef_of,slow) $(call spef_of,fast)
 # A corner left out is extracted from the layout into build/checks.
 EXTRACT_SCRIPT := flow/extract.tcl
 
-spef_of = $(or $(CHECK_SPEF_$(1)),$(CHECKS_DIR)/parasitics/$(basename $(notdir $(CHECK_DB))).$(1).spef)
 
 # The extraction runs in OpenROAD on the layout's DEF beside the database,
 # because the router extracts with an engine of its own that reads the
