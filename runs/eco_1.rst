@@ -21,11 +21,12 @@ Failing setup ends                     82               0                0
 Hold, func, fast (ns)                  0.0510           0.0512           0.0512
 Hold, shift, fast (ns)                 0.0161           0.0161           0.0161
 Worst load against its limit           300 of 300 fF    35.6 of 64 fF    pass
-Router violations                      0                not run          0
+Router violations                      0                0 (router)       0
 =====================================  ===============  ===============  ===============
 
 Round 1 resized 115 cells, added 6 buffers and rerouted 259 nets; the
-detailed route went from 39 markers to none. Round 2, from round 1's
+detailed route went from 39 markers to none in the router's own report
+(sign-off's routing check ran on round 2 only). Round 2, from round 1's
 layout and its own extraction, resized 45 cells. Cell area rose by 0.02%.
 Without sign-off's extraction the round reads -0.19 ns and resizes only
 7 cells, so the stage takes that extraction first.

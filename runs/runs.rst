@@ -46,7 +46,7 @@ table describe the runs that decided something.
      - \-
      - \-
      - 3.38 (97.9%)
-   * - place_num_macs_5
+   * - place_num_macs_5 (no record kept)
      - 5
      - detailed placement
      - about 136,000
@@ -106,4 +106,63 @@ table describe the runs that decided something.
      - \-
      - 0
      - 2.07
-
+   * - floorplan_columns (nested, trial 3)
+     - 3
+     - global route
+     - 113,526
+     - +0.515
+     - 0
+     - \-
+     - 6
+     - \-
+     - \-
+   * - floorplan_columns (stacked, trial 3)
+     - 3
+     - global route
+     - 113,526
+     - +0.359
+     - 0
+     - \-
+     - 125
+     - \-
+     - \-
+   * - timing_driven_1
+     - 3
+     - global route
+     - 113,526
+     - +0.741
+     - 0
+     - +0.101
+     - 120
+     - \-
+     - \-
+   * - flow, final floorplan (6_final)
+     - 3
+     - GDS, project extraction
+     - 113,514
+     - +0.796
+     - 0
+     - +0.067
+     - 1
+     - 0
+     - 2.10
+   * - eco_2 (ECO rounds, 7_eco)
+     - 3
+     - ECO on the routed layout
+     - 113,514
+     - +0.569
+     - 0
+     - +0.089
+     - \-
+     - 0
+     - 2.10
+   * - signoff_full_3
+     - 3
+     - GDS, whole sign-off
+     - 113,514
+     - +0.564 (sign-off)
+     - 0
+     - +0.089
+     - \-
+     - 0
+     - 2.10
