@@ -15,8 +15,11 @@ and worked concrete cases through it. A second reading of the plan added
 cases R11 to R15. The specification changed the pass schedule and the
 solver's leakage model, and a further review of those changes by a reader
 who had no part in them, together with the reference model's own checks,
-gave R16 to R27. R28 is a weakness that a probe of the bench found. The table lists each failing case, its severity, the fix
-now in the specification (ETAWAH-ICIC inter-carrier interference
+gave R16 to R27. R28 is a weakness that a probe of the bench found, and
+R29 a weakness found by reasoning about the transmitter reset. F1 to F5
+are findings of the review of the first whole pass, which covered the
+layout and the records. The table lists each failing case, its severity,
+the fix now in the specification (ETAWAH-ICIC inter-carrier interference
 canceller, cited as "block specification") and the test or run that covers
 it. A cover marked "planned" has no run yet.
 
@@ -68,17 +71,17 @@ it. A cover marked "planned" has no run yet.
      - 62% utilization after repair does not fit 7 mm2
      - high
      - Utilization taken before the tree and repair, over the core less macros and halos (section 9.2)
-     - scripts/check_floorplan.py in CI
+     - scripts/check_floorplan.py in CI, utilization at 62% within 1 point
    * - R9
      - TX lanes lag the forwarded clock by more than the window
      - medium
      - Forwarded clock from a falling-edge toggle on the same lane clock, after the same mux
-     - Sign-off slack on the lnk_tx outputs at every corner and the per-lane link skew report at both corners (checks_1)
+     - Sign-off slack on the lnk_tx outputs at every corner, and the per-lane link skew report at the slow and fast corners that make handoff writes (views/link_skew.rst)
    * - R10
      - Root-clocked enables and early macro clocks break the skew target
      - medium
      - Leaf-clocked enables; macro offset measured apart (section 10)
-     - Skew, insertion and macro offset script at both corners (checks_1; the fast-corner offset is open)
+     - Clock check of skew, insertion and macro offset at the slow and fast corners, which judges the offset window at the slow corner and reports the fast corner (block specification section 10), run checks_2
    * - R11
      - A remote symbol 6,000 cycles late leaves branch B one symbol behind for good
      - high
@@ -112,8 +115,8 @@ it. A cover marked "planned" has no run yet.
    * - R17
      - A local-only symbol whose remote symbol is given up at its end leaves the zero completion of branch B blocked by the store rule; branch B stalls until reset
      - high
-     - Writes of a symbol one behind the equalizer are allowed, and   b producers advance only into valid slots (section 8.1)
-     - ench run partner (stop and restart)
+     - Writes of a symbol one behind the equalizer are allowed, and producers advance only into valid slots (section 8.1)
+     - bench runs partner_stop and pairing
    * - R18
      - Cross-branch terms kept at equal m only make the pass matrix indefinite, so passes drift away (P = 4 worse than P = 0)
      - high
@@ -127,8 +130,8 @@ it. A cover marked "planned" has no run yet.
    * - R20
      - Pass state of one carrier per unit at M = 10 takes about 25,000 flops, near the whole cell area
      - high
-     - Compact per-unit operands (D, E, F, c, two tap sets; no cross terms after R18); NUM_MACS set from the first synthesis        (
-     - Cells per unit at the first synthesis runs/)
+     - Compact per-unit operands (D, E, F, c, two tap sets; no cross terms after R18); NUM_MACS set from the first synthesis (run synth_num_macs_10)
+     - Cells per unit at the first synthesis (run synth_num_macs_10)
    * - R21
      - A unit's final taps are overwritten by its next carrier when car_out stalls for about 12 cycles
      - high
@@ -169,4 +172,33 @@ it. A cover marked "planned" has no run yet.
      - low
      - No fix yet. The phase is longer, never shorter, and the lanes are idle then, so the partner takes no false word; the transmitter's stop sequence is to be aligned to a full period
      - none committed (the probe stays out of the runs until fixed)
-
+   * - R29
+     - An rst_n assertion can cut a TX word after two or three beats. The partner's receiver completes it with the idle beats that the transmitter sends when it starts again, and takes a word whose bits 15:0 or 7:0 are zero
+     - medium
+     - No fix yet. A cut CRC word fails the partner's CRC check, unless the zeroed bits were zero already, and history B is cleared. A cut carrier word enters the partner's branch B unchecked, and the next symbol start ends that remote symbol without a CRC word, so it is completed with zero carriers and history B is cleared. A cut symbol start is paired, discarded or held by its changed index. One held as newer than the local symbols blocks the partner's RX FIFO until the local indices reach it (up to 32,767 symbols) or lnk_rx_rst_n flushes it, and the partner runs local-only meanwhile
+     - none committed
+   * - F1
+     - The north row of four coefficient macros (3,258 um) kept the core wider than the 62% outline allows and split each branch's coefficient stores. The worst setup paths ended at the A_DIN pins of u_gs_a1 and u_gs_a2
+     - high
+     - Each branch's five macros stand in a column on its own side, with pin edges facing shared pin channels, and the die is sized from the measured cell area at 62% (block specification, sections 9 and 11)
+     - run floorplan_columns, which weighed two arrangements at global route, scripts/check_floorplan.py at 62% within 1 point in CI, and the whole sign-off run signoff_full_3
+   * - F2
+     - Timing closure rested on +1.7 ps and on sign-off's own parasitics fed back into the ECO. The flow timed on nominal wire values with no setup margin, so -0.19 ns became -0.633 ns at sign-off. The shift mode was not repaired, and the tracker's division by three in the read service gave -3.885 ns before repair
+     - high
+     - Wire values fitted to the kit's extraction rules for the estimates, and the project's own extraction of each corner with those rules (flow/rc.tcl, flow/extract.tcl). Repair keeps a setup margin of 0.1 ns, the ECO runs on the project's extraction and adds a hold round in the shift mode. The solver counts the tracker's bank and address, and every coefficient macro input comes from a port register (block specification, section 11)
+     - runs rc_correlation and timing_driven_1, and the whole sign-off run signoff_full_3
+   * - F3
+     - The hand-off lacked the per-lane link skew at both corners and the idle power ratio on the delivered layout
+     - medium
+     - make handoff writes the per-lane skew report at the slow and fast corners, and the ratio of idle to full-load power on the routed layout's extraction at the typical corner
+     - views/link_skew.rst, views/idle_power.rst and run checks_2
+   * - F4
+     - The records claimed what no record supported. Link skew was given for both corners without fast-corner RX or per-lane TX figures, idle power came from the layout before the ECO, the run table had a place_num_macs_5 row without a record, the table of run eco_1 disagreed with its text, and the project overview gave +0.0017 ns where runs/signoff.csv holds 0
+     - medium
+     - The checks are run again on the delivered layout and the records corrected
+     - run checks_2 and the run table
+   * - F5
+     - 25 of 30 mutants were caught against 26. The reply order, the ready timing after a zero fill and test mode were not specified at the ports
+     - medium
+     - The interface specification states them (sections 2.2, 5.3 and 6). The bench checks them in run test_mode, in run backpressure with eleven reads in one symbol and one in the trailer's cycle, and in run headers at the exact cycle in which car_in_ready rises
+     - the mutants check of the whole sign-off run signoff_full_3, 27 of 30 caught

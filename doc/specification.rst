@@ -571,67 +571,123 @@ tracker B on ``hist_b``.
 9 Floorplan
 ===========
 
-The die is a rectangle of 3,280 x 2,050 um (6.72 mm2, 1.6:1) with a 10 um
-core inset, so the core is 3,260 x 2,030 um (6.62 mm2). Its long south edge
-faces the die edge at the link pads. The outline is recomputed at RTL
-freeze from the synthesized area, as section 9.2 describes.
+The die is a rectangle of 3,224 x 2,015 um (6.496 mm2, aspect 1.60) with a
+10 um core inset, so the core is 3,204 x 1,995 um. Its long south edge faces
+the die edge at the link pads. The outline goals are a die area of at most
+6,500,000 um2 and an aspect ratio of 1.59 to 1.61. Section 11.2 explains how
+the outline follows from the measured standard-cell area.
 
 9.1 Macro placement
 -------------------
 
-The macros are placed in rows with their pins facing the logic. No macro is
-rotated by 90 degrees, because the Metal4 supply pins of every macro must
-cross the Metal5 straps of the grid.
+Each branch keeps its five 1024x64 macros in a column on its own side,
+branch A at the west edge and branch B at the east edge, next to its window
+and tracker. A macro's pins lie on its bottom edge in R0 and on its top edge
+in MX. No macro is rotated by 90 degrees, because the Metal4 supply pins of
+every macro must cross the Metal5 straps of the grid. The table gives the
+order of each column from the south edge of the core.
 
-============================  ===========================================================
-Region                        Contents
-============================  ===========================================================
-North row, R0, pins south     u_gs_a0, u_gs_a1, u_gs_b1, u_gs_b0, with 40 um gaps
-South row, MX, pins north     u_sym_a0, u_rxfifo_ram, link gap of 200 um, u_txfifo_ram,
-                              u_sym_b0
-West band edge                u_gs_a2 (R0) above u_sym_a1 (MX), pins facing a shared strip
-East band edge                u_gs_b2 (R0) above u_sym_b1 (MX), pins facing a shared strip
-Centre band                   Ingest, window A and tracker A west; window B and tracker B
-                              east of the link; solver centre; equalizer and out_port east
-Above the FIFOs, link gap     Link logic, with the capture and lane registers next to the
-                              pins
-============================  ===========================================================
+=====  ========  ========  ======  ========  ==============================================
+Order  Branch A  Branch B  Orient  Pin edge  Space below the macro
+=====  ========  ========  ======  ========  ==============================================
+1      u_sym_a0  u_sym_b0  MX      north     None, the macro stands on the core's south edge
+2      u_sym_a1  u_sym_b1  R0      south     Pair channel shared with the macro of order 1
+3      u_gs_a0   u_gs_b0   MX      north     The side halos of the macros of orders 2 and 3
+4      u_gs_a1   u_gs_b1   R0      south     Pair channel shared with the macro of order 3
+5      u_gs_a2   u_gs_b2   R0      south     Single channel, and the macro stands at the
+                                             core's north edge
+=====  ========  ========  ======  ========  ==============================================
 
-The north row is 4 x 784.48 + 3 x 40 = 3,258 um wide, which fits the 3,260
-um core. The south row is 2 x 784.48 + 2 x 702.83 + 200 = 3,175 um wide.
-Halos are 10 um on macro edges without pins and 25 um on pin edges.
+A pair channel lies between two pin edges that face each other, and a
+single channel serves one pin edge. The single channel is 80 um deep. The
+two pair channels share what the core height leaves, which is about 102 um
+each once the macros are snapped to the row grid. The three coefficient
+stores of a branch thus face two neighbouring channels.
+
+The two 256x32 FIFOs stand on the south edge in MX, with their pins to the
+north and the link gap of about 209 um between them. The TX FIFO
+(u_txfifo_ram), which takes branch A's carriers, stands west of the gap,
+and the RX FIFO (u_rxfifo_ram), which feeds branch B, east of it. Their
+side halos meet those of the columns. The registers that capture and
+launch the link lanes, their port buffers and the receive clock mux are
+fenced at the foot of the gap. The north edge between the two columns
+holds no macro and is kept for the clock, reset and scan pins and for the
+root clock gates of section 10. The rest of the logic is placed in the
+band between the columns.
+
+Halos are 10 um on macro edges without pins and 25 um on pin edges, and no
+cell stands in them. A soft placement blockage covers every pin channel, so
+that global placement keeps logic out of it. Only the read capture and port
+registers, which are fixed beside the macro pins (section 6.1), and repair
+buffers stand in a channel.
+
+A pair channel carries the buses of two macros, which are 64 read data,
+64 write data, 10 address and three enable nets each, 282 nets in all. Its
+horizontal layers are Metal3 and Metal5. The estimate of run
+floorplan_columns gives about 370 horizontal tracks at the mouth of a
+97 um pair channel, after the global router's reserve and the Metal5
+straps, so the buses alone take about three quarters of the mouth. The
+built pair channels are about 102 um deep and give a few tracks more. A
+mouth therefore leaves little room for logic, and the channels are kept
+free of it.
 
 9.2 Utilization
 ---------------
 
 Utilization is the placed netlist's standard-cell area, scan flops
 included and before the clock tree and repair, over the core area less
-the macros and their halos, as a flow's core utilization is set. The
-target is 62%. The density after the clock tree and repair is reported
-beside it.
+the macros and their halos, as a flow's core utilization is set. The core
+area is that of the standard-cell rows, and the soft blockages over the pin
+channels count as free core. The target is 62% within 1 point. The density
+after the clock tree and repair is reported beside it.
 
-======================================  ==========
-Item                                    Area
-======================================  ==========
-Core                                    6.618 mm2
-Ten 1024x64 macros (784.48 x 336.46)    2.640 mm2
-Two 256x32 macros (702.83 x 136.97)     0.193 mm2
-Halos                                   0.41 mm2
-Core less macros and halos              3.38 mm2
-Standard cells at 62%                   2.09 mm2
-======================================  ==========
+The table gives the areas of the built floorplan, measured on the placed
+netlist.
+
+==========================================  ============
+Item                                        Area (um2)
+==========================================  ============
+Core rows, 3,203.5 x 1,992.1 um             6,381,604
+Ten 1024x64 macros (784.48 x 336.46 um)     2,639,461
+Two 256x32 macros (702.83 x 136.97 um)      192,533
+Halos inside the core                       324,830
+Core less macros and halos                  3,224,780
+Standard cells                              2,012,875
+Utilization                                 62.4%
+==========================================  ============
 
 9.3 Pins and layers
 -------------------
 
-Pins follow the sides of the interface specification section 1: the
-clock, resets and scan on the north edge, car_in on the west, car_out on
-the east, and the link in the south link gap. The west and east pins stand
-clear of the band-edge macros. Signals use Metal1 to Metal5, and Metal5 is
-the only signal layer over the macros.
+Pins follow the sides of the interface specification, section 1. The table
+gives the region of each group on its side.
+
+=====  ==========================================  ==================================================
+Side   Pins                                        Region
+=====  ==========================================  ==================================================
+North  scan_in[0..5], scan_out[0..5]               West third of the edge between the columns
+North  clk_core, rst_n, lnk_rx_rst_n, test_mode,   Middle third
+       scan_en, scan_in[6..10], scan_out[6..10]
+North  scan_in[11..15], scan_out[11..15]           East third
+West   car_in_data, car_in_valid, car_in_ready     Mouth of the pair channel of u_sym_a0 and u_sym_a1
+East   car_out_data, car_out_rel, car_out_hdr,     Mouth of the pair channel of u_sym_b0 and u_sym_b1
+       car_out_valid, car_out_ready
+South  lnk_tx_clk, lnk_tx_d, lnk_tx_frame          West half of the link gap
+South  lnk_rx_clk, lnk_rx_d, lnk_rx_frame          East half of the link gap
+=====  ==========================================  ==================================================
+
+The north and south pins stand at least 30 um clear of the macros beside
+them, and the west and east pins 12 um clear of the macros that bound their
+channel. Each scan port takes the third nearest its chain, because the
+chains run in slabs from west to east. The carrier ports enter next to the
+window and the equalizer, and the channels of the coefficient stores,
+which carry the buses of the trackers and the solver, stay free of ports.
+The north and south pins are on Metal2 and the west and east pins on
+Metal3. Signals use Metal1 to Metal5, and Metal5 is the only signal layer
+over the macros.
 
 The grid has Metal1 rails, Metal5 straps over every macro (crossing its
-Metal4 supply pins) and in the band, TopMetal1 vertical and TopMetal2
+Metal4 supply pins) and across the core, TopMetal1 vertical and TopMetal2
 horizontal straps, fed from TopMetal2 straps at the west and east edges.
 Static IR drop is at most 2.5% per rail.
 
@@ -647,22 +703,31 @@ still has about 7 ns for clock-to-output, up to 2 mm of buffered wire and
 the gate's setup.
 
 The macro clock pins are taken from a higher level of the clk_core tree
-than the flops, 0.8 to 1.5 ns ahead of the mean register arrival. At the
+than the flops, so that they are clocked ahead of the registers. At the
 slow corner the clock-to-output of the 1024x64 macro is 7.27 to 7.44 ns of
 the 9.259 ns period, so its capture flops stand within 100 um of the macro
-pins, and this offset serves both the read path and the macros' input hold
-(up to 1.05 ns at the slow corner). The offset is measured apart from the
-register skew.
+pins, and the offset serves both the read path and the macros' input hold
+(up to 1.05 ns at the slow corner). The offset window in the table below is
+derived from this slow-corner macro timing and therefore applies at the
+slow corner only. At the typical and fast corners the offset scales with
+cell delay (about 0.50 ns was measured at the fast corner on the previous
+layout, run checks_1), and it is not judged against the window. There,
+sign-off's setup and hold checks to and from every macro pin at every
+corner judge it. The project's clock check reports the offset at both the
+slow and the fast corner and judges the window at the slow corner only.
+The offset is measured apart from the register skew.
 
-===============================  ============
+The table gives the targets of the clock tree and of idle power.
+
+===============================  ==============================================================
 Target                           Value
-===============================  ============
+===============================  ==============================================================
 clk_core register skew           0.6 ns
 clk_core insertion               3.0 ns
-Macro clock offset               0.8 to 1.5 ns ahead of the mean register arrival
+Macro clock offset, slow corner  0.8 to 1.5 ns ahead of the mean register arrival
 lnk_rx_clk insertion             3.5 ns
 Idle standard-cell power         15% of full load at most
-===============================  ============
+===============================  ==============================================================
 
 Idle means no carriers, the link disabled and lnk_rx_clk stopped. With no
 symbol in flight every datapath gate is closed, so only ingest, u_cfg,
@@ -671,44 +736,25 @@ out_port, the reset synchronizer and the tree up to the gates stay clocked.
 11 RTL freeze and outline
 =========================
 
+11.1 RTL freeze
+---------------
+
 The RTL is frozen at commit 08fc8e2, after the whole sign-off run and the
 project's checks on the routed design called for no further change of
 function. From then on an RTL change needs a reason from a report, a
 review finding or a failing test.
 
-The placed netlist at NUM_MACS = 3 has 1.953 mm2 of standard cells, scan
-flops included, before the clock tree and repair (run place_num_macs_3).
-At 62% these cells need 3.150 mm2 of free core. With the macros (2.833
-mm2) and their halos (0.41 mm2) the core would be 6.39 mm2, which at 1.6:1
-and a 10 um inset gives a die of 3,218 x 2,019 um (6.50 mm2).
-
-=====================================  ===============  =================
-Item                                   62% outline      Built outline
-=====================================  ===============  =================
-Core width (um)                        3,198            3,260
-Core height (um)                       1,999            2,030
-Die (um)                               3,218 x 2,019    3,280 x 2,050
-Die area (mm2)                         6.50             6.72
-Utilization                            62%              56.7%
-=====================================  ===============  =================
-
-The north row of four coefficient macros with its three pin gaps is
-3,258 um wide, so the 62% core is too narrow for the floorplan of section
-9. The block keeps the die that the row needs, under the 7 mm2 limit, and
-its utilization is 56.7%. Reaching 62% on this floorplan would take
-NUM_MACS = 4 (about 124,000 cells) or another arrangement of the macro
-rows.
-
-Two changes were made after the freeze, both for timing, and neither
-changes the function. In the placement run the worst path before repair
-(-3.885 ns) went from the solver's position through a division by three in
-the tracker's read service to a coefficient macro's enable, so the solver
-now counts the macro and address of its position (section 8.3). In the
-sign-off run after the ECO the worst setup paths (+1.7 ps) ended at the
-A_DIN pins of the coefficient macros, so every coefficient macro input now
-comes from a port register beside the macro (section 6.1). The solver's
-reads of the coefficient stores take one cycle more, and a coefficient
-write reaches its macro three cycles later than before.
+Two changes were made after the freeze (commit 42b6143), both for timing,
+and neither changes the function. In the placement run the worst path
+before repair (-3.885 ns) went from the solver's position through a
+division by three in the tracker's read service to a coefficient macro's
+enable, so the solver now counts the macro and address of its position
+(section 8.3). In the sign-off run after the ECO the worst setup paths
+(+1.7 ps) ended at the A_DIN pins of the coefficient macros, so every
+coefficient macro input now comes from a port register beside the macro
+(section 6.1). The solver's reads of the coefficient stores take one cycle
+more, and a coefficient write reaches its macro three cycles later than
+before.
 
 The model tests (105 pass, 3 expected failures), the bench (all 12 runs
 pass), coverage (98.1% of lines and 97.2% of branches) and the
@@ -724,3 +770,35 @@ Workload latency_cycles                56,368      56,370
 Synthesized cells                      112,555     113,514
 Synthesized standard-cell area (um2)   1,665,971   1,705,011
 =====================================  ==========  ==========
+
+The mutants check of sign-off catches 27 of 30 drawn mutants against a
+target of 26 (run signoff_full_3), since the bench checks the reply order,
+the ready timing after a zero fill and test mode at the ports (interface
+specification, sections 2.2, 5.3 and 6). The three survivors change no
+output that the specification allows. The first alters the reply queue's
+pick beyond entry 0, which cannot be reached, because replies leave in the
+order of their reads and the oldest entry is therefore eligible whenever
+any entry is. The second removes the reset of the context slots, which are
+always written before they are read. The third alters the window's output
+clamp, which no 14-bit input reaches. The last two are unobservable at the
+ports by reasoning about the RTL, and no proof of them is recorded. Of the
+20 control mutants 19 are caught. The survivor, control mutant 97, holds
+the tap write-back buffer select of u_cmac[0] at 0. With the pass maximum
+of 1 the only pass always writes buffer 0, so this mutant changes nothing
+in this build.
+
+11.2 Outline
+------------
+
+The outline was sized from the standard-cell area of the placed netlist of
+the changed RTL (run floorplan_columns), with the macros and their halos
+counted as section 9.2 counts them. The areas of section 9.2 give a
+utilization within its target, and the die of section 9 meets both outline
+goals.
+
+The first floorplan placed four coefficient macros in a north row
+4 x 784.48 + 3 x 40 = 3,258 um wide. That row fixed the core width at
+3,260 um, so the utilization was 56.7% (run place_num_macs_3), and it split
+each branch's coefficient stores between the row and the band edge. The
+columns of section 9.1 have no such row, and the core follows the cell
+area.
