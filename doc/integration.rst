@@ -24,8 +24,7 @@ block delivers to it.
 -----------
 
 The outline figures below come from the run records named in the last
-column. They belong to the first floorplan and will change with the new
-macro arrangement (section 10.2).
+column, on the delivered layout of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -35,23 +34,23 @@ macro arrangement (section 10.2).
      - Value
      - Source
    * - Die
-     - 3,280 x 2,050 um (6.72 mm2, aspect 1.6)
-     - place_num_macs_3, signoff_full_2
+     - 3,224 x 2,015 um (6.496 mm2, aspect 1.60)
+     - signoff_full_3, release_1
    * - Core
-     - 3,260 x 2,030 um, 10 um inside the die
+     - 3,204 x 1,995 um, 10 um inside the die
      - floorplan
    * - Outline goal
      - die at most 6.5 mm2, aspect 1.59 to 1.61
-     - sign-off limits (open, section 10.1)
+     - sign-off limits (met, release_1)
    * - Synthesized cells
-     - 112,555
-     - signoff_full_2
+     - 113,514
+     - signoff_full_3
    * - Standard-cell area
-     - 2.07 mm2
-     - signoff_full_2
+     - 2.10 mm2
+     - signoff_full_3
    * - Utilization before the clock tree
-     - 56.7%
-     - place_num_macs_3
+     - 62.4%
+     - floorplan check
    * - Layers
      - signals on Metal1 to Metal5, supply up to TopMetal2
      - floorplan
@@ -285,8 +284,8 @@ clk_core. The insertion delays below are from the pin to the registers
      - not reported
 
 The clk_core tree is rooted at its pin on the north edge, and its
-register skew is 0.221 ns at the slow corner and 0.112 ns at the fast
-corner (checks_1). A chip tree that balances clk_core against the
+register skew is 0.150 ns at the slow corner and 0.103 ns at the fast
+corner (checks_2). A chip tree that balances clk_core against the
 neighbours of the block must count this insertion, because the carrier
 and scan budgets of section 2.1 start at the mean register arrival. Every
 clock is timed with 0.28 ns of setup and 0.05 ns of hold uncertainty, and
@@ -334,7 +333,7 @@ take no asynchronous reset. During rst_n a six-cycle synchronous sequence
 lets a high phase of lnk_tx_clk finish and stops it low, so clk_core must
 run while rst_n is low. The four-state reset check holds rst_n low for 16
 cycles and finds every control output known from the eighth clk_core edge
-of reset (checks_1). car_in_ready stays low during rst_n and for two
+of reset (checks_2). car_in_ready stays low during rst_n and for two
 cycles after its release. Words received during lnk_rx_rst_n are dropped,
 and the local branch goes on.
 
@@ -457,9 +456,10 @@ side of each edge at the sending pins and must be stable for 3.0 ns either
 side at the receiving pins. The path between the dies (pads, package and
 board) may therefore skew a lane against its clock by up to 5.259 ns
 either way. Inside the block the receive lanes reach their capture flops
-within 1.2 ns of the clock insertion (-0.885 to -0.691 ns at the slow
-corner), and the transmit lanes change within their window at both
-corners (checks_1). The link skew report of the hand-off lists every lane.
+within 1.2 ns of the clock insertion (worst lane lnk_rx_d[4], 0.434 ns
+inside the limit at the slow corner and 0.892 ns at the fast corner), and
+the transmit lanes change within their window at both corners
+(checks_2, views/link_skew.rst). The link skew report of the hand-off lists every lane.
 
 6 Supply
 ========
@@ -541,9 +541,10 @@ supply pins of section 2.2.
      - 2.5%
      - signoff_full_2
 
-The power on the sustained workload is 113.4 mW at the typical corner
-(signoff_full_2). Idle standard-cell power is 10.2% of the full-load
-standard-cell power, against a limit of 15% (checks_1).
+The power on the sustained workload is 115.3 mW at the typical corner
+(signoff_full_3). Idle standard-cell power is 9.6% of the full-load
+standard-cell power, against a limit of 15% (checks_2,
+views/idle_power.rst).
 
 7 Memories
 ==========
@@ -623,9 +624,9 @@ clock of the mode. The pins below must be held while the chains shift.
 
 Chain i runs from scan_in[i] to scan_out[i], and every port is budgeted
 0 to 10.0 ns in this mode against the mean register arrival. The 16
-chains hold 15,982 flops (checks_1), and all 16 shift in the simulation
-of the routed netlist. In the layout of signoff_full_2 a chain holds 998
-to 1,009 flops, so 1,009 shift cycles load every chain. Chain 7 is the
+chains hold 16,726 flops (checks_2), and all 16 shift in the simulation
+of the routed netlist. In the delivered layout a chain holds 1,044 to
+1,055 elements, lockup latches included. Chain 7 is the
 longest and begins with the ten falling-edge flops (the falling-edge
 capture of the receiver and the forwarded-clock register) and a lockup
 latch. No chain ends on the first stage of a synchronizer.
@@ -704,38 +705,106 @@ of each step are given in ``tools/README.rst``.
 10.1 Open items
 ---------------
 
-The items below stand open on the pending list of the sign-off command
-(``signoff/pending``), each with its figure.
+No item stands open on the pending list of the sign-off command, whose
+release run ends SIGNOFF PASS (release_1). Three of 30 mutants survive
+against a target of 26 caught (block specification, section 11).
+
+10.2 Other limits
+-----------------
+
+When MODE bit 1 is cleared while the transmitter idles with its clock
+running, the last high phase of lnk_tx_clk lasts three clk_core periods
+(27.8 ns) instead of two in one of four phases (Design review findings,
+R28). The phase is never shorter and the lanes are idle then, so a partner
+takes no false word, but its receiver must accept a high phase of up to
+27.8 ns at a stop. The RTL has no fix yet and no run covers the case.
+
+Some tables of this guide (pin positions, clock insertion per corner and
+the chain that begins with the falling-edge flops) were written on the
+first floorplan and have not been taken again on the delivered layout.
+The views in ``views/`` and the records of runs checks_2 and
+signoff_full_3 give the delivered layout's figures, and hold where this
+guide differs.
+
+The functional setup margin at the slow corner is +0.564 ns
+(signoff_full_3). In the shift mode the setup margin at the lockup latch
+reads 0 ns, because the latch borrows time.
+
+A capture with test_mode = 1 and
+scan_en = 0 is untimed (section 10.2).
+
+9 Hand-off views
+================
+
+9.1 Views
+---------
+
+The views below make up the hand-off. The text views that a chip flow
+reads are committed in ``views/``, and the large views are built. The
+manifest in ``views/`` gives the size and SHA-256 sum of every built view,
+so that a rebuilt view can be checked against the committed record.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 18 16 16 26
+   :widths: 22 56 22
 
-   * - Item
-     - Figure
-     - Target
-     - Run
-     - Effect on the chip
-   * - floorplan_utilization
-     - 56.7%
-     - 62%
-     - place_num_macs_3
-     - the die is larger than the cells need
-   * - icic:mutants
-     - 25 of 30 mutants caught
-     - 26
-     - signoff_full_2
-     - none, the five survivors change no output that the specification allows
-   * - clocks_macro_offset_fast
-     - 0.474 to 0.518 ns
-     - 0.8 to 1.5 ns
-     - checks_1
-     - setup and hold at the fast corner pass in sign-off
-   * - icic:goals:die_area_um2
-     - 6,724,000 um2
-     - at most 6,500,000 um2
-     - signoff_full_2
-     - the outline, pins and supply pins will move
+   * - View
+     - Contents
+     - Where
+   * - GDS
+     - merged layout with the macros and fill
+     - built, in the manifest
+   * - LEF
+     - abstract with signal and supply pins and the obstructions
+     - ``views/``
+   * - Liberty, one per corner
+     - timing model of the functional mode at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAM views at -55 C)
+     - ``views/``
+   * - Netlist
+     - gate-level Verilog without supply pins, for timing and simulation
+     - built, in the manifest
+   * - Netlist with supply pins
+     - gate-level Verilog with VDD and VSS, for chip LVS
+     - built, in the manifest
+   * - SPEF, one per corner
+     - routed parasitics at slow (maximum RC), typical and fast (minimum RC)
+     - built, in the manifest
+   * - SDC
+     - constraints of the functional mode and of the shift mode
+     - ``views/``
+   * - Link skew report
+     - every lane of both directions at the slow and fast corners against the windows of section 2.1
+     - ``views/``
+   * - Idle power report
+     - standard-cell power of idle and of the workload by group, and their ratio against 15%
+     - ``views/``
+   * - Manifest
+     - each built view with its size and SHA-256 sum
+     - ``views/``
+
+The Liberty views are written from the functional constraints without
+their input driver lines, with propagated clocks, each in a session that
+loads only its own corner. The shift mode has no Liberty view and is
+timed at the chip level from the netlist, the SPEF and its SDC.
+
+9.2 Build
+---------
+
+``make handoff``, run from the repository root, builds the routed layout
+where its inputs have changed, extracts each corner and writes every view
+into ``build/handoff/``. It needs the IHP SG13G2 kit under PDK_ROOT, the
+layout flow and the sign-off command, as the README lists. The tools
+of each step are given in ``tools/README.rst``.
+
+10 Known limits and open items
+==============================
+
+10.1 Open items
+---------------
+
+No item stands open on the pending list of the sign-off command, whose
+release run ends SIGNOFF PASS (release_1). Three of 30 mutants survive
+against a target of 26 caught (block specification, section 11).
 
 10.2 Other limits
 -----------------
@@ -776,5 +845,7 @@ procedures must give the same delays against clk_core with the mean
 register arrival added. The Liberty views need none of them.
 
 The reset procedure of section 4.2 follows from the stop sequence of the
-transmitter. No bench run cuts a word with rst_n while a receiver goes on
-listening.
+transmitter. An rst_n assertion can cut a transmitted word after two or
+three beats, so the partner receives a half word completed with idle
+beats (Design review findings, R29). No bench run cuts a word with rst_n
+while a receiver goes on listening.
