@@ -49,8 +49,11 @@ place: $(FLOW_RESULTS)/1_2_yosys.v
 place-image:
 	$(FLOW_IMAGE_CMD)
 
+# The placed DEF has no signal wires, so the signal wire item is reported
+# as not run here. route-wire-check (scripts/checks.mk) judges it on the
+# routed DEF.
 place-check:
-	python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) \
+	python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) --limits signoff/icic.limits.toml \
 	  --def $(FLOW_RESULTS)/3_place.def --scan-def $(FLOW_RESULTS)/3_1_place_scan.def
 
 # ----------------------------------------------------------------------------

@@ -22,16 +22,18 @@ set link_insertion_max  3.5
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-# CHECK_DB names the database and CHECK_CORNER the corner (slow or fast).
-# CHECK_SPEF gives parasitics. Without it a routed database is extracted and
-# a placed one estimated.
-foreach name {CHECK_DB CHECK_CORNER} {
-  if { ![info exists ::env($name)] } {
+# CHECK_DB names the database, CHECK_CORNER the corner (slow or fast) and
+# CHECK_SPEF that corner's extraction. There is no fallback to the kit's
+# nominal rules or to estimated wires, because either would be judged
+# against the corner's limits as if it were the corner's own extraction.
+foreach name {CHECK_DB CHECK_CORNER CHECK_SPEF} {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
     fail "$name is not set"
   }
 }
 set db_file $::env(CHECK_DB)
 set corner  $::env(CHECK_CORNER)
+set spef    $::env(CHECK_SPEF)
 set sdc     [expr { [info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$project/constraints/icic_func.sdc" }]
 
 set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -49,7 +51,7 @@ switch $corner {
     fail "corner '$corner' is neither slow nor fast"
   }
 }
-foreach file [concat $libs [list $db_file $sdc]] {
+foreach file [concat $libs [list $db_file $sdc $spef]] {
   if { ![file readable $file] } {
     fail "cannot read $file"
   }
@@ -64,28 +66,10 @@ foreach lib $libs {
 read_db $db_file
 set ::clock_tree_built 1
 read_sdc $sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+read_spef $spef
 
 set clock_net [[[ord::get_db_block] findBTerm clk_core] getNet]
-if { [info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne "" } {
-  if { ![file readable $::env(CHECK_SPEF)] } {
-    fail "cannot read $::env(CHECK_SPEF)"
-  }
-  read_spef $::env(CHECK_SPEF)
-  set parasitics "read from $::env(CHECK_SPEF)"
-} elseif { [$clock_net getWire] ne "NULL" } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  file mkdir $project/build/checks
-  set spef $project/build/checks/[file rootname [file tail $db_file]].clocks.$corner.spef
-  write_spef $spef
-  read_spef $spef
-  set parasitics "extracted from the routing"
-} else {
-  estimate_parasitics -placement
-  set parasitics "estimated from the placement"
-}
-puts "check clocks: $db_file, corner $corner, parasitics $parasitics"
+puts "check clocks: $db_file, corner $corner, parasitics read from $spef"
 puts "check clocks: clk_core port drives [llength [$clock_net getITerms]] pins"
 
 # ----------------------------------------------------------------------------

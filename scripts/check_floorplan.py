@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 # ============================================================================
 # check_floorplan.py
-# Placed DEF against the floorplan and scan rules
+# Placed and routed DEF against the floorplan rules
 # ============================================================================
-"""Placed DEF and layout configuration against the floorplan and scan rules."""
+"""Placed DEF, routed DEF and layout configuration against the floorplan and scan rules."""
 
 import argparse
 import os
@@ -11,11 +11,11 @@ import re
 import subprocess
 import sys
 import tempfile
+import tomllib
 
 # ----------------------------------------------------------------------------
 # Rules
 # ----------------------------------------------------------------------------
-DIE_AREA_MAX_MM2   = 7.0
 UTIL_TARGET_PCT    = 62.0
 UTIL_TOLERANCE_PCT = 1.0
 HALO_SIDE_MIN_UM   = 9.5
@@ -23,6 +23,7 @@ HALO_PINS_MIN_UM   = 20.0
 HALO_PINS_MAX_UM   = 30.0
 FACING_DEPTH_UM    = 40.0
 SIGNAL_LAYERS      = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SIGNAL_CUTS        = ["Via1", "Via2", "Via3", "Via4"]
 ROTATED            = {"W", "E", "FW", "FE"}
 
 PIN_SIDES = [
@@ -100,9 +101,9 @@ def read_lef(paths):
 
 
 def read_def(path):
-    """Die, rows, components, pins, blockages, nets and routed layers of a DEF."""
+    """Die, rows, components, pins, blockages and nets of a placed DEF."""
     design = {"units": 1000, "die": None, "rows": [], "components": {}, "pins": {},
-              "blockages": [], "nets": {}, "wire_layers": set()}
+              "blockages": [], "nets": {}}
     section = None
     statement = []
     with open(path) as handle:
@@ -174,9 +175,112 @@ def parse_statement(design, section, words):
             connections.append((words[index + 1], words[index + 2]))
             index += 4
         design["nets"][name] = connections
-        for position, word in enumerate(words):
-            if word in ("ROUTED", "NEW", "FIXED", "COVER") and position + 1 < len(words):
-                design["wire_layers"].add(words[position + 1])
+
+
+def read_lef_vias(paths):
+    """Layers of each fixed via of the LEF files."""
+    vias = {}
+    for path in paths:
+        name = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if name is None:
+                    if words[0].upper() == "VIA" and len(words) in (2, 3) and words[-1] != ";":
+                        name = words[1]
+                        vias[name] = set()
+                elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+                elif words[0] == "LAYER":
+                    vias[name].add(words[1])
+    return vias
+
+
+WIRING_TYPES   = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
+WIRING_VALUED  = {"TAPERRULE", "STYLE", "MASK"}
+WIRING_SINGLE  = {"TAPER", "VIRTUAL", "RECT", "N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+
+
+def read_routed(path):
+    """Vias and signal-net wiring of a routed DEF, read from its VIAS and NETS sections."""
+    routed = {"vias": {}, "nets": 0, "wired": 0, "unwired": [], "layers": {}, "via_uses": {}}
+    section = None
+    statement = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] in ("VIAS", "NETS"):
+                    section = words[0]
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                continue
+            statement.extend(words)
+            if words[-1] != ";":
+                continue
+            if section == "VIAS":
+                layers = set()
+                for index, word in enumerate(statement):
+                    if word == "LAYERS":
+                        layers.update(statement[index + 1:index + 4])
+                    elif word in ("RECT", "POLYGON"):
+                        layers.add(statement[index + 1])
+                routed["vias"][statement[1]] = layers
+            else:
+                add_routed_net(routed, statement)
+            statement = []
+    return routed
+
+
+def add_routed_net(routed, words):
+    """Count one NETS statement: its use, pins and the layers and vias of its wiring."""
+    use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
+    if use in ("POWER", "GROUND"):
+        return
+    routed["nets"] += 1
+    pins = 0
+    index = 2
+    while index < len(words) and words[index] == "(":
+        pins += 1
+        index += 4
+    wiring = False
+    expect_layer = False
+    skip = 0
+    depth = 0
+    wired = False
+    for word in words[index:]:
+        if word == "(":
+            depth += 1
+        elif word == ")":
+            depth -= 1
+        elif depth > 0:
+            continue
+        elif skip:
+            skip -= 1
+        elif word == "+":
+            wiring = False
+        elif word in WIRING_TYPES or (wiring and word == "NEW"):
+            wiring = True
+            expect_layer = True
+        elif not wiring or word == ";":
+            continue
+        elif expect_layer:
+            routed["layers"][word] = routed["layers"].get(word, 0) + 1
+            expect_layer = False
+            wired = True
+        elif word in WIRING_VALUED:
+            skip = 1
+        elif word not in WIRING_SINGLE:
+            routed["via_uses"][word] = routed["via_uses"].get(word, 0) + 1
+    if wired:
+        routed["wired"] += 1
+    elif pins >= 2:
+        routed["unwired"].append(words[1])
 
 
 # ----------------------------------------------------------------------------
@@ -248,6 +352,8 @@ def is_cell(master, lef):
 class Report:
     def __init__(self, pending):
         self.failed = 0
+        self.passed = 0
+        self.not_run = []
         self.pending = pending
 
     def result(self, name, passed, detail):
@@ -257,8 +363,14 @@ class Report:
             print(f"      listed as {key}: {self.pending[key]}")
             return
         print(f"{'PASS' if passed else 'FAIL'}  {name:<22} {detail}")
-        if not passed:
+        if passed:
+            self.passed += 1
+        else:
             self.failed += 1
+
+    def skipped(self, name, reason):
+        print(f"NOT RUN  {name:<19} {reason}")
+        self.not_run.append(name)
 
     def note(self, text):
         print(f"      {text}")
@@ -290,12 +402,33 @@ def macros_of(design, lef):
             if lef.get(component["master"], {}).get("class", "").startswith("BLOCK")}
 
 
-def check_die(report, design, config):
+def read_outline(path):
+    """Die area and aspect goals of the limits file, None where a goal is missing."""
+    with open(path, "rb") as handle:
+        goals = {goal.get("figure"): goal for goal in tomllib.load(handle).get("goal", [])}
+    area = goals.get("die_area_um2", {}).get("max")
+    aspect = goals.get("die_aspect", {})
+    low, high = aspect.get("min"), aspect.get("max")
+    return area, (low, high) if None not in (low, high) else None
+
+
+def check_die(report, design, config, outline):
     units = design["units"]
     x0, y0, x1, y1 = design["die"]
-    area = (x1 - x0) * (y1 - y0) / units ** 2 * 1e-6
-    report.result("die area", area < DIE_AREA_MAX_MM2,
-                  f"{(x1 - x0) / units:.2f} x {(y1 - y0) / units:.2f} um, {area:.3f} mm2 (limit {DIE_AREA_MAX_MM2})")
+    width, height = (x1 - x0) / units, (y1 - y0) / units
+    area_max, aspect_range = outline
+    if area_max is None:
+        report.result("die area", False, "no die_area_um2 goal in the limits")
+    else:
+        report.result("die area", width * height <= area_max,
+                      f"{width:.2f} x {height:.2f} um, {width * height:,.0f} um2 (at most {area_max:,.0f})")
+    if aspect_range is None:
+        report.result("die aspect", False, "no die_aspect goal in the limits")
+    else:
+        low, high = aspect_range
+        aspect = width / height if height else 0.0
+        report.result("die aspect", low <= aspect <= high,
+                      f"width / height {aspect:.4f} (goal {low} to {high})")
     wanted = [float(value) for value in config["DIE_AREA"].split()]
     found = [value / units for value in design["die"]]
     report.result("die as configured", all(abs(a - b) < 0.01 for a, b in zip(wanted, found)),
@@ -438,15 +571,39 @@ def check_pins(report, design, lef):
                   else "; ".join(wrong[:8]) + (f"; {len(wrong) - 8} more" if len(wrong) > 8 else ""))
 
 
-def check_layers(report, design, config):
+def check_layers(report, config):
     top = config["MAX_ROUTING_LAYER"]
     bottom = config["MIN_ROUTING_LAYER"]
     report.result("routing layers", top == "Metal5" and bottom in SIGNAL_LAYERS,
                   f"MIN_ROUTING_LAYER {bottom}, MAX_ROUTING_LAYER {top}")
-    high = sorted(layer for layer in design["wire_layers"] if layer not in SIGNAL_LAYERS)
-    report.result("signal wires", not high,
-                  f"{len(design['wire_layers'])} layers in use, none above Metal5" if not high
-                  else "wires on " + ", ".join(high))
+
+
+def check_wires(report, path, lef_vias):
+    """Signal nets of the routed DEF stay on Metal1 to Metal5."""
+    if not os.path.isfile(path):
+        report.result("signal wires", False, f"no routed DEF {path}")
+        return
+    routed = read_routed(path)
+    if routed["wired"] == 0:
+        report.result("signal wires", False, f"{routed['nets']} signal nets in {os.path.basename(path)}, none routed")
+        return
+    vias = dict(lef_vias)
+    vias.update(routed["vias"])
+    allowed = set(SIGNAL_LAYERS) | set(SIGNAL_CUTS)
+    wrong = [f"wires on {layer} ({count})" for layer, count in sorted(routed["layers"].items())
+             if layer not in allowed]
+    for via, count in sorted(routed["via_uses"].items()):
+        if via not in vias:
+            wrong.append(f"via {via} has no definition ({count})")
+        elif not vias[via] <= allowed:
+            wrong.append(f"via {via} reaches {', '.join(sorted(vias[via] - allowed))} ({count})")
+    if routed["unwired"]:
+        wrong.append(f"{len(routed['unwired'])} nets of two or more pins without wires, "
+                     f"such as {sorted(routed['unwired'])[0]}")
+    report.result("signal wires", not wrong,
+                  f"{routed['wired']} of {routed['nets']} signal nets routed, on "
+                  f"{', '.join(sorted(routed['layers']))} with {len(routed['via_uses'])} via types, none above Metal5"
+                  if not wrong else "; ".join(wrong[:8]))
 
 
 def trace_chains(design, chain_count):
@@ -544,6 +701,8 @@ def main():
     parser.add_argument("--config", required=True, help="layout configuration (flow/config.mk)")
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
     parser.add_argument("--scan-def", help="DEF with scan stitched, before the tree and repair")
+    parser.add_argument("--routed-def", help="routed DEF, for the signal wire item")
+    parser.add_argument("--limits", default="signoff/icic.limits.toml", help="limits file with the outline goals")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files")
     parser.add_argument("--pending", default="signoff/pending", help="open items that stand as known misses")
     args = parser.parse_args()
@@ -560,16 +719,25 @@ def main():
     chain_count = int(config["SCAN_CHAIN_COUNT"])
 
     report = Report(read_pending(args.pending))
-    check_die(report, placed, config)
+    check_die(report, placed, config, read_outline(args.limits))
     check_utilization(report, placed, scan, lef)
     check_macros(report, placed, lef, config)
     check_pins(report, placed, lef)
-    check_layers(report, placed, config)
+    check_layers(report, config)
     if scan is not None:
         check_scan(report, scan, chain_count, " (stitched)")
     check_scan(report, placed, chain_count, "")
 
-    print(f"{report.failed} failed" if report.failed else "all passed")
+    # The placed DEF has no signal wires, so this item needs the routed one
+    if args.routed_def:
+        check_wires(report, args.routed_def, read_lef_vias(lefs))
+    else:
+        report.skipped("signal wires", "no routed DEF given (--routed-def)")
+
+    summary = f"{report.failed} failed, {report.passed} passed" if report.failed else f"{report.passed} passed"
+    if report.not_run:
+        summary += f", {len(report.not_run)} not run: " + ", ".join(report.not_run)
+    print(summary)
     return 1 if report.failed else 0
 
 

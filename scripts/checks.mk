@@ -17,9 +17,9 @@ CHECK_CORNERS := slow fast
 # else the extraction below
 spef_of = $(or $(CHECK_SPEF_$(1)),$(CHECKS_DIR)/parasitics/$(basename $(notdir $(CHECK_DB))).$(1).spef)
 
-.PHONY: checks check-clocks link-skew idle-power reset-check scan-shift
+.PHONY: checks check-clocks link-skew idle-power reset-check scan-shift route-wire-check
 
-checks: check-clocks link-skew idle-power reset-check scan-shift
+checks: check-clocks link-skew idle-power reset-check scan-shift route-wire-check
 
 # ----------------------------------------------------------------------------
 # Clock skew, insertion and macro offset, each corner
@@ -38,7 +38,7 @@ check-clocks: $(call spef_of,slow) $(call spef_of,fast)
 # Parasitics of the layout under test
 # ----------------------------------------------------------------------------
 # CHECK_SPEF_slow, CHECK_SPEF_typ and CHECK_SPEF_fast name a corner's SPEF.
-# A corner left out is extracted from the layout into build/checks.
+# A corner left out is extracted from the layout into $(CHECKS_DIR).
 EXTRACT_SCRIPT := flow/extract.tcl
 
 
@@ -61,9 +61,11 @@ $(CHECKS_DIR)/parasitics/%.spef: $(CHECK_DB) $(EXTRACT_SCRIPT)
 # ----------------------------------------------------------------------------
 # Per-lane link skew, slow and fast corners
 # ----------------------------------------------------------------------------
-# Both corners run before the verdict. $(1) database, $(2) and $(3) the SPEF
-# of the slow and the fast corner, $(4) the report. With $(5) set, a miss
-# is left to the caller, which finds it in the logs.
+# $(1) database, $(2) and $(3) the SPEF of the slow and the fast corner,
+# $(4) the report. A failing corner ends the macro at once. With $(5) set
+# (keep), both corners run and write the report before the status is
+# returned. Either way the report must hold a passing verdict line for
+# each corner, because a corner that crashed writes no section at all.
 define run_link_skew
 	mkdir -p $(dir $(4))
 	rm -f $(4)
@@ -73,12 +75,29 @@ define run_link_skew
 	  CHECK_DB=$(1) CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_REPORT=$(4) \
 	    $(CHECK_PNR) scripts/link_skew.tcl > $(basename $(4)).$$corner.log 2>&1 || status=1; \
 	  grep -E '^(Verdict|link skew: FAIL)' $(basename $(4)).$$corner.log; \
+	  $(if $(5),,[ $$status -eq 0 ] || exit 1;) \
 	done; \
-	$(if $(5),true,exit $$status)
+	python3 scripts/check_verdicts.py $(4) slow fast || status=1; \
+	exit $$status
 endef
 
 link-skew: $(call spef_of,slow) $(call spef_of,fast)
 	$(call run_link_skew,$(CHECK_DB),$(call spef_of,slow),$(call spef_of,fast),$(CHECKS_DIR)/link_skew.rst)
+
+# ----------------------------------------------------------------------------
+# Floorplan rules with the signal wires of the routed layout
+# ----------------------------------------------------------------------------
+# The placement items run again on the placed DEFs of the same build, and the
+# signal wire item on the DEF beside the database under test. A missing or
+# unrouted DEF fails.
+ROUTED_DEF ?= $(basename $(CHECK_DB)).def
+
+route-wire-check:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) --limits signoff/icic.limits.toml \
+	  --def $(CHECK_RESULTS)/3_place.def --scan-def $(CHECK_RESULTS)/3_1_place_scan.def \
+	  --routed-def $(ROUTED_DEF) > $(CHECKS_DIR)/route_wire.log 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/route_wire.log; exit $$status
 
 # ----------------------------------------------------------------------------
 # Idle against full-load power from the bench's runs on the netlist
