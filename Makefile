@@ -55,6 +55,11 @@ $(STAMPS)/synth.sha: FORCE
 $(NETLIST): $(STAMPS)/synth.sha
 	$(run_synthesis)
 
+# The layout names the netlist by its absolute path
+ifneq ($(abspath $(NETLIST)),$(NETLIST))
+$(abspath $(NETLIST)): $(NETLIST) ;
+endif
+
 .PHONY: FORCE
 FORCE:
 
@@ -133,20 +138,34 @@ eco-layout: final
 route-check: eco-layout
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only slack,routing -j 8 --out $(CI_OUT)/route
 
-ci: model-test function-check synth equivalence place place-check early-check route-check
+ci: model-test function-check synth equivalence place place-check early-check route-check route-wire-check
 
 # ----------------------------------------------------------------------------
-# Sign-off: every check of the command, then the project's own scripts
+# Sign-off: every check of the command, then the project's own checks
 # ----------------------------------------------------------------------------
 include scripts/checks.mk
 
 .PHONY: signoff route-check
 
-# The hand-off builds the views that sign-off compares with views/ and
-# runs the link skew and power checks. The other project checks follow.
-signoff: handoff
-	-$(SIGNOFF) run $(SIGNOFF_CFG) -j 12 --out $(BUILD)/signoff/icic
-	$(MAKE) -k check-clocks reset-check scan-shift
+# Every check runs, whatever an earlier one gave. The target fails unless
+# the command ends SIGNOFF PASS and each project check passes. SIGNOFF_ONLY
+# names groups or checks for a partial run, which can't pass.
+SIGNOFF_OUT  := $(BUILD)/signoff/icic
+SIGNOFF_ONLY ?=
+
+signoff: handoff-build
+	@mkdir -p $(SIGNOFF_OUT).log.d; status=0; \
+	{ $(SIGNOFF) run $(SIGNOFF_CFG) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) -j 12 --out $(SIGNOFF_OUT); \
+	  echo $$? > $(SIGNOFF_OUT).log.d/status; } 2>&1 | tee $(SIGNOFF_OUT).log.d/signoff.log; \
+	verdict=$$(tail -n 1 $(SIGNOFF_OUT).log.d/signoff.log); \
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	python3 scripts/check_verdicts.py $(HANDOFF_DIR)/link_skew.rst slow fast || { status=1; echo "link skew: FAIL"; }; \
+	grep -h '^Verdict' $(HANDOFF_DIR)/idle_power.rst; \
+	grep -q '^Verdict: PASS' $(HANDOFF_DIR)/idle_power.rst || { status=1; echo "idle power: FAIL"; }; \
+	$(MAKE) --no-print-directory -k check-clocks reset-check scan-shift route-wire-check handoff-sdc-check || status=1; \
+	echo "sign-off command: $$verdict"; \
+	if [ $$status -eq 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL"; fi; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -172,34 +191,47 @@ define handoff_parasitics
 
 endef
 
-define handoff_liberty
-	HANDOFF_STEP=liberty HANDOFF_DB=$(HANDOFF_LAYOUT).odb HANDOFF_DIR=$(HANDOFF_DIR) \
-	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(call handoff_spef,$(2)) HANDOFF_SDC=constraints/icic_$(1).sdc \
-	  $(CHECK_PNR) flow/handoff.tcl > $(HANDOFF_DIR)/log/liberty_$(1)_$(2).log 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/log/liberty_$(1)_$(2).log; exit 1; }
+# One session of flow/handoff.tcl: $(1) step (liberty or sdc), $(2) mode, $(3) corner
+define handoff_session
+	HANDOFF_STEP=$(1) HANDOFF_DB=$(HANDOFF_LAYOUT).odb HANDOFF_DIR=$(HANDOFF_DIR) \
+	HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SPEF=$(call handoff_spef,$(3)) HANDOFF_SDC=constraints/icic_$(2).sdc \
+	  $(CHECK_PNR) flow/handoff.tcl > $(HANDOFF_DIR)/log/$(1)_$(2)_$(3).log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/log/$(1)_$(2)_$(3).log; exit 1; }
 
 endef
 
-.PHONY: handoff
+# The hand-off SDC of a mode, written from the constraints that each
+# corner's session resolved
+define handoff_sdc
+	python3 scripts/handoff_sdc.py --mode $(1) --work $(HANDOFF_DIR)/work --out $(HANDOFF_DIR)/icic_$(1).sdc
+
+endef
+
+.PHONY: handoff handoff-build
 
 # The default layout is built first; one named on the command line is taken
-# as it stands.
-handoff: $(if $(filter command line,$(origin HANDOFF_LAYOUT)),,eco-layout)
+# as it stands. handoff-build leaves the verdicts of the link skew and
+# power reports to its caller.
+handoff: handoff-build
+	grep -h '^Verdict' $(HANDOFF_DIR)/link_skew.rst $(HANDOFF_DIR)/idle_power.rst
+	python3 scripts/check_verdicts.py $(HANDOFF_DIR)/link_skew.rst slow fast
+	grep -q '^Verdict: PASS' $(HANDOFF_DIR)/idle_power.rst
+
+handoff-build: $(if $(filter command line,$(origin HANDOFF_LAYOUT)),,eco-layout)
 	@test -f $(HANDOFF_LAYOUT).odb -a -f $(HANDOFF_LAYOUT).gds \
 	  || { echo "handoff: no routed layout $(HANDOFF_LAYOUT).odb and .gds"; exit 1; }
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/log
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_parasitics,$(corner)))
 	cp $(HANDOFF_LAYOUT).gds $(HANDOFF_DIR)/icic.gds
-	cp constraints/icic_func.sdc constraints/icic_shift.sdc $(HANDOFF_DIR)/
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,sdc,$(mode),$(corner))))
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(mode)))
 	HANDOFF_STEP=abstract HANDOFF_DB=$(HANDOFF_LAYOUT).odb HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $(CHECK_PNR) flow/handoff.tcl > $(HANDOFF_DIR)/log/abstract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/log/abstract.log; exit 1; }
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_liberty,$(mode),$(corner))))
-	$(call run_link_skew,$(HANDOFF_LAYOUT).odb,$(call handoff_spef,slow),$(call handoff_spef,fast),$(HANDOFF_DIR)/link_skew.rst,keep)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,liberty,$(mode),$(corner))))
+	-$(call run_link_skew,$(HANDOFF_LAYOUT).odb,$(call handoff_spef,slow),$(call handoff_spef,fast),$(HANDOFF_DIR)/link_skew.rst,keep)
 	-$(call run_idle_power,$(HANDOFF_LAYOUT).odb,$(call handoff_spef,typ),$(HANDOFF_DIR)/power,$(HANDOFF_DIR)/idle_power.rst)
-	grep -h '^Verdict' $(HANDOFF_DIR)/link_skew.rst $(HANDOFF_DIR)/idle_power.rst
-	! grep -q 'FAIL' $(HANDOFF_DIR)/link_skew.*.log $(HANDOFF_DIR)/idle_power.rst
 
 # The text views for commit and the list of every view's size and checksum.
 # Sign-off compares views/ with a later hand-off, so only this target
@@ -210,3 +242,39 @@ views: handoff
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TEXT)) views/
 	python3 scripts/manifest.py --built $(HANDOFF_DIR) --views views --out views/MANIFEST.rst \
 	  $(HANDOFF_BUILT) $(HANDOFF_TEXT)
+
+# Generated tables of doc/integration.rst from the views and run records
+.PHONY: integration-tables
+integration-tables:
+	python3 scripts/integration_tables.py --out doc/integration_tables.rst
+
+# ----------------------------------------------------------------------------
+# Hand-off SDC at the block's top and under a hierarchy
+# ----------------------------------------------------------------------------
+# Each view is timed on the hand-off netlist and parasitics, at its top and
+# as u_core/u_blk of tests/handoff/chip.v, against the project's own
+# constraints at the top. SDC_CHECK_VIEWS names the folder of the views.
+SDC_CHECK_VIEWS   ?= $(HANDOFF_DIR)
+SDC_CHECK_DIR     := $(BUILD)/checks/handoff_sdc
+SDC_CHECK_CORNERS := slow fast
+
+sdc_check_session = SDC_CHECK_KIND=$(1) SDC_CHECK_CORNER=$(3) SDC_CHECK_SDC=$(4) SDC_CHECK_NETLIST=$(HANDOFF_DIR)/icic.v \
+	SDC_CHECK_DRIVERS=$(if $(filter bare hier chip,$(5)),0,1) \
+	SDC_CHECK_SPEF=$(call handoff_spef,$(3)) SDC_CHECK_WRAPPER=tests/handoff/chip.v \
+	SDC_CHECK_REPORT=$(SDC_CHECK_DIR)/$(5)_$(2)_$(3).txt \
+	$(CHECK_PNR) scripts/handoff_sdc_check.tcl > $(SDC_CHECK_DIR)/$(5)_$(2)_$(3).log 2>&1 \
+	|| { tail -5 $(SDC_CHECK_DIR)/$(5)_$(2)_$(3).log; status=1; };
+
+.PHONY: handoff-sdc-check
+
+handoff-sdc-check:
+	@rm -rf $(SDC_CHECK_DIR); mkdir -p $(SDC_CHECK_DIR); status=0; \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(SDC_CHECK_CORNERS),\
+	  $(call sdc_check_session,top,$(mode),$(corner),constraints/icic_$(mode).sdc,project) \
+	  $(call sdc_check_session,top,$(mode),$(corner),$(SDC_CHECK_VIEWS)/icic_$(mode).sdc,top) \
+	  $(call sdc_check_session,top,$(mode),$(corner),$(SDC_CHECK_VIEWS)/icic_$(mode).sdc,bare) \
+	  $(call sdc_check_session,hier,$(mode),$(corner),$(SDC_CHECK_VIEWS)/icic_$(mode).sdc,hier) \
+	  $(call sdc_check_session,chip,$(mode),$(corner),$(SDC_CHECK_VIEWS)/icic_$(mode).sdc,chip) \
+	  python3 scripts/handoff_sdc_check.py --label $(mode)_$(corner) --corner $(corner) \
+	    --view $(SDC_CHECK_VIEWS)/icic_$(mode).sdc --reports $(SDC_CHECK_DIR) --mode $(mode) || status=1;)) \
+	exit $$status

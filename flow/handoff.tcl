@@ -3,9 +3,11 @@
 # Hand-off views of the routed block, one session a view
 # ============================================================================
 # HANDOFF_DB is the routed database and HANDOFF_DIR the output folder.
-# HANDOFF_STEP is "abstract" for the LEF and the netlists, or "liberty" for
+# HANDOFF_STEP is "abstract" for the LEF and the netlists, "liberty" for
 # the timing view of HANDOFF_MODE (func or shift) at HANDOFF_CORNER (slow,
-# typ or fast), read with that corner's HANDOFF_SPEF and HANDOFF_SDC.
+# typ or fast), read with that corner's HANDOFF_SPEF and HANDOFF_SDC, or
+# "sdc" for the constraints of that mode and corner as the timer resolves
+# them, with the clock arrival at each reference pin that they name.
 
 proc fail { message } {
   puts "handoff: FAIL: $message"
@@ -49,12 +51,12 @@ if { $step eq "abstract" } {
   write_verilog -include_pwr_gnd $out/icic_pg.v
   exit 0
 }
-if { $step ne "liberty" } {
-  fail "step '$step' is neither abstract nor liberty"
+if { $step ni {liberty sdc} } {
+  fail "step '$step' is none of abstract, liberty and sdc"
 }
 
 # ----------------------------------------------------------------------------
-# Liberty of one mode and corner
+# One mode and corner
 # ----------------------------------------------------------------------------
 foreach name {HANDOFF_MODE HANDOFF_CORNER HANDOFF_SPEF HANDOFF_SDC} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
@@ -85,6 +87,40 @@ if { ![sta::parasitics_annotated [sta::get_port_pin [get_ports clk_core]] [sta::
   fail "[file tail $::env(HANDOFF_SPEF)] does not belong to [file tail $db]"
 }
 
+# ----------------------------------------------------------------------------
+# Resolved constraints and reference latencies
+# ----------------------------------------------------------------------------
+# The written constraints name the register that each port budget counts
+# from. Its clock arrival, early and late, goes beside them.
+if { $step eq "sdc" } {
+  set ::clock_tree_built 1
+  read_sdc $::env(HANDOFF_SDC)
+  file mkdir $out/work
+  set resolved $out/work/resolved_${mode}_$corner.sdc
+  write_sdc -digits 6 $resolved
+
+  set handle [open $resolved r]
+  set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} [read $handle]]]
+  close $handle
+  set latency $out/work/latency_${mode}_$corner.txt
+  set handle [open $latency w]
+  foreach reference $references {
+    regexp {\{([^\}]+)\}} $reference -> name
+    with_output_to_variable text [list report_arrival -digits 6 [get_pins $name]]
+    set arrivals [regexp -all -inline {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text]
+    if { [llength $arrivals] != 4 } {
+      fail "no single rising clock arrival at $name: $text"
+    }
+    lassign $arrivals -> clock early late
+    puts $handle "$name $clock $early $late"
+  }
+  close $handle
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Liberty
+# ----------------------------------------------------------------------------
 # The view is written from the constraints without the input driver lines,
 # which would count the driving cell into every arc.
 set handle [open $::env(HANDOFF_SDC) r]
