@@ -23,37 +23,19 @@ block delivers to it.
 1.1 Outline
 -----------
 
-The outline figures below come from the run records named in the last
-column, on the delivered layout of release 1.0.
+The table below gives the outline of the delivered layout of release 1.0,
+generated from its abstract and from the run records named in the last
+column (section 9.3).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 40 30
+.. include:: integration_tables.rst
+   :start-after: .. begin table outline
+   :end-before: .. end table outline
 
-   * - Item
-     - Value
-     - Source
-   * - Die
-     - 3,224 x 2,015 um (6.496 mm2, aspect 1.60)
-     - signoff_full_3, release_1
-   * - Core
-     - 3,204 x 1,995 um, 10 um inside the die
-     - floorplan
-   * - Outline goal
-     - die at most 6.5 mm2, aspect 1.59 to 1.61
-     - sign-off limits (met, release_1)
-   * - Synthesized cells
-     - 113,514
-     - signoff_full_3
-   * - Standard-cell area
-     - 2.10 mm2
-     - signoff_full_3
-   * - Utilization before the clock tree
-     - 62.4%
-     - floorplan check
-   * - Layers
-     - signals on Metal1 to Metal5, supply up to TopMetal2
-     - floorplan
+The core is set 10 um inside each die edge, and its rows fill the core
+area of the table. The outline goal of the sign-off limits, a die of at
+most 6.5 mm2 with an aspect of 1.59 to 1.61, is met (release_1).
+Signals are routed on Metal2 to Metal5 and the supply grid reaches
+TopMetal2.
 
 2 Pins
 ======
@@ -184,112 +166,49 @@ flop of each chain, but both are timed as above. A receive window of 3.0
 to 15.5185 ns leaves the lanes stable from 3.0 ns before to 3.0 ns after
 each edge of lnk_rx_clk.
 
+The mean register arrival of clk_core, which the carrier and scan budgets
+start from, is stated per corner in the SDC views as the reference
+latency ``icic_core_latency(corner,early)`` and
+``icic_core_latency(corner,late)``. The table below gives it for both
+modes, generated from ``views/icic_func.sdc`` and ``views/icic_shift.sdc``.
+Against the clk_core edge at the pin, every carrier and scan budget
+starts this latency later.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin table latency
+   :end-before: .. end table latency
+
 2.2 Pin positions
 -----------------
 
-The positions below are taken from the routed layout that run
-signoff_full_2 judged (commit db7f97e). Each group lies within the span
-given along its edge, and the LEF holds every pin exactly. A signal pin
-is 0.2 x 0.72 um, reaching 0.72 um in from the die edge.
+The positions below are generated from the abstract of the delivered
+layout (``views/icic.lef``), which gives every pin exactly. A row gives
+the centres of its pins along their edge, from the die origin at the
+south-west corner. The supply pins are the ends of the TopMetal2 straps
+of section 6.1.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 44 10 30 16
-
-   * - Group
-     - Edge
-     - Span along the edge (um)
-     - Source
-   * - scan_in[5:0], scan_out[5:0]
-     - north
-     - x 797.28 to 831.84
-     - signoff_full_2
-   * - clk_core
-     - north
-     - x 1,621.92
-     - signoff_full_2
-   * - rst_n, lnk_rx_rst_n, test_mode, scan_en, scan_in[10:6], scan_out[10:6]
-     - north
-     - x 1,622.88 to 1,657.44
-     - signoff_full_2
-   * - scan_in[15:11], scan_out[15:11]
-     - north
-     - x 2,446.56 to 2,482.08
-     - signoff_full_2
-   * - car_in_data, car_in_valid, car_in_ready
-     - west
-     - y 952.98 to 980.70
-     - signoff_full_2
-   * - car_out_data, car_out_rel, car_out_hdr, car_out_valid, car_out_ready
-     - east
-     - y 952.98 to 988.26
-     - signoff_full_2
-   * - lnk_rx_clk, lnk_rx_d, lnk_rx_frame
-     - south
-     - x 1,567.20 to 1,575.84
-     - signoff_full_2
-   * - lnk_tx_clk, lnk_tx_d, lnk_tx_frame
-     - south
-     - x 1,653.60 to 1,712.16
-     - signoff_full_2
-   * - VDD, 40 TopMetal2 strap ends at each edge, 10 x 10 um
-     - west, east
-     - y centres 48.84 to 1,998.84, every 50
-     - signoff_full_2
-   * - VSS, 41 TopMetal2 strap ends at each edge, 10 x 10 um
-     - west, east
-     - y centres 23.84 to 2,023.84, every 50
-     - signoff_full_2
+.. include:: integration_tables.rst
+   :start-after: .. begin table pins
+   :end-before: .. end table pins
 
 3 Clocks
 ========
 
 The block has two clock inputs and derives the transmit clocks from
-clk_core. The insertion delays below are from the pin to the registers
-(run checks_1).
+clk_core. The table below gives the periods of the functional SDC view
+and the insertion delays from the pins to the registers that the clock
+check measured on the delivered layout.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 24 14 14 18 14
+.. include:: integration_tables.rst
+   :start-after: .. begin table clocks
+   :end-before: .. end table clocks
 
-   * - Clock
-     - Source
-     - Period
-     - Edges used
-     - Relation
-     - Insertion, slow / fast
-   * - clk_core
-     - port clk_core
-     - 9.259 ns (108 MHz)
-     - rising
-     - reference
-     - 2.449 / 1.083 ns
-   * - lnk_rx_clk
-     - port lnk_rx_clk, forwarded by the partner
-     - 37.037 ns (27 MHz)
-     - both
-     - asynchronous to clk_core
-     - 0.984 / 0.421 ns
-   * - lnk_tx_clk_lane
-     - divider and test clock mux in u_lnk_tx
-     - 18.518 ns
-     - both
-     - clk_core / 2
-     - not reported
-   * - lnk_tx_clk
-     - port lnk_tx_clk, from a register on the lane clock
-     - 37.037 ns
-     - both, at the partner
-     - clk_core / 4
-     - not reported
-
-The clk_core tree is rooted at its pin on the north edge, and its
-register skew is 0.150 ns at the slow corner and 0.103 ns at the fast
-corner (checks_2). A chip tree that balances clk_core against the
-neighbours of the block must count this insertion, because the carrier
-and scan budgets of section 2.1 start at the mean register arrival. Every
-clock is timed with 0.28 ns of setup and 0.05 ns of hold uncertainty, and
-the jitter of the chip clocks at the pins must stay within it.
+The clk_core tree is rooted at its pin on the north edge. A chip tree that
+balances clk_core against the neighbours of the block must count its
+insertion, because the carrier and scan budgets of section 2.1 start at
+the mean register arrival. Every clock is timed with 0.28 ns of setup and
+0.05 ns of hold uncertainty, and the jitter of the chip clocks at the pins
+must stay within it.
 
 clk_core and lnk_rx_clk are asynchronous to each other, and the two dies
 need not share a clock reference. Every path between the two domains ends
@@ -332,10 +251,10 @@ The clock divider and the forwarded-clock register of the transmitter
 take no asynchronous reset. During rst_n a six-cycle synchronous sequence
 lets a high phase of lnk_tx_clk finish and stops it low, so clk_core must
 run while rst_n is low. The four-state reset check holds rst_n low for 16
-cycles and finds every control output known from the eighth clk_core edge
-of reset (checks_2). car_in_ready stays low during rst_n and for two
-cycles after its release. Words received during lnk_rx_rst_n are dropped,
-and the local branch goes on.
+cycles, judges the control outputs from the eighth clk_core edge of reset
+on and finds all six known (checks_2). car_in_ready stays low during
+rst_n and for two cycles after its release. Words received during
+lnk_rx_rst_n are dropped, and the local branch goes on.
 
 4.1 Start-up
 ------------
@@ -458,8 +377,9 @@ board) may therefore skew a lane against its clock by up to 5.259 ns
 either way. Inside the block the receive lanes reach their capture flops
 within 1.2 ns of the clock insertion (worst lane lnk_rx_d[4], 0.434 ns
 inside the limit at the slow corner and 0.892 ns at the fast corner), and
-the transmit lanes change within their window at both corners
-(checks_2, views/link_skew.rst). The link skew report of the hand-off lists every lane.
+the transmit lanes change within their window at both corners (checks_2,
+views/link_skew.rst). The link skew report of the hand-off lists every
+lane.
 
 6 Supply
 ========
@@ -518,33 +438,19 @@ the IR figure below was taken with that feed. No chip wiring may cross
 the block. Its grid takes TopMetal1 and TopMetal2 over the whole core,
 and the LEF obstructs the whole block on every layer that it uses.
 
-6.3 Static IR drop
-------------------
+6.3 Static IR drop and power
+----------------------------
 
-The sign-off command gave the static drop below, with the grid fed at the
-supply pins of section 2.2.
+The sign-off command gave the static drop and the power below, with the
+grid fed at the supply pins of section 2.2.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 25 25 30
+.. include:: integration_tables.rst
+   :start-after: .. begin table supply
+   :end-before: .. end table supply
 
-   * - Rail
-     - Static drop
-     - Limit
-     - Run
-   * - VDD
-     - 0.155%
-     - 2.5%
-     - signoff_full_2
-   * - VSS
-     - 0.163%
-     - 2.5%
-     - signoff_full_2
-
-The power on the sustained workload is 115.3 mW at the typical corner
-(signoff_full_3). Idle standard-cell power is 9.6% of the full-load
-standard-cell power, against a limit of 15% (checks_2,
-views/idle_power.rst).
+Idle standard-cell power is 9.6% of the full-load standard-cell power,
+against a limit of 15% (checks_2, views/idle_power.rst). The macro power
+of that report is discussed in section 7.1.
 
 7 Memories
 ==========
@@ -582,6 +488,60 @@ the table gives the ties. The two-port macros serve the RX and TX FIFOs.
 
 The macros are on no scan chain and cannot be reached through their BIST
 ports, so the memories are tested through the function only.
+
+7.1 Macro power
+---------------
+
+The SRAM macros row of the idle power report (views/idle_power.rst,
+0.008 mW idle and 0.435 mW at full load) covers all twelve macros, not
+only the ten 1024x64 ones. ``scripts/idle_power.py`` takes it from the
+power command of the layout tool at the typical corner, which reads the
+kit's views ``RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib`` and
+``RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib`` with the activity
+of the testbench's workload run on the layout's netlist, 5,000 cycles
+from 1 ms on. In those views the energy of an access lies in the
+internal power of the clock pin, chosen by the state of MEN, WEN and REN
+at its rising edge. The data, address and enable pins carry scalar
+tables of at most 0.23 pJ a transition, the outputs none, and the
+leakage is one figure per macro. The table gives the main figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 18 16
+
+   * - Macro, typical corner
+     - Write
+     - Read
+     - Edge without access
+     - Leakage
+   * - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 110.9 pJ
+     - 91.8 pJ
+     - 0
+     - 792 nW
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist, each port
+     - 33.4 pJ
+     - 26.0 pJ
+     - 0
+     - 159 nW
+
+The idle figure is the leakage of the twelve macros (8.2 uW), so it is
+plausible. The full-load figure is not. The macro clock pins take the
+activity of their clock in the constraints, and in the window the gated
+macro clocks did run at every edge. MEN is high at 1.4% to 5.0% of the
+edges of a 1024x64 macro, exactly when WEN or REN is, and the window holds
+749 writes and 905 reads in the ten 1024x64 macros and 502 writes and 502
+reads in the two FIFO macros (integration_tables_1, counted on the RTL
+run of the same window). Priced per access, these draw 4.48 mW. The power
+command instead weights each state of the clock table by the product of
+the MEN, WEN and REN duties, as though the three pins were independent,
+so an access counts with the product of two duties of a few percent
+rather than with one. Recomputed in that way the same activity gives
+0.431 mW, which matches the report. The
+macros therefore draw about 4.5 mW at full load at the typical corner,
+about ten times the report's figure. The idle share of section 6.3 counts
+the standard cells only and does not change. The sign-off power of
+section 6.3 was not examined for the same effect.
 
 8 Test mode and scan
 ====================
@@ -625,11 +585,13 @@ clock of the mode. The pins below must be held while the chains shift.
 Chain i runs from scan_in[i] to scan_out[i], and every port is budgeted
 0 to 10.0 ns in this mode against the mean register arrival. The 16
 chains hold 16,726 flops (checks_2), and all 16 shift in the simulation
-of the routed netlist. In the delivered layout a chain holds 1,044 to
-1,055 elements, lockup latches included. Chain 7 is the
-longest and begins with the ten falling-edge flops (the falling-edge
-capture of the receiver and the forwarded-clock register) and a lockup
-latch. No chain ends on the first stage of a synchronizer.
+of the routed netlist. The falling-edge flops (the falling-edge capture
+of the receiver and the forwarded-clock register) head a chain ahead of a
+lockup latch, and in the delivered layout ``u_lnk_rx.fall_frame_q``
+comes just before the lockup latch ``scan_lockup_8`` (signoff_full_3). No
+chain ends on the first stage of a synchronizer. The length of each chain
+is printed by the scan shift check but is not in a run record, so a test
+program must take it from the netlist.
 
 The transmit lanes and lnk_tx_clk toggle with the shifted data, so the
 partner's receiver must be held in reset while this die is in test mode.
@@ -660,8 +622,8 @@ so that a rebuilt view can be checked against the committed record.
    * - LEF
      - abstract with signal and supply pins and the obstructions
      - ``views/``
-   * - Liberty, one per corner
-     - timing model of the functional mode at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAM views at -55 C)
+   * - Liberty, one per mode and corner
+     - timing model of the functional and of the shift mode at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAM views at -55 C)
      - ``views/``
    * - Netlist
      - gate-level Verilog without supply pins, for timing and simulation
@@ -679,16 +641,15 @@ so that a rebuilt view can be checked against the committed record.
      - every lane of both directions at the slow and fast corners against the windows of section 2.1
      - ``views/``
    * - Idle power report
-     - standard-cell power of idle and of the workload by group, and their ratio against 15%
+     - standard-cell power of idle and of the workload by group and their ratio against 15%, with the macros apart (section 7.1)
      - ``views/``
    * - Manifest
      - each built view with its size and SHA-256 sum
      - ``views/``
 
-The Liberty views are written from the functional constraints without
-their input driver lines, with propagated clocks, each in a session that
-loads only its own corner. The shift mode has no Liberty view and is
-timed at the chip level from the netlist, the SPEF and its SDC.
+Each Liberty view is written from the constraints of its mode without
+their input driver lines, with propagated clocks, in a session that loads
+only its own corner.
 
 9.2 Build
 ---------
@@ -698,6 +659,21 @@ where its inputs have changed, extracts each corner and writes every view
 into ``build/handoff/``. It needs the IHP SG13G2 kit under PDK_ROOT, the
 layout flow and the sign-off command, as the README lists. The tools
 of each step are given in ``tools/README.rst``.
+
+9.3 Generated tables
+--------------------
+
+The tables of sections 1.1, 2.1 (reference latency), 2.2, 3 and 6.3 are
+generated by ``scripts/integration_tables.py``, which ``make
+integration-tables`` runs, into ``doc/integration_tables.rst``, and this
+document includes each of them from there. The script reads the delivered
+abstract ``views/icic.lef``, the SDC views ``views/icic_func.sdc`` and
+``views/icic_shift.sdc``, the record of run checks_2 and the sign-off
+figures of run signoff_full_3 (its record and ``runs/signoff.csv``). It
+stops with an error, and writes nothing, when a file, a pin, a table row
+or a value is missing or cannot be read, or when the die or the power
+differ between the abstract and the two sign-off records. Its first runs
+are recorded in run integration_tables_1.
 
 10 Known limits and open items
 ==============================
@@ -718,134 +694,26 @@ running, the last high phase of lnk_tx_clk lasts three clk_core periods
 R28). The phase is never shorter and the lanes are idle then, so a partner
 takes no false word, but its receiver must accept a high phase of up to
 27.8 ns at a stop. The RTL has no fix yet and no run covers the case.
-
-Some tables of this guide (pin positions, clock insertion per corner and
-the chain that begins with the falling-edge flops) were written on the
-first floorplan and have not been taken again on the delivered layout.
-The views in ``views/`` and the records of runs checks_2 and
-signoff_full_3 give the delivered layout's figures, and hold where this
-guide differs.
-
-The functional setup margin at the slow corner is +0.564 ns
-(signoff_full_3). In the shift mode the setup margin at the lockup latch
-reads 0 ns, because the latch borrows time.
-
-A capture with test_mode = 1 and
-scan_en = 0 is untimed (section 10.2).
-
-9 Hand-off views
-================
-
-9.1 Views
----------
-
-The views below make up the hand-off. The text views that a chip flow
-reads are committed in ``views/``, and the large views are built. The
-manifest in ``views/`` gives the size and SHA-256 sum of every built view,
-so that a rebuilt view can be checked against the committed record.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 56 22
-
-   * - View
-     - Contents
-     - Where
-   * - GDS
-     - merged layout with the macros and fill
-     - built, in the manifest
-   * - LEF
-     - abstract with signal and supply pins and the obstructions
-     - ``views/``
-   * - Liberty, one per corner
-     - timing model of the functional mode at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAM views at -55 C)
-     - ``views/``
-   * - Netlist
-     - gate-level Verilog without supply pins, for timing and simulation
-     - built, in the manifest
-   * - Netlist with supply pins
-     - gate-level Verilog with VDD and VSS, for chip LVS
-     - built, in the manifest
-   * - SPEF, one per corner
-     - routed parasitics at slow (maximum RC), typical and fast (minimum RC)
-     - built, in the manifest
-   * - SDC
-     - constraints of the functional mode and of the shift mode
-     - ``views/``
-   * - Link skew report
-     - every lane of both directions at the slow and fast corners against the windows of section 2.1
-     - ``views/``
-   * - Idle power report
-     - standard-cell power of idle and of the workload by group, and their ratio against 15%
-     - ``views/``
-   * - Manifest
-     - each built view with its size and SHA-256 sum
-     - ``views/``
-
-The Liberty views are written from the functional constraints without
-their input driver lines, with propagated clocks, each in a session that
-loads only its own corner. The shift mode has no Liberty view and is
-timed at the chip level from the netlist, the SPEF and its SDC.
-
-9.2 Build
----------
-
-``make handoff``, run from the repository root, builds the routed layout
-where its inputs have changed, extracts each corner and writes every view
-into ``build/handoff/``. It needs the IHP SG13G2 kit under PDK_ROOT, the
-layout flow and the sign-off command, as the README lists. The tools
-of each step are given in ``tools/README.rst``.
-
-10 Known limits and open items
-==============================
-
-10.1 Open items
----------------
-
-No item stands open on the pending list of the sign-off command, whose
-release run ends SIGNOFF PASS (release_1). Three of 30 mutants survive
-against a target of 26 caught (block specification, section 11).
-
-10.2 Other limits
------------------
-
-When MODE bit 1 is cleared while the transmitter idles with its clock
-running, the last high phase of lnk_tx_clk lasts three clk_core periods
-(27.8 ns) instead of two in one of four phases (Design review findings,
-R28). The phase is never shorter and the lanes are idle then, so a partner
-takes no false word, but its receiver must accept a high phase of up to
-27.8 ns at a stop. The RTL has no fix yet and no run covers the case.
-
-The macro arrangement is being redesigned for the outline goal, with the
-macros in a column on each side (branch A west, branch B east) and the
-FIFOs on the south edge beside the link gap. The pin sides of section 2.1
-stay, but the tables of sections 1.1, 2.2 and 6.3, the chain lengths of
-section 8.2 and every view will change with the new layout.
-
-The layout figures of run checks_1 (clock insertion and skew, link skew,
-idle power and scan shift) were taken on the layout before the ECO
-round of run eco_1, which resized 115 cells and rerouted 259 nets, and
-have not been taken again on the layout of signoff_full_2. The link skew
-and idle power reports in ``views/`` are written from the delivered
-layout.
-
-The functional setup margin at the slow corner is +0.0017 ns
-(signoff_full_2), on the write path of tracker A into a coefficient
-store. In the shift mode the setup margin at the lockup latch reads 0 ns
-(eco_1).
-
-A capture with test_mode = 1 and scan_en = 0 has no constraints, and no
-test patterns or fault coverage come with the block. No memory test is
-built in (section 7).
-
-Both SDC files source the SDC procedures of the sign-off command
-(``/opt/signoff/sdc.tcl``), whose ``at_mean_arrival`` refers the carrier
-and scan budgets to the mean register arrival. A chip timer without those
-procedures must give the same delays against clk_core with the mean
-register arrival added. The Liberty views need none of them.
 
 The reset procedure of section 4.2 follows from the stop sequence of the
 transmitter. An rst_n assertion can cut a transmitted word after two or
 three beats, so the partner receives a half word completed with idle
 beats (Design review findings, R29). No bench run cuts a word with rst_n
 while a receiver goes on listening.
+
+The functional setup margin at the slow corner is +0.564 ns
+(signoff_full_3). In the shift mode the setup margin at the lockup latch
+reads 0 ns, because the latch borrows time (signoff_full_3).
+
+A capture with test_mode = 1 and scan_en = 0 has no constraints, and no
+test patterns or fault coverage come with the block. No memory test is
+built in (section 7).
+
+The SDC views refer the carrier and scan budgets to the mean register
+arrival of clk_core. A chip timer that does not apply that reference must
+time these ports against the clk_core edge at the pin moved later by the
+reference latency of section 2.1. The Liberty views need no such
+reference.
+
+The macro power of the idle power report is about ten times too low at
+full load, as section 7.1 shows.
