@@ -145,6 +145,9 @@ ci: model-test function-check synth equivalence place place-check early-check ro
 # ----------------------------------------------------------------------------
 include scripts/checks.mk
 
+# Proofs that two surviving mutants change no output
+include formal/formal.mk
+
 .PHONY: signoff route-check
 
 # Every check runs, whatever an earlier one gave. The target fails unless

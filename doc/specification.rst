@@ -780,8 +780,9 @@ pick beyond entry 0, which cannot be reached, because replies leave in the
 order of their reads and the oldest entry is therefore eligible whenever
 any entry is. The second removes the reset of the context slots, which are
 always written before they are read. The third alters the window's output
-clamp, which no 14-bit input reaches. The last two are unobservable at the
-ports by reasoning about the RTL, and no proof of them is recorded. Of the
+clamp, which no 14-bit input reaches. The last two are proved unobservable
+at the ports on their units (run mutant_proofs_1). The first rests on the
+argument above, and no proof of it was run. Of the
 20 control mutants 19 are caught. The survivor, control mutant 97, holds
 the tap write-back buffer select of u_cmac[0] at 0. With the pass maximum
 of 1 the only pass always writes buffer 0, so this mutant changes nothing

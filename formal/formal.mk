@@ -1,0 +1,80 @@
+# ============================================================================
+# formal.mk
+# Proofs of the surviving mutants
+# ============================================================================
+
+BUILD         ?= build
+SBY           ?= sby
+YOSYS         ?= yosys
+FORMAL_DIR    := $(BUILD)/formal
+MUTANT_SRC    := $(FORMAL_DIR)/mutants
+CLAMP_SITE    := if (rounded > 17'sd32767)
+
+.PHONY: mutant-proofs clamp-proofs slot-reset-proofs slot-order-proofs slot-readers
+
+mutant-proofs: clamp-proofs slot-reset-proofs slot-order-proofs slot-readers
+	@echo "mutant proofs: all tasks gave their expected verdict"
+
+# ----------------------------------------------------------------------------
+# Window clamp
+# ----------------------------------------------------------------------------
+# The survivor holds the upper clamp's condition at 0. Limits 32766 and
+# 32765 bracket the largest output that 14-bit carriers reach (32766), so
+# the first must prove and the second must fail.
+$(MUTANT_SRC)/window_filter_%.sv: rtl/window_filter.sv formal/make_mutant.py
+	mkdir -p $(MUTANT_SRC)
+	python3 formal/make_mutant.py $< $@ --module window_filter --rename window_filter_mutant \
+	    --old "$(CLAMP_SITE)" \
+	    --new "$(if $(filter stuck,$*),if (1'b0),if (rounded > 17'sd$*))"
+
+clamp-proofs: $(foreach variant,stuck 32766 32765,$(MUTANT_SRC)/window_filter_$(variant).sv)
+	$(foreach task,survivor limit_32766 limit_32765,\
+	    $(SBY) -f -d $(FORMAL_DIR)/window_clamp_$(task) formal/window_clamp.sby $(task) \
+	        > $(FORMAL_DIR)/window_clamp_$(task).log 2>&1 \
+	        || { tail -5 $(FORMAL_DIR)/window_clamp_$(task).log; exit 1; };)
+	grep -h "DONE" $(FORMAL_DIR)/window_clamp_*.log
+
+# ----------------------------------------------------------------------------
+# Slot reset: register map, trackers, carrier order
+# ----------------------------------------------------------------------------
+SLOT_RESET_TASKS := cfg_proof cfg_unmasked tracker_a tracker_b tracker_a_unordered
+SLOT_ORDER_TASKS := ingest_proof ingest_next_slot lnk_rx_proof lnk_rx_unordered
+
+slot-reset-proofs:
+	mkdir -p $(FORMAL_DIR)
+	$(foreach task,$(SLOT_RESET_TASKS),\
+	    $(SBY) -f -d $(FORMAL_DIR)/slot_reset_$(task) formal/slot_reset.sby $(task) \
+	        > $(FORMAL_DIR)/slot_reset_$(task).log 2>&1 \
+	        || { tail -5 $(FORMAL_DIR)/slot_reset_$(task).log; exit 1; };)
+	grep -h "DONE" $(FORMAL_DIR)/slot_reset_*.log
+
+slot-order-proofs:
+	mkdir -p $(FORMAL_DIR)
+	$(foreach task,$(SLOT_ORDER_TASKS),\
+	    $(SBY) -f -d $(FORMAL_DIR)/slot_order_$(task) formal/slot_order.sby $(task) \
+	        > $(FORMAL_DIR)/slot_order_$(task).log 2>&1 \
+	        || { tail -5 $(FORMAL_DIR)/slot_order_$(task).log; exit 1; };)
+	grep -h "DONE" $(FORMAL_DIR)/slot_order_*.log
+
+# Readers of one context bit in the whole block. Bit 188 of u_cfg.ctx_q is
+# the override enable of slot 2 and must reach the trackers alone; bit 195,
+# the role of slot 2, must be found in other units.
+READER_RTL := rtl/icic_pkg.sv tb/kit_cells.sv formal/sram_boxes.sv \
+              $(filter-out rtl/icic_pkg.sv rtl/sram_%,$(sort $(wildcard rtl/*.sv)))
+
+slot-readers:
+	mkdir -p $(FORMAL_DIR)/readers
+	$(YOSYS) -q -l $(FORMAL_DIR)/readers/yosys.log -p "read_slang --top icic --ignore-assertions \
+	    --empty-blackboxes $(READER_RTL); proc; opt_clean; write_json $(FORMAL_DIR)/readers/icic.json"
+	python3 formal/ctx_readers.py $(FORMAL_DIR)/readers/icic.json --net u_cfg.ctx_q --bit 188 \
+	    --allow cfg_regs.sv tracker.sv | tee $(FORMAL_DIR)/readers/override_slot_2.txt
+	if python3 formal/ctx_readers.py $(FORMAL_DIR)/readers/icic.json --net u_cfg.ctx_q --bit 195 \
+	    --allow cfg_regs.sv tracker.sv > $(FORMAL_DIR)/readers/role_slot_2.txt; then \
+	    echo "role of slot 2 read by the trackers alone, so the reader search is broken"; exit 1; fi
+	tail -1 $(FORMAL_DIR)/readers/role_slot_2.txt
+	grep -q " [1-9][0-9]* outside" $(FORMAL_DIR)/readers/role_slot_2.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence trial, with the tools
+# ----------------------------------------------------------------------------
+include tools/formal.mk
