@@ -170,13 +170,13 @@ it. A cover marked "planned" has no run yet.
    * - R28
      - A probe of the bench cleared MODE bit 1 while the transmitter idled with its clock running; in one of four phases the last high phase of lnk_tx_clk lasted three clk_core periods (27.8 ns) instead of two
      - low
-     - No fix yet. The phase is longer, never shorter, and the lanes are idle then, so the partner takes no false word; the transmitter's stop sequence is to be aligned to a full period
-     - none committed (the probe stays out of the runs until fixed)
+     - The cause is a halt taken from MODE bit 1 itself while the lane side, on its older copy, starts one more idle pair. The divider stops with lnk_tx_clk high, and the transmitter's clock gate, which follows the halt, drops one edge. The divider now stops only after a park, a rising lane clock edge at which the lane side found nothing to send, and the clk_core side decides the stop from the lane side's own copies. Every high phase lasts two clk_core periods at either stop. The park also clears the count of idle pairs, which a stop by MODE bit 1 used to leave at two, so that the restart sends two idle pairs again (interface specification, section 5.1; block specification, section 7)
+     - model tests test_framing.py (MODE bit 1 cleared in each phase and pulsed, trailing periods, restarts); bench run tx_clk_stop, planned
    * - R29
      - An rst_n assertion can cut a TX word after two or three beats. The partner's receiver completes it with the idle beats that the transmitter sends when it starts again, and takes a word whose bits 15:0 or 7:0 are zero
      - medium
-     - No fix yet. A cut CRC word fails the partner's CRC check, unless the zeroed bits were zero already, and history B is cleared. A cut carrier word enters the partner's branch B unchecked, and the next symbol start ends that remote symbol without a CRC word, so it is completed with zero carriers and history B is cleared. A cut symbol start is paired, discarded or held by its changed index. One held as newer than the local symbols blocks the partner's RX FIFO until the local indices reach it (up to 32,767 symbols) or lnk_rx_rst_n flushes it, and the partner runs local-only meanwhile
-     - none committed
+     - The frame lane is high on beats 1, 2 and 4 of a word and low on beat 3 and on idle beats, and the receiver writes a word only with that pattern from a rising edge. A word cut by a stop misses the high fourth beat and is dropped and counted (interface specification, sections 5.1, 5.2 and 5.4). A remote symbol start more than one symbol ahead of the newest local index is discarded with its words, and one that arrives before any local symbol start after rst_n waits for the first, so the RX FIFO waits for one local symbol start at most (block specification, section 5.1). Neither die's reset needs lnk_rx_rst_n, and the master uses branch B again from the third symbol that both dies forward after the restart, the fourth at most (section 5.4)
+     - model tests test_framing.py (rst_n in every cycle of a stream, receiver release in every beat) and test_link.py (a cut in each beat of a symbol start, a carrier and a CRC word for a reset of either die, the lead bound); bench run link_reset (resets in every beat), planned
    * - F1
      - The north row of four coefficient macros (3,258 um) kept the core wider than the 62% outline allows and split each branch's coefficient stores. The worst setup paths ended at the A_DIN pins of u_gs_a1 and u_gs_a2
      - high

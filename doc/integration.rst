@@ -303,7 +303,8 @@ forwarded-clock register samples the lane phase on its falling edges
 after the same test clock mux. Each edge of lnk_tx_clk therefore lies in
 the middle of a beat, and the lanes change one clk_core period (9.259 ns)
 after it. The high and low phases of lnk_tx_clk last two clk_core periods
-each, except at the stop of section 10.2.
+each, and a stop ends with a whole high phase (interface specification,
+section 5.1).
 
 4 Resets
 ========
@@ -364,41 +365,33 @@ the block runs two periods.
 4.2 Reset of this die while the partner runs
 --------------------------------------------
 
-The partner's receiver must be held in reset while this die is reset.
+Either die may be reset at any moment, by the chip or by a watchdog or
+brown-out reset, without a warning to the other die.
 
-1. Assert lnk_rx_rst_n of the partner at least two of its clk_core
-   cycles before rst_n of this die falls.
-2. Hold rst_n of this die low for at least 16 cycles, release it and write
-   its registers again.
-3. Release lnk_rx_rst_n of the partner after rst_n of this die has risen
-   and before MODE bit 1 is set again on this die.
+1. Hold rst_n of this die low for at least 16 cycles with clk_core running.
+2. Release it and write the registers again. MODE bit 1 starts the link.
 
-rst_n stops the transmitter within eight clk_core cycles and cuts the
-word on the lanes at that moment. A word cut after its first two beats
-is completed with idle beats when lnk_tx_clk starts again, and a running
-receiver would write it into its FIFO. Held in reset, the partner's
-receiver drops the word, gives up the remote symbol in progress and clears
-the history of branch B, while its local branch goes on. This die needs no
-separate lnk_rx_rst_n, because rst_n also resets its receiver, and remote
-words that arrive after the release are dropped up to the next remote
-symbol start. Whichever die was reset, the master uses branch B again from
-the third paired symbol on, because the history count of branch B must
-first reach 2 through two remote symbols that arrive complete with a good
-CRC (block specification, section 5.3).
+rst_n stops the transmitter within four clk_core cycles at the end of a
+beat, and the partner's receiver drops the word cut short and counts it in
+LINK_DROPS (interface specification, section 5.4). rst_n also resets the
+receiver of this die, which drops the remote words up to the next remote
+symbol start after the release. A start that arrives before the first
+local symbol start waits for it. The master uses branch B again from the
+third symbol that both dies forward after the restart, or the fourth in
+the case that the block specification gives (section 5.4).
 
 4.3 Reset of the partner while this die runs
 --------------------------------------------
 
-The same rule holds the other way round. The chip asserts lnk_rx_rst_n
-of this die at least two clk_core cycles before rst_n of the partner
-falls, and releases it after rst_n of the partner has risen and before
-the partner sets MODE bit 1 again. Its local branch and car_out go on
-meanwhile. A master gives up branch B of the symbols in flight within
-the remote deadline of 2,500 cycles (block specification, section 5.2)
-and uses it again as in section 4.2. The transmitter of this die keeps
-running, and its words are lost in the partner's reset. A partner that
-stops its link by clearing MODE bit 1 finishes its words and its trailing
-periods first, and needs no receiver reset (bench run partner_stop).
+This die needs no action. Its local branch and car_out go on, and its
+receiver drops the word that the partner's reset cut short. A master gives
+up branch B of the symbols in flight within the remote deadline of 2,500
+cycles (block specification, section 5.2) and uses it again as in section
+4.2. The transmitter of this die keeps running, and its words are lost in
+the partner's reset. A partner that stops its link by clearing MODE bit 1
+finishes its words and its trailing periods first (bench run partner_stop).
+lnk_rx_rst_n stays available to clear the receiver at any time, with the
+rules of section 4.
 
 5 Link
 ======
@@ -437,11 +430,11 @@ specification, section 5.
    * - Transmit timing
      - The receiver of the partner must accept lanes that change within the transmit window of section 2.1, shifted by the skew of the path between the dies
    * - Beats and words
-     - A word is four beats with bits 31:24 first, its first beat on a rising edge, frame high on the first two beats and low on the last two. Idle beats come in pairs with frame low.
+     - A word is four beats with bits 31:24 first, its first beat on a rising edge, frame high on beats 1, 2 and 4 and low on beat 3. Idle beats come in pairs with frame low.
    * - Start
      - Two idle pairs after every start from a stopped clock, because the reset synchronizer of the receiver runs on the forwarded clock and releases on its second rising edge
    * - Stop
-     - Four more clock periods after the last word, because the receiver writes a word into its FIFO on the first rising edge after its last beat
+     - Four more clock periods after the last word, because the receiver writes a word into its FIFO on the first rising edge after its last beat. A reset may stop the clock early at the end of a beat, after a whole high phase, if the frame lane stays low from there to the restart.
    * - Symbol
      - The symbol start word as received on car_in, NCAR carrier words (zero carriers for a short symbol) and a CRC word. Register words are never forwarded.
    * - CRC word
@@ -712,13 +705,6 @@ against a target of 26 caught (block specification, section 11).
 10.2 Other limits
 -----------------
 
-When MODE bit 1 is cleared while the transmitter idles with its clock
-running, the last high phase of lnk_tx_clk lasts three clk_core periods
-(27.8 ns) instead of two in one of four phases (Design review findings,
-R28). The phase is never shorter and the lanes are idle then, so a partner
-takes no false word, but its receiver must accept a high phase of up to
-27.8 ns at a stop. The RTL has no fix yet and no run covers the case.
-
 Some tables of this guide (pin positions, clock insertion per corner and
 the chain that begins with the falling-edge flops) were written on the
 first floorplan and have not been taken again on the delivered layout.
@@ -732,6 +718,11 @@ reads 0 ns, because the latch borrows time.
 
 A capture with test_mode = 1 and
 scan_en = 0 is untimed (section 10.2).
+
+The frame pattern, the park before the transmitter's stop and the lead
+bound of the receiver (Design review findings, R28 and R29) are specified
+for release 1.1. The model tests cover them, and the bench runs
+link_reset and tx_clk_stop are to cover them on the RTL.
 
 9 Hand-off views
 ================
@@ -809,13 +800,6 @@ against a target of 26 caught (block specification, section 11).
 10.2 Other limits
 -----------------
 
-When MODE bit 1 is cleared while the transmitter idles with its clock
-running, the last high phase of lnk_tx_clk lasts three clk_core periods
-(27.8 ns) instead of two in one of four phases (Design review findings,
-R28). The phase is never shorter and the lanes are idle then, so a partner
-takes no false word, but its receiver must accept a high phase of up to
-27.8 ns at a stop. The RTL has no fix yet and no run covers the case.
-
 The macro arrangement is being redesigned for the outline goal, with the
 macros in a column on each side (branch A west, branch B east) and the
 FIFOs on the south edge beside the link gap. The pin sides of section 2.1
@@ -844,8 +828,7 @@ and scan budgets to the mean register arrival. A chip timer without those
 procedures must give the same delays against clk_core with the mean
 register arrival added. The Liberty views need none of them.
 
-The reset procedure of section 4.2 follows from the stop sequence of the
-transmitter. An rst_n assertion can cut a transmitted word after two or
-three beats, so the partner receives a half word completed with idle
-beats (Design review findings, R29). No bench run cuts a word with rst_n
-while a receiver goes on listening.
+The frame pattern, the park before the transmitter's stop and the lead
+bound of the receiver (Design review findings, R28 and R29) are specified
+for release 1.1. The model tests cover them, and the bench runs
+link_reset and tx_clk_stop are to cover them on the RTL.

@@ -148,7 +148,8 @@ Address  Name         Type  Reset    Function
 0x12     CRC_ERRORS   RO    0        Paired remote symbols with a CRC mismatch, saturating
 0x13     MISSED       RO    0        Remote-enabled symbols that gave up or ended without a complete
                                      paired remote symbol, saturating
-0x14     LINK_DROPS   RO    0        Remote words dropped, saturating
+0x14     LINK_DROPS   RO    0        Remote words and partial words dropped, except those of a
+                                     discarded remote symbol, saturating (section 5.2)
 0x15     HDR_ERRORS   RO    0        Stray carriers, short symbols and unknown headers, saturating
 0x16     READ_DROPS   RO    0        Read requests dropped for a full reply queue, saturating
 0x17     PASS_MAX     RO    P max    Pass maximum of this build
@@ -166,11 +167,25 @@ symbol. MODE bit 1 as it stands also starts and stops the transmitter.
 
 Each direction has eight data lanes and a frame lane, sampled on both edges
 of the forwarded clock. One beat is the value of the lanes between two
-edges. A 32-bit word takes four beats, bits 31:24 first and bits 7:0 last.
-The first beat of a word is captured by a rising edge of the forwarded clock. The
-frame lane is high on the first two beats of a word and low on the last two
-and on idle beats. The transmitter sends words and idle pairs of beats, so
-a receiver finds a word start at a rising-edge beat with the frame lane high.
+edges. A 32-bit word takes four beats, bits 31:24 first and bits 7:0 last,
+and its first beat is captured by a rising edge. Between words the
+transmitter sends idle pairs, two beats with every lane low, the first of
+them also captured by a rising edge. The table gives the frame lane on each
+beat.
+
+=====================  ============  ==========
+Beat                   Edge          Frame lane
+=====================  ============  ==========
+Word, beat 1           rising        high
+Word, beat 2           falling       high
+Word, beat 3           rising        low
+Word, beat 4           falling       high
+Idle pair, both beats  both          low
+=====================  ============  ==========
+
+The frame lane is high on the last beat so that a word cut short by a stop
+of the transmitter, whose remaining beats are low, never shows the whole
+pattern (section 5.4).
 
 A forwarded symbol is its symbol start word as received on car_in, its NCAR
 carrier words (with the zero carriers of a short symbol), and a CRC word
@@ -179,26 +194,54 @@ not forwarded. The CRC is CRC-16 with polynomial 0x1021 and initial value
 0xFFFF, without reflection or final inversion, over the symbol start word
 and the carrier words, each taken from bit 31 down.
 
-The transmitter runs while MODE bit 1 is set or words wait in its FIFO,
-and runs lnk_tx_clk for four more periods after its last word, so that the
-partner can commit that word. Otherwise lnk_tx_clk and the lanes are held
-low. The lanes change one clk_core period (9.259 ns) after each edge of
-lnk_tx_clk.
+The transmitter runs while MODE bit 1 is set or words wait in its FIFO.
+After every start from a stopped clock it sends two idle pairs before its
+first word, so that the partner's reset synchronizer has released. After
+its last word it runs lnk_tx_clk for four more periods (four idle pairs),
+so that the partner can commit that word. Otherwise lnk_tx_clk and the
+lanes are held low. The lanes change one clk_core period (9.259 ns) after
+each edge of lnk_tx_clk.
+
+Every high phase of lnk_tx_clk lasts exactly two clk_core periods
+(18.5 ns), and so does every low phase while the transmitter runs. A stop,
+whether MODE bit 1 is cleared or rst_n falls, ends with a falling edge
+after a high phase of two periods, and lnk_tx_clk then stays low for at
+least four periods before the next start. This holds in whichever phase of
+lnk_tx_clk MODE bit 1 is cleared or rst_n falls.
 
 5.2 Receiver
 ------------
 
-The receiver takes a word at a rising-edge beat with the frame lane high,
-followed by a falling-edge beat with it high and two beats with it low.
-Any other sequence drops the partial word and counts it in LINK_DROPS. The
-receiver leaves its reset two rising edges of lnk_rx_clk after
-lnk_rx_rst_n rises, and lnk_rx_rst_n must stay low for at least two
-clk_core cycles so that the flush is seen. After every start from a
-stopped clock the transmitter sends two idle pairs of beats before its
-first word, so that the partner's reset synchronizer has released. A
-word that finds the RX FIFO full is dropped and counted. Pairing and the
-remote deadline follow the block specification (ETAWAH-ICIC inter-carrier
-interference canceller, section 5).
+The receiver takes the beats in pairs, each a beat captured by a rising
+edge and the beat captured by the falling edge after it, and judges a pair
+at the next rising edge. The table gives the outcome of a pair.
+
+=========================  ===========================  =================================================
+Word open before the pair  Frame lane on the pair       Outcome
+=========================  ===========================  =================================================
+No                         high, high                   A word opens with the pair as its first two beats
+No                         low, low                     Idle, ignored
+No                         high, low or low, high       Dropped, counts one in LINK_DROPS
+Yes                        low, high                    The word is written into the RX FIFO
+Yes                        any other                    The open word is dropped and counts one, and a
+                                                        pair high on both beats opens a new word
+=========================  ===========================  =================================================
+
+A word is therefore written only when its four beats carry the frame
+pattern of section 5.1 from a rising edge on, at the rising edge after its
+last beat. A word cut short by a stop of the transmitter counts one, and a
+receiver that leaves its reset in the middle of a word counts one or two.
+A word that finds the RX FIFO full is dropped and counted. Behind the RX
+FIFO, remote words outside a symbol and those that pairing drops from a
+paired symbol are counted too, but the words of a remote symbol that
+pairing discards are dropped without a count.
+
+The receiver leaves its reset two rising edges of lnk_rx_clk after rst_n
+and lnk_rx_rst_n are both high, and lnk_rx_rst_n must stay low for at
+least two clk_core cycles so that the flush is seen. Pairing, the bound on
+how far a remote symbol may lead the local ones and the remote deadline
+follow the block specification (ETAWAH-ICIC inter-carrier interference
+canceller, section 5).
 
 5.3 Test mode
 -------------
@@ -229,7 +272,44 @@ The transmitter sends a beat per clk_core period, so a word takes four
 clk_core periods. The receiver takes a beat per half period, with the first
 beat of a word captured by a rising edge of clk_core, so a received word
 takes two. The transmitter still runs lnk_tx_clk for four periods after its
-last word and holds it low when stopped.
+last word and holds it low when stopped. In test mode rst_n clears the
+lanes and lnk_tx_clk at once, so the phase rule at a stop (section 5.1)
+and the stop at the end of a beat (section 5.4) hold in func mode only.
+
+5.4 Resets of either die
+------------------------
+
+A reset of one die needs no action on the other. When rst_n falls, the
+transmitter stops within four clk_core cycles at the end of a beat, keeps
+the phase rule of section 5.1 and holds lnk_tx_clk and the lanes low. The
+word on the lanes at that moment is cut after one, two or three beats, or
+has been sent whole. The table gives what the partner's receiver does with
+it. Its judgement waits for the rising edges of lnk_tx_clk after the
+restart, and a reset of the partner's receiver before then clears the word
+without a count.
+
+==============  ===========================  ======================================
+Beats sent      Pairs the receiver sees      Outcome
+==============  ===========================  ======================================
+1               high, low                    Dropped, counts one
+2               high, high, then an idle     Dropped, counts one
+                pair after the restart
+3               high, high, then low, low    Dropped, counts one
+4               high, high, then low, high   Written into the RX FIFO at the first
+                                             rising edge after the restart
+==============  ===========================  ======================================
+
+A cut word therefore never reaches the partner's RX FIFO, and the two idle
+pairs of the restart cannot complete it. The remote symbol that it belonged
+to ends incomplete at the partner, as when the link stops.
+
+rst_n also resets the receiver of the reset die. After the release it
+drops the partial word on its lanes (section 5.2) and the remote words up
+to the next remote symbol start, and counts them. If no local symbol start
+has been accepted since the reset, it holds that start until the first one
+decides it, and a start then discarded is dropped with its words without
+a count. The master pairs remote symbols again and uses branch B again within
+the bound of the block specification, section 5.4.
 
 6 Ordering rules
 ================
@@ -262,12 +342,20 @@ Read-back against carriers on car_out          Read-back words never stand insid
 Local against remote symbol                    Paired by index (block specification, section 5).
 Remote symbol late, missing or wrong index     The remote branch may trail the local one by about 2,500
                                                cycles (125 carriers); beyond that the symbol goes on
-                                               local-only, and later symbols pair by index again.
-rst_n against traffic                          car_in_ready is low; the words in flight are lost; after the
-                                               release the first accepted word is taken as usual.
-lnk_rx_rst_n against traffic                   Link words are dropped; the remote symbol in progress is given
-                                               up; the local branch goes on; the next remote symbol start
-                                               after the release pairs as usual.
+                                               local-only, and later symbols pair by index again. A remote
+                                               symbol start more than one symbol ahead of the local ones is
+                                               discarded, and one just ahead waits for the next local
+                                               symbol start at most (block specification, section 5.1).
+rst_n against traffic                          car_in_ready is low and the words in flight are lost. After the
+                                               release the first accepted word is taken as usual. The
+                                               transmitter stops at the end of a beat, and the partner drops
+                                               a word cut short and counts it (section 5.4). The partner needs
+                                               no lnk_rx_rst_n, and the master uses branch B again within the
+                                               bound of the block specification, section 5.4.
+lnk_rx_rst_n against traffic                   Link words are dropped, the remote symbol in progress is given
+                                               up and the local branch goes on. After the release a partial
+                                               word on the lanes is dropped and counted, and the next remote
+                                               symbol start pairs as usual.
 car_out_ready low                              The pipeline stalls behind out_port and car_in_ready falls when
                                                the stores are full; no word is lost.
 =============================================  ==============================================================

@@ -322,15 +322,40 @@ sets the rate at 16 cycles per carrier, 44,944 cycles for a symbol of
 -----------
 
 Local and remote symbols are paired by the symbol index in their headers.
-The receiver compares each remote header with the local master symbols with
-link_en set that ingest has accepted and the solver has not finished. A remote symbol with the
-index of such a symbol is paired with it. A remote symbol whose index is
-older than all of them is discarded with its words. A remote symbol whose
-index is newer than all of them, or that arrives while there is no such
-local symbol, is held in the RX FIFO until ingest accepts a local header
-that decides it. Remote words outside a symbol are
-dropped. Remote carriers beyond the local NCAR are dropped, and a remote
-symbol with fewer carriers than NCAR is incomplete.
+The receiver decides each remote symbol start when it reaches the head of
+the RX FIFO. It compares the start's index with the local master symbols
+with link_en set that ingest has accepted, the solver has not finished and
+no other remote symbol has taken, and with the newest local index, which
+is that of the last local symbol start of either role accepted since rst_n.
+Indices compare modulo 2^16, and an index is newer than another when it is
+1 to 32,767 ahead of it. The table gives the outcome, with the rows taken in
+order.
+
+=================================================  ==========================================
+Remote symbol start                                Outcome
+=================================================  ==========================================
+Index of such a local symbol                       Paired with it
+No local symbol start accepted since rst_n         Held in the RX FIFO
+Index newer than the newest local index by 1       Held in the RX FIFO
+Any other index                                    Discarded with its words
+=================================================  ==========================================
+
+A held start is decided again whenever the local symbols change. A start
+held one ahead meets a local symbol start of its own index, which pairs it
+or discards it, or one beyond it, which discards it. The RX FIFO therefore
+waits for at most one local symbol start with a new index, about one
+symbol period while car_in carries symbols, and never for a local index
+that is further ahead. After a reset of this die the first local symbol
+start decides a start that arrived before it. A lead of one symbol is
+enough because the partner's symbols run at the same rate, and a remote
+symbol of 2,809 carriers held for longer than the RX FIFO (256 words)
+takes to fill loses words, so a larger lead could not pair whole symbols.
+
+A discarded start and the words of its symbol are dropped without a count
+in LINK_DROPS. A slave discards every remote symbol, and counting their
+words would saturate LINK_DROPS within a few symbols. Remote words outside
+a symbol and remote carriers beyond the local NCAR are dropped and
+counted. A remote symbol with fewer carriers than NCAR is incomplete.
 
 Remote carrier k of a paired symbol s is written into the stores of branch
 B only after the equalizer has read carrier k+3 of symbol s-1, as for the
@@ -375,6 +400,38 @@ role or NCAR differs from the previous symbol's.
 It rises by one (up to 2) at the end of a symbol whose paired remote symbol
 was complete, passed its CRC and was not given up. The STATUS register shows
 both counts at 2 as "history valid".
+
+5.4 Recovery after a reset
+--------------------------
+
+A reset of either die needs no lnk_rx_rst_n. The word that the reset die's
+transmitter cut short is dropped by the partner's framing (interface
+specification, section 5.4). At the master the remote symbol in progress
+is given up within the remote deadline of section 5.2, or is ended
+incomplete by the next remote symbol start, and clears the history count
+of branch B. When the master itself is reset, rst_n clears the count.
+Let s be the first symbol that both dies forward after the reset die's
+link has started again. The table gives the first symbol that uses branch
+B again, provided that s and the symbols after it arrive complete, pass
+their CRC and meet the remote deadline.
+
+=============  ======================================================  ===========
+Die reset      Remote symbol s                                         Branch B
+=============  ======================================================  ===========
+Slave          Paired with local symbol s, held at most until its      s+2
+               local start
+Master         Paired with local symbol s, held at most until its      s+2
+               local start
+Master         Lost to a full RX FIFO because it arrived ahead of      s+3
+               local symbol s, while a remote start from before s
+               waited for the master's first local symbol start for
+               longer than the RX FIFO takes to fill (256 remote
+               words, about 5,000 cycles)
+=============  ======================================================  ===========
+
+Symbols s and s+1 raise the count to 2, so s+2 uses branch B, as the third
+symbol after a start-up does. In the last case symbol s+1 is the first
+paired one.
 
 6 Memories
 ==========
@@ -447,9 +504,21 @@ lnk_tx_clk_*   divider and mux in u_lnk_tx     18.518 ns  Lane clock, clk_core /
 ``rst_n`` resets the whole block. It is asserted asynchronously everywhere
 except in the transmitter's clock divider and forwarded-clock register, and
 released through a reset synchronizer in each clock domain. In the
-transmitter the synchronized reset first lets a high phase of lnk_tx_clk
-finish and stops lnk_tx_clk low, and only then clears the divider, so that
-the partner never receives a short pulse.
+transmitter the synchronized reset reaches the lane registers at a rising
+edge of the lane clock, which sends a low beat in place of the rest of the
+word on the lanes. The sequence then lets a high phase of lnk_tx_clk finish,
+stops lnk_tx_clk low, and only then clears the divider, so that the partner
+never receives a short pulse.
+
+The transmitter also stops when MODE bit 1 is clear and nothing is left to
+send. The divider then stops only after a park, a rising edge of the lane
+clock at which the lane side found no word, no trailing pair and MODE bit
+1 clear in its own copies, and sent a low beat. The clk_core side decides
+the stop from the same copies, so the lane side never starts a pair that
+the divider then cuts, and a late edge of the transmitter's clock gate
+falls where lnk_tx_clk is already low. The park also clears the count of
+idle pairs, so that the next start sends two again. Both stops keep the
+phase rule of the interface specification, section 5.1.
 
 ``lnk_rx_rst_n`` resets the receiver alone. In the lnk_rx_clk domain it
 clears the capture, alignment and FIFO write logic asynchronously. In
@@ -457,7 +526,8 @@ clk_core it acts as a synchronous flush, asserted and released through a
 synchronizer: the read side of the RX FIFO is emptied, a remote symbol in
 progress is given up, and the history count of branch B is cleared. The
 synchronized write pointer passes one more flop than the flush, so the
-flush always arrives first. The local branch keeps running.
+flush always arrives first. The local branch keeps running. A reset of
+either die needs no lnk_rx_rst_n (section 5.4).
 
 Neither reset lets a port accept a transfer while the logic behind it is in
 reset: car_in_ready is low during rst_n and for the two cycles of its
