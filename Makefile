@@ -126,19 +126,88 @@ early-check: $(PLACE_SIGNOFF_DEF)
 # again on the new extraction.
 FLOW_VARIANTS := $(FLOW_WORK)/results/ihp-sg13g2/icic
 
-.PHONY: eco-layout
+.PHONY: eco-layout flow-layout
 
-eco-layout: final
+# A layout of this netlist from the floorplan on, with both ECO rounds. The
+# release's layout is eco-layout below.
+flow-layout: final
 	$(MAKE) eco ECO_SPEF_DIR=$(FLOW_RESULTS)/extracted
 	$(MAKE) eco ECO_VARIANT=eco_shift ECO_FROM=$(FLOW_VARIANTS)/eco/6_final.odb \
 	  ECO_SPEF_DIR=$(FLOW_VARIANTS)/eco/extracted ECO_SDC_FILE=constraints/icic_shift.sdc ECO_REPAIR=hold
+
+# ----------------------------------------------------------------------------
+# Release base and functional ECO
+# ----------------------------------------------------------------------------
+# The layout of this release is that of the base release, rebuilt from the
+# sources of its tag in a folder of its own, with the RTL change carried in
+# by a functional ECO: scripts/eco_patch.py compares the base's synthesis
+# with this RTL's, the edits and a repair round run on the routed base, and
+# a shift-mode hold round follows as in the base flow.
+RELEASE_BASE  ?= v1.0.1
+BASE_DIR      := $(BUILD)/release_base
+BASE_RESULTS   = $(BASE_DIR)/build/flow/results/ihp-sg13g2/icic/base
+BASE_VARIANTS  = $(BASE_DIR)/build/flow/results/ihp-sg13g2/icic
+ECO_FN_DIR    := $(BUILD)/eco_function
+
+$(BASE_RESULTS)/7_eco.odb:
+	rm -rf $(BASE_DIR)
+	mkdir -p $(BASE_DIR)
+	git archive $(RELEASE_BASE) | tar -x -C $(BASE_DIR)
+	$(MAKE) -C $(BASE_DIR) synth eco-layout
+
+# The edits, from the base's synthesis, this RTL's and the base's routed netlist
+$(ECO_FN_DIR)/patch.tcl: $(BASE_RESULTS)/7_eco.odb $(NETLIST) scripts/eco_patch.py
+	mkdir -p $(ECO_FN_DIR)
+	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(BASE_RESULTS))/7_eco.odb $(abspath $(ECO_FN_DIR))/base.v > $(ECO_FN_DIR)/base_netlist.tcl
+	$(CHECK_PNR) $(ECO_FN_DIR)/base_netlist.tcl > $(ECO_FN_DIR)/base_netlist.log 2>&1
+	python3 scripts/eco_patch.py --old $(BASE_DIR)/build/synth/icic_synth.v --new $(NETLIST) \
+	  --routed $(ECO_FN_DIR)/base.v --liberty $(LIB_SLOW) $(MACRO_LIBS_SLOW) \
+	  --tcl $@ --report $(ECO_FN_DIR)/patch.json
+
+.PHONY: eco-function eco-report
+
+eco-function: $(ECO_FN_DIR)/patch.tcl
+	mkdir -p $(FLOW_RESULTS)
+	cp $(BASE_RESULTS)/1_2_yosys.sdc $(BASE_RESULTS)/$(notdir $(SDC_FUNC)) $(BASE_RESULTS)/3_place.def \
+	  $(BASE_RESULTS)/3_1_place_scan.def $(FLOW_RESULTS)/
+	$(MAKE) eco ECO_VARIANT=eco_function ECO_FROM=$(BASE_RESULTS)/7_eco.odb \
+	  ECO_SPEF_DIR=$(BASE_VARIANTS)/eco_shift/extracted ECO_PATCH=$(ECO_FN_DIR)/patch.tcl
+	$(MAKE) eco ECO_VARIANT=eco_function_shift ECO_FROM=$(FLOW_VARIANTS)/eco_function/6_final.odb \
+	  ECO_SPEF_DIR=$(FLOW_VARIANTS)/eco_function/extracted ECO_SDC_FILE=constraints/icic_shift.sdc ECO_REPAIR=hold
+	$(MAKE) eco-report
+
+# The change against the base: cells, nets, and the slack of the changed
+# ends before and after at the slow (setup) and fast (hold) corners
+eco_slack = ECO_SLACK_DB=$(1).odb ECO_SLACK_SPEF=$(2) ECO_SLACK_CORNER=$(3) ECO_SLACK_ENDS=$(ECO_FN_DIR)/ends.txt \
+	ECO_SLACK_SDC=$(FLOW_RESULTS)/1_2_yosys.sdc ECO_SLACK_REPORT=$(ECO_FN_DIR)/slack_$(4)_$(3).txt \
+	$(CHECK_PNR) flow/eco_slack.tcl > $(ECO_FN_DIR)/slack_$(4)_$(3).log 2>&1 || { tail -5 $(ECO_FN_DIR)/slack_$(4)_$(3).log; exit 1; }
+
+eco-report:
+	python3 -c "import json,sys; print('\n'.join(json.load(open(sys.argv[1]))['changed_ends']))" $(ECO_FN_DIR)/patch.json > $(ECO_FN_DIR)/ends.txt
+	$(call eco_slack,$(BASE_RESULTS)/7_eco,$(wildcard $(BASE_VARIANTS)/eco_shift/extracted/slow_*.spef),slow,before)
+	$(call eco_slack,$(BASE_RESULTS)/7_eco,$(wildcard $(BASE_VARIANTS)/eco_shift/extracted/fast_*.spef),fast,before)
+	$(call eco_slack,$(FLOW_RESULTS)/7_eco,$(wildcard $(FLOW_VARIANTS)/eco_function_shift/extracted/slow_*.spef),slow,after)
+	$(call eco_slack,$(FLOW_RESULTS)/7_eco,$(wildcard $(FLOW_VARIANTS)/eco_function_shift/extracted/fast_*.spef),fast,after)
+	cat $(ECO_FN_DIR)/slack_before_slow.txt $(ECO_FN_DIR)/slack_before_fast.txt > $(ECO_FN_DIR)/slack_before.txt
+	cat $(ECO_FN_DIR)/slack_after_slow.txt $(ECO_FN_DIR)/slack_after_fast.txt > $(ECO_FN_DIR)/slack_after.txt
+	python3 scripts/eco_report.py --base $(BASE_RESULTS)/7_eco.def --eco $(FLOW_RESULTS)/7_eco.def \
+	  --patch $(ECO_FN_DIR)/patch.json --slack $(ECO_FN_DIR)/slack_before.txt $(ECO_FN_DIR)/slack_after.txt \
+	  --liberty $(LIB_SLOW) $(MACRO_LIBS_SLOW) \
+	  --out $(ECO_FN_DIR)/report.json
+
+# The release's layout: the base release's routed layout with this RTL's
+# functional ECO
+eco-layout: eco-function
 
 # The final layout against the checks that CI can afford: slack at every
 # mode and corner, and the router's own rules, opens and shorts
 route-check: eco-layout
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only slack,routing -j 8 --out $(CI_OUT)/route
 
-ci: model-test function-check synth equivalence place place-check early-check route-check route-wire-check
+# The placement of this release is the base release's, which its own CI
+# judged with the floorplan and early checks; route-wire-check runs the
+# floorplan rules again on it with the routed wires.
+ci: model-test function-check synth equivalence route-check route-wire-check
 
 # ----------------------------------------------------------------------------
 # Sign-off: every check of the command, then the project's own checks
@@ -152,13 +221,15 @@ include formal/formal.mk
 
 # Every check runs, whatever an earlier one gave. The target fails unless
 # the command ends SIGNOFF PASS and each project check passes. SIGNOFF_ONLY
-# names groups or checks for a partial run, which can't pass.
+# names groups or checks for a partial run, which can't pass, and
+# SIGNOFF_ARGS adds options such as --record.
 SIGNOFF_OUT  := $(BUILD)/signoff/icic
 SIGNOFF_ONLY ?=
+SIGNOFF_ARGS ?=
 
 signoff: handoff-build
 	@mkdir -p $(SIGNOFF_OUT).log.d; status=0; \
-	{ $(SIGNOFF) run $(SIGNOFF_CFG) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) -j 12 --out $(SIGNOFF_OUT); \
+	{ $(SIGNOFF) run $(SIGNOFF_CFG) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(SIGNOFF_ARGS) -j 12 --out $(SIGNOFF_OUT); \
 	  echo $$? > $(SIGNOFF_OUT).log.d/status; } 2>&1 | tee $(SIGNOFF_OUT).log.d/signoff.log; \
 	verdict=$$(tail -n 1 $(SIGNOFF_OUT).log.d/signoff.log); \
 	case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \

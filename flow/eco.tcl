@@ -83,6 +83,19 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------------
+# Functional patch
+# ----------------------------------------------------------------------------
+# ECO_PATCH names the edits of scripts/eco_patch.py: copied cones, ends
+# connected to them and logic that reaches no end. The repairs below then
+# treat the new cells as any other.
+if { [info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH) ne "" } {
+  source $::env(ECO_PATCH)
+  global_connect
+  eco_slack_summary patch
+  report_clocks_and_slack 7_eco_patch
+}
+
+# ----------------------------------------------------------------------------
 # Repairs
 # ----------------------------------------------------------------------------
 # Loads keep the same margin as the flow's own repairs, so the pin that

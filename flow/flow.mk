@@ -95,23 +95,25 @@ ECO_FROM     ?= $(FLOW_RESULTS)/6_final.odb
 ECO_SPEF_DIR ?=
 ECO_SDC_FILE ?= $(FLOW_RESULTS)/1_2_yosys.sdc
 ECO_REPAIR   ?= all
+ECO_PATCH    ?=
+ECO_INSTALL  ?= $(FLOW_RESULTS)/7_eco
 
 # Margins in ns. They cover only the rerouted nets, so they are far smaller
 # than the flow's margins for estimated wires.
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN  ?= 0.03
 
-eco: $(FLOW_RESULTS)/6_final.odb
+eco: $(ECO_FROM)
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/$(notdir $(SDC_FUNC)) $(ECO_RESULTS)/
 	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
 	  ECO_SOURCE=$(abspath $(ECO_FROM)) ECO_SDC=$(abspath $(ECO_SDC_FILE)) ECO_REPAIR=$(ECO_REPAIR) \
-	  ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR))) \
+	  ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR))) ECO_PATCH=$(if $(ECO_PATCH),$(abspath $(ECO_PATCH))) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	for ext in odb def gds v spef; do \
-	  if [ -f $(ECO_RESULTS)/6_final.$$ext ]; then cp $(ECO_RESULTS)/6_final.$$ext $(FLOW_RESULTS)/7_eco.$$ext; fi; \
+	  if [ -f $(ECO_RESULTS)/6_final.$$ext ]; then cp $(ECO_RESULTS)/6_final.$$ext $(ECO_INSTALL).$$ext; fi; \
 	done
 
 # Hook scripts and LEF settings are no prerequisites of the stock flow's

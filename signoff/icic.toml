@@ -13,6 +13,16 @@ def   = "build/flow/results/ihp-sg13g2/icic/base/7_eco.def"
 gds   = "build/flow/results/ihp-sg13g2/icic/base/7_eco.gds"
 
 # ----------------------------------------------------------------------------
+# Functional ECO on the base release's routed layout
+# ----------------------------------------------------------------------------
+# The ECO adds, removes and resizes cells and reroutes their nets, so the
+# placement and the wires may change near the edits. scripts/eco_report.py
+# compares the cells and routes that the edits leave alone.
+[frozen]
+start = "build/release_base/build/flow/results/ihp-sg13g2/icic/base/7_eco.def"
+keep  = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
