@@ -24,12 +24,12 @@ if {![info exists icic_path]} { set icic_path "" }
 if {![info exists icic_clocks]} { set icic_clocks 1 }
 
 # Arrival of clk_core at the reference register, early and late (ns)
-set icic_core_latency(slow,early)   2.0064
-set icic_core_latency(slow,late)    2.2176
-set icic_core_latency(typ,early)    1.2820
-set icic_core_latency(typ,late)     1.4169
-set icic_core_latency(fast,early)   0.8716
-set icic_core_latency(fast,late)    0.9634
+set icic_core_latency(slow,early)   2.0067
+set icic_core_latency(slow,late)    2.2179
+set icic_core_latency(typ,early)    1.2822
+set icic_core_latency(typ,late)     1.4171
+set icic_core_latency(fast,early)   0.8718
+set icic_core_latency(fast,late)    0.9635
 
 if {![info exists icic_core_latency($icic_corner,late)]} {
     error "icic_corner is '$icic_corner', not one of slow, typ and fast"
