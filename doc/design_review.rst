@@ -18,7 +18,9 @@ who had no part in them, together with the reference model's own checks,
 gave R16 to R27. R28 is a weakness that a probe of the bench found, and
 R29 a weakness found by reasoning about the transmitter reset. F1 to F5
 are findings of the review of the first whole pass, which covered the
-layout and the records. The table lists each failing case, its severity,
+layout and the records. G1 to G8 are findings of the review of release
+1.0, which read the repository and ran ``make signoff`` from a fresh
+clone. G9 was found while answering G5. The table lists each failing case, its severity,
 the fix now in the specification (ETAWAH-ICIC inter-carrier interference
 canceller, cited as "block specification") and the test or run that covers
 it. A cover marked "planned" has no run yet.
@@ -201,4 +203,49 @@ it. A cover marked "planned" has no run yet.
      - 25 of 30 mutants were caught against 26. The reply order, the ready timing after a zero fill and test mode were not specified at the ports
      - medium
      - The interface specification states them (sections 2.2, 5.3 and 6). The bench checks them in run test_mode, in run backpressure with eleven reads in one symbol and one in the trailer's cycle, and in run headers at the exact cycle in which car_in_ready rises
-     - the mutants check of the whole sign-off run signoff_full_3, 27 of 30 caught
+     - the mutants check of the whole sign-off run signoff_full_3, 27 of 30 caught; run mutant_proofs_1 proves survivors 10 and 12 unobservable, and survivor 8 remains argued
+   * - G1
+     - ``make signoff`` from a fresh clone with an empty build folder stopped at once: the layout named the synthesized netlist by its absolute path, for which no rule existed. The target also discarded the sign-off verdict, so SIGNOFF FAIL exited 0, and the hand-off passed a link skew report that lacked a corner's section
+     - high
+     - The absolute name of the netlist has a rule. ``make signoff`` runs every check after a miss and exits non-zero unless the sign-off command ends SIGNOFF PASS and each project check passes. The link skew step requires a passing verdict line for each corner (scripts/check_verdicts.py)
+     - run make_signoff_1 (fresh clone, one piece), the broken-input run of make_signoff_1 (a changed view, exit 2), run checks_3
+   * - G2
+     - Shift-mode setup rests on time borrowed at the scan lockup latch (0 ns in the sign-off slack check)
+     - medium
+     - Open. A lockup arrangement with its own margin changes the layout and waits for a later release
+     - none yet
+   * - G3
+     - The shift-mode hold round pads the scan paths with 95 hold buffers and costs func setup 0.227 ns at the slow corner, and no func round follows it
+     - medium
+     - Open. Hold margin built into the scan stitching changes the layout and waits for a later release
+     - none yet
+   * - G4
+     - The hand-off SDC views sourced the sign-off install's port budget helper by an absolute path, counted the carrier and scan budgets from a helper value that no view stated, and found the lane clock mux with a pattern anchored at the top, so under a chip hierarchy the lane clocks were lost
+     - high
+     - The views are written by script from the delivered layout. Each states the reference latency of clk_core, early and late, at each corner as numbers, and its object names follow an instance path (integration notes, section 2.1)
+     - run handoff_sdc_1 and ``make handoff-sdc-check``, part of ``make signoff``
+   * - G5
+     - The integration notes held sections 9 and 10 twice, with first-floorplan figures in the second copy, and pin, clock insertion and IR figures of earlier runs. The source of the macros' power was not named
+     - medium
+     - Outline, pin, clock, IR and reference latency tables are generated from the delivered abstract, views and records (scripts/integration_tables.py). Section 7.1 names the macro power's source
+     - run integration_tables_1
+   * - G6
+     - Two mutant survivors, the context-slot reset and the window clamp, were argued unobservable with no proof recorded
+     - medium
+     - Both are proved on their units with the formal tools: the clamp against the filter with every 14-bit input free, and the slot reset in four parts (register map, readers of the bit, both trackers, and the order of carriers and slot writes in ingest and the receiver). Survivor 8 (reply queue pick) stays argued, with no proof run
+     - run mutant_proofs_1 (``make mutant-proofs``), each proof seen failing on a bad input
+   * - G7
+     - Three project checks could not fail: the floorplan check's signal wire item ran on the placed DEF, the clock check fell back to estimated parasitics without a SPEF and judged them as the slow corner, and the floorplan check judged the die against 7.0 mm2
+     - medium
+     - The signal wire item runs on the routed DEF (``make route-wire-check``), the clock check fails without the corner's SPEF, and the die is judged against the outline goals (at most 6.5 mm2, aspect 1.59 to 1.61)
+     - run checks_3, each check seen failing on a bad input
+   * - G8
+     - The README and two records named the delivered layout by a commit that is not in the history, the run table held a row without a record, and the wire value record used an undefined run name and repeated a sentence
+     - low
+     - The records name commit 2941bfd, the row is removed, and the record names the slack-only run that gave its figure
+     - the run table and runs signoff_full_3, checks_2 and rc_correlation
+   * - G9
+     - The idle power report's macro figure at full load (0.435 mW) is about a tenth of the energy of the accesses in its window (4.48 mW), because the power command weights the macros' clock-pin tables by the product of the enable duties
+     - low
+     - Open. The idle ratio counts the standard cells only and stands. The sign-off power figure was not examined for the same effect
+     - integration notes, section 7.1; run integration_tables_1

@@ -7,7 +7,7 @@
 Project checks, second run
 ==========================
 
-The project's checks ran on the delivered layout, 7_eco of commit 3e289c4
+The project's checks ran on the delivered layout, 7_eco of commit 2941bfd
 (the layout of signoff_full_3 and release_1), with the project's
 extraction of that layout at each corner (flow/extract.tcl, the same
 values as sign-off's). ``make views`` wrote the link skew and idle power

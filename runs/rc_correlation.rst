@@ -164,8 +164,10 @@ The values then ran in a whole flow on the nested macro columns (commit
 39536a8 and later, synthesis of 113,526 cells), with a setup margin of
 0.1 ns, the project's extraction at the final stage and an ECO on it. The
 table gives the slow setup and fast hold of that layout, func mode. The
-sign-off row is the slack check of run se1 on 7_eco after the func round,
-which changed no cell, so 6_final and 7_eco are the same layout there.
+sign-off row is a slack-only sign-off run (``--only slack``) on 7_eco
+after the func round of run eco_2 (commit 1ac7639), which changed no cell,
+so 6_final and 7_eco are the same layout there. That run was not kept as
+a record of its own.
 
 ===========================================  =============  ============
 Parasitics (stage)                           Setup (ns)     Hold (ns)
@@ -190,8 +192,6 @@ Not checked
 ===========
 
 The values were fitted on the first floorplan's layout. The placement estimates
-were judged on the routed netlist with its clock tree, not on a placement
-with ideal clocks. The placement estimates
 were judged on the routed netlist with its clock tree, not on a placement
 with ideal clocks. The shift mode and the typical corner were not timed.
 The clock nets carry about 5% more estimated capacitance than extracted,

@@ -8,7 +8,7 @@ Third whole sign-off run
 =========================
 
 The sign-off command ran every check, with ``--record``, on the layout that
-``make views`` built at commit 3e289c4 (nested macro columns, fitted wire
+``make views`` built at commit 2941bfd (nested macro columns, fitted wire
 values, the func ECO round, which changed no cell, and the shift-mode hold
 round), with the hand-off views of that commit, on twelve jobs in
 24 minutes.
