@@ -46,16 +46,6 @@ table describe the runs that decided something.
      - \-
      - \-
      - 3.38 (97.9%)
-   * - place_num_macs_5 (no record kept)
-     - 5
-     - detailed placement
-     - about 136,000
-     - met
-     - 0
-     - \-
-     - \-
-     - \-
-     - 2.24 (65.1%)
    * - place_num_macs_3
      - 3
      - detailed placement
@@ -166,3 +156,27 @@ table describe the runs that decided something.
      - \-
      - 0
      - 2.10
+   * - make_signoff_1 (fresh clone, 844a419)
+     - 3
+     - GDS, hand-off, whole sign-off
+     - 113,514
+     - +0.564 (sign-off)
+     - 0
+     - +0.089
+     - \-
+     - 0
+     - 2.10
+
+Records of checks and proofs that are not layout runs:
+
+==========================  ==================================================================
+Record                      Content
+==========================  ==================================================================
+checks_1, checks_2          Project checks on the layouts of signoff_full_2 and signoff_full_3
+checks_3                    Floorplan, clock and link skew checks seen failing on bad inputs
+handoff_sdc_1               Hand-off SDC views at the block's top and under a hierarchy
+integration_tables_1        Generated tables of the integration notes, and the macro power
+mutant_proofs_1             Proofs of the context-slot reset and window clamp survivors
+release_1                   Release run of version 1.0
+==========================  ==================================================================
+
