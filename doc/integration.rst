@@ -23,7 +23,8 @@ block delivers to it.
 1.1 Outline
 -----------
 
-The table below gives the outline of the delivered layout of release 1.0,
+The table below gives the outline of the delivered layout, the same in
+releases 1.0 to 1.1, since the ECO of release 1.1 keeps outline and pins,
 generated from its abstract and from the run records named in the last
 column (section 9.3).
 
@@ -33,7 +34,7 @@ column (section 9.3).
 
 The core is set 10 um inside each die edge, and its rows fill the core
 area of the table. The outline goal of the sign-off limits, a die of at
-most 6.5 mm2 with an aspect of 1.59 to 1.61, is met (release_1).
+most 6.5 mm2 with an aspect of 1.59 to 1.61, is met (make_signoff_2).
 Signals are routed on Metal2 to Metal5 and the supply grid reaches
 TopMetal2.
 
@@ -368,10 +369,10 @@ side of each edge at the sending pins and must be stable for 3.0 ns either
 side at the receiving pins. The path between the dies (pads, package and
 board) may therefore skew a lane against its clock by up to 5.259 ns
 either way. Inside the block the receive lanes reach their capture flops
-within 1.2 ns of the clock insertion (worst lane lnk_rx_d[4], 0.434 ns
-inside the limit at the slow corner and 0.892 ns at the fast corner), and
-the transmit lanes change within their window at both corners (checks_2,
-views/link_skew.rst). The link skew report of the hand-off lists every
+within 1.2 ns of the clock insertion (worst lane lnk_rx_d[4], 0.430 ns
+inside the limit at the slow corner and 0.890 ns at the fast corner), and
+the transmit lanes change within their window at both corners
+(views/link_skew.rst of release 1.1, run make_signoff_2). The link skew report of the hand-off lists every
 lane.
 
 6 Supply
@@ -675,7 +676,7 @@ are recorded in run integration_tables_1.
 ---------------
 
 No item stands open on the pending list of the sign-off command, whose
-release run ends SIGNOFF PASS (release_1). Three of 30 mutants survive
+release run ends SIGNOFF PASS (make_signoff_2). Three of 30 mutants survive
 against a target of 26 caught (block specification, section 11).
 
 10.2 Other limits

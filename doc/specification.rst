@@ -858,6 +858,15 @@ the tap write-back buffer select of u_cmac[0] at 0. With the pass maximum
 of 1 the only pass always writes buffer 0, so this mutant changes nothing
 in this build.
 
+Release 1.1 changes the function of the link, after review cases R28 and
+R29 (sections 5 and 7, interface specification section 5). The change
+touches the transmitter and the receiver only, adds no register, port or
+memory, and was carried into the routed layout of release 1.0.1 by a
+functional ECO (run eco_function_1). The model tests (198 pass, 3 expected
+failures), the bench (12 runs, with link_reset and tx_clk_stop), coverage
+and the equivalence proof of the synthesized netlist were run again on the
+changed RTL (runs bench_link_reset_1 and eco_function_1).
+
 11.2 Outline
 ------------
 

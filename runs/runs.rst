@@ -166,6 +166,16 @@ table describe the runs that decided something.
      - \-
      - 0
      - 2.10
+   * - eco_function_1 (release 1.1, ECO on 1.0.1)
+     - 3
+     - functional ECO on the routed layout
+     - 113,683
+     - +0.569
+     - 0
+     - +0.089
+     - \-
+     - 0
+     - 2.10
 
 Records of checks and proofs that are not layout runs:
 
@@ -177,6 +187,7 @@ checks_3                    Floorplan, clock and link skew checks seen failing o
 handoff_sdc_1               Hand-off SDC views at the block's top and under a hierarchy
 integration_tables_1        Generated tables of the integration notes, and the macro power
 mutant_proofs_1             Proofs of the context-slot reset and window clamp survivors
+bench_link_reset_1          Bench runs link_reset and tx_clk_stop of release 1.1
 release_1                   Release run of version 1.0
 ==========================  ==================================================================
 

@@ -1,0 +1,83 @@
+.. ===========================================================================
+.. release_1.1.rst
+.. Release notes of version 1.1
+.. ===========================================================================
+
+==========================
+ETAWAH-ICIC release 1.1
+==========================
+
+1 Release
+=========
+
+Release 1.1 is the routed layout of release 1.0.1 with the block's first
+functional change carried in by a scripted ECO (run eco_function_1). A
+reset of either die at any moment no longer makes the other die's
+receiver take a word that was not sent whole, the master pairs remote
+symbols and uses branch B again without a receiver reset, and every phase
+of lnk_tx_clk lasts two clk_core periods at every stop (Design review
+findings, R28 and R29). ``make signoff`` from a fresh
+clone ends SIGNOFF PASS with every project check passed, the release run
+ends SIGNOFF PASS with nothing open (run make_signoff_2), and CI passes
+from a fresh clone.
+
+2 Changes
+=========
+
+The table lists the changes at the ports, which the interface
+specification (section 5) and the block specification (sections 5 and 7)
+state.
+
+=======================================  =============================================================
+Item                                     Change
+=======================================  =============================================================
+Frame lane                               High on beats 1, 2 and 4 of a word, low on beat 3 and idle
+Receiver                                 Takes a word only with that pattern from a rising edge; a
+                                         word cut by a reset is dropped and counted in LINK_DROPS
+Remote symbol starts                     Held only when one symbol ahead of the newest local start
+                                         (or before the first one after a reset); others discarded
+Recovery after a reset of either die     Branch B used again from the third symbol that both dies
+                                         forward, with no lnk_rx_rst_n pulse
+lnk_tx_clk                               Every high and low phase two clk_core periods, the last one
+                                         included, at a MODE stop and at rst_n
+=======================================  =============================================================
+
+The frame pattern is not compatible with release 1.0 or 1.0.1: both dies
+of a chip pair must carry release 1.1. The integration notes (sections
+4.2 and 4.3) no longer ask for the partner's receiver reset before a die's
+rst_n.
+
+3 Layout
+========
+
+The ECO added 137 cells, removed 69, resized one and moved two of the
+129,859 cells of the base, and routed 273 nets again. The other cells and
+130,384 nets keep their places and routes. Setup slack stays +0.564 ns (func,
+slow), and the worst hold slack is +0.079 ns (func, fast, at the
+transmitter's frame register), against +0.089 ns before.
+
+4 Verification
+==============
+
+The bench has two new runs, link_reset (a reset of either die in every
+beat of a symbol start, a carrier and a CRC word) and tx_clk_stop (MODE bit
+1 cleared in each phase), and run pairing checks the lead bound, within
+twelve runs (run bench_link_reset_1). The model has 93 new tests.
+
+5 Building either release
+=========================
+
+``make signoff`` on this release rebuilds the 1.0.1 layout from the
+sources of tag v1.0.1 in build/release_base and then runs the ECO stage.
+Release 1.0.1 itself builds from its tag: ``git checkout v1.0.1`` and
+``make signoff``.
+
+6 Open items and known limits
+=============================
+
+* G2, G3 and G9 of release 1.0.1 stay open.
+* The ECO's copied cones are not minimized (113 cells where the RTL change
+  needs about a dozen).
+* The RX FIFO fill case of the recovery rule (the fourth symbol) and a
+  release of lnk_rx_rst_n in every beat have no bench run.
+* The reply-queue mutant survivor is argued unreachable, with no proof run.
