@@ -176,6 +176,16 @@ table describe the runs that decided something.
      - \-
      - 0
      - 2.10
+   * - make_signoff_2 (fresh clone, release 1.1)
+     - 3
+     - base from tag, ECO, hand-off, whole sign-off
+     - 113,683
+     - +0.564 (sign-off)
+     - 0
+     - +0.079
+     - \-
+     - 0
+     - 2.10
 
 Records of checks and proofs that are not layout runs:
 
