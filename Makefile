@@ -138,12 +138,16 @@ flow-layout: final
 # ----------------------------------------------------------------------------
 # Release base and functional ECO
 # ----------------------------------------------------------------------------
-# The layout of this release is that of the base release, rebuilt from the
-# sources of its tag in a folder of its own, with the RTL change carried in
-# by a functional ECO: scripts/eco_patch.py compares the base's synthesis
-# with this RTL's, the edits and a repair round run on the routed base, and
-# a shift-mode hold round follows as in the base flow.
-RELEASE_BASE  ?= v1.0.1
+# The layout of this release is that of the base release 1.0.1, rebuilt in
+# a folder of its own from this tree with the base's RTL in place (the
+# files under base/1.0.1), with the RTL change carried in by a functional
+# ECO: scripts/eco_patch.py compares the base's synthesis with this RTL's,
+# the edits and a repair round run on the routed base, and a shift-mode hold
+# round follows as in the base flow. The rebuilt base must equal the base
+# release's layout: its routed DEF and netlist are compared with the
+# checksums in base/1.0.1/SHA256SUMS before any edit is made.
+BASE_SOURCES  := base/1.0.1
+BASE_TAG      := v1.0.1
 BASE_DIR      := $(BUILD)/release_base
 BASE_RESULTS   = $(BASE_DIR)/build/flow/results/ihp-sg13g2/icic/base
 BASE_VARIANTS  = $(BASE_DIR)/build/flow/results/ihp-sg13g2/icic
@@ -152,17 +156,31 @@ ECO_FN_DIR    := $(BUILD)/eco_function
 $(BASE_RESULTS)/7_eco.odb:
 	rm -rf $(BASE_DIR)
 	mkdir -p $(BASE_DIR)
-	git archive $(RELEASE_BASE) | tar -x -C $(BASE_DIR)
-	$(MAKE) -C $(BASE_DIR) synth eco-layout
+	tar -c --exclude=./build --exclude=./.git --exclude=./base -f - . | tar -x -C $(BASE_DIR)
+	cp $(BASE_SOURCES)/rtl/*.sv $(BASE_DIR)/rtl/
+	$(MAKE) -C $(BASE_DIR) synth flow-layout
+
+# $(1) a file of the rebuilt base, $(2) its name in base/1.0.1/SHA256SUMS
+base_digest = grep -q "^$$(sha256sum < $(1) | cut -d' ' -f1)  $(2)$$" $(BASE_SOURCES)/SHA256SUMS \
+	|| { echo "release base: $(1) differs from the base release's $(2)"; exit 1; }
 
 # The edits, from the base's synthesis, this RTL's and the base's routed netlist
 $(ECO_FN_DIR)/patch.tcl: $(BASE_RESULTS)/7_eco.odb $(NETLIST) scripts/eco_patch.py
 	mkdir -p $(ECO_FN_DIR)
 	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(BASE_RESULTS))/7_eco.odb $(abspath $(ECO_FN_DIR))/base.v > $(ECO_FN_DIR)/base_netlist.tcl
 	$(CHECK_PNR) $(ECO_FN_DIR)/base_netlist.tcl > $(ECO_FN_DIR)/base_netlist.log 2>&1
+	$(call base_digest,$(BASE_RESULTS)/7_eco.def,7_eco.def)
+	$(call base_digest,$(ECO_FN_DIR)/base.v,icic.v)
 	python3 scripts/eco_patch.py --old $(BASE_DIR)/build/synth/icic_synth.v --new $(NETLIST) \
 	  --routed $(ECO_FN_DIR)/base.v --liberty $(LIB_SLOW) $(MACRO_LIBS_SLOW) \
 	  --tcl $@ --report $(ECO_FN_DIR)/patch.json
+
+# The base's RTL files, written from the base release's tag where the
+# clone has it
+.PHONY: base-sources
+base-sources:
+	git rev-parse --verify --quiet $(BASE_TAG) > /dev/null || { echo "base-sources: no tag $(BASE_TAG) in this clone"; exit 1; }
+	for file in $(notdir $(wildcard $(BASE_SOURCES)/rtl/*.sv)); do git show $(BASE_TAG):rtl/$$file > $(BASE_SOURCES)/rtl/$$file; done
 
 .PHONY: eco-function eco-report
 
