@@ -16,7 +16,8 @@ cases R11 to R15. The specification changed the pass schedule and the
 solver's leakage model, and a further review of those changes by a reader
 who had no part in them, together with the reference model's own checks,
 gave R16 to R27. R28 is a weakness that a probe of the bench found, and
-R29 a weakness found by reasoning about the transmitter reset. F1 to F5
+R29 a weakness found by reasoning about the transmitter reset. R30 is a
+fault that a bench run of the receiver reset in every beat found. F1 to F5
 are findings of the review of the first whole pass, which covered the
 layout and the records. G1 to G8 are findings of the review of release
 1.0, which read the repository and ran ``make signoff`` from a fresh
@@ -179,6 +180,11 @@ it. A cover marked "planned" has no run yet.
      - medium
      - The frame lane is high on beats 1, 2 and 4 of a word and low on beat 3 and on idle beats, and the receiver writes a word only with that pattern from a rising edge. A word cut by a stop misses the high fourth beat and is dropped and counted (interface specification, sections 5.1, 5.2 and 5.4). A remote symbol start more than one symbol ahead of the newest local index is discarded with its words, and one that arrives before any local symbol start after rst_n waits for the first, so the RX FIFO waits for one local symbol start at most (block specification, section 5.1). Neither die's reset needs lnk_rx_rst_n, and the master uses branch B again from the third symbol that both dies forward after the restart, the fourth at most (section 5.4)
      - model tests test_framing.py (rst_n in every cycle of a stream, receiver release in every beat) and test_link.py (a cut in each beat of a symbol start, a carrier and a CRC word for a reset of either die, the lead bound); bench runs link_reset (resets in every beat) and pairing (the lead bound), run bench_link_reset_1
+   * - R30
+     - lnk_rx_rst_n asserted in beat 1 of carrier 5 of a remote symbol and released in beat 1 of carrier 6, about 8 clk_core cycles of flush. The solver took the flush as a give-up only while it waited to read branch B. It was passing a carrier to the setup throughout, the receiver filled the rest of the remote symbol with zero carriers, and carriers 2 to 15 of that symbol came out wrong, with the zeros used as remote data
+     - medium
+     - The solver gives the remote symbol up at a flush in whatever fetch step of a carrier it is, so the carrier in progress and every later one are local-only however short the flush is (block specification, section 7). The ECO of release 1.1 carries the change
+     - bench run link_reset (lnk_rx_rst_n asserted and released in each beat of a symbol start, a carrier and a CRC word), run bench_link_reset_2
    * - F1
      - The north row of four coefficient macros (3,258 um) kept the core wider than the 62% outline allows and split each branch's coefficient stores. The worst setup paths ended at the A_DIN pins of u_gs_a1 and u_gs_a2
      - high

@@ -525,6 +525,9 @@ clears the capture, alignment and FIFO write logic asynchronously. In
 clk_core it acts as a synchronous flush, asserted and released through a
 synchronizer: the read side of the RX FIFO is emptied, a remote symbol in
 progress is given up, and the history count of branch B is cleared. The
+solver takes the give-up in whatever step of a carrier the flush finds it
+while it reads branch B, so the carrier in progress and every later carrier
+of the symbol are local-only however short the flush is. The
 synchronized write pointer passes one more flop than the flush, so the
 flush always arrives first. The local branch keeps running. A reset of
 either die needs no lnk_rx_rst_n (section 5.4).

@@ -198,6 +198,7 @@ handoff_sdc_1               Hand-off SDC views at the block's top and under a hi
 integration_tables_1        Generated tables of the integration notes, and the macro power
 mutant_proofs_1             Proofs of the context-slot reset and window clamp survivors
 bench_link_reset_1          Bench runs link_reset and tx_clk_stop of release 1.1
+bench_link_reset_2          Receiver reset in every beat, and the solver's flush give-up (R30)
 release_1                   Release run of version 1.0
 ==========================  ==================================================================
 

@@ -36,6 +36,12 @@ module icic_tb;
   localparam int FLAG_FIRST = 2;
   localparam int FLAG_LAST  = 3;
 
+  // Changes of lnk_rx_rst_n, as counted by word kind and beat
+  localparam int    RX_NONE    = -1;
+  localparam int    RX_ASSERT  = 0;
+  localparam int    RX_RELEASE = 1;
+  localparam string RX_NAMES [2] = '{"asserted", "released"};
+
   localparam logic [1:0] READY_ALWAYS = 2'd0;
   localparam logic [1:0] READY_NEVER  = 2'd1;
   localparam logic [1:0] READY_RANDOM = 2'd2;
@@ -151,6 +157,12 @@ module icic_tb;
   logic [2:0]  cut_kinds_asked;
   int          cut_count [CUT_KINDS][5];
 
+  int          lane_beat;
+  logic [31:0] lane_word;
+  int          rx_change;
+  int          rx_change_beat;
+  int          rx_reset_count [2][CUT_KINDS][5];
+
   logic        aligned;
   longint      tx_rise_cycle;
   int          phase_count [4];
@@ -251,9 +263,15 @@ module icic_tb;
     for (int phase = 0; phase < 4; phase++) begin
       phase_count[phase] = 0;
     end
+    lane_beat       = 0;
+    lane_word       = '0;
+    rx_change       = RX_NONE;
+    rx_change_beat  = 0;
     for (int kind = 0; kind < CUT_KINDS; kind++) begin
       for (int beats = 0; beats < 5; beats++) begin
         cut_count[kind][beats] = 0;
+        rx_reset_count[0][kind][beats] = 0;
+        rx_reset_count[1][kind][beats] = 0;
       end
     end
     for (int i = 0; i < MAX_MEASURED; i++) begin
@@ -564,6 +582,43 @@ module icic_tb;
     cuts_seen = monitor_cuts;
   end
 
+  // Beat of the partner's word in which lnk_rx_rst_n changes, judged from
+  // the lanes as the receiver captures them. A change belongs to the beat
+  // captured at the next edge of lnk_rx_clk, and its word's kind is known
+  // once all four beats are in.
+  always @(lnk_rx_rst_n) begin
+    if (released && !test_mode) begin
+      rx_change = lnk_rx_rst_n ? RX_RELEASE : RX_ASSERT;
+    end
+  end
+
+  always @(lnk_rx_clk) begin
+    int kind;
+
+    if (!test_mode) begin
+      if (lane_beat == 0 && lnk_rx_clk && lnk_rx_frame) begin
+        lane_beat = 1;
+      end else if (lane_beat > 0) begin
+        lane_beat++;
+      end
+      if (lane_beat > 0) begin
+        lane_word = {lane_word[23:0], lnk_rx_d};
+      end
+      if (rx_change != RX_NONE) begin
+        rx_change_beat = (rx_change << 4) | lane_beat;
+        rx_change = RX_NONE;
+      end
+      if (lane_beat == 4) begin
+        kind = lane_word[31] ? (lane_word[30:28] == 3'd0 ? 0 : (lane_word[30:28] == 3'd4 ? 2 : -1)) : 1;
+        if (rx_change_beat[3:0] != 0 && kind >= 0) begin
+          rx_reset_count[rx_change_beat >> 4][kind][rx_change_beat & 4'hF]++;
+        end
+        rx_change_beat = 0;
+        lane_beat = 0;
+      end
+    end
+  end
+
   // Junk on the idle data lines, so that a word taken without valid shows
   always @(negedge clk_core) begin
     idle_data = {idle_data[30:0], idle_data[31] ^ idle_data[21] ^ idle_data[1] ^ idle_data[0]};
@@ -709,8 +764,19 @@ module icic_tb;
     return errors + partner_errors + monitor_errors;
   endfunction
 
+  function automatic int rx_resets_in(input int kind);
+    int total;
+
+    total = 0;
+    for (int beat = 1; beat <= 4; beat++) begin
+      total += rx_reset_count[RX_ASSERT][kind][beat] + rx_reset_count[RX_RELEASE][kind][beat];
+    end
+    return total;
+  endfunction
+
   // Every kind of word asked for was cut after one, two, three and four beats,
-  // and aligned words were taken in every phase of lnk_tx_clk
+  // lnk_rx_rst_n changed in every beat of each kind of word it fell in, and
+  // aligned words were taken in every phase of lnk_tx_clk
   task automatic report_coverage();
     if (phase_count[0] + phase_count[1] + phase_count[2] + phase_count[3] > 0) begin
       $display("aligned words taken 1 to 4 cycles after a rising edge of lnk_tx_clk: %0d, %0d, %0d and %0d",
@@ -723,6 +789,20 @@ module icic_tb;
       end
     end
     for (int kind = 0; kind < CUT_KINDS; kind++) begin
+      if (rx_resets_in(kind) > 0) begin
+        for (int action = RX_ASSERT; action <= RX_RELEASE; action++) begin
+          $display("receiver resets %s in a %s word: %0d, %0d, %0d and %0d in beats 1 to 4",
+                   RX_NAMES[action], CUT_NAMES[kind], rx_reset_count[action][kind][1],
+                   rx_reset_count[action][kind][2], rx_reset_count[action][kind][3],
+                   rx_reset_count[action][kind][4]);
+          for (int beat = 1; beat <= 4; beat++) begin
+            if (rx_reset_count[action][kind][beat] == 0) begin
+              fail($sformatf("lnk_rx_rst_n was not %s in beat %0d of a %s word", RX_NAMES[action], beat,
+                             CUT_NAMES[kind]));
+            end
+          end
+        end
+      end
       if (cut_kinds_asked[kind]) begin
         $display("cuts of a %s word: %0d, %0d, %0d and %0d after 1 to 4 beats, %0d before its first",
                  CUT_NAMES[kind], cut_count[kind][1], cut_count[kind][2], cut_count[kind][3],

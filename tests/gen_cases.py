@@ -234,7 +234,7 @@ class Segment:
     def __init__(self):
         self.local = []
         self.remote = []
-        self.variant = None     # (position in remote, alternative RemoteSymbol)
+        self.variants = []      # (position in remote, alternative RemoteSymbol)
         self.starts = 0         # local symbol starts so far
 
 
@@ -352,8 +352,13 @@ class Case:
     def link_stop(self, sync, delay, trailing=4):
         self.partner.append((LINK_STOP, sync, delay, trailing, 0))
 
-    def link_reset(self, sync, delay, words_in_reset):
-        self.partner.append((LINK_RESET, sync, delay, words_in_reset, 0))
+    def link_reset(self, sync, delay, words_in_reset, beat=None):
+        """Receiver reset over words_in_reset words. With beat, it is asserted and released in
+        that beat of a word, after two idle pairs, and the word behind the release follows at once."""
+        param = words_in_reset
+        if beat is not None:
+            param |= ((beat - 1) << 8) | ((beat - 1) << 10) | (1 << 12)
+        self.partner.append((LINK_RESET, sync, delay, param, 0))
 
     def link_cut(self, word, beats, sync, delay, frame=FRAME_NORMAL):
         self.partner.append((LINK_CUT, sync, delay, (beats << 4) | frame, word))
@@ -382,7 +387,8 @@ class Case:
         remote: None (partner silent), 'normal', or a dict of changes: index, crc_flip,
         carrier_flip (position, mask), garble (position), short (count), stop (after,
         restart offset from the header, optional delay in cycles), late (cycles), flush
-        (position, words in reset), flush_before, cut (word, beats), restart, early
+        (position, words in reset), rx_reset (word, words in reset, beat), flush_before,
+        cut (word, beats), restart, early
         (True or 'all'), extra (index of a start sent ahead of this symbol's own).
         cut stops the partner as its rst_n would, after that many beats of that word of
         the symbol, and nothing more of the symbol is sent. restart starts its link again
@@ -504,6 +510,8 @@ class Case:
                 self.link_stop(header_at + restart[1], restart[2] if len(restart) > 2 else 0)
             if "flush" in changes and j == 1 + changes["flush"][0]:
                 self.link_reset(sync, wait, changes["flush"][1])
+            if "rx_reset" in changes and j == changes["rx_reset"][0]:
+                self.link_reset(sync, wait, changes["rx_reset"][1], changes["rx_reset"][2])
             broken = "garble" in changes and j == 1 + changes["garble"]
             self.link_word(word, sync, wait, FRAME_BROKEN if broken else FRAME_NORMAL)
 
@@ -530,8 +538,9 @@ class Case:
         segment.remote.append(remote_symbol)
         if "flush" in changes:
             alternative = RemoteSymbol(words=received, giveup_at=0)
-            segment.variant = (len(segment.remote) - 1, alternative)
+            segment.variants.append((len(segment.remote) - 1, alternative))
         self.cycles += (ncar + 2) * 12 + delay + late + 3000
+        self.sent = sent
 
 
 # ----------------------------------------------------------------------------
@@ -548,24 +557,35 @@ def run_model(segment, remote):
     return IcicModel(num_macs=NUM_MACS).run(list(segment.local), list(remote) if remote else None)
 
 
-def merge_variant(primary, alternative, flushed_index):
-    """Entries for a symbol whose give-up point the flush timing decides.
+def merge_variants(primary, alternatives):
+    """Entries for symbols whose give-up point the flush timing decides.
 
-    Carriers of that symbol are first the primary's and, from some carrier on, the
-    alternative's. Its trailer is the alternative's with remote used and remote late
-    left open. Read-back words take the alternative, which has the give-up counted.
+    alternatives holds (outputs, symbol index) for each flushed symbol. Carriers of
+    that symbol are first the primary's and, from some carrier on, the alternative's.
+    Its trailer is the alternative's with remote used and remote late left open.
+    Read-back words take the alternative, which has the give-up counted. Outside its
+    own symbol at most one alternative may differ from the primary.
     """
-    if len(primary) != len(alternative):
-        raise SystemExit("variant outputs differ in length")
+    for alternative, _ in alternatives:
+        if len(primary) != len(alternative):
+            raise SystemExit("variant outputs differ in length")
     entries = []
     inside = None
-    for (hdr, data, rel), (alt_hdr, alt_data, alt_rel) in zip(primary, alternative):
+    for position, (hdr, data, rel) in enumerate(primary):
         kind = data >> 28 if hdr else None
         if hdr and kind == 1:
             inside = data & 0xFFFF
-        if (hdr, data, rel) == (alt_hdr, alt_data, alt_rel):
+        differing = [(alternative[position], flushed) for alternative, flushed in alternatives
+                     if alternative[position] != (hdr, data, rel)]
+        if not differing:
             entries.append(out_entry(OUT_WORD, hdr, data, rel))
-        elif not hdr and not alt_hdr and inside == flushed_index:
+            if hdr and kind == 2:
+                inside = None
+            continue
+        if len(differing) > 1:
+            raise SystemExit(f"two variants differ at output word {position}: {data:08x}")
+        (alt_hdr, alt_data, alt_rel), flushed_index = differing[0]
+        if not hdr and not alt_hdr and inside == flushed_index:
             entries.append(out_entry(OUT_WORD, hdr, data, rel, OUT_FLAG_ALT))
             entries.append(out_entry(OUT_ALT, alt_hdr, alt_data, alt_rel))
         elif hdr and kind == 2 and alt_data >> 28 == 2 and inside == flushed_index:
@@ -648,17 +668,15 @@ def expected(case):
     tx_entries = []
     for number, segment in enumerate(case.segments):
         result = run_model(segment, segment.remote)
-        if segment.variant is None:
-            out_entries += [out_entry(OUT_WORD, hdr, data, rel) for hdr, data, rel in result.out]
-        else:
-            position, alternative = segment.variant
+        alternatives = []
+        for position, alternative in segment.variants:
             remote = list(segment.remote)
             remote[position] = alternative
             other = run_model(segment, remote)
             if other.tx != result.tx:
                 raise SystemExit("variant forwards other words")
-            flushed = alternative.words[0] & 0xFFFF
-            out_entries += merge_variant(result.out, other.out, flushed)
+            alternatives.append((other.out, alternative.words[0] & 0xFFFF))
+        out_entries += merge_variants(result.out, alternatives)
         tx_entries += [(TX_WORD << 60) | word for word in result.tx]
         if number < len(case.segments) - 1:
             out_entries.append(OUT_SEGMENT << 60)
@@ -898,12 +916,85 @@ def partner_cuts(case, index):
     return index
 
 
+# Words that the receiver loses from the one in whose beat lnk_rx_rst_n is
+# released, and the counts in LINK_DROPS, with the next word sent at once. The
+# receiver leaves its reset at the second rising edge of lnk_rx_clk after the
+# release. From beat 1 on it finds beat 4 of that word alone, from beats 2 and 3
+# beats 2 to 4 of the next word as two broken pairs, and from beat 4 that
+# word's beat 4 alone (interface specification, sections 5.2 and 5.4).
+RELEASE_LOSS = {1: (1, 1), 2: (2, 2), 3: (2, 2), 4: (2, 1)}
+RX_RESET_CARRIER = TX_CARRIER
+
+
+def receiver_resets(case, index):
+    """lnk_rx_rst_n asserted and released in every beat of a start, a carrier and a CRC word.
+
+    Every reset falls on a symbol that uses branch B. It is asserted in a beat of
+    a word and released in the same beat of the next word of that kind: the next
+    symbol's start, the next carrier or the next symbol's CRC. The receiver's view
+    of the partner's words replaces the whole symbols of the model, and a symbol
+    given up by the flush ends local-only from a carrier that the timing decides.
+    """
+    ncar = CUT_NCAR
+    case.ncar = ncar
+    setup(case, ncar, first_gap=1)
+    for number in range(3):
+        case.symbol(index + number, index + number, pace=20)
+    index += 3
+
+    for kind in ("start", "carrier", "crc"):
+        for beat in (1, 2, 3, 4):
+            segment = case.segments[-1]
+            lost, drops = RELEASE_LOSS[beat]
+            first = index
+            if kind == "start":
+                # Symbol first is sent whole inside the reset, and the next start
+                # carries the release
+                case.symbol(index, index, pace=20, pause=600, remote={"rx_reset": (0, ncar + 2, beat)})
+                segment.remote.pop()
+                case.symbol(index + 1, index + 1, pace=20)
+                segment.remote[-1] = RemoteSymbol(words=case.sent[lost:], frame_drops=drops)
+                first = index + 2
+            elif kind == "carrier":
+                word = 1 + RX_RESET_CARRIER
+                case.symbol(index, index, pace=20, remote={"rx_reset": (word, 1, beat)})
+                segment.remote[-1] = RemoteSymbol(words=case.sent[:word])
+                segment.variants.append((len(segment.remote) - 1, RemoteSymbol(words=case.sent[:1], giveup_at=0)))
+                segment.remote.append(RemoteSymbol(words=case.sent[word + 1 + lost:], frame_drops=drops))
+                first = index + 1
+            else:
+                # The reset runs from this symbol's CRC through the next symbol to
+                # that one's CRC, and the start after it follows at once
+                word = 1 + ncar
+                case.symbol(index, index, pace=20, remote={"rx_reset": (word, ncar + 2, beat)})
+                segment.remote[-1] = RemoteSymbol(words=case.sent[:word])
+                segment.variants.append((len(segment.remote) - 1, RemoteSymbol(words=case.sent[:1], giveup_at=0)))
+                case.symbol(index + 1, index + 1, pace=20)
+                segment.remote.pop()
+                case.symbol(index + 2, index + 2, pace=20)
+                if lost == 1:
+                    segment.remote[-1] = RemoteSymbol(words=case.sent, frame_drops=drops, after=segment.starts - 1)
+                    first = index + 2
+                else:
+                    segment.remote[-1] = RemoteSymbol(words=case.sent[1:], frame_drops=drops)
+                    first = index + 3
+            number = index + {"start": 2, "carrier": 1, "crc": 3}[kind]
+            while number <= first + 2:
+                case.symbol(number, number, pace=20)
+                number += 1
+            case.recoveries.append((len(case.segments) - 1, first, first + 2))
+            reset_reads(case)
+            index = number
+    return index
+
+
 def link_reset():
     case = Case("link_reset", seed=103)
     receiver_flush(case)
     core_reset_in_symbol(case)
     index = this_die_cuts(case, 0x1000)
-    partner_cuts(case, index)
+    index = partner_cuts(case, index)
+    receiver_resets(case, index)
     closing_reads(case)
     return case
 
