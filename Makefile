@@ -348,7 +348,7 @@ integration-tables:
 # constraints at the top. SDC_CHECK_VIEWS names the folder of the views.
 SDC_CHECK_VIEWS   ?= $(HANDOFF_DIR)
 SDC_CHECK_DIR     := $(BUILD)/checks/handoff_sdc
-SDC_CHECK_CORNERS := slow fast
+SDC_CHECK_CORNERS := slow typ fast
 
 sdc_check_session = SDC_CHECK_KIND=$(1) SDC_CHECK_CORNER=$(3) SDC_CHECK_SDC=$(4) SDC_CHECK_NETLIST=$(HANDOFF_DIR)/icic.v \
 	SDC_CHECK_DRIVERS=$(if $(filter bare hier chip,$(5)),0,1) \
