@@ -12,7 +12,9 @@ findings, R28 and R29). The change was carried into the routed layout of
 release 1.0.1 by ``make eco-layout``, which runs ``make eco-function``:
 
 1. The base release is rebuilt from the sources of its tag v1.0.1 in
-   build/release_base. In the work tree that folder was filled from the
+   build/release_base (since commit e9b25b9 from this tree with the base's
+   RTL under base/1.0.1, checked against the 1.0.1 layout's checksums;
+   run make_signoff_3). In the work tree that folder was filled from the
    work tree's own build of the same sources, which the fresh-clone run of
    1.0.1 (make_signoff_1) showed to give the same layout.
 2. This RTL is synthesized as any release is (113,683 cells and 12
@@ -113,8 +115,17 @@ Every changed end meets setup by 2.3 ns or more and hold by 0.08 ns or
 more. The ECO round's own timing read the whole layout's worst setup and
 hold slack unchanged at +0.569 and +0.089 ns. The sign-off command reads
 the worst hold slack of the layout at +0.079 ns, on the frame register at
-the fast corner (run make_signoff_2), above the round's 0.03 ns margin;
-why the round's report did not show that end was not followed up.
+the fast corner (run make_signoff_2), above the round's 0.03 ns margin.
+The round's figures are timed before the touched nets are routed, with
+the base's extraction and estimates for the new nets. The shift round's
+final report, which times func mode on the project's extraction of the
+routed ECO layout, reads the same end as sign-off does (log 6_report of
+eco_function_shift in the build of run make_signoff_2):
+
+.. code-block:: text
+
+   slack fast  setup WNS   0.654  TNS     0.000  hold WNS   0.091  TNS     0.000   (before extraction)
+   slack fast  setup WNS   0.654  TNS     0.000  hold WNS   0.080  TNS     0.000   (extracted)
 The full list is build/eco_function/report.json.
 
 4 Logic left alone
