@@ -67,8 +67,10 @@ twelve runs (run bench_link_reset_1). The model has 93 new tests.
 5 Building either release
 =========================
 
-``make signoff`` on this release rebuilds the 1.0.1 layout from the
-sources of tag v1.0.1 in build/release_base and then runs the ECO stage.
+``make signoff`` on this release rebuilds the 1.0.1 layout in
+build/release_base from this tree with the base release's RTL of the link
+units (base/1.0.1) in place, checks it against the checksums of the 1.0.1
+layout, and then runs the ECO stage. No tag or history is needed.
 Release 1.0.1 itself builds from its tag: ``git checkout v1.0.1`` and
 ``make signoff``.
 
