@@ -139,8 +139,8 @@ flow-layout: final
 # Release base and functional ECO
 # ----------------------------------------------------------------------------
 # The layout of this release is that of the base release 1.0.1, rebuilt in
-# a folder of its own from this tree with the base's RTL in place (the
-# files under base/1.0.1), with the RTL change carried in by a functional
+# a folder of its own from this tree with the base's whole RTL in place of
+# this release's (base/1.0.1/rtl), with the RTL change carried in by a functional
 # ECO: scripts/eco_patch.py compares the base's synthesis with this RTL's,
 # the edits and a repair round run on the routed base, and a shift-mode hold
 # round follows as in the base flow. The rebuilt base must equal the base
@@ -156,8 +156,8 @@ ECO_FN_DIR    := $(BUILD)/eco_function
 $(BASE_RESULTS)/7_eco.odb:
 	rm -rf $(BASE_DIR)
 	mkdir -p $(BASE_DIR)
-	tar -c --exclude=./build --exclude=./.git --exclude=./base -f - . | tar -x -C $(BASE_DIR)
-	cp $(BASE_SOURCES)/rtl/*.sv $(BASE_DIR)/rtl/
+	tar -c --exclude=./build --exclude=./.git --exclude=./base --exclude=./rtl -f - . | tar -x -C $(BASE_DIR)
+	cp -r $(BASE_SOURCES)/rtl $(BASE_DIR)/rtl
 	$(MAKE) -C $(BASE_DIR) synth flow-layout
 
 # $(1) a file of the rebuilt base, $(2) its name in base/1.0.1/SHA256SUMS
@@ -175,12 +175,13 @@ $(ECO_FN_DIR)/patch.tcl: $(BASE_RESULTS)/7_eco.odb $(NETLIST) scripts/eco_patch.
 	  --routed $(ECO_FN_DIR)/base.v --liberty $(LIB_SLOW) $(MACRO_LIBS_SLOW) \
 	  --tcl $@ --report $(ECO_FN_DIR)/patch.json
 
-# The base's RTL files, written from the base release's tag where the
-# clone has it
+# The base's RTL, written from the base release's tag where the clone has
+# it
 .PHONY: base-sources
 base-sources:
 	git rev-parse --verify --quiet $(BASE_TAG) > /dev/null || { echo "base-sources: no tag $(BASE_TAG) in this clone"; exit 1; }
-	for file in $(notdir $(wildcard $(BASE_SOURCES)/rtl/*.sv)); do git show $(BASE_TAG):rtl/$$file > $(BASE_SOURCES)/rtl/$$file; done
+	rm -rf $(BASE_SOURCES)/rtl
+	git archive $(BASE_TAG) rtl | tar -x -C $(BASE_SOURCES)
 
 .PHONY: eco-function eco-report
 

@@ -1,0 +1,20 @@
+// ============================================================================
+// cell_clock_gate.sv
+// Latch-based clock gate with test enable
+// ============================================================================
+
+module cell_clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (en),
+    .SCE  (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,20 @@
+// ============================================================================
+// cell_clock_mux.sv
+// Two-input clock multiplexer
+// ============================================================================
+
+module cell_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic sel,
+  output logic clk_out
+);
+
+  sg13g2_mux2_1 u_cell (
+    .A0 (clk0),
+    .A1 (clk1),
+    .S  (sel),
+    .X  (clk_out)
+  );
+
+endmodule
