@@ -11,15 +11,16 @@ ETAWAH-ICIC release 1.1
 =========
 
 Release 1.1 is the routed layout of release 1.0.1 with the block's first
-functional change carried in by a scripted ECO (run eco_function_1). A
+functional change carried in by a scripted ECO (run eco_function_2). A
 reset of either die at any moment no longer makes the other die's
 receiver take a word that was not sent whole, the master pairs remote
 symbols and uses branch B again without a receiver reset, and every phase
 of lnk_tx_clk lasts two clk_core periods at every stop (Design review
-findings, R28 and R29). ``make signoff`` from a fresh
-clone ends SIGNOFF PASS with every project check passed, the release run
-ends SIGNOFF PASS with nothing open (run make_signoff_2), and CI passes
-from a fresh clone.
+findings, R28 and R29). A receiver reset, however short, now gives up the
+remote symbol in progress (R30). ``make signoff`` from a fresh
+clone without tags or history ends SIGNOFF PASS with every project check
+passed, the release run ends SIGNOFF PASS with nothing open, and CI's test command passes in such a clone (run
+make_signoff_3).
 
 2 Changes
 =========
@@ -38,6 +39,8 @@ Remote symbol starts                     Held only when one symbol ahead of the 
                                          (or before the first one after a reset); others discarded
 Recovery after a reset of either die     Branch B used again from the third symbol that both dies
                                          forward, with no lnk_rx_rst_n pulse
+Receiver reset (lnk_rx_rst_n)            Gives up the remote symbol in progress in any step of the
+                                         solver, so no zero carrier is used as remote data
 lnk_tx_clk                               Every high and low phase two clk_core periods, the last one
                                          included, at a MODE stop and at rst_n
 =======================================  =============================================================
@@ -50,11 +53,12 @@ rst_n.
 3 Layout
 ========
 
-The ECO added 137 cells, removed 69, resized one and moved two of the
-129,859 cells of the base, and routed 273 nets again. The other cells and
-130,384 nets keep their places and routes. Setup slack stays +0.564 ns (func,
-slow), and the worst hold slack is +0.079 ns (func, fast, at the
-transmitter's frame register), against +0.089 ns before.
+The ECO added 205 cells, removed 76, resized one and moved three tie
+cells of the 129,859 cells of the base, and routed 362 nets again. The
+other cells and 130,295 nets keep their places and routes. Setup slack is
++0.564 ns (func, slow), and the worst hold slack is +0.080 ns (func, fast, at
+the transmitter's frame register), against +0.089 ns before (run
+make_signoff_3).
 
 4 Verification
 ==============
@@ -62,7 +66,9 @@ transmitter's frame register), against +0.089 ns before.
 The bench has two new runs, link_reset (a reset of either die in every
 beat of a symbol start, a carrier and a CRC word) and tx_clk_stop (MODE bit
 1 cleared in each phase), and run pairing checks the lead bound, within
-twelve runs (run bench_link_reset_1). The model has 93 new tests.
+twelve runs (run bench_link_reset_1). Run link_reset also asserts and
+releases lnk_rx_rst_n in every beat of those words, which found R30 (run
+bench_link_reset_2). The model has 93 new tests.
 
 5 Building either release
 =========================
@@ -78,8 +84,9 @@ Release 1.0.1 itself builds from its tag: ``git checkout v1.0.1`` and
 =============================
 
 * G2, G3 and G9 of release 1.0.1 stay open.
-* The ECO's copied cones are not minimized (113 cells where the RTL change
-  needs about a dozen).
-* The RX FIFO fill case of the recovery rule (the fourth symbol) and a
-  release of lnk_rx_rst_n in every beat have no bench run.
+* The ECO's copied cones are not minimized (179 cells where the RTL
+  changes need about a dozen and a half).
+* The RX FIFO fill case of the recovery rule (the fourth symbol) has no
+  bench run. Reading the RTL, the receiver holds 258 remote words before
+  it drops, where the specification gives the FIFO's 256.
 * The reply-queue mutant survivor is argued unreachable, with no proof run.

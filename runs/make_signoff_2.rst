@@ -99,5 +99,15 @@ and exited 0. Its record check found all 18 figures within their bounds:
 
 CI (``.ci/run``, a fresh clone of commit dfd4ad1, which adds only the
 tools' notes to ecf3089, with an empty home folder) passed in 3,039 s.
+That clone carried the repository's tags. The project's CI, whose clone
+has none, stopped on the same tree after 343 s, where the base release was
+taken from its tag:
+
+.. code-block:: text
+
+   git archive v1.0.1 | tar -x -C build/release_base
+   fatal: not a valid object name: v1.0.1
+
+The base has since been rebuilt from committed files (run make_signoff_3).
 
 Not run here: the typical corner of the hand-off SDC check.

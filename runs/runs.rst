@@ -176,6 +176,16 @@ table describe the runs that decided something.
      - \-
      - 0
      - 2.10
+   * - eco_function_2 (release 1.1 with R30, ECO on 1.0.1)
+     - 3
+     - functional ECO on the routed layout
+     - 113,557
+     - +0.569
+     - 0
+     - +0.081
+     - \-
+     - 0
+     - 2.10
    * - make_signoff_2 (fresh clone, release 1.1)
      - 3
      - base from tag, ECO, hand-off, whole sign-off
@@ -183,6 +193,16 @@ table describe the runs that decided something.
      - +0.564 (sign-off)
      - 0
      - +0.079
+     - \-
+     - 0
+     - 2.10
+   * - make_signoff_3 (clone without tags, release 1.1)
+     - 3
+     - base from base/1.0.1, ECO with R30, hand-off, whole sign-off
+     - 113,557
+     - +0.564 (sign-off)
+     - 0
+     - +0.080
      - \-
      - 0
      - 2.10

@@ -472,7 +472,7 @@ parser.add_argument("--lef", default=str(ROOT / "views/icic.lef"), help="abstrac
 parser.add_argument("--views", default=str(ROOT / "views"), help="folder of icic_func.sdc and icic_shift.sdc")
 parser.add_argument("--checks", default=str(ROOT / "runs/checks_2.rst"), help="record of the project checks")
 parser.add_argument("--signoff-csv", default=str(ROOT / "runs/signoff.csv"), help="recorded sign-off figures")
-parser.add_argument("--signoff-record", default=str(ROOT / "runs/signoff_full_3.rst"),
+parser.add_argument("--signoff-record", default=str(ROOT / "runs/make_signoff_3.rst"),
                     help="record of the sign-off run that wrote the figures")
 parser.add_argument("--out", default=str(ROOT / "doc/integration_tables.rst"))
 parser.add_argument("--latency-pending", action="store_true",
