@@ -52,6 +52,7 @@ Commit      Result  Wall time      Note
 ==========  ======  =============  ==========================================================
 e9b25b9     pass    2,939 s        base from the link units' RTL; DEF and netlist checksums met
 3487365     pass    2,643 s        base from the whole RTL folder of 1.0.1
+3b2b25c     pass    2,875 s        the records of this run, the figures and the generated tables added
 ==========  ======  =============  ==========================================================
 
 3 make signoff from a fresh clone
@@ -156,7 +157,5 @@ corner.
 ==============
 
 The lock check has no locked limits beside a clone (N/A in both runs);
-``signoff lock`` in the work tree on this commit gives LOCK PASS. CI was
-rehearsed on 3487365; the later commits change records, documents, the
-generated integration tables and runs/signoff.csv, none of which CI's
-test command reads.
+``signoff lock`` in the work tree gives LOCK PASS. After 3b2b25c only
+records and documents changed.
