@@ -1,6 +1,6 @@
 # ============================================================================
 # Makefile
-# Synthesis, equivalence and cell counts of the block
+# Build, layout, ECO, hand-off and sign-off of the block
 # ============================================================================
 
 include tools/tools.mk
@@ -9,7 +9,8 @@ include tools/tools.mk
 # Design
 # ----------------------------------------------------------------------------
 export TOP       := icic
-export RTL_FILES := rtl/icic_pkg.sv $(filter-out rtl/icic_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_DIR          ?= rtl
+export RTL_FILES := $(RTL_DIR)/icic_pkg.sv $(filter-out $(RTL_DIR)/icic_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 export SDC_FUNC  := constraints/icic_func.sdc
 
 # The constraints source the port budget helper from the sign-off install.
@@ -47,12 +48,10 @@ NETLIST          := $(SYNTH_DIR)/icic_synth.v
 synth: $(NETLIST)
 
 # Synthesis reruns when the content of its inputs changes, not their dates
-STAMPS := $(BUILD)/stamps
-
-$(STAMPS)/synth.sha: FORCE
+$(SYNTH_DIR)/inputs.sha: FORCE
 	@python3 scripts/stamp.py $@ $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk
 
-$(NETLIST): $(STAMPS)/synth.sha
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(run_synthesis)
 
 # The layout names the netlist by its absolute path
@@ -89,30 +88,38 @@ include flow/flow.mk
 # reader takes the placed DEF.
 PLACE_SIGNOFF_DEF = $(FLOW_RESULTS)/3_place_signoff.def
 
-$(PLACE_SIGNOFF_DEF): $(FLOW_RESULTS)/3_place.def
-	python3 flow/def_vias.py $< $@
+$(PLACE_SIGNOFF_DEF): $(BASE_LAYOUT).odb
+	python3 flow/def_vias.py $(FLOW_RESULTS)/3_place.def $@
+
+place-check: $(BASE_LAYOUT).odb
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
+# signoff/icic.toml is the configuration of the frozen design, release
+# 1.0.1, and signoff/icic_eco.toml that of the ECO, which is the delivered
+# design.
 SIGNOFF      ?= signoff
-SIGNOFF_CFG  := signoff/icic.toml
+BASE_CFG     := signoff/icic.toml
+SIGNOFF_CFG  := signoff/icic_eco.toml
 CI_OUT       := $(BUILD)/signoff/ci
 
 .PHONY: ci model-test function-check early-check equivalence-layout
 
-# The last netlist of the layout flow against the RTL
-equivalence-layout: $(FLOW_RESULTS)/3_place.odb
-	$(call run_layout_equivalence,$(FLOW_RESULTS)/3_place.odb)
+model-test: $(ECO_DESIGN)
+	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model
 
-model-test:
-	python3 -m pytest -q model
-
-function-check:
+function-check: $(ECO_DESIGN)
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/function
 
+# The placement that the ECO starts from, the base's
 early-check: $(PLACE_SIGNOFF_DEF)
-	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(PLACE_SIGNOFF_DEF) -j 8 --out $(CI_OUT)/early
+	$(SIGNOFF) run $(BASE_CFG) --early $(PLACE_SIGNOFF_DEF) -j 8 --out $(CI_OUT)/early
+
+# The delivered layout's netlist against the synthesis of the patched RTL,
+# the second step after eco-equivalence
+equivalence-layout: eco-layout
+	$(call run_layout_equivalence,$(ECO_LAYOUT).odb,$(ECO_NETLIST))
 
 # ----------------------------------------------------------------------------
 # Timing ECO on the routed design
@@ -136,63 +143,88 @@ flow-layout: final
 	  ECO_SPEF_DIR=$(FLOW_VARIANTS)/eco/extracted ECO_SDC_FILE=constraints/icic_shift.sdc ECO_REPAIR=hold
 
 # ----------------------------------------------------------------------------
-# Release base and functional ECO
+# Functional ECO
 # ----------------------------------------------------------------------------
-# The layout of this release is that of the base release 1.0.1, rebuilt in
-# a folder of its own from this tree with the base's whole RTL in place of
-# this release's (base/1.0.1/rtl), with the RTL change carried in by a functional
-# ECO: scripts/eco_patch.py compares the base's synthesis with this RTL's,
-# the edits and a repair round run on the routed base, and a shift-mode hold
-# round follows as in the base flow. The rebuilt base must equal the base
-# release's layout: its routed DEF and netlist are compared with the
-# checksums in base/1.0.1/SHA256SUMS before any edit is made.
-BASE_SOURCES  := base/1.0.1
-BASE_TAG      := v1.0.1
-BASE_DIR      := $(BUILD)/release_base
-BASE_RESULTS   = $(BASE_DIR)/build/flow/results/ihp-sg13g2/icic/base
-BASE_VARIANTS  = $(BASE_DIR)/build/flow/results/ihp-sg13g2/icic
-ECO_FN_DIR    := $(BUILD)/eco_function
+# The sources in rtl/, tb/, model/ and tests/ are those of release 1.0.1,
+# and synth with flow-layout rebuilds its routed layout, the ECO's base.
+# Each later release's change of RTL, testbench, cases generator and model
+# is a patch under eco/. The patches are applied in order to a copy of the
+# sources, whose synthesis the ECO carries into the base's routed layout.
+# ECO_PATCHES ending at eco/release_1.1.patch rebuilds release 1.1.
+ECO_PATCHES ?= eco/release_1.1.patch eco/release_1.1.1.patch
+ECO_DIR     := $(BUILD)/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_DESIGN  := $(ECO_DIR)/design.json
+ECO_SYNTH   := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH)/icic_synth.v
+ECO_LAYOUT  := $(abspath $(ECO_DIR)/layout)/7_eco
+ECO_SOURCES := rtl tb model tests/gen_cases.py design.json
 
-$(BASE_RESULTS)/7_eco.odb:
-	rm -rf $(BASE_DIR)
-	mkdir -p $(BASE_DIR)
-	tar -c --exclude=./build --exclude=./.git --exclude=./base --exclude=./rtl -f - . | tar -x -C $(BASE_DIR)
-	cp -r $(BASE_SOURCES)/rtl $(BASE_DIR)/rtl
-	$(MAKE) -C $(BASE_DIR) synth flow-layout
+BASE_LAYOUT  = $(FLOW_RESULTS)/7_eco
+BASE_SUMS   := eco/base_1.0.1.sha256
+ECO_FN_DIR  := $(ECO_DIR)/function
 
-# $(1) a file of the rebuilt base, $(2) its name in base/1.0.1/SHA256SUMS
-base_digest = grep -q "^$$(sha256sum < $(1) | cut -d' ' -f1)  $(2)$$" $(BASE_SOURCES)/SHA256SUMS \
-	|| { echo "release base: $(1) differs from the base release's $(2)"; exit 1; }
+.PHONY: eco-sources eco-synth eco-equivalence eco-function eco-report eco-layout
 
-# The edits, from the base's synthesis, this RTL's and the base's routed netlist
-$(ECO_FN_DIR)/patch.tcl: $(BASE_RESULTS)/7_eco.odb $(NETLIST) scripts/eco_patch.py
+# Patched copy of the sources, with its cases generated again and a design
+# description whose paths lead into the copy
+$(ECO_DIR)/sources.sha: FORCE
+	@python3 scripts/stamp.py $@ $(ECO_PATCHES) scripts/eco_design.py \
+	  $(sort $(shell find $(ECO_SOURCES) -type f -not -path '*__pycache__*'))
+
+$(ECO_DESIGN): $(ECO_DIR)/sources.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests/cases
+	tar -c --exclude=__pycache__ $(ECO_SOURCES) | tar -x -C $(ECO_SRC)
+	$(foreach patch,$(ECO_PATCHES),patch -p1 -s -d $(ECO_SRC) < $(patch) || exit 1;)
+	cd $(ECO_SRC) && python3 tests/gen_cases.py > ../cases.log 2>&1 || { tail -5 ../cases.log; exit 1; }
+	python3 scripts/eco_design.py --source $(ECO_SRC) --out $@
+
+eco-sources: $(ECO_DESIGN)
+
+# Synthesis of the patched RTL, redone when its content changes. The call
+# below builds it as its own $(NETLIST).
+ifneq ($(abspath $(SYNTH_DIR)),$(abspath $(ECO_SYNTH)))
+$(ECO_NETLIST): $(ECO_DESIGN) FORCE
+	$(MAKE) --no-print-directory synth RTL_DIR=$(ECO_SRC)/rtl SYNTH_DIR=$(ECO_SYNTH)
+endif
+
+eco-synth: $(ECO_NETLIST)
+
+eco-equivalence: $(ECO_NETLIST)
+	$(MAKE) --no-print-directory equivalence RTL_DIR=$(ECO_SRC)/rtl SYNTH_DIR=$(ECO_SYNTH)
+
+# The base layout is built here when it is missing. Its routed DEF and
+# netlist must equal those of release 1.0.1 before any edit is made.
+$(BASE_LAYOUT).odb:
+	$(MAKE) --no-print-directory synth flow-layout
+
+# $(1) a file of the rebuilt base, $(2) its name in the checksum list
+base_digest = grep -q "^$$(sha256sum < $(1) | cut -d' ' -f1)  $(2)$$" $(BASE_SUMS) \
+	|| { echo "release base: $(1) differs from release 1.0.1's $(2)"; exit 1; }
+
+# The edits, from the base's synthesis, the patched RTL's and the base's
+# routed netlist
+$(ECO_FN_DIR)/patch.tcl: $(BASE_LAYOUT).odb $(NETLIST) $(ECO_NETLIST) scripts/eco_patch.py scripts/eco_patch.tcl
 	mkdir -p $(ECO_FN_DIR)
-	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(BASE_RESULTS))/7_eco.odb $(abspath $(ECO_FN_DIR))/base.v > $(ECO_FN_DIR)/base_netlist.tcl
+	printf 'read_db %s\nwrite_verilog %s\n' $(BASE_LAYOUT).odb $(abspath $(ECO_FN_DIR))/base.v > $(ECO_FN_DIR)/base_netlist.tcl
 	$(CHECK_PNR) $(ECO_FN_DIR)/base_netlist.tcl > $(ECO_FN_DIR)/base_netlist.log 2>&1
-	$(call base_digest,$(BASE_RESULTS)/7_eco.def,7_eco.def)
+	$(call base_digest,$(BASE_LAYOUT).def,7_eco.def)
 	$(call base_digest,$(ECO_FN_DIR)/base.v,icic.v)
-	python3 scripts/eco_patch.py --old $(BASE_DIR)/build/synth/icic_synth.v --new $(NETLIST) \
+	python3 scripts/eco_patch.py --old $(NETLIST) --new $(ECO_NETLIST) \
 	  --routed $(ECO_FN_DIR)/base.v --liberty $(LIB_SLOW) $(MACRO_LIBS_SLOW) \
-	  --tcl $@ --report $(ECO_FN_DIR)/patch.json
+	  --template scripts/eco_patch.tcl --tcl $@ --report $(ECO_FN_DIR)/patch.json
 
-# The base's RTL, written from the base release's tag where the clone has
-# it
-.PHONY: base-sources
-base-sources:
-	git rev-parse --verify --quiet $(BASE_TAG) > /dev/null || { echo "base-sources: no tag $(BASE_TAG) in this clone"; exit 1; }
-	rm -rf $(BASE_SOURCES)/rtl
-	git archive $(BASE_TAG) rtl | tar -x -C $(BASE_SOURCES)
-
-.PHONY: eco-function eco-report
-
+# The edits and a repair round on the routed base, then a shift-mode hold
+# round as in the base flow. The result is installed as $(ECO_LAYOUT).
 eco-function: $(ECO_FN_DIR)/patch.tcl
-	mkdir -p $(FLOW_RESULTS)
-	cp $(BASE_RESULTS)/1_2_yosys.sdc $(BASE_RESULTS)/$(notdir $(SDC_FUNC)) $(BASE_RESULTS)/3_place.def \
-	  $(BASE_RESULTS)/3_1_place_scan.def $(FLOW_RESULTS)/
-	$(MAKE) eco ECO_VARIANT=eco_function ECO_FROM=$(BASE_RESULTS)/7_eco.odb \
-	  ECO_SPEF_DIR=$(BASE_VARIANTS)/eco_shift/extracted ECO_PATCH=$(ECO_FN_DIR)/patch.tcl
+	mkdir -p $(dir $(ECO_LAYOUT))
+	$(MAKE) eco ECO_VARIANT=eco_function ECO_FROM=$(BASE_LAYOUT).odb \
+	  ECO_SPEF_DIR=$(FLOW_VARIANTS)/eco_shift/extracted ECO_PATCH=$(ECO_FN_DIR)/patch.tcl \
+	  ECO_INSTALL=$(FLOW_VARIANTS)/eco_function/7_eco
 	$(MAKE) eco ECO_VARIANT=eco_function_shift ECO_FROM=$(FLOW_VARIANTS)/eco_function/6_final.odb \
-	  ECO_SPEF_DIR=$(FLOW_VARIANTS)/eco_function/extracted ECO_SDC_FILE=constraints/icic_shift.sdc ECO_REPAIR=hold
+	  ECO_SPEF_DIR=$(FLOW_VARIANTS)/eco_function/extracted ECO_SDC_FILE=constraints/icic_shift.sdc ECO_REPAIR=hold \
+	  ECO_INSTALL=$(ECO_LAYOUT)
 	$(MAKE) eco-report
 
 # The change against the base: cells, nets, and the slack of the changed
@@ -203,19 +235,18 @@ eco_slack = ECO_SLACK_DB=$(1).odb ECO_SLACK_SPEF=$(2) ECO_SLACK_CORNER=$(3) ECO_
 
 eco-report:
 	python3 -c "import json,sys; print('\n'.join(json.load(open(sys.argv[1]))['changed_ends']))" $(ECO_FN_DIR)/patch.json > $(ECO_FN_DIR)/ends.txt
-	$(call eco_slack,$(BASE_RESULTS)/7_eco,$(wildcard $(BASE_VARIANTS)/eco_shift/extracted/slow_*.spef),slow,before)
-	$(call eco_slack,$(BASE_RESULTS)/7_eco,$(wildcard $(BASE_VARIANTS)/eco_shift/extracted/fast_*.spef),fast,before)
-	$(call eco_slack,$(FLOW_RESULTS)/7_eco,$(wildcard $(FLOW_VARIANTS)/eco_function_shift/extracted/slow_*.spef),slow,after)
-	$(call eco_slack,$(FLOW_RESULTS)/7_eco,$(wildcard $(FLOW_VARIANTS)/eco_function_shift/extracted/fast_*.spef),fast,after)
+	$(call eco_slack,$(BASE_LAYOUT),$(wildcard $(FLOW_VARIANTS)/eco_shift/extracted/slow_*.spef),slow,before)
+	$(call eco_slack,$(BASE_LAYOUT),$(wildcard $(FLOW_VARIANTS)/eco_shift/extracted/fast_*.spef),fast,before)
+	$(call eco_slack,$(ECO_LAYOUT),$(wildcard $(FLOW_VARIANTS)/eco_function_shift/extracted/slow_*.spef),slow,after)
+	$(call eco_slack,$(ECO_LAYOUT),$(wildcard $(FLOW_VARIANTS)/eco_function_shift/extracted/fast_*.spef),fast,after)
 	cat $(ECO_FN_DIR)/slack_before_slow.txt $(ECO_FN_DIR)/slack_before_fast.txt > $(ECO_FN_DIR)/slack_before.txt
 	cat $(ECO_FN_DIR)/slack_after_slow.txt $(ECO_FN_DIR)/slack_after_fast.txt > $(ECO_FN_DIR)/slack_after.txt
-	python3 scripts/eco_report.py --base $(BASE_RESULTS)/7_eco.def --eco $(FLOW_RESULTS)/7_eco.def \
+	python3 scripts/eco_report.py --base $(BASE_LAYOUT).def --eco $(ECO_LAYOUT).def \
 	  --patch $(ECO_FN_DIR)/patch.json --slack $(ECO_FN_DIR)/slack_before.txt $(ECO_FN_DIR)/slack_after.txt \
 	  --liberty $(LIB_SLOW) $(MACRO_LIBS_SLOW) \
 	  --out $(ECO_FN_DIR)/report.json
 
-# The release's layout: the base release's routed layout with this RTL's
-# functional ECO
+# The release's layout
 eco-layout: eco-function
 
 # The final layout against the checks that CI can afford: slack at every
@@ -223,10 +254,9 @@ eco-layout: eco-function
 route-check: eco-layout
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only slack,routing -j 8 --out $(CI_OUT)/route
 
-# The placement of this release is the base release's, which its own CI
-# judged with the floorplan and early checks; route-wire-check runs the
-# floorplan rules again on it with the routed wires.
-ci: model-test function-check synth equivalence route-check route-wire-check
+# The base's placement gets the early and floorplan checks, and the
+# delivered layout the route checks and both steps of equivalence.
+ci: model-test function-check early-check place-check eco-equivalence route-check route-wire-check equivalence-layout
 
 # ----------------------------------------------------------------------------
 # Sign-off: every check of the command, then the project's own checks
@@ -242,7 +272,7 @@ include formal/formal.mk
 # the command ends SIGNOFF PASS and each project check passes. SIGNOFF_ONLY
 # names groups or checks for a partial run, which can't pass, and
 # SIGNOFF_ARGS adds options such as --record.
-SIGNOFF_OUT  := $(BUILD)/signoff/icic
+SIGNOFF_OUT  := $(BUILD)/signoff/icic_eco
 SIGNOFF_ONLY ?=
 SIGNOFF_ARGS ?=
 
@@ -268,11 +298,11 @@ signoff: handoff-build
 # session of its own on that corner's extraction, and the link skew and idle
 # power reports.
 HANDOFF_DIR     := $(BUILD)/handoff
-HANDOFF_LAYOUT  ?= $(FLOW_RESULTS)/7_eco
+HANDOFF_LAYOUT  ?= $(ECO_LAYOUT)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
 HANDOFF_BUILT   := icic.gds icic.v icic_pg.v $(foreach corner,$(HANDOFF_CORNERS),icic_$(corner).spef)
-HANDOFF_TEXT    := icic.lef icic_func.sdc icic_shift.sdc link_skew.rst idle_power.rst \
+HANDOFF_TEXT    := icic.lef icic_func.sdc icic_shift.sdc link_skew.rst idle_power.rst macro_power.rst \
                    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),icic_$(mode)_$(corner).lib))
 
 # HANDOFF_SPEF_slow, HANDOFF_SPEF_typ and HANDOFF_SPEF_fast may name a
@@ -325,6 +355,7 @@ handoff-build: $(if $(filter command line,$(origin HANDOFF_LAYOUT)),,eco-layout)
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,liberty,$(mode),$(corner))))
 	-$(call run_link_skew,$(HANDOFF_LAYOUT).odb,$(call handoff_spef,slow),$(call handoff_spef,fast),$(HANDOFF_DIR)/link_skew.rst,keep)
 	-$(call run_idle_power,$(HANDOFF_LAYOUT).odb,$(call handoff_spef,typ),$(HANDOFF_DIR)/power,$(HANDOFF_DIR)/idle_power.rst)
+	$(call run_macro_power,$(HANDOFF_DIR)/icic.v,$(notdir $(HANDOFF_LAYOUT)).odb,$(HANDOFF_DIR)/macro_power,$(HANDOFF_DIR)/macro_power.rst)
 
 # The text views for commit and the list of every view's size and checksum.
 # Sign-off compares views/ with a later hand-off, so only this target
@@ -338,8 +369,9 @@ views: handoff
 
 # Generated tables of doc/integration.rst from the views and run records
 .PHONY: integration-tables
+INTEGRATION_RUN ?=
 integration-tables:
-	python3 scripts/integration_tables.py --out doc/integration_tables.rst
+	python3 scripts/integration_tables.py $(if $(INTEGRATION_RUN),--run $(INTEGRATION_RUN)) --out doc/integration_tables.rst
 
 # ----------------------------------------------------------------------------
 # Hand-off SDC at the block's top and under a hierarchy

@@ -68,8 +68,8 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=link_reset",
-      "+test=tx_clk_stop",
+      "+test=reset_core",
+      "+test=reset_link",
       "+test=crc_injection",
       "+test=partner_stop",
       "+test=pairing",

@@ -2,10 +2,6 @@
 # eco_slack.tcl
 # Worst slack at the ends that an ECO changed
 # ============================================================================
-# ECO_SLACK_DB is the routed database, ECO_SLACK_SPEF its parasitics at
-# ECO_SLACK_CORNER (slow for setup, fast for hold), ECO_SLACK_ENDS a file
-# with one end (instance/pin or port) a line, and ECO_SLACK_REPORT the
-# output, a line an end: the end, the check and the slack in ns, or none.
 
 proc fail { message } {
   puts "eco slack: FAIL: $message"

@@ -3,11 +3,6 @@
 # eco_report.py
 # Change report of a functional ECO against its base layout
 # ============================================================================
-"""Compare the routed DEF of an ECO with that of the layout it started from:
-cells added, removed, resized and moved, nets rerouted, and whether every
-other cell and route is unchanged. Slack of the changed ends comes from the
-timing reports given with --slack."""
-
 import argparse
 import json
 import re
@@ -71,7 +66,7 @@ def read_def(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True, help="routed DEF of the released layout")
     parser.add_argument("--eco", required=True, help="routed DEF after the ECO")
     parser.add_argument("--patch", required=True, help="summary of scripts/eco_patch.py")

@@ -189,6 +189,7 @@ parser.add_argument("--db", required=True, help="routed database")
 parser.add_argument("--spef", required=True, help="typical-corner parasitics of the routed database")
 parser.add_argument("--window", nargs=2, type=float, default=WINDOW_NS, metavar=("FROM_NS", "TO_NS"),
                     help="part of the workload run taken as full load")
+parser.add_argument("--design", default=str(ROOT / "design.json"), help="design description, paths from the project root")
 parser.add_argument("--out", default=str(ROOT / "build/checks/power"))
 parser.add_argument("--report", help="report file to write")
 parser.add_argument("--timeout", type=int, default=3600, help="seconds for each step")
@@ -197,7 +198,7 @@ args = parser.parse_args()
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-design = json.loads((ROOT / "design.json").read_text())
+design = json.loads(Path(args.design).read_text())
 bench = design["bench"]
 db = Path(args.db).resolve()
 spef = Path(args.spef).resolve()
@@ -206,8 +207,10 @@ inputs = [db, spef, sdc] + MODELS + LIBS + [ROOT / name for name in bench["files
 missing = [str(path) for path in inputs if not path.is_file()]
 if missing:
     fail(f"missing files: {' '.join(missing)}")
+# Each run keeps the plusargs that the design gives it
+bench_runs = {entry.split()[0]: entry.split() for entry in bench["plusargs"]}
 for plusarg in ["+test=idle", "+test=workload"]:
-    if plusarg not in bench["plusargs"]:
+    if plusarg not in bench_runs:
         fail(f"the bench has no run {plusarg}")
 period = design["clocks"][0]["period_ns"]
 start, end = args.window
@@ -236,8 +239,8 @@ file_list = out / "files.f"
 file_list.write_text("".join(f"{path}\n" for path in MODELS + [netlist]
                              + [ROOT / name for name in bench["files"]] + [wrapper]))
 
-runs = {"idle": ["+test=idle"],
-        "workload": ["+test=workload", f"+from_ns={start}", f"+to_ns={end}"]}
+runs = {"idle": bench_runs["+test=idle"],
+        "workload": bench_runs["+test=workload"] + [f"+from_ns={start}", f"+to_ns={end}"]}
 power = {}
 traffic = {}
 windows = {}

@@ -30,7 +30,7 @@ def fail(message):
 
 parser = argparse.ArgumentParser(description="Control outputs through reset, from an unknown state")
 parser.add_argument("--sim", required=True, help="simulator command that takes -f FILE and --top NAME")
-parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="folder of the RTL, rtl/ by default")
+parser.add_argument("--design", default=str(ROOT / "design.json"), help="design description, paths from the project root")
 parser.add_argument("--out", default=str(ROOT / "build/checks/reset"))
 parser.add_argument("--timeout", type=int, default=600, help="seconds")
 args = parser.parse_args()
@@ -38,9 +38,9 @@ args = parser.parse_args()
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
-design = json.loads((ROOT / "design.json").read_text())
-rtl = Path(args.rtl).resolve()
-sources = [rtl / Path(name).name for name in design["files"]]
+design = json.loads(Path(args.design).read_text())
+sources = [ROOT / name for name in design["files"]]
+rtl = sources[0].parent
 
 sram = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 models = [ROOT / "tb/kit_cells.sv"] + [sram / name for name in SRAM_MODELS]

@@ -1,6 +1,6 @@
 # ============================================================================
 # icic.toml
-# Sign-off configuration of the flat level icic
+# Sign-off configuration of release 1.0.1, the frozen design
 # ============================================================================
 
 include = "signoff/icic.limits.toml"
@@ -11,16 +11,6 @@ patience = 3
 synth = "build/synth/icic_synth.v"
 def   = "build/flow/results/ihp-sg13g2/icic/base/7_eco.def"
 gds   = "build/flow/results/ihp-sg13g2/icic/base/7_eco.gds"
-
-# ----------------------------------------------------------------------------
-# Functional ECO on the base release's routed layout
-# ----------------------------------------------------------------------------
-# The ECO adds, removes and resizes cells and reroutes their nets, so the
-# placement and the wires may change near the edits. scripts/eco_report.py
-# compares the cells and routes that the edits leave alone.
-[frozen]
-start = "build/release_base/build/flow/results/ihp-sg13g2/icic/base/7_eco.def"
-keep  = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -96,26 +86,3 @@ workload = "test=workload"
 
 [decks]
 extra_rules = false
-
-# ----------------------------------------------------------------------------
-# Hand-off views, committed against those that make handoff builds
-# ----------------------------------------------------------------------------
-[[rebuilt]]
-committed = "views/icic.lef"
-built     = "build/handoff/icic.lef"
-
-[[rebuilt]]
-committed = "views/icic_*.lib"
-built     = "build/handoff/icic_*.lib"
-
-[[rebuilt]]
-committed = "views/icic_*.sdc"
-built     = "build/handoff/icic_*.sdc"
-
-[[rebuilt]]
-committed = "views/link_skew.rst"
-built     = "build/handoff/link_skew.rst"
-
-[[rebuilt]]
-committed = "views/idle_power.rst"
-built     = "build/handoff/idle_power.rst"
