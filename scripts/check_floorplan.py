@@ -63,7 +63,7 @@ def make_variables(config, names):
 
 
 def read_lef(paths):
-    """Sizes, classes and signal pin boxes of the LEF macros."""
+    """Sizes, classes, signal pin boxes and pin directions of the LEF macros."""
     macros = {}
     for path in paths:
         name = None
@@ -76,7 +76,8 @@ def read_lef(paths):
                     continue
                 if words[0] in ("MACRO", "SITE") and len(words) == 2 and name is None:
                     name = words[1]
-                    macros[name] = {"size": (0.0, 0.0), "class": "", "pins": {}, "supply": set()}
+                    macros[name] = {"size": (0.0, 0.0), "class": "", "pins": {}, "supply": set(),
+                                    "directions": {}}
                 elif name is None:
                     continue
                 elif words[0] == "END" and len(words) > 1 and words[1] == name:
@@ -90,6 +91,8 @@ def read_lef(paths):
                     macros[name]["pins"][pin] = []
                 elif words[0] == "USE" and pin is not None and words[1] in ("POWER", "GROUND"):
                     macros[name]["supply"].add(pin)
+                elif words[0] == "DIRECTION" and pin is not None:
+                    macros[name]["directions"][pin] = words[1].rstrip(";")
                 elif words[0] == "END" and pin is not None and len(words) > 1 and words[1] == pin:
                     pin = None
                 elif words[0] == "LAYER":
@@ -204,8 +207,9 @@ WIRING_SINGLE  = {"TAPER", "VIRTUAL", "RECT", "N", "S", "E", "W", "FN", "FS", "F
 
 
 def read_routed(path):
-    """Vias and signal-net wiring of a routed DEF, read from its VIAS and NETS sections."""
-    routed = {"vias": {}, "nets": 0, "wired": 0, "unwired": [], "layers": {}, "via_uses": {}}
+    """Vias, masters, port directions and signal-net wiring of a routed DEF."""
+    routed = {"vias": {}, "nets": 0, "wired": 0, "unwired": [], "layers": {}, "via_uses": {},
+              "masters": {}, "ports": {}}
     section = None
     statement = []
     with open(path) as handle:
@@ -214,7 +218,7 @@ def read_routed(path):
             if not words:
                 continue
             if section is None:
-                if words[0] in ("VIAS", "NETS"):
+                if words[0] in ("VIAS", "COMPONENTS", "PINS", "NETS"):
                     section = words[0]
                 continue
             if words[0] == "END" and len(words) > 1 and words[1] == section:
@@ -231,6 +235,11 @@ def read_routed(path):
                     elif word in ("RECT", "POLYGON"):
                         layers.add(statement[index + 1])
                 routed["vias"][statement[1]] = layers
+            elif section == "COMPONENTS":
+                routed["masters"][statement[1]] = statement[2]
+            elif section == "PINS":
+                direction = statement[statement.index("DIRECTION") + 1] if "DIRECTION" in statement else ""
+                routed["ports"][statement[1]] = direction
             else:
                 add_routed_net(routed, statement)
             statement = []
@@ -243,10 +252,10 @@ def add_routed_net(routed, words):
     if use in ("POWER", "GROUND"):
         return
     routed["nets"] += 1
-    pins = 0
+    connections = []
     index = 2
     while index < len(words) and words[index] == "(":
-        pins += 1
+        connections.append((words[index + 1], words[index + 2]))
         index += 4
     wiring = False
     expect_layer = False
@@ -279,8 +288,8 @@ def add_routed_net(routed, words):
             routed["via_uses"][word] = routed["via_uses"].get(word, 0) + 1
     if wired:
         routed["wired"] += 1
-    elif pins >= 2:
-        routed["unwired"].append(words[1])
+    else:
+        routed["unwired"].append((words[1], connections))
 
 
 # ----------------------------------------------------------------------------
@@ -578,8 +587,37 @@ def check_layers(report, config):
                   f"MIN_ROUTING_LAYER {bottom}, MAX_ROUTING_LAYER {top}")
 
 
-def check_wires(report, path, lef_vias):
-    """Signal nets of the routed DEF stay on Metal1 to Metal5."""
+# Classes of signal nets without wires. Those marked False fail the item.
+UNWIRED_CLASSES = [
+    ("no pins",            "nets without pins",                 True),
+    ("unconnected output", "unconnected outputs",               True),
+    ("unused input port",  "input ports without load",          True),
+    ("floating input",     "floating cell inputs",              False),
+    ("undriven port",      "output ports without driver",       False),
+    ("unknown pin",        "one-pin nets of unknown direction", False),
+    ("unrouted",           "unrouted nets of two or more pins", False),
+]
+
+
+def classify_unwired(net, connections, routed, lef):
+    """Class of a signal net that has no wires, by its pins and their directions."""
+    if not connections:
+        return "no pins", net
+    if len(connections) > 1:
+        return "unrouted", f"{net} ({len(connections)} pins)"
+    owner, pin = connections[0]
+    if owner == "PIN":
+        direction = routed["ports"].get(pin, "")
+        kind = {"INPUT": "unused input port", "OUTPUT": "undriven port"}.get(direction, "unknown pin")
+        return kind, f"{net} at port {pin}"
+    master = routed["masters"].get(owner)
+    direction = lef.get(master, {}).get("directions", {}).get(pin, "")
+    kind = {"OUTPUT": "unconnected output", "INPUT": "floating input"}.get(direction, "unknown pin")
+    return kind, f"{net} on {owner} {pin}"
+
+
+def check_wires(report, path, lef_vias, lef):
+    """Signal nets of the routed DEF stay on Metal1 to Metal5, and every net without wires needs none."""
     if not os.path.isfile(path):
         report.result("signal wires", False, f"no routed DEF {path}")
         return
@@ -597,13 +635,37 @@ def check_wires(report, path, lef_vias):
             wrong.append(f"via {via} has no definition ({count})")
         elif not vias[via] <= allowed:
             wrong.append(f"via {via} reaches {', '.join(sorted(vias[via] - allowed))} ({count})")
-    if routed["unwired"]:
-        wrong.append(f"{len(routed['unwired'])} nets of two or more pins without wires, "
-                     f"such as {sorted(routed['unwired'])[0]}")
+
+    classes = {}
+    for net, connections in sorted(routed["unwired"]):
+        kind, example = classify_unwired(net, connections, routed, lef)
+        classes.setdefault(kind, []).append((example, connections))
+    exempt = []
+    for kind, label, allowed_unwired in UNWIRED_CLASSES:
+        members = classes.get(kind, [])
+        if not members:
+            continue
+        if allowed_unwired:
+            exempt.append(f"{len(members)} {label}, such as {members[0][0]}")
+        else:
+            wrong.append(f"{label}: {len(members)}, such as {members[0][0]}")
+    accounted = routed["wired"] + sum(len(members) for members in classes.values())
+    if accounted != routed["nets"]:
+        wrong.append(f"{routed['nets'] - accounted} signal nets in no class")
+
     report.result("signal wires", not wrong,
                   f"{routed['wired']} of {routed['nets']} signal nets routed, on "
                   f"{', '.join(sorted(routed['layers']))} with {len(routed['via_uses'])} via types, none above Metal5"
                   if not wrong else "; ".join(wrong[:8]))
+    for text in exempt:
+        report.note(f"no wire needed: {text}")
+    owners = {}
+    for _, connections in classes.get("unconnected output", []):
+        owner, pin = connections[0]
+        key = owner + " " + re.sub(r"\[\d+\]$", "", pin)
+        owners[key] = owners.get(key, 0) + 1
+    if owners:
+        report.note("unconnected outputs by pin: " + ", ".join(f"{key} ({count})" for key, count in sorted(owners.items())))
 
 
 def trace_chains(design, chain_count):
@@ -730,7 +792,7 @@ def main():
 
     # The placed DEF has no signal wires, so this item needs the routed one
     if args.routed_def:
-        check_wires(report, args.routed_def, read_lef_vias(lefs))
+        check_wires(report, args.routed_def, read_lef_vias(lefs), lef)
     else:
         report.skipped("signal wires", "no routed DEF given (--routed-def)")
 

@@ -9,15 +9,17 @@
 CHECKS_DIR    := build/checks
 CHECK_RESULTS ?= $(or $(FLOW_RESULTS),build/flow/results/ihp-sg13g2/icic/base)
 
-# Layout under test, routed by default, with its DEF beside it
-CHECK_DB      ?= $(CHECK_RESULTS)/7_eco.odb
+# Layout under test, the ECO's routed layout by default, with its DEF
+# beside it. The placement items read the base's placed DEFs, since the
+# ECO keeps the base's placement.
+CHECK_DB      ?= $(ECO_LAYOUT).odb
 CHECK_CORNERS := slow fast
 
 # A corner's parasitics: CHECK_SPEF_slow, CHECK_SPEF_typ or CHECK_SPEF_fast,
 # else the extraction below
 spef_of = $(or $(CHECK_SPEF_$(1)),$(CHECKS_DIR)/parasitics/$(basename $(notdir $(CHECK_DB))).$(1).spef)
 
-.PHONY: checks check-clocks link-skew idle-power reset-check scan-shift route-wire-check
+.PHONY: checks check-clocks link-skew idle-power reset-check scan-shift route-wire-check macro-power
 
 checks: check-clocks link-skew idle-power reset-check scan-shift route-wire-check
 
@@ -104,7 +106,7 @@ route-wire-check:
 # ----------------------------------------------------------------------------
 # $(1) database, $(2) typical-corner SPEF, $(3) work folder, $(4) report
 define run_idle_power
-	python3 scripts/idle_power.py --sim "$(CHECK_NETLIST_SIM)" --pnr "$(CHECK_PNR)" \
+	python3 scripts/idle_power.py --sim "$(CHECK_NETLIST_SIM)" --pnr "$(CHECK_PNR)" --design $(ECO_DESIGN) \
 	  --db $(1) --spef $(2) --out $(3) --report $(4)
 endef
 
@@ -114,8 +116,8 @@ idle-power: $(call spef_of,typ)
 # ----------------------------------------------------------------------------
 # Control outputs through reset, four-state RTL
 # ----------------------------------------------------------------------------
-reset-check:
-	python3 scripts/reset_check.py --sim "$(CHECK_SIM)" --out $(CHECKS_DIR)/reset
+reset-check: $(ECO_DESIGN)
+	python3 scripts/reset_check.py --sim "$(CHECK_SIM)" --design $(ECO_DESIGN) --out $(CHECKS_DIR)/reset
 
 # ----------------------------------------------------------------------------
 # Shift through every scan chain of the layout's netlist
@@ -130,3 +132,18 @@ $(CHECKS_DIR)/scan/netlist.v: $(CHECK_DB)
 scan-shift: $(SCAN_NETLIST)
 	python3 scripts/scan_shift.py --sim "$(CHECK_NETLIST_SIM)" --netlist $(SCAN_NETLIST) \
 	  --out $(CHECKS_DIR)/scan
+
+# ----------------------------------------------------------------------------
+# SRAM macro power estimate from the bench's runs on the netlist
+# ----------------------------------------------------------------------------
+# $(1) netlist of the layout, $(2) the layout's name, $(3) work folder,
+# $(4) report
+define run_macro_power
+	python3 scripts/macro_power.py --sim "$(CHECK_NETLIST_SIM)" --design $(ECO_DESIGN) --netlist $(1) --layout $(2) \
+	  --out $(3) --report $(4)
+endef
+
+MACRO_POWER_REPORT ?= $(CHECKS_DIR)/macro_power.rst
+
+macro-power: $(SCAN_NETLIST)
+	$(call run_macro_power,$(SCAN_NETLIST),$(notdir $(CHECK_DB)),$(CHECKS_DIR)/macro_power,$(MACRO_POWER_REPORT))
