@@ -34,7 +34,7 @@ column (section 9.3).
 
 The core is set 10 um inside each die edge, and its rows fill the core
 area of the table. The outline goal of the sign-off limits, a die of at
-most 6.5 mm2 with an aspect of 1.59 to 1.61, is met (make_signoff_2).
+most 6.5 mm2 with an aspect of 1.59 to 1.61, is met (make_signoff_3).
 Signals are routed on Metal2 to Metal5 and the supply grid reaches
 TopMetal2.
 
@@ -197,8 +197,8 @@ of section 6.1.
 
 The block has two clock inputs and derives the transmit clocks from
 clk_core. The table below gives the periods of the functional SDC view
-and the insertion delays from the pins to the registers that the clock
-check measured on the delivered layout.
+and the insertion delays from the pins to the registers that the
+project's clock check measured in the release run named in its heading.
 
 .. include:: integration_tables.rst
    :start-after: .. begin table clocks
@@ -249,12 +249,12 @@ each clears and how long it must be held.
      - after two rising edges of lnk_rx_clk, and in clk_core through a synchronizer
      - 2 clk_core cycles
 
-The clock divider and the forwarded-clock register of the transmitter
-take no asynchronous reset. During rst_n a six-cycle synchronous sequence
-lets a high phase of lnk_tx_clk finish and stops it low, so clk_core must
-run while rst_n is low. The four-state reset check holds rst_n low for 16
+The clock divider and the forwarded-clock register of the transmitter take
+no asynchronous reset. During rst_n a six-cycle synchronous sequence lets
+a high phase of lnk_tx_clk finish and stops it low, so clk_core must run
+while rst_n is low. The four-state reset check holds rst_n low for 16
 cycles, judges the control outputs from the eighth clk_core edge of reset
-on and finds all six known (checks_2). car_in_ready stays low during
+on and finds all six known (make_signoff_3). car_in_ready stays low during
 rst_n and for two cycles after its release. Words received during
 lnk_rx_rst_n are dropped, and the local branch goes on.
 
@@ -368,12 +368,15 @@ Between two copies of the block the lanes are stable for 8.259 ns either
 side of each edge at the sending pins and must be stable for 3.0 ns either
 side at the receiving pins. The path between the dies (pads, package and
 board) may therefore skew a lane against its clock by up to 5.259 ns
-either way. Inside the block the receive lanes reach their capture flops
-within 1.2 ns of the clock insertion (worst lane lnk_rx_d[4], 0.430 ns
-inside the limit at the slow corner and 0.890 ns at the fast corner), and
-the transmit lanes change within their window at both corners
-(views/link_skew.rst of release 1.1, run make_signoff_2). The link skew report of the hand-off lists every
-lane.
+either way. Inside the block the receive lanes must reach their capture
+flops within 1.2 ns of the clock insertion, and the transmit lanes must
+change within their window. The table below gives the worst lane of each
+direction at the slow and the fast corner, and the link skew report of
+the hand-off lists every lane.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin table link
+   :end-before: .. end table link
 
 6 Supply
 ========
@@ -443,8 +446,8 @@ grid fed at the supply pins of section 2.2.
    :end-before: .. end table supply
 
 Idle standard-cell power is 9.6% of the full-load standard-cell power,
-against a limit of 15% (checks_2, views/idle_power.rst). The macro power
-of that report is discussed in section 7.1.
+against a limit of 15% (make_signoff_3, views/idle_power.rst). The macro
+power of that report is discussed in section 7.1.
 
 7 Memories
 ==========
@@ -486,18 +489,19 @@ ports, so the memories are tested through the function only.
 7.1 Macro power
 ---------------
 
-The SRAM macros row of the idle power report (views/idle_power.rst,
-0.008 mW idle and 0.435 mW at full load) covers all twelve macros, not
-only the ten 1024x64 ones. ``scripts/idle_power.py`` takes it from the
-power command of the layout tool at the typical corner, which reads the
-kit's views ``RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib`` and
-``RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib`` with the activity
-of the testbench's workload run on the layout's netlist, 5,000 cycles
-from 1 ms on. In those views the energy of an access lies in the
-internal power of the clock pin, chosen by the state of MEN, WEN and REN
-at its rising edge. The data, address and enable pins carry scalar
-tables of at most 0.23 pJ a transition, the outputs none, and the
-leakage is one figure per macro. The table gives the main figures.
+The SRAM macros row of the idle power report (views/idle_power.rst) covers
+all twelve macros, not only the ten 1024x64 ones. On the delivered layout
+it gives 0.008 mW idle and 0.463 mW at full load.
+``scripts/idle_power.py`` takes it from the power command of the layout
+tool at the typical corner, which reads the kit's views
+``RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib`` and
+``RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib`` with the activity of
+the testbench's workload run on the layout's netlist, 5,000 cycles from 1
+ms on. In those views the energy of an access lies in the internal power
+of the clock pin, chosen by the state of MEN, WEN and REN at its rising
+edge. The data, address and enable pins carry scalar tables of at most
+0.23 pJ a transition, the outputs none, and the leakage is one figure per
+macro. The table gives the main figures.
 
 .. list-table::
    :header-rows: 1
@@ -522,20 +526,24 @@ leakage is one figure per macro. The table gives the main figures.
 The idle figure is the leakage of the twelve macros (8.2 uW), so it is
 plausible. The full-load figure is not. The macro clock pins take the
 activity of their clock in the constraints, and in the window the gated
-macro clocks did run at every edge. MEN is high at 1.4% to 5.0% of the
-edges of a 1024x64 macro, exactly when WEN or REN is, and the window holds
-749 writes and 905 reads in the ten 1024x64 macros and 502 writes and 502
-reads in the two FIFO macros (integration_tables_1, counted on the RTL
-run of the same window). Priced per access, these draw 4.48 mW. The power
-command instead weights each state of the clock table by the product of
-the MEN, WEN and REN duties, as though the three pins were independent,
-so an access counts with the product of two duties of a few percent
-rather than with one. Recomputed in that way the same activity gives
-0.431 mW, which matches the report. The
-macros therefore draw about 4.5 mW at full load at the typical corner,
-about ten times the report's figure. The idle share of section 6.3 counts
-the standard cells only and does not change. The sign-off power of
-section 6.3 was not examined for the same effect.
+macro clocks did run at every edge. The accesses were counted on the RTL
+of release 1.0 in the report's window and compared with the report of
+that release's layout, whose macro row gave 0.435 mW at full load
+(integration_tables_1). MEN is high at 1.4% to 5.0% of the edges of a
+1024x64 macro, exactly when WEN or REN is, and the window holds 749
+writes and 905 reads in the ten 1024x64 macros and 502 writes and 502
+reads in the two FIFO macros. Priced per access, these draw 4.48 mW. The
+power command instead weights each state of the clock table by the
+product of the MEN, WEN and REN duties, as though the three pins were
+independent, so an access counts with the product of two duties of a few
+percent rather than with one. Recomputed in that way the same activity
+gives 0.431 mW, which matches the report of release 1.0. The macros
+therefore drew about 4.5 mW at full load at the typical corner, about ten
+times that report's figure. The count was not repeated on the RTL of
+release 1.1, so the full-load macro power of the delivered layout has not
+been computed, and its report row rests on the same weighting. The idle
+share of section 6.3 counts the standard cells only and does not change.
+The sign-off power of section 6.3 was not examined for the same effect.
 
 8 Test mode and scan
 ====================
@@ -576,13 +584,13 @@ clock of the mode. The pins below must be held while the chains shift.
      - 0
      - not used in shift, held at 0 by the shift check
 
-Chain i runs from scan_in[i] to scan_out[i], and every port is budgeted
-0 to 10.0 ns in this mode against the mean register arrival. The 16
-chains hold 16,726 flops (checks_2), and all 16 shift in the simulation
-of the routed netlist. The falling-edge flops (the falling-edge capture
-of the receiver and the forwarded-clock register) head a chain ahead of a
-lockup latch, and in the delivered layout ``u_lnk_rx.fall_frame_q``
-comes just before the lockup latch ``scan_lockup_8`` (signoff_full_3). No
+Chain i runs from scan_in[i] to scan_out[i], and every port is budgeted 0
+to 10.0 ns in this mode against the mean register arrival. The 16 chains
+hold 16,726 flops (make_signoff_3), and all 16 shift in the simulation of
+the routed netlist. The falling-edge flops (the falling-edge capture of
+the receiver and the forwarded-clock register) head a chain ahead of a
+lockup latch, and in the delivered layout ``u_lnk_rx.fall_frame_q`` comes
+just before the lockup latch ``scan_lockup_8`` (integration_tables_2). No
 chain ends on the first stage of a synchronizer. The length of each chain
 is printed by the scan shift check but is not in a run record, so a test
 program must take it from the netlist.
@@ -657,17 +665,43 @@ of each step are given in ``tools/README.rst``.
 9.3 Generated tables
 --------------------
 
-The tables of sections 1.1, 2.1 (reference latency), 2.2, 3 and 6.3 are
-generated by ``scripts/integration_tables.py``, which ``make
+The tables of sections 1.1, 2.1 (reference latency), 2.2, 3, 5.2 and 6.3
+are generated by ``scripts/integration_tables.py``, which ``make
 integration-tables`` runs, into ``doc/integration_tables.rst``, and this
-document includes each of them from there. The script reads the delivered
-abstract ``views/icic.lef``, the SDC views ``views/icic_func.sdc`` and
-``views/icic_shift.sdc``, the record of run checks_2 and the sign-off
-figures of run signoff_full_3 (its record and ``runs/signoff.csv``). It
-stops with an error, and writes nothing, when a file, a pin, a table row
-or a value is missing or cannot be read, or when the die or the power
-differ between the abstract and the two sign-off records. Its first runs
-are recorded in run integration_tables_1.
+document includes each of them from there. Every figure comes from the
+views in ``views/`` and from one release run, its record and the figures
+that it wrote to ``runs/signoff.csv``. The run is named by ``--run RUN``
+(record ``runs/RUN.rst``) and is by default the make_signoff record with
+the highest number. The tables of this issue come from run
+make_signoff_3.
+
+The views that the script reads (the LEF, the two SDC views and the link
+skew report) must equal in size and SHA-256 their entries in
+``views/MANIFEST.rst``. The record must name the same layout as the
+manifest, by the SHA-256 of the routed netlist of its hand-off. The GDS is
+not accepted for this, because its header holds the time at which it was
+written. The table gives what the script reads from the record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Required form
+   * - Layout
+     - A table headed ``Layout file`` and ``SHA-256`` with a row ``icic.v`` and, if wanted, a row ``icic_pg.v``. Each sum must equal that of the manifest.
+   * - Recorded figures
+     - The text ``runs/signoff.csv``, and a table headed ``Figure`` whose last column is headed with the run's name. Each of its rows that names a figure of the CSV must equal the CSV to the digits given, and at least one row must.
+   * - Release run figures
+     - A table headed ``Item`` and ``Figure`` with the rows ``Static IR drop, VDD / VSS``, ``Die, aspect``, ``Power on the workload, typical`` and ``Synthesized cells``, written as in make_signoff_3.
+   * - Clock check
+     - The lines ``clk_core register skew``, ``clk_core insertion`` and ``lnk_rx_clk insertion`` as the clock check prints them, each ``met``, after a line that ends in ``at the slow corner:``. The typical and fast corners may follow in the same way, and a corner left out is named as such below the clock table.
+
+The script stops with an error, and writes nothing, when any of these
+does not hold, when a file, a pin, a table row or a value is missing or
+cannot be read, or when the die, the power or the cell count differ
+between the abstract, the record and the CSV. Its runs are recorded in
+runs integration_tables_1 and integration_tables_2.
 
 10 Known limits and open items
 ==============================
@@ -676,7 +710,7 @@ are recorded in run integration_tables_1.
 ---------------
 
 No item stands open on the pending list of the sign-off command, whose
-release run ends SIGNOFF PASS (make_signoff_2). Three of 30 mutants survive
+release run ends SIGNOFF PASS (make_signoff_3). Three of 30 mutants survive
 against a target of 26 caught (block specification, section 11).
 
 10.2 Other limits
@@ -688,8 +722,8 @@ R28 and R29) are built into release 1.1, covered by the model tests and by
 the bench runs link_reset and tx_clk_stop.
 
 The functional setup margin at the slow corner is +0.564 ns
-(signoff_full_3). In the shift mode the setup margin at the lockup latch
-reads 0 ns, because the latch borrows time (signoff_full_3).
+(make_signoff_3). In the shift mode the setup margin at the lockup latch
+reads 0 ns, because the latch borrows time (make_signoff_3).
 
 A capture with test_mode = 1 and scan_en = 0 has no constraints, and no
 test patterns or fault coverage come with the block. No memory test is

@@ -14,6 +14,16 @@ values as sign-off's). ``make views`` wrote the link skew and idle power
 reports (views/link_skew.rst, views/idle_power.rst), and ``make -k
 check-clocks reset-check scan-shift`` the rest.
 
+The routed netlists of that layout carry the sums below, from
+views/MANIFEST.rst of commit 2941bfd.
+
+===========  ================================================================
+Layout file  SHA-256
+===========  ================================================================
+icic.v       81f0dcb10005c8baa25d31aaa1f06e472ea875eca09597627b7384c8c94c5ca9
+icic_pg.v    34366f332245c845f49b658c1e4660a5693c5d9870ea700b5518c7188cb14fbe
+===========  ================================================================
+
 =======================================  ===========================  =============================  ======
 Check                                    Limit                        Measured                       Result
 =======================================  ===========================  =============================  ======

@@ -153,7 +153,26 @@ setup is the solver's fetch state (+0.682 ns), one of the ECO's changed
 ends. The worst hold is at the transmitter's frame register at the fast
 corner.
 
-5 Not run here
+5 Layout
+========
+
+The run printed no checksum of the layout that it built. Its ECO report
+equals that of run eco_function_2 line for line, and its rebuilt check
+found the eleven text views equal to views/ of commit d14a78e. The routed
+netlists of the build that wrote those views, read with ``sha256sum``
+after the run, carry the sums of views/MANIFEST.rst below, and the layout
+of this run is taken to be that one. The routed netlist names the layout
+rather than the GDS, because the GDS header holds the time at which it was
+written, so its sum changes with every build.
+
+===========  ================================================================
+Layout file  SHA-256
+===========  ================================================================
+icic.v       b5921e704d478ec2b25c99e7d6aef282ec9e1475474f94d502ab792346e58eb8
+icic_pg.v    3d0612ec0e39a482f70cb4133692205075c3c9fd552d4e704c8c9b7ac0027d75
+===========  ================================================================
+
+6 Not run here
 ==============
 
 The lock check has no locked limits beside a clone (N/A in both runs);

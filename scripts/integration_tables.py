@@ -6,6 +6,7 @@
 
 import argparse
 import csv
+import hashlib
 import re
 import sys
 from pathlib import Path
@@ -267,11 +268,11 @@ def pin_table(path, size, pins):
 
 
 # ----------------------------------------------------------------------------
-# Run records
+# Simple tables
 # ----------------------------------------------------------------------------
-# Simple tables of a record, each as its header and rows of cells
-def simple_tables(path):
-    lines = read_text(path).splitlines()
+# Each table of the text as its first line number, header and rows of cells
+def simple_tables(text, where):
+    lines = text.splitlines()
     tables = []
     index = 0
     while index < len(lines):
@@ -287,7 +288,7 @@ def simple_tables(path):
                 rules.append(index)
             index += 1
         if len(rules) < 3:
-            raise InputError(f"{shown(path)}:{rules[0] + 1}: table without its closing rule")
+            raise InputError(f"{where}:{rules[0] + 1}: table without its closing rule")
 
         def cells(line):
             starts = [start for start, _ in spans] + [None]
@@ -302,51 +303,175 @@ def simple_tables(path):
             row = cells(line)
             if not row[0]:
                 if not rows:
-                    raise InputError(f"{shown(path)}:{line_number + 1}: continuation line without a row: {line}")
+                    raise InputError(f"{where}:{line_number + 1}: continuation line without a row: {line}")
                 rows[-1] = [f"{old} {new}".strip() for old, new in zip(rows[-1], row)]
             else:
                 rows.append(row)
-        tables.append((header, rows))
+        tables.append((rules[0] + 1, header, rows))
     return tables
 
 
-def table_rows(path, first_header):
-    found = [rows for header, rows in simple_tables(path) if header and header[0] == first_header]
+def one_table(text, where, first_header, second_header=None):
+    found = [(line, header, rows) for line, header, rows in simple_tables(text, where)
+             if header and header[0] == first_header and (second_header is None or header[1:2] == [second_header])]
+    name = first_header if second_header is None else f"{first_header} / {second_header}"
     if len(found) != 1:
-        raise InputError(f"{shown(path)}: expected one table headed '{first_header}', found {len(found)}")
-    rows = {}
-    for row in found[0]:
-        if row[0] in rows:
-            raise InputError(f"{shown(path)}: row '{row[0]}' given twice")
-        rows[row[0]] = row[1:]
-    return rows
+        raise InputError(f"{where}: expected one table headed '{name}', found {len(found)}")
+    return found[0]
 
 
-def pair(path, rows, item, pattern, need_met=False):
+def keyed_rows(where, rows):
+    keyed = {}
+    for row in rows:
+        if row[0] in keyed:
+            raise InputError(f"{where}: row '{row[0]}' given twice")
+        keyed[row[0]] = row[1:]
+    return keyed
+
+
+def pair(where, rows, item, pattern):
     if item not in rows:
-        raise InputError(f"{shown(path)}: no row '{item}'")
-    cells = rows[item]
-    value = cells[-2] if need_met else cells[-1]
-    found = re.fullmatch(pattern, value)
+        raise InputError(f"{where}: no row '{item}'")
+    found = re.fullmatch(pattern, rows[item][-1])
     if not found:
-        raise InputError(f"{shown(path)}: cannot read row '{item}': {value}")
-    if need_met and cells[-1] != "met":
-        raise InputError(f"{shown(path)}: row '{item}' is not met: {cells[-1]}")
+        raise InputError(f"{where}: cannot read row '{item}': {rows[item][-1]}")
     return found.groups()
 
 
-def read_checks(path):
-    rows = table_rows(path, "Check")
+def digest(path):
+    sha = hashlib.sha256()
+    with path.open("rb") as handle:
+        for chunk in iter(lambda: handle.read(1 << 20), b""):
+            sha.update(chunk)
+    return sha.hexdigest()
+
+
+# ----------------------------------------------------------------------------
+# Manifest of the hand-off
+# ----------------------------------------------------------------------------
+def read_manifest(path):
+    where = shown(path)
+    _, _, rows = one_table(read_text(path), where, "File", "Bytes")
+    files = {}
+    for row in rows:
+        if len(row) < 3 or not re.fullmatch(r"\d+", row[1]) or not re.fullmatch(r"[0-9a-f]{64}", row[2]):
+            raise InputError(f"{where}: cannot read the row of {row[0]}")
+        if row[0] in files:
+            raise InputError(f"{where}: {row[0]} listed twice")
+        files[row[0]] = (int(row[1]), row[2])
+    return files
+
+
+# A committed view counts only while it is the file that the manifest lists
+def check_view(path, manifest, manifest_path):
+    if path.name not in manifest:
+        raise InputError(f"{shown(manifest_path)} does not list {path.name}")
+    size, sha = manifest[path.name]
+    if not path.is_file():
+        raise InputError(f"{shown(path)}: no such file")
+    if path.stat().st_size != size:
+        raise InputError(f"{shown(path)} has {path.stat().st_size} bytes, {shown(manifest_path)} lists {size}")
+    if digest(path) != sha:
+        raise InputError(f"{shown(path)} differs from the SHA-256 that {shown(manifest_path)} lists")
+
+
+# ----------------------------------------------------------------------------
+# Record of the release run
+# ----------------------------------------------------------------------------
+# The record names its layout by the SHA-256 of the routed netlist of its
+# hand-off (icic.v). The GDS is not accepted there, because its header holds
+# the time it was written, so two builds of one layout differ in their sums.
+LAYOUT_NAMES = ["icic.v", "icic_pg.v"]
+
+
+def check_layout(text, where, manifest, manifest_path):
+    line, _, rows = one_table(text, where, "Layout file", "SHA-256")
+    names = [row[0] for row in rows]
+    if "icic.v" not in names:
+        raise InputError(f"{where}:{line}: the layout table has no row icic.v")
+    for name, sha, *_ in rows:
+        if name not in LAYOUT_NAMES:
+            raise InputError(f"{where}:{line}: layout file {name} is not one of {', '.join(LAYOUT_NAMES)}")
+        if names.count(name) > 1:
+            raise InputError(f"{where}:{line}: layout file {name} given twice")
+        if name not in manifest:
+            raise InputError(f"{shown(manifest_path)} does not list {name}")
+        if sha != manifest[name][1]:
+            raise InputError(f"{where}: measured another layout: {name} {sha[:12]}... against "
+                             f"{manifest[name][1][:12]}... in {shown(manifest_path)}")
+
+
+# Lines of the clock check, each under the last line that ends in
+# "at the CORNER corner:"
+CLOCK_ITEMS = {"clk_core register skew": "core_skew", "clk_core insertion": "core_insertion",
+               "lnk_rx_clk insertion": "rx_insertion"}
+
+
+def read_clock_lines(text, where):
     figures = {}
-    for key, item in [("core_skew", "clk_core register skew, slow / fast"),
-                      ("core_insertion", "clk_core insertion, slow / fast"),
-                      ("rx_insertion", "lnk_rx_clk insertion, slow / fast")]:
-        figures[key] = pair(path, rows, item, r"(\d+\.\d+) / (\d+\.\d+) ns", need_met=True)
-    utilization = re.findall(r"^\s*PASS\s+utilization\s+(\d+(?:\.\d+)?)%", read_text(path), re.M)
-    if len(utilization) != 1:
-        raise InputError(f"{shown(path)}: expected one passed utilization line of the floorplan check, "
-                         f"found {len(utilization)}")
-    figures["utilization"] = utilization[0]
+    corner = None
+    for line_number, line in enumerate(text.splitlines(), 1):
+        heading = re.search(r"at the (slow|typ|fast) corner:\s*$", line)
+        if heading:
+            corner = heading[1]
+            continue
+        found = re.fullmatch(r"\s*(clk_core register skew|clk_core insertion|lnk_rx_clk insertion)\s+"
+                             r"(\d+\.\d+) ns\s+limit\s+\S+ to\s+\S+\s+(\S+)\s*", line)
+        if not found:
+            continue
+        if corner is None:
+            raise InputError(f"{where}:{line_number}: clock check line under no 'at the CORNER corner:' line")
+        if found[3] != "met":
+            raise InputError(f"{where}:{line_number}: {found[1]} is not met at the {corner} corner")
+        key = (corner, CLOCK_ITEMS[found[1]])
+        if key in figures:
+            raise InputError(f"{where}:{line_number}: {found[1]} given twice at the {corner} corner")
+        figures[key] = found[2]
+    for corner in sorted({corner for corner, _ in figures} | {"slow"}):
+        missing = [name for name, key in CLOCK_ITEMS.items() if (corner, key) not in figures]
+        if missing:
+            raise InputError(f"{where}: no clock check line of {', '.join(missing)} at the {corner} corner")
+    return figures
+
+
+# Figures of the run against the CSV, to the digits that the record gives
+def same_figure(written, value):
+    number_text = written.replace(",", "").lstrip("+")
+    if not re.fullmatch(r"-?\d+(\.\d+)?", number_text):
+        return False
+    digits = len(number_text.split(".")[1]) if "." in number_text else 0
+    return abs(float(number_text) - value) <= 0.5 * 10 ** -digits + 1e-12
+
+
+def read_record(path, run, csv_path, recorded, manifest, manifest_path):
+    where = shown(path)
+    text = read_text(path)
+    check_layout(text, where, manifest, manifest_path)
+    if f"runs/{csv_path.name}" not in text:
+        raise InputError(f"{where}: does not say that its figures went to runs/{csv_path.name}")
+
+    _, header, rows = one_table(text, where, "Figure", None)
+    if header[-1] != run:
+        raise InputError(f"{where}: the last column of the figure table is headed '{header[-1]}', not '{run}'")
+    compared = 0
+    for row in rows:
+        if row[0] not in recorded:
+            continue
+        if not same_figure(row[-1], recorded[row[0]]):
+            raise InputError(f"{where}: {row[0]} {row[-1]} against {recorded[row[0]]:g} in {shown(csv_path)}")
+        compared += 1
+    if compared == 0:
+        raise InputError(f"{where}: the figure table names no figure of {shown(csv_path)}")
+
+    _, _, item_rows = one_table(text, where, "Item", "Figure")
+    items = keyed_rows(where, item_rows)
+    figures = {"compared": compared}
+    figures["ir"] = pair(where, items, "Static IR drop, VDD / VSS",
+                         r"(\d+\.\d+)% / (\d+\.\d+)% \(limit (\d+(?:\.\d+)?)%\)")
+    figures["die"] = pair(where, items, "Die, aspect", r"([\d,]+) um2 \(([\d,]+) x ([\d,]+) um\), (\d+\.\d+)")
+    figures["power"] = pair(where, items, "Power on the workload, typical", r"(\d+\.\d+) mW, .*")
+    figures["cells"] = pair(where, items, "Synthesized cells", r"([\d,]+)")
+    figures["clock"] = read_clock_lines(text, where)
     return figures
 
 
@@ -372,18 +497,60 @@ def read_signoff_csv(path):
     return figures
 
 
-def read_signoff_record(path, csv_path):
-    text = read_text(path)
-    if shown(csv_path) not in text:
-        raise InputError(f"{shown(path)}: does not say that its figures went to {shown(csv_path)}")
-    rows = table_rows(path, "Item")
-    figures = {}
-    figures["ir"] = pair(path, rows, "Static IR drop, VDD / VSS",
-                         r"(\d+\.\d+)% / (\d+\.\d+)% \(limit (\d+(?:\.\d+)?)%\)")
-    figures["die"] = pair(path, rows, "Die, aspect",
-                          r"([\d,]+) um2 \(([\d,]+) x ([\d,]+) um\), (\d+\.\d+)")
-    figures["power"] = pair(path, rows, "Power on the workload, typical", r"(\d+\.\d+) mW, .*")
-    return figures
+def newest_release_run(runs):
+    numbered = [(int(found[1]), path) for path in runs.glob("make_signoff_*.rst")
+                if (found := re.fullmatch(r"make_signoff_(\d+)\.rst", path.name))]
+    if not numbered:
+        raise InputError(f"no make_signoff_N.rst in {shown(runs)}")
+    return max(numbered)[1].stem
+
+
+# ----------------------------------------------------------------------------
+# Link skew report
+# ----------------------------------------------------------------------------
+def sections(text):
+    lines = text.splitlines()
+    found = {}
+    title = None
+    for index, line in enumerate(lines):
+        if index + 1 < len(lines) and line and re.fullmatch(r"-+", lines[index + 1]) \
+                and len(lines[index + 1]) == len(line):
+            title = line
+            found[title] = []
+        elif title is not None:
+            found[title].append(line)
+    return {name: "\n".join(body) for name, body in found.items()}
+
+
+def read_link_skew(path):
+    where = shown(path)
+    parts = sections(read_text(path))
+    worst = {}
+    for corner in ("slow", "fast"):
+        title = f"{corner.capitalize()} corner"
+        if title not in parts:
+            raise InputError(f"{where}: no section '{title}'")
+        body = parts[title]
+        verdicts = re.findall(rf"^Verdict at the {corner} corner: (\S+),", body, re.M)
+        if verdicts != ["PASS"]:
+            raise InputError(f"{where}: expected one passing verdict at the {corner} corner, found {verdicts}")
+        _, header, rows = one_table(body, f"{where} ({title})", "Lane")
+        if header[-2:] != ["Margin", "Result"] or "Window" not in header:
+            raise InputError(f"{where}: the {corner} table has no Window, Margin and Result columns")
+        window = header.index("Window")
+        for direction, prefix in (("receive", "lnk_rx_"), ("transmit", "lnk_tx_")):
+            lanes = [row for row in rows if row[0].startswith(prefix)]
+            if len(lanes) != 9:
+                raise InputError(f"{where}: {len(lanes)} {direction} lanes at the {corner} corner, 9 expected")
+            for row in lanes:
+                if row[-1] != "met" or not re.fullmatch(r"-?\d+\.\d+", row[-2]):
+                    raise InputError(f"{where}: cannot read lane {row[0]} at the {corner} corner")
+            lane = min(lanes, key=lambda row: float(row[-2]))
+            found = re.fullmatch(r"(-?\d+\.\d+) to +(-?\d+\.\d+)", lane[window])
+            if not found:
+                raise InputError(f"{where}: cannot read the window of {lane[0]} at the {corner} corner")
+            worst[(corner, direction)] = (f"{found[1]} to {found[2]}", lane[0], lane[-2])
+    return worst
 
 
 # ----------------------------------------------------------------------------
@@ -407,7 +574,7 @@ def sdc_statements(path):
 
 # Periods come from the create_clock statements, whose -period may name a
 # variable set earlier in the same file.
-def read_sdc(path, clocks, pending=False):
+def read_sdc(path, clocks):
     where = shown(path)
     variables = {}
     periods = {}
@@ -442,8 +609,6 @@ def read_sdc(path, clocks, pending=False):
         raise InputError(f"{where}: no create_clock of {', '.join(absent)}")
     missing = [f"icic_core_latency({corner},{edge})" for corner in CORNERS for edge in ("early", "late")
                if (corner, edge) not in latency]
-    if pending and not latency:
-        return None, periods
     if missing:
         raise InputError(f"{where}: no line sets {', '.join(missing)}")
     for corner in CORNERS:
@@ -468,38 +633,36 @@ def block(name, lines):
 
 
 parser = argparse.ArgumentParser(description="Write the generated tables of doc/integration.rst")
-parser.add_argument("--lef", default=str(ROOT / "views/icic.lef"), help="abstract of the delivered block")
-parser.add_argument("--views", default=str(ROOT / "views"), help="folder of icic_func.sdc and icic_shift.sdc")
-parser.add_argument("--checks", default=str(ROOT / "runs/checks_2.rst"), help="record of the project checks")
-parser.add_argument("--signoff-csv", default=str(ROOT / "runs/signoff.csv"), help="recorded sign-off figures")
-parser.add_argument("--signoff-record", default=str(ROOT / "runs/make_signoff_3.rst"),
-                    help="record of the sign-off run that wrote the figures")
+parser.add_argument("--run", help="release run whose record runs/RUN.rst gives the figures "
+                                  "(default: the highest make_signoff_N)")
+parser.add_argument("--runs", default=str(ROOT / "runs"), help="folder of the run records")
+parser.add_argument("--views", default=str(ROOT / "views"), help="folder of the hand-off views and MANIFEST.rst")
+parser.add_argument("--signoff-csv", default=str(ROOT / "runs/signoff.csv"), help="figures written by the run")
 parser.add_argument("--out", default=str(ROOT / "doc/integration_tables.rst"))
-parser.add_argument("--latency-pending", action="store_true",
-                    help="write the latency table as not stated when neither SDC view has an icic_core_latency line")
 args = parser.parse_args()
 
-lef = Path(args.lef)
+runs = Path(args.runs)
 views = Path(args.views)
-checks = Path(args.checks)
 signoff_csv = Path(args.signoff_csv)
-signoff_record = Path(args.signoff_record)
+manifest_path = views / "MANIFEST.rst"
+lef = views / "icic.lef"
 sdc = {mode: views / f"icic_{mode}.sdc" for mode in MODES}
-checks_run = checks.stem
-signoff_run = signoff_record.stem
+link_skew = views / "link_skew.rst"
 
 try:
+    run = args.run or newest_release_run(runs)
+    record_path = runs / f"{run}.rst"
+    manifest = read_manifest(manifest_path)
+    for view in [lef, *sdc.values(), link_skew]:
+        check_view(view, manifest, manifest_path)
+    recorded = read_signoff_csv(signoff_csv)
+    record = read_record(record_path, run, signoff_csv, recorded, manifest, manifest_path)
     size, pins, obstructions = read_lef(lef)
     pin_rows, signal_size = pin_table(lef, size, pins)
-    clock = read_checks(checks)
-    recorded = read_signoff_csv(signoff_csv)
-    record = read_signoff_record(signoff_record, signoff_csv)
+    link = read_link_skew(link_skew)
     latency = {}
-    latency["func"], periods = read_sdc(sdc["func"], ["clk_core", "lnk_rx_clk"], args.latency_pending)
-    latency["shift"], _ = read_sdc(sdc["shift"], ["clk_core"], args.latency_pending)
-    if (latency["func"] is None) != (latency["shift"] is None):
-        stated = [mode for mode in MODES if latency[mode] is not None]
-        raise InputError(f"only {shown(sdc[stated[0]])} states the reference latency")
+    latency["func"], periods = read_sdc(sdc["func"], ["clk_core", "lnk_rx_clk"])
+    latency["shift"], _ = read_sdc(sdc["shift"], ["clk_core"])
 except InputError as error:
     fail(error)
 
@@ -515,14 +678,17 @@ if abs(recorded["die_area_um2"] - area) > 0.5e-5 * area:
 record_area, record_width, record_height, record_aspect = record["die"]
 if (float(record_area.replace(",", "")) != area or float(record_width.replace(",", "")) != width
         or float(record_height.replace(",", "")) != height):
-    problems.append(f"die {record_width} x {record_height} um in {shown(signoff_record)} against "
+    problems.append(f"die {record_width} x {record_height} um in {shown(record_path)} against "
                     f"{width:g} x {height:g} um of the LEF")
 if f"{width / height:.2f}" != record_aspect or f"{recorded['die_aspect']:.2f}" != record_aspect:
-    problems.append(f"aspect {record_aspect} in {shown(signoff_record)}, {recorded['die_aspect']} in "
+    problems.append(f"aspect {record_aspect} in {shown(record_path)}, {recorded['die_aspect']} in "
                     f"{shown(signoff_csv)}, {width / height:.3f} from the LEF")
 if f"{recorded['power_mw']:.1f}" != record["power"][0]:
     problems.append(f"power {recorded['power_mw']} mW in {shown(signoff_csv)} against "
-                    f"{record['power'][0]} mW in {shown(signoff_record)}")
+                    f"{record['power'][0]} mW in {shown(record_path)}")
+if float(record["cells"][0].replace(",", "")) != recorded["synth_cells"]:
+    problems.append(f"{recorded['synth_cells']:.0f} synthesized cells in {shown(signoff_csv)} against "
+                    f"{record['cells'][0]} in {shown(record_path)}")
 if problems:
     fail("; ".join(problems))
 
@@ -530,7 +696,7 @@ if problems:
 # Outline
 # ----------------------------------------------------------------------------
 lef_name = shown(lef)
-csv_source = f"{signoff_run} ({shown(signoff_csv)})"
+csv_source = f"{run} ({shown(signoff_csv)})"
 layers = [layer for layer, _ in obstructions]
 if not layers or len(set(layers)) != len(layers) or any(box != [0, 0, width, height] for _, box in obstructions):
     fail(f"{lef_name}: the obstructions are not one whole-die rectangle on each layer")
@@ -544,7 +710,6 @@ outline = list_table([30, 40, 30], ["Item", "Value", "Source"], [
     ["Core area (rows)", f"{recorded['core_area_um2'] / 1e6:.3f} mm2", csv_source],
     ["Synthesized cells", number(recorded["synth_cells"], 0), csv_source],
     ["Standard-cell area", f"{recorded['cell_area_um2'] / 1e6:.3f} mm2", csv_source],
-    ["Utilization before the clock tree", f"{clock['utilization']}%", f"{checks_run} (floorplan check)"],
     ["Obstructed layers", f"{layers[0]} to {layers[-1]}, whole die", lef_name],
     ["Pin layers", ", ".join(pin_layers), lef_name],
 ])
@@ -560,62 +725,84 @@ signal_note = [f"Every signal pin is {signal_size[0]:g} um along its edge and re
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
+# Corners that the record leaves out are named as such, not filled in.
+clock = record["clock"]
+corners = [corner for corner in CORNERS if (corner, "core_insertion") in clock]
+absent = [corner for corner in CORNERS if corner not in corners]
+
+
+def insertion(key):
+    return " / ".join(f"{clock[(corner, key)]}" for corner in corners) + " ns"
+
+
 core = periods["clk_core"]
-link = periods["lnk_rx_clk"]
-slow_fast = lambda values: f"{values[0]} / {values[1]} ns"
+rx_period = periods["lnk_rx_clk"]
+insertion_heading = f"Insertion, {' / '.join(corners)} ({run})"
 clocks = list_table([16, 24, 14, 12, 16, 18], ["Clock", "Source", "Period (ns)", "Edges used", "Relation",
-                                               "Insertion, slow / fast"], [
+                                               insertion_heading], [
     ["clk_core", "port clk_core", f"{core:.3f} ({1e3 / core:.0f} MHz)", "rising", "reference",
-     f"{slow_fast(clock['core_insertion'])} ({checks_run})"],
-    ["lnk_rx_clk", "port lnk_rx_clk, forwarded by the partner", f"{link:.3f} ({1e3 / link:.0f} MHz)", "both",
-     "asynchronous to clk_core", f"{slow_fast(clock['rx_insertion'])} ({checks_run})"],
+     insertion("core_insertion")],
+    ["lnk_rx_clk", "port lnk_rx_clk, forwarded by the partner", f"{rx_period:.3f} ({1e3 / rx_period:.0f} MHz)",
+     "both", "asynchronous to clk_core", insertion("rx_insertion")],
     ["lnk_tx_clk_lane", "divider and test clock mux in u_lnk_tx", f"{2 * core:.3f}", "both", "clk_core / 2",
      "not reported"],
     ["lnk_tx_clk", "port lnk_tx_clk, from a register on the lane clock", f"{4 * core:.3f}", "both, at the partner",
      "clk_core / 4", "not reported"],
 ])
-skew = [f"The clk_core register skew is {clock['core_skew'][0]} ns at the slow corner and "
-        f"{clock['core_skew'][1]} ns at the fast corner ({checks_run})."]
+skew = [f"The clk_core register skew is {insertion('core_skew')} at the {' / '.join(corners)} "
+        f"{'corner' if len(corners) == 1 else 'corners'} ({run})."]
+if absent:
+    skew.append("")
+    skew.append(f"The record of {run} gives the clock check at the {' and '.join(corners)} "
+                f"{'corner' if len(corners) == 1 else 'corners'} only, so the {' and '.join(absent)} "
+                f"{'corner is' if len(absent) == 1 else 'corners are'} not given here.")
+
+# ----------------------------------------------------------------------------
+# Link skew
+# ----------------------------------------------------------------------------
+link_name = shown(link_skew)
+links = list_table([12, 14, 22, 22, 30], ["Corner", "Lanes", "Window (ns)", "Worst lane", "Margin (ns)"], [
+    [corner, direction, window, lane, margin]
+    for corner in ("slow", "fast") for direction in ("receive", "transmit")
+    for window, lane, margin in [link[(corner, direction)]]
+])
+link_note = [f"Every lane meets its window at both corners ({link_name}, the hand-off of the layout of {run})."]
 
 # ----------------------------------------------------------------------------
 # Supply
 # ----------------------------------------------------------------------------
 vdd, vss, limit = record["ir"]
 supply = list_table([34, 22, 14, 30], ["Figure", "Value", "Limit", "Run"], [
-    ["Static IR drop, VDD", f"{vdd}%", f"{limit}%", signoff_run],
-    ["Static IR drop, VSS", f"{vss}%", f"{limit}%", signoff_run],
+    ["Static IR drop, VDD", f"{vdd}%", f"{limit}%", run],
+    ["Static IR drop, VSS", f"{vss}%", f"{limit}%", run],
     ["Power on the sustained workload, typical corner", f"{recorded['power_mw']:.1f} mW", "none", csv_source],
 ])
 
 # ----------------------------------------------------------------------------
 # Reference latency of the port budgets
 # ----------------------------------------------------------------------------
-# With --latency-pending and no latency line in either view, the block says
-# so in place of the table, and the run reports it.
-if latency["func"] is None:
-    reference = [f"Not generated: {shown(sdc['func'])} and {shown(sdc['shift'])} state no icic_core_latency "
-                 f"line, so the reference latency is not given here."]
-    print("integration tables: NOT GENERATED: latency table, the SDC views state no icic_core_latency line")
-else:
-    reference = list_table([16, 21, 21, 21, 21], ["Corner", "func, early (ns)", "func, late (ns)",
-                                                  "shift, early (ns)", "shift, late (ns)"],
-                           [[corner] + [latency[mode][(corner, edge)] for mode in MODES
-                                        for edge in ("early", "late")] for corner in CORNERS])
+reference = list_table([16, 21, 21, 21, 21], ["Corner", "func, early (ns)", "func, late (ns)",
+                                              "shift, early (ns)", "shift, late (ns)"],
+                       [[corner] + [latency[mode][(corner, edge)] for mode in MODES
+                                    for edge in ("early", "late")] for corner in CORNERS])
 
 # ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
-inputs = [lef_name] + [shown(sdc[mode]) for mode in MODES] + [shown(checks), shown(signoff_csv),
-                                                              shown(signoff_record)]
+inputs = [shown(manifest_path), lef_name] + [shown(sdc[mode]) for mode in MODES] + \
+    [link_name, shown(record_path), shown(signoff_csv)]
 out = Path(args.out)
 banner = [".. " + "=" * 75, f".. {out.name}", ".. Generated tables of the integration notes", ".. " + "=" * 75,
           "..",
-          ".. Generated by scripts/integration_tables.py (make integration-tables) from",
+          f".. Generated by scripts/integration_tables.py (make integration-tables) for run {run} from",
           *[f"..   {name}" for name in inputs],
           ".. Do not edit: doc/integration.rst includes each table below by its markers.", ""]
 text = banner + block("outline", outline) + block("pins", positions + [""] + signal_note) \
-    + block("clocks", clocks + [""] + skew) + block("supply", supply) + block("latency", reference)
+    + block("clocks", clocks + [""] + skew) + block("link", links + [""] + link_note) \
+    + block("supply", supply) + block("latency", reference)
 temporary = out.with_name(out.name + ".tmp")
 temporary.write_text("\n".join(text))
 temporary.replace(out)
+print(f"integration tables: run {run}, layout icic.v {manifest['icic.v'][1][:12]}... of {shown(manifest_path)}, "
+      f"{record['compared']} figures of {shown(signoff_csv)} checked against the record")
 print(f"integration tables: wrote {shown(out)} from {', '.join(inputs)}")
