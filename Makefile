@@ -217,7 +217,7 @@ $(ECO_FN_DIR)/patch.tcl: $(BASE_LAYOUT).odb $(NETLIST) $(ECO_NETLIST) scripts/ec
 
 # The edits and a repair round on the routed base, then a shift-mode hold
 # round as in the base flow. The result is installed as $(ECO_LAYOUT).
-eco-function: $(ECO_FN_DIR)/patch.tcl
+$(ECO_LAYOUT).odb: $(ECO_FN_DIR)/patch.tcl
 	mkdir -p $(dir $(ECO_LAYOUT))
 	$(MAKE) eco ECO_VARIANT=eco_function ECO_FROM=$(BASE_LAYOUT).odb \
 	  ECO_SPEF_DIR=$(FLOW_VARIANTS)/eco_shift/extracted ECO_PATCH=$(ECO_FN_DIR)/patch.tcl \
@@ -226,6 +226,8 @@ eco-function: $(ECO_FN_DIR)/patch.tcl
 	  ECO_SPEF_DIR=$(FLOW_VARIANTS)/eco_function/extracted ECO_SDC_FILE=constraints/icic_shift.sdc ECO_REPAIR=hold \
 	  ECO_INSTALL=$(ECO_LAYOUT)
 	$(MAKE) eco-report
+
+eco-function: $(ECO_LAYOUT).odb
 
 # The change against the base: cells, nets, and the slack of the changed
 # ends before and after at the slow (setup) and fast (hold) corners
