@@ -39,26 +39,53 @@ define run_equivalence
 	    status=$$?; tail -20 $(EQCHECK_DIR)/eqcheck.log; exit $$status
 endef
 
-# Layout netlist against the RTL, in the functional mode: the reference
-# drops the scan outputs, the netlist copy too, and scan_en is held low.
-EQLAYOUT_JOB    := tools/eqcheck_layout_job.yaml
-EQLAYOUT_DIR     = $(realpath $(BUILD))/eqcheck_layout
+# Layout netlist against the synthesized netlist, in the functional mode:
+# scan_en is held low and the scan outputs are taken off copies of both
+# netlists. $(1) layout database (.odb) or netlist (.v), $(2) synthesized
+# netlist.
+EQLAYOUT_JOB       := tools/eqcheck_layout_job.yaml
+EQLAYOUT_WALL_S    ?= 1200
+EQLAYOUT_DIR        = $(realpath $(BUILD))/eqcheck_layout
+EQLAYOUT_FAULT_DIR  = $(realpath $(BUILD))/eqcheck_layout_fault
 
+# Inputs and job in the run folder $(3)
+define layout_equivalence_inputs
+	@test -f $(1) -a -f $(2) || { echo "layout equivalence: missing $(1) or $(2)"; exit 1; }
+	rm -rf $(3)
+	mkdir -p $(3)/in
+	$(if $(filter %.odb,$(1)),printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(1)) $(3)/layout.v > $(3)/write.tcl,cp $(1) $(3)/layout.v)
+	$(if $(filter %.odb,$(1)),$(CHECK_PNR) $(3)/write.tcl > $(3)/write.log 2>&1 || { tail -20 $(3)/write.log; exit 1; })
+	python3 scripts/drop_outputs.py $(3)/layout.v $(3)/in/layout_noscan.v scan_out
+	python3 scripts/drop_outputs.py $(2) $(3)/in/synth_noscan.v scan_out
+	cp $(LIB_SLOW) $(MACRO_LIBS_SLOW) $(3)/in/
+	sed 's/@THREADS@/$(EQCHECK_THREADS)/' $(EQLAYOUT_JOB) > $(3)/in/job.yaml
+endef
+
+# The job's own budget ends an undecided search with exit 2, and the outer
+# time-out catches a checker that hangs. Only exit 0 passes.
 define run_layout_equivalence
-	rm -rf $(EQLAYOUT_DIR)
-	mkdir -p $(EQLAYOUT_DIR)/in
-	$(GATESYN) ref --top $(TOP) $(foreach lib,$(LIB_SLOW) $(MACRO_LIBS_SLOW),--lib $(lib)) --remove-port scan_out \
-	    --ignore-assertions -o $(EQLAYOUT_DIR)/in/ref_noscan.v $(RTL_FILES) > $(EQLAYOUT_DIR)/ref.log 2>&1 \
-	    || { tail -20 $(EQLAYOUT_DIR)/ref.log; exit 1; }
-	printf 'read_db %s\nwrite_verilog %s\n' $(1) $(EQLAYOUT_DIR)/layout.v > $(EQLAYOUT_DIR)/write.tcl
-	$(LAYPNR) -exit -no_init $(EQLAYOUT_DIR)/write.tcl > $(EQLAYOUT_DIR)/write.log 2>&1
-	python3 scripts/drop_outputs.py $(EQLAYOUT_DIR)/layout.v $(EQLAYOUT_DIR)/in/layout_noscan.v scan_out
-	cp -r $(SYNTH_DIR)/stages $(EQLAYOUT_DIR)/in/
-	cp $(LIB_SLOW) $(MACRO_LIBS_SLOW) $(EQLAYOUT_DIR)/in/
-	sed 's/@THREADS@/$(EQCHECK_THREADS)/' $(EQLAYOUT_JOB) > $(EQLAYOUT_DIR)/in/job.yaml
-	cd $(EQLAYOUT_DIR) && /usr/bin/time -f 'wall %e s, peak %M kB' \
+	$(call layout_equivalence_inputs,$(1),$(2),$(EQLAYOUT_DIR))
+	cd $(EQLAYOUT_DIR) && /usr/bin/time -f 'wall %e s, peak %M kB' timeout $(EQLAYOUT_WALL_S) \
 	    $(EQCHECK) --config in/job.yaml > eqcheck.log 2>&1; \
-	    status=$$?; tail -20 $(EQLAYOUT_DIR)/eqcheck.log; exit $$status
+	    status=$$?; tail -12 $(EQLAYOUT_DIR)/eqcheck.log; exit $$status
+endef
+
+# The same job on a netlist copy with one gate changed in the data cone of
+# the first register that matches $(3). It passes only if the checker ends
+# NOT-EQUIVALENT (exit 1) and names the changed gate as the suspect.
+define run_layout_equivalence_fault
+	$(call layout_equivalence_inputs,$(1),$(2),$(EQLAYOUT_FAULT_DIR))
+	python3 scripts/swap_gate.py $(EQLAYOUT_FAULT_DIR)/in/layout_noscan.v $(EQLAYOUT_FAULT_DIR)/in/layout_fault.v \
+	    --register '$(3)' --instance-file $(EQLAYOUT_FAULT_DIR)/swapped.txt
+	mv $(EQLAYOUT_FAULT_DIR)/in/layout_fault.v $(EQLAYOUT_FAULT_DIR)/in/layout_noscan.v
+	cd $(EQLAYOUT_FAULT_DIR) && /usr/bin/time -f 'wall %e s, peak %M kB' timeout $(EQLAYOUT_WALL_S) \
+	    $(EQCHECK) --config in/job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -12 eqcheck.log; gate=$$(cat swapped.txt); \
+	    if [ $$status -eq 1 ] && grep -qF "suspect: $$gate " eqcheck.log; then \
+	      echo "layout equivalence fault: PASS, difference found at $$gate"; \
+	    else \
+	      echo "layout equivalence fault: FAIL, exit $$status, where exit 1 naming $$gate is wanted"; exit 1; \
+	    fi
 endef
 
 # ----------------------------------------------------------------------------
