@@ -82,46 +82,6 @@ cells: $(NETLIST)
 include flow/flow.mk
 
 # ----------------------------------------------------------------------------
-# Exchange DEF for sign-off
-# ----------------------------------------------------------------------------
-# The grid's generated vias are written as rectangles so that the sign-off
-# reader takes the placed DEF.
-PLACE_SIGNOFF_DEF = $(FLOW_RESULTS)/3_place_signoff.def
-
-$(PLACE_SIGNOFF_DEF): $(BASE_LAYOUT).odb
-	python3 flow/def_vias.py $(FLOW_RESULTS)/3_place.def $@
-
-place-check: $(BASE_LAYOUT).odb
-
-# ----------------------------------------------------------------------------
-# Continuous integration
-# ----------------------------------------------------------------------------
-# signoff/icic.toml is the configuration of the frozen design, release
-# 1.0.1, and signoff/icic_eco.toml that of the ECO, which is the delivered
-# design.
-SIGNOFF      ?= signoff
-BASE_CFG     := signoff/icic.toml
-SIGNOFF_CFG  := signoff/icic_eco.toml
-CI_OUT       := $(BUILD)/signoff/ci
-
-.PHONY: ci model-test function-check early-check equivalence-layout
-
-model-test: $(ECO_DESIGN)
-	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model
-
-function-check: $(ECO_DESIGN)
-	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/function
-
-# The placement that the ECO starts from, the base's
-early-check: $(PLACE_SIGNOFF_DEF)
-	$(SIGNOFF) run $(BASE_CFG) --early $(PLACE_SIGNOFF_DEF) -j 8 --out $(CI_OUT)/early
-
-# The delivered layout's netlist against the synthesis of the patched RTL,
-# the second step after eco-equivalence
-equivalence-layout: eco-layout
-	$(call run_layout_equivalence,$(ECO_LAYOUT).odb,$(ECO_NETLIST))
-
-# ----------------------------------------------------------------------------
 # Timing ECO on the routed design
 # ----------------------------------------------------------------------------
 # Each round reads the project's own extraction of the routed layout at
@@ -250,6 +210,67 @@ eco-report:
 
 # The release's layout
 eco-layout: eco-function
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# signoff/icic.toml is the configuration of the frozen design, release
+# 1.0.1, and signoff/icic_eco.toml that of the ECO, which is the delivered
+# design.
+SIGNOFF      ?= signoff
+BASE_CFG     := signoff/icic.toml
+SIGNOFF_CFG  := signoff/icic_eco.toml
+CI_OUT       := $(BUILD)/signoff/ci
+
+.PHONY: ci model-test function-check early-check equivalence-layout equivalence-layout-fault place-check-fault
+
+model-test: $(ECO_DESIGN)
+	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model
+
+function-check: $(ECO_DESIGN)
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/function
+
+# The early checks on the base's placement, which the ECO keeps, written
+# with plain vias for the sign-off reader
+early-check: $(BASE_LAYOUT).odb
+	mkdir -p $(PLACE_CHECKS)
+	python3 flow/def_vias.py $(PLACE_DEF) $(PLACE_CHECKS)/3_place_signoff.def
+	$(SIGNOFF) run $(BASE_CFG) --early $(PLACE_CHECKS)/3_place_signoff.def -j 8 --out $(CI_OUT)/early
+
+place-check: $(BASE_LAYOUT).odb
+
+# The placement check on a copy with one macro moved 30 um east, away from
+# its own keep-out, which must fail on the macro items
+PLACE_FAULT_MACRO ?= u_gs_a1.u_macro
+PLACE_FAULT_DX    ?= 30
+
+place-check-fault: $(BASE_LAYOUT).odb
+	mkdir -p $(PLACE_CHECKS)
+	python3 scripts/move_macro.py $(PLACE_DEF) $(PLACE_CHECKS)/3_place_moved.def --component $(PLACE_FAULT_MACRO) --dx $(PLACE_FAULT_DX)
+	python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) --limits signoff/icic.limits.toml \
+	  --def $(PLACE_CHECKS)/3_place_moved.def --scan-def $(PLACE_SCAN_DEF) > $(PLACE_CHECKS)/moved.log 2>&1; \
+	  status=$$?; cat $(PLACE_CHECKS)/moved.log; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL  macro' $(PLACE_CHECKS)/moved.log; then \
+	    echo "place-check-fault: PASS, the moved macro fails"; \
+	  else \
+	    echo "place-check-fault: FAIL, exit $$status without a failing macro item"; exit 1; \
+	  fi
+
+# The delivered layout's netlist against the synthesis of the patched RTL,
+# the second step after eco-equivalence. EQ_LAYOUT takes a database (.odb)
+# or a netlist (.v).
+EQ_LAYOUT ?= $(ECO_LAYOUT).odb
+EQ_SYNTH  ?= $(ECO_NETLIST)
+
+equivalence-layout: $(ECO_LAYOUT).odb
+	$(call run_layout_equivalence,$(EQ_LAYOUT),$(EQ_SYNTH))
+
+# One AND2 in the data cone of an output register turned into an OR2,
+# which the proof must find
+EQ_FAULT_REGISTER ?= u_out\.car_out_data
+
+equivalence-layout-fault: $(ECO_LAYOUT).odb
+	$(call run_layout_equivalence_fault,$(EQ_LAYOUT),$(EQ_SYNTH),$(EQ_FAULT_REGISTER))
 
 # The final layout against the checks that CI can afford: slack at every
 # mode and corner, and the router's own rules, opens and shorts

@@ -49,12 +49,18 @@ place: $(FLOW_RESULTS)/1_2_yosys.v
 place-image:
 	$(FLOW_IMAGE_CMD)
 
+# The placement under the placement and early checks. A release on a base
+# layout has the base's placement copied here by eco-function.
+PLACE_DEF      ?= $(FLOW_RESULTS)/3_place.def
+PLACE_SCAN_DEF ?= $(FLOW_RESULTS)/3_1_place_scan.def
+PLACE_CHECKS   ?= build/place_checks
+
 # The placed DEF has no signal wires, so the signal wire item is reported
 # as not run here. route-wire-check (scripts/checks.mk) judges it on the
 # routed DEF.
 place-check:
 	python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) --limits signoff/icic.limits.toml \
-	  --def $(FLOW_RESULTS)/3_place.def --scan-def $(FLOW_RESULTS)/3_1_place_scan.def
+	  --def $(PLACE_DEF) --scan-def $(PLACE_SCAN_DEF)
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finishing
