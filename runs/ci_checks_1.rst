@@ -85,11 +85,12 @@ Target and input                                    Result                      
 The router wrote the layout's netlist in 1.5 s and 0.64 GB, and it equals
 the hand-off ``icic.v`` byte for byte. The checker dropped the fill cells
 and the antenna diodes of the layout. The messages of the checker are kept
-with the tool notes (Tools, section 6). The early run printed:
+with the tool notes (Tools, section 6). In the early run the lock item was
+not applicable, because no locked limits lay beside the working copy. It
+printed:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   placement    an early run judges only taps, and this kit needs none
    PASS  exceptions   3 of 3 items passed, 137 s
    PASS  constrained  19 of 19 items passed, 137 s

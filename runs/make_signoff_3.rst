@@ -63,7 +63,8 @@ e9b25b9     pass    2,939 s        base from the link units' RTL; DEF and netlis
 rebuilt the base (checksums met), ran the functional ECO, whose report
 equals that of run eco_function_2 line for line, built the hand-off, ran
 the whole sign-off command and then every project check. It exited 0
-after 5,004 s on twelve jobs:
+after 5,004 s on twelve jobs. The lock item was not applicable, because
+no locked limits lay beside the clone. Lines of its output:
 
 .. code-block:: text
 
@@ -71,7 +72,6 @@ after 5,004 s on twelve jobs:
    PASS  frozen       5 of 5 items passed, 1008 s
    PASS  gatesim      24 of 24 items passed, 991 s
    PASS  rtl          7 of 7 items passed, 2594 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS icic: 30 passed; not applicable: lock, levels, faults, record
    check verdicts: PASS at the slow corner
@@ -126,7 +126,6 @@ record check found all 18 figures within 2% of runs/signoff.csv:
 .. code-block:: text
 
    PASS  record       18 of 18 items passed, 0 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    SIGNOFF PASS icic: 31 passed; not applicable: lock, levels, faults
 
 The figures of the release run follow.
