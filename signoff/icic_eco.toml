@@ -132,7 +132,7 @@ reason = "lockup latches where the clock edge changes along a scan chain"
 # Power and decks
 # ----------------------------------------------------------------------------
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=build/eco/src/tests/cases"
 
 [decks]
 extra_rules = false
