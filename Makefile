@@ -19,7 +19,9 @@ export SIGNOFF_SDC_DIR ?= /opt/signoff
 # ----------------------------------------------------------------------------
 # Kit views, slow corner
 # ----------------------------------------------------------------------------
-PDK_ROOT         ?= /opt/pdk
+# Kit and flow installs of this machine, unless the environment names others
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 CELLS_DIR        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 SRAM_DIR         := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS           := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
