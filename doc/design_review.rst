@@ -179,7 +179,7 @@ it. A cover marked "planned" has no run yet.
      - An rst_n assertion can cut a TX word after two or three beats. The partner's receiver completes it with the idle beats that the transmitter sends when it starts again, and takes a word whose bits 15:0 or 7:0 are zero
      - medium
      - The frame lane is high on beats 1, 2 and 4 of a word and low on beat 3 and on idle beats, and the receiver writes a word only with that pattern from a rising edge. A word cut by a stop misses the high fourth beat and is dropped and counted (interface specification, sections 5.1, 5.2 and 5.4). A remote symbol start more than one symbol ahead of the newest local index is discarded with its words, and one that arrives before any local symbol start after rst_n waits for the first, so the RX FIFO waits for one local symbol start at most (block specification, section 5.1). Neither die's reset needs lnk_rx_rst_n, and the master uses branch B again from the third symbol that both dies forward after the restart, the fourth at most (section 5.4)
-     - model tests test_framing.py (rst_n in every cycle of a stream, receiver release in every beat) and test_link.py (a cut in each beat of a symbol start, a carrier and a CRC word for a reset of either die, the lead bound); bench runs link_reset (resets in every beat) and pairing (the lead bound), run bench_link_reset_1
+     - model tests test_framing.py (rst_n in every cycle of a stream, receiver release in every beat) and test_link.py (a cut in each beat of a symbol start, a carrier and a CRC word for a reset of either die, the lead bound); bench runs link_reset (resets in every beat) and pairing (the lead bound, and the 258 words held behind a held start with recovery at s+2 and s+3), runs bench_link_reset_1 and bench_rx_capacity_1
    * - R30
      - lnk_rx_rst_n asserted in beat 1 of carrier 5 of a remote symbol and released in beat 1 of carrier 6, about 8 clk_core cycles of flush. The solver took the flush as a give-up only while it waited to read branch B. It was passing a carrier to the setup throughout, the receiver filled the rest of the remote symbol with zero carriers, and carriers 2 to 15 of that symbol came out wrong, with the zeros used as remote data
      - medium
@@ -253,5 +253,45 @@ it. A cover marked "planned" has no run yet.
    * - G9
      - The idle power report's macro figure at full load (0.435 mW) is about a tenth of the energy of the accesses in its window (4.48 mW), because the power command weights the macros' clock-pin tables by the product of the enable duties
      - low
-     - Open. The idle ratio counts the standard cells only and stands. The sign-off power figure was not examined for the same effect
-     - integration notes, section 7.1; run integration_tables_1
+     - The idle ratio counts the standard cells only and stands. The macros' power at full load and at idle is estimated from their access energy (H7). The sign-off power figure was not examined for the same effect
+     - integration notes, section 7.1; runs integration_tables_1 and macro_power_1
+   * - H1
+     - Shift-mode setup rests on time borrowed at the scan lockup latch (G2), and the shift-mode hold round pads the scan paths and costs func setup 0.227 ns at the slow corner (G3, run eco_2)
+     - medium
+     - Open. Both need a new layout, which waits for the next release with the testbench locked
+     - none yet
+   * - H2
+     - CI proved only the synthesized netlist against the RTL. The layout's equivalence target compared the RTL with a placement and did not end in 34 minutes, and the early and placement checks had left CI, while the ECO found its changed ends by random simulation. The floorplan check passed 130,722 of 130,862 signal nets routed without naming the other 140
+     - high
+     - CI proves the delivered layout's netlist equal to the RTL in two steps, the patched RTL against its synthesis and that synthesis against the routed netlist with scan held off (``make eco-equivalence equivalence-layout``). It runs the early check and the floorplan check on the base's placement, which the ECO keeps. The floorplan check counts the nets without wires by class (64 unconnected FIFO read outputs, 76 nets the ECO left without pins), and an unrouted net of two or more pins fails it
+     - run ci_checks_1 (each step seen failing on a netlist with one gate swapped and on a placement with one macro moved), run macro_power_1 (the net classes, seen failing on a DEF with one net's wires removed), and the CI rehearsal of run make_signoff_4
+   * - H3
+     - The ECO did not follow the specification's ECO rule. rtl/ held release 1.1's RTL, the frozen RTL stood apart, no patch lay under eco/, the ECO had no sign-off configuration of its own, and [frozen] did not keep the placement
+     - high
+     - rtl/, tb/, model/ and tests/ hold release 1.0.1's sources, from which make rebuilds the base layout and checks it against the 1.0.1 checksums. Each later change is a patch under eco/ that make applies to a copy. signoff/icic_eco.toml includes the same limits, keeps ports, pins, pin order, outline, clock tree and placement of the base, lists the 76 removed and 3 moved cells with the reason, and bounds cells added, removed and moved and nets rerouted. The function checks run on the patched sources. The copied cones are not minimized in this release (179 copied cells where about 18 are needed)
+     - run eco_function_3 (the rearranged ECO gives the routed DEF of eco_function_2 byte for byte) and run make_signoff_4
+   * - H4
+     - Figures came from other layouts or from no record. The README gave 113,683 cells where the record holds 113,557, a fast macro offset that no record holds, and the integration tables read the clock record of the 1.0 layout
+     - medium
+     - The tables are generated from one release run and the hand-off views, and the generator stops when a record names another layout than views/MANIFEST.rst. The prose refers to the tables
+     - run integration_tables_2 (seen failing on the record of checks_2)
+   * - H5
+     - The mutant proofs of run mutant_proofs_1 predate the link and solver changes of release 1.1, no record of 1.1 listed the survivors, and the reply-queue survivor and the control survivor 96 (CMAC write-back buffer select) had no proof or test
+     - medium
+     - The proofs run again on the delivered RTL and the survivors are recorded by number and mutation
+     - run mutant_proofs_2
+   * - H6
+     - The receiver holds 258 remote words before it drops one, where the specification gave the RX FIFO's 256, and no bench run filled the RX FIFO or checked the recovery of branch B at s+3
+     - medium
+     - The figure is 258 (256 in the macro, one word in its read output and the held start in the head register). The partner has no flow control and the recovery rule counts whole symbols, so the figure changes no outcome and the RTL stays. The specification, the interface specification and the model give 258. Run pairing fills the receiver past its capacity and checks the drop count, the kept words and the recovery at s+2 and s+3 against the model
+     - run bench_rx_capacity_1
+   * - H7
+     - A run record quoted a sign-off line that named a folder outside the repository, the release runs judged the lock as not applicable, and the macros' power in the idle-power report was about a tenth of their access energy (G9)
+     - medium
+     - The line is paraphrased. The release run runs in a clone beside the locked limits and judges the lock. views/macro_power.rst gives the macros' power at full load and at idle from the Liberty access energy and the workload's access counts, marked as an estimate from the macro model
+     - runs make_signoff_4 and macro_power_1
+   * - H8
+     - The README carried the project's history, the Makefile's banner described only synthesis, the ECO patch script wrote its Tcl as Python string lines, and three ECO scripts opened by summarizing their options or steps
+     - low
+     - The README is short and the history stands in the release notes. The patch script fills the lists of a plain Tcl template (scripts/eco_patch.tcl)
+     - run eco_function_3 (the template gives the same routed DEF)

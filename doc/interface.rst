@@ -231,10 +231,12 @@ A word is therefore written only when its four beats carry the frame
 pattern of section 5.1 from a rising edge on, at the rising edge after its
 last beat. A word cut short by a stop of the transmitter counts one, and a
 receiver that leaves its reset in the middle of a word counts one or two.
-A word that finds the RX FIFO full is dropped and counted. Behind the RX
-FIFO, remote words outside a symbol and those that pairing drops from a
-paired symbol are counted too, but the words of a remote symbol that
-pairing discards are dropped without a count.
+The receiver holds up to 258 words that pairing has not yet taken, the
+256 of the RX FIFO and two read ahead of it (block specification,
+section 5.1). A word that arrives while all 258 are held is dropped and
+counted. Behind the RX FIFO, remote words outside a symbol and those that
+pairing drops from a paired symbol are counted too, but the words of a
+remote symbol that pairing discards are dropped without a count.
 
 The receiver leaves its reset two rising edges of lnk_rx_clk after rst_n
 and lnk_rx_rst_n are both high, and lnk_rx_rst_n must stay low for at

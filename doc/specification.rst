@@ -348,8 +348,16 @@ symbol period while car_in carries symbols, and never for a local index
 that is further ahead. After a reset of this die the first local symbol
 start decides a start that arrived before it. A lead of one symbol is
 enough because the partner's symbols run at the same rate, and a remote
-symbol of 2,809 carriers held for longer than the RX FIFO (256 words)
-takes to fill loses words, so a larger lead could not pair whole symbols.
+symbol of 2,809 carriers held for longer than the receiver takes to fill
+loses words, so a larger lead could not pair whole symbols.
+
+The receiver holds at most 258 remote words that pairing has not yet
+taken. The RX FIFO holds 256 of them. The read side fetches ahead, so one
+more word waits in the macro's read output and one in the head register,
+where a held start waits for its decision. A word that arrives while all
+258 are held is dropped and counted in LINK_DROPS (bench run pairing,
+run bench_rx_capacity_1). The partner has no flow control, and the words
+of a held symbol keep coming at the carrier rate.
 
 A discarded start and the words of its symbol are dropped without a count
 in LINK_DROPS. A slave discards every remote symbol, and counting their
@@ -425,8 +433,8 @@ Master         Paired with local symbol s, held at most until its      s+2
 Master         Lost to a full RX FIFO because it arrived ahead of      s+3
                local symbol s, while a remote start from before s
                waited for the master's first local symbol start for
-               longer than the RX FIFO takes to fill (256 remote
-               words, about 5,000 cycles)
+               longer than the receiver takes to fill (258 remote
+               words, about 5,200 cycles)
 =============  ======================================================  ===========
 
 Symbols s and s+1 raise the count to 2, so s+2 uses branch B, as the third
@@ -861,14 +869,15 @@ the tap write-back buffer select of u_cmac[0] at 0. With the pass maximum
 of 1 the only pass always writes buffer 0, so this mutant changes nothing
 in this build.
 
-Release 1.1 changes the function of the link, after review cases R28 and
-R29 (sections 5 and 7, interface specification section 5). The change
-touches the transmitter and the receiver only, adds no register, port or
-memory, and was carried into the routed layout of release 1.0.1 by a
-functional ECO (run eco_function_1). The model tests (198 pass, 3 expected
-failures), the bench (12 runs, with link_reset and tx_clk_stop), coverage
-and the equivalence proof of the synthesized netlist were run again on the
-changed RTL (runs bench_link_reset_1 and eco_function_1).
+Release 1.1 changes the function of the link after review cases R28 and
+R29 (sections 5 and 7, interface specification section 5), and the
+solver's give-up at a receiver flush after R30 (section 7). The change
+touches the transmitter, the receiver and the solver's fetch control, and
+adds no register, port or memory. It is a patch of the frozen sources of
+release 1.0.1, carried into their routed layout by a functional ECO (run
+eco_function_2, arranged with its patches and its own sign-off
+configuration in run eco_function_3). Release 1.1.1 changes no RTL. Its
+patch extends the testbench and the model (run bench_rx_capacity_1).
 
 11.2 Outline
 ------------

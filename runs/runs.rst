@@ -206,6 +206,26 @@ table describe the runs that decided something.
      - \-
      - 0
      - 2.10
+   * - eco_function_3 (ECO from patches, release 1.1)
+     - 3
+     - functional ECO on the base rebuilt in place
+     - 113,557
+     - +0.569
+     - 0
+     - +0.081
+     - \-
+     - 0
+     - 2.10
+   * - make_signoff_4 (clone without tags, release 1.1.1)
+     - 3
+     - base in place, ECO from both patches, hand-off, whole sign-off
+     - 113,557
+     - +0.564 (sign-off)
+     - 0
+     - +0.080
+     - \-
+     - 0
+     - 2.10
 
 Records of checks and proofs that are not layout runs:
 
@@ -219,6 +239,11 @@ integration_tables_1        Generated tables of the integration notes, and the m
 mutant_proofs_1             Proofs of the context-slot reset and window clamp survivors
 bench_link_reset_1          Bench runs link_reset and tx_clk_stop of release 1.1
 bench_link_reset_2          Receiver reset in every beat, and the solver's flush give-up (R30)
+bench_rx_capacity_1         Receiver capacity of 258 words behind a held start, in run pairing
+ci_checks_1                 CI's layout equivalence, early and placement checks, each seen failing
+integration_tables_2        Generated tables from one release run, checked against the manifest
+macro_power_1               SRAM macro power estimate, and the floorplan check's net classes
+mutant_proofs_2             Survivors of the delivered RTL and their proofs
 release_1                   Release run of version 1.0
 ==========================  ==================================================================
 

@@ -475,15 +475,17 @@ def read_record(path, run, csv_path, recorded, manifest, manifest_path):
     return figures
 
 
-def read_signoff_csv(path):
+def read_signoff_csv(path, name):
     where = shown(path)
     lines = list(csv.reader(read_text(path).splitlines()))
     if not lines or lines[0] != ["name", "figure", "value"]:
         raise InputError(f"{where}: header is not name,figure,value")
     figures = {}
     for line_number, row in enumerate(lines[1:], 2):
-        if len(row) != 3 or row[0] != "icic":
+        if len(row) != 3:
             raise InputError(f"{where}:{line_number}: cannot read the row: {','.join(row)}")
+        if row[0] != name:
+            continue
         if row[1] in figures:
             raise InputError(f"{where}:{line_number}: figure {row[1]} given twice")
         try:
@@ -493,7 +495,7 @@ def read_signoff_csv(path):
     needed = ["die_area_um2", "die_aspect", "core_area_um2", "cell_area_um2", "synth_cells", "power_mw"]
     missing = [name for name in needed if name not in figures]
     if missing:
-        raise InputError(f"{where}: figures missing: {', '.join(missing)}")
+        raise InputError(f"{where}: figures of {name} missing: {', '.join(missing)}")
     return figures
 
 
@@ -638,6 +640,8 @@ parser.add_argument("--run", help="release run whose record runs/RUN.rst gives t
 parser.add_argument("--runs", default=str(ROOT / "runs"), help="folder of the run records")
 parser.add_argument("--views", default=str(ROOT / "views"), help="folder of the hand-off views and MANIFEST.rst")
 parser.add_argument("--signoff-csv", default=str(ROOT / "runs/signoff.csv"), help="figures written by the run")
+parser.add_argument("--name", default="icic_eco",
+                    help="configuration whose rows of the figures file the release run wrote")
 parser.add_argument("--out", default=str(ROOT / "doc/integration_tables.rst"))
 args = parser.parse_args()
 
@@ -655,7 +659,7 @@ try:
     manifest = read_manifest(manifest_path)
     for view in [lef, *sdc.values(), link_skew]:
         check_view(view, manifest, manifest_path)
-    recorded = read_signoff_csv(signoff_csv)
+    recorded = read_signoff_csv(signoff_csv, args.name)
     record = read_record(record_path, run, signoff_csv, recorded, manifest, manifest_path)
     size, pins, obstructions = read_lef(lef)
     pin_rows, signal_size = pin_table(lef, size, pins)
