@@ -278,7 +278,7 @@ it. A cover marked "planned" has no run yet.
    * - H5
      - The mutant proofs of run mutant_proofs_1 predate the link and solver changes of release 1.1, no record of 1.1 listed the survivors, and the reply-queue survivor and the control survivor 96 (CMAC write-back buffer select) had no proof or test
      - medium
-     - The proofs run again on the delivered RTL and the survivors are recorded by number and mutation
+     - The proofs run on the delivered RTL (``make mutant-proofs``), and the survivors 8, 10, 12 and 96 are recorded by number and mutation. New proofs show the reply queue's pick (8) and the CMAC buffer select (96) unobservable, the latter for an array of three units or fewer, each with a task on a bad input that fails
      - run mutant_proofs_2
    * - H6
      - The receiver holds 258 remote words before it drops one, where the specification gave the RX FIFO's 256, and no bench run filled the RX FIFO or checked the recovery of branch B at s+3

@@ -853,21 +853,19 @@ Synthesized standard-cell area (um2)   1,665,971   1,705,011
 =====================================  ==========  ==========
 
 The mutants check of sign-off catches 27 of 30 drawn mutants against a
-target of 26 (run signoff_full_3), since the bench checks the reply order,
-the ready timing after a zero fill and test mode at the ports (interface
-specification, sections 2.2, 5.3 and 6). The three survivors change no
-output that the specification allows. The first alters the reply queue's
-pick beyond entry 0, which cannot be reached, because replies leave in the
-order of their reads and the oldest entry is therefore eligible whenever
-any entry is. The second removes the reset of the context slots, which are
-always written before they are read. The third alters the window's output
-clamp, which no 14-bit input reaches. The last two are proved unobservable
-at the ports on their units (run mutant_proofs_1). The first rests on the
-argument above, and no proof of it was run. Of the
-20 control mutants 19 are caught. The survivor, control mutant 97, holds
-the tap write-back buffer select of u_cmac[0] at 0. With the pass maximum
-of 1 the only pass always writes buffer 0, so this mutant changes nothing
-in this build.
+target of 26, and 19 of the 20 control mutants against 14 (run
+make_signoff_4), since the bench checks the reply order, the ready timing
+after a zero fill and test mode at the ports (interface specification,
+sections 2.2, 5.3 and 6). The four survivors change no output, and each is
+proved so on its unit (runs mutant_proofs_1 and mutant_proofs_2). Mutant
+8 alters the reply queue's pick beyond entry 0, which never acts, because
+the queue stays sorted so that the oldest entry is eligible whenever any
+entry is. Mutant 10 removes the reset of the context slots, which are
+always written before they are read. Mutant 12 alters the window's output
+clamp, which no 14-bit input reaches. Control mutant 96 holds the tap
+write-back buffer select of u_cmac[0] at 0. With three CMAC units the pass
+maximum is 1, so every pass writes buffer 0 and this mutant changes
+nothing in this build. With a wider array it would be seen.
 
 Release 1.1 changes the function of the link after review cases R28 and
 R29 (sections 5 and 7, interface specification section 5), and the

@@ -36,13 +36,13 @@ memory_map
 setundef -zero -init
 
 [files]
-rtl/icic_pkg.sv
-ingest: rtl/ingest.sv
+$FORMAL_RTL/icic_pkg.sv
+ingest: $FORMAL_RTL/ingest.sv
 ingest: formal/slot_order_ingest.sv
 lnk_rx: tb/kit_cells.sv
-lnk_rx: rtl/cell_clock_mux.sv
-lnk_rx: rtl/cell_reset_sync.sv
-lnk_rx: rtl/cell_sync.sv
-lnk_rx: rtl/crc16.sv
-lnk_rx: rtl/lnk_rx.sv
+lnk_rx: $FORMAL_RTL/cell_clock_mux.sv
+lnk_rx: $FORMAL_RTL/cell_reset_sync.sv
+lnk_rx: $FORMAL_RTL/cell_sync.sv
+lnk_rx: $FORMAL_RTL/crc16.sv
+lnk_rx: $FORMAL_RTL/lnk_rx.sv
 lnk_rx: formal/slot_order_lnk_rx.sv

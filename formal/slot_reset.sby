@@ -43,9 +43,9 @@ memory_map
 setundef -zero -init
 
 [files]
-rtl/icic_pkg.sv
-cfg: rtl/cfg_regs.sv
+$FORMAL_RTL/icic_pkg.sv
+cfg: $FORMAL_RTL/cfg_regs.sv
 cfg: formal/slot_reset_cfg_miter.sv
-tracker: rtl/tracker.sv
-tracker: rtl/tracker_update.sv
+tracker: $FORMAL_RTL/tracker.sv
+tracker: $FORMAL_RTL/tracker_update.sv
 tracker: formal/slot_reset_tracker_miter.sv

@@ -23,7 +23,7 @@ read_slang --top window_clamp_miter window_filter.sv window_clamp_miter.sv
 prep -top window_clamp_miter
 
 [files]
-rtl/window_filter.sv
+$FORMAL_RTL/window_filter.sv
 formal/window_clamp_miter.sv
 survivor:    window_filter_mutant.sv build/formal/mutants/window_filter_stuck.sv
 limit_32766: window_filter_mutant.sv build/formal/mutants/window_filter_32766.sv

@@ -120,7 +120,11 @@ runs/signoff.csv:
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS icic_eco: 32 passed; not applicable: levels, faults
 
-It drew the same four survivors as the run above. Its figures follow.
+It drew the same four survivors as the run above. The gate-level runs
+include run pairing, with the receiver capacity case of run
+bench_rx_capacity_1, on the synthesized and on the routed netlist
+(items ``synth/test=pairing`` and ``final/test=pairing``), each passing
+from four start states. Its figures follow.
 
 =====================================  ==========================================
 Item                                   Figure
@@ -161,8 +165,9 @@ synthesis against the routed netlist of the delivered layout. The early
 check on the base's placement ended ``SIGNOFF PARTIAL`` with 4 passed and
 the placement item not applicable, and the placement check passed 18 items
 with the signal wire item not run, since a placement has no wires. The
-route wire check on the delivered layout passed all 19. CI's whole time
-stays under an hour, so no step moved to ``make signoff``.
+route wire check on the delivered layout passed all 19. The rehearsal was repeated in the same way on commit 2a772f9, which adds
+the records of this run, and passed in 1,848 s with the same lines. CI's
+whole time stays under an hour, so no step moved to ``make signoff``.
 
 4 Layout
 ========
