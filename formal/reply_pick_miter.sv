@@ -255,7 +255,7 @@ module reply_pick_miter
   // --------------------------------------------------------------------------
   // Queue invariant
   // --------------------------------------------------------------------------
-  // Helper claims, proved with the outputs, that make the proof inductive.
+  // Invariants, proved with the outputs, that make the proof inductive.
   // Every entry has a rank from its tag and wait flag, counted from the
   // slot before the one the port serves: 0 for a free reply of that slot,
   // 1 for a waiting reply of the served slot, 2 for a free reply of the

@@ -81,7 +81,7 @@ module tap_buffer_miter (
   end
 
   // --------------------------------------------------------------------------
-  // Helper claims
+  // Invariants
   // --------------------------------------------------------------------------
   // With one pass a unit stays in pass 0, reads its operands and w0 only,
   // and every product in flight is bound for buffer 0. The copies then hold

@@ -152,22 +152,19 @@ for the faults item.
 
 ``.ci/run`` ran in ``git clone --no-tags --depth 1`` of commit baaf71e
 with an empty home folder and no environment but the search path, the
-terminal type and the temporary folder. It passed in 1,602 s. The layout
-equivalence chain ended as follows:
-
-.. code-block:: text
-
-   [eqcheck] Verdict: EQUIVALENT (exit 0): ... boxes, compared at their pins alone: 12
-   [eqcheck] Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0; ...
-
-The first line is the patched RTL against its synthesis and the second the
+terminal type and the temporary folder. It passed in 1,602 s. Both steps
+of the layout equivalence chain ended equivalent with exit status 0, the
+first with the twelve macros compared at their pins and the second with
+scan_en held at 0 (the checker's lines are quoted in tools/README.rst).
+The first step is the patched RTL against its synthesis and the second the
 synthesis against the routed netlist of the delivered layout. The early
 check on the base's placement ended ``SIGNOFF PARTIAL`` with 4 passed and
 the placement item not applicable, and the placement check passed 18 items
 with the signal wire item not run, since a placement has no wires. The
-route wire check on the delivered layout passed all 19. The rehearsal was repeated in the same way on commit 2a772f9, which adds
-the records of this run, and passed in 1,848 s with the same lines. CI's
-whole time stays under an hour, so no step moved to ``make signoff``.
+route wire check on the delivered layout passed all 19. The rehearsal was
+repeated in the same way on commit 2a772f9, which adds the records of this
+run, and passed in 1,848 s with the same lines. CI's whole time stays
+under an hour, so no step moved to ``make signoff``.
 
 4 Layout
 ========

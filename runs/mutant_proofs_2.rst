@@ -193,10 +193,10 @@ start from zeros and are reset in the first cycle. The claim is that
 every output of the mutant (release, read drop count, handshakes and the
 output word) equals the RTL's in every cycle.
 
-The proof is a k-induction of depth 2, made inductive by ten helper claims
+The proof is a k-induction of depth 2, made inductive by ten invariants
 that are proved with the outputs (formal/reply_pick_check.sv asserts
 them). Each entry is given a rank from its tag and wait flag, counted from
-the slot before the served one. The helper claims state that the mutant's
+the slot before the served one. The invariants state that the mutant's
 registers equal the RTL's, that reads carry the parser's newest slot, that
 the valid slots run from the served slot to the newest, that waiting
 entries belong to valid slots, that free entries belong to the slot before
@@ -245,7 +245,7 @@ the first part is the claim of the other two.
      - Every load of every CMAC unit carries a pass count of exactly 1
      - reset in the first cycle, and every slot's pass count at most 1
 
-Part 1 is a k-induction of depth 2 with three helper claims: the copies
+Part 1 is a k-induction of depth 2 with three invariants: the copies
 hold the same registers except buffer 1, a unit stays in pass 0 with one
 pass while busy, and every product in flight is bound for buffer 0. Both
 copies start from zeros, including the unreset operand and tap registers.
@@ -262,7 +262,7 @@ at every edge that its clock gate lets through.
 Every new proof file was seen to fail on a bad input in the same run. The
 following table lists those tasks. The failing reply pick tasks assert the
 outputs alone, so what they find is a difference at the ports and not a
-broken helper claim.
+broken invariant.
 
 =============================  ==========================================  =====================================
 Task                           Bad input                                   Result
@@ -300,7 +300,7 @@ proofs of this run.
 * The sign-off mutants check does not read these proofs, so it still
   reports 27 of 30 and 19 of 20 caught.
 
-Plain PDR on the reply pick miter without the helper claims had not ended
+Plain PDR on the reply pick miter without the invariants had not ended
 after 25 minutes, nor with signal correspondence ahead of it after 17. On
 the CMAC miter plain PDR had not ended after 8 minutes, and the
 k-induction of part 1 on the first SMT solver tried ran out of its
