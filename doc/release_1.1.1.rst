@@ -45,6 +45,8 @@ Floorplan check                       Nets without wires counted by class, an un
 Macro power                           views/macro_power.rst, an estimate from the macro model (H7)
 Integration tables                    From one release run, checked against the delivered layout (H4)
 ECO patch script                      Fills a plain Tcl template (H8)
+Build settings                        The Makefile gives the kit's and the flow's folders defaults, so
+                                      that ``make signoff`` runs in an empty environment
 ====================================  ===================================================================
 
 3 Layout

@@ -3,9 +3,9 @@
 .. Release 1.1.1 from a clone without tags, CI and sign-off
 .. ===========================================================================
 
-=================================================
+==================================================
 Release 1.1.1 from a clone without tags or history
-=================================================
+==================================================
 
 1 make signoff from a fresh clone
 =================================
