@@ -163,7 +163,9 @@ the placement item not applicable, and the placement check passed 18 items
 with the signal wire item not run, since a placement has no wires. The
 route wire check on the delivered layout passed all 19. The rehearsal was
 repeated in the same way on commit 2a772f9, which adds the records of this
-run, and passed in 1,848 s with the same lines. CI's whole time stays
+run, and passed in 1,848 s with the same lines. A third rehearsal on commit
+7bc34d2, with the mutant proofs and the documents of the release, passed
+in 2,055 s. CI's whole time stays
 under an hour, so no step moved to ``make signoff``.
 
 4 Layout
