@@ -165,8 +165,8 @@ route wire check on the delivered layout passed all 19. The rehearsal was
 repeated in the same way on commit 2a772f9, which adds the records of this
 run, and passed in 1,848 s with the same lines. A third rehearsal on commit
 7bc34d2, with the mutant proofs and the documents of the release, passed
-in 2,055 s. CI's whole time stays
-under an hour, so no step moved to ``make signoff``.
+in 2,055 s. CI's whole time stays under an hour, so no step moved to
+``make signoff``.
 
 4 Layout
 ========
