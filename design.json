@@ -68,8 +68,8 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=reset_core",
-      "+test=reset_link",
+      "+test=link_reset",
+      "+test=tx_clk_stop",
       "+test=crc_injection",
       "+test=partner_stop",
       "+test=pairing",

@@ -10,15 +10,11 @@ FORMAL_DIR    := $(BUILD)/formal
 MUTANT_SRC    := $(FORMAL_DIR)/mutants
 CLAMP_SITE    := if (rounded > 17'sd32767)
 
-# The proofs read the delivered RTL, the sources with the ECO patches
-# applied. FORMAL_RTL=rtl proves release 1.0.1 instead. The .sby files name
-# their sources through this variable, so sby must run with it exported.
-FORMAL_RTL    ?= $(ECO_SRC)/rtl
+# The proofs read the RTL in FORMAL_RTL. The .sby files name their sources
+# through this variable, so sby must run with it exported.
+FORMAL_RTL    ?= rtl
 export FORMAL_RTL
-
-ifeq ($(FORMAL_RTL),$(ECO_SRC)/rtl)
-FORMAL_SOURCES := $(ECO_DESIGN)
-endif
+FORMAL_SOURCES := $(wildcard $(FORMAL_RTL)/*.sv)
 
 .PHONY: mutant-proofs clamp-proofs slot-reset-proofs slot-order-proofs slot-readers
 .PHONY: pick-proofs buffer-proofs

@@ -19,6 +19,12 @@ PASSES_LIMIT  = 15
 READS_PER_SYM = 8
 READ_QUEUE    = 16
 ID_VALUE      = 0x1C1C
+LINK_LEAD     = 1
+
+# A held start keeps the head register and the macro's read output full, so
+# the receiver holds two words more than the RX FIFO macro.
+RX_FIFO_WORDS = 256
+RX_HELD_WORDS = RX_FIFO_WORDS + 2
 
 # ----------------------------------------------------------------------------
 # Window tables, Q14
@@ -526,9 +532,20 @@ DRAIN = Drain()
 
 @dataclass
 class RemoteSymbol:
+    """One remote symbol as the receiver writes it into the RX FIFO.
+
+    after is the number of local symbol starts accepted since reset when its
+    start word reaches the pairing decision, and frame_drops the counts that
+    the receiver's framing added to LINK_DROPS among its words. full_drops
+    counts the words behind it that a full RX FIFO dropped.
+    """
+
     words: list
     giveup_at: int | None = None
     flush_before: bool = False
+    after: int | None = None
+    frame_drops: int = 0
+    full_drops: int = 0
 
 
 @dataclass
@@ -604,6 +621,7 @@ class Result:
     registers: dict
     remote: list
     open_symbol: SymbolRecord | None = None
+    decided: list = field(default_factory=list)
 
 
 @dataclass
@@ -648,6 +666,11 @@ class _Store:
 def _newer(a, b):
     """True when index a is newer than index b (16-bit wrap)."""
     return 1 <= ((a - b) & 0xFFFF) <= 0x7FFF
+
+
+def _within_lead(a, b):
+    """True when index a is newer than index b by at most LINK_LEAD."""
+    return 1 <= ((a - b) & 0xFFFF) <= LINK_LEAD
 
 
 def _sat_add(value, increment):
@@ -699,7 +722,7 @@ class IcicModel:
     returns every car_out word, every forwarded link word and a record per
     symbol. Each run starts from reset.
 
-    Timing enters in three places, and the model fixes each one:
+    Timing enters in four places, and the model fixes each one:
 
     * The caller gives each remote give-up as RemoteSymbol.giveup_at, the
       number of remote carriers in the stores of branch B at that point. A
@@ -719,6 +742,18 @@ class IcicModel:
       limits and the dropped-read count follow from these points.
     * The outcome of a symbol (its CRC error, miss, dropped remote words
       and history counts) reaches the registers when its trailer is sent.
+    * The caller may give the moment at which a remote symbol start reaches
+      the pairing decision as RemoteSymbol.after, the number of local
+      symbol starts accepted since reset by then. The newest of those local
+      symbols is taken as open and the earlier ones as finished. Without
+      it, the start is decided when the first local master symbol with the
+      link whose index is not older than its own is accepted, or after the
+      last local symbol start if there is none. A start pairs with the
+      newest local symbol when it has that symbol's index and the symbol is
+      a master symbol with the link. A start newer than it by at most
+      LINK_LEAD, or one that arrives before any local symbol start, is held
+      and decided again at the next local symbol start, and any other is
+      discarded with its words.
 
     A symbol whose role or NCAR differs from that of the symbol accepted
     just before it clears the history counts of both branches. The
@@ -735,12 +770,17 @@ class IcicModel:
     Register reads are exact for ID, the writable registers, SYMBOLS,
     HDR_ERRORS, READ_DROPS, PASS_MAX and NUM_MACS. CRC_ERRORS, MISSED,
     LINK_DROPS and STATUS bits 0 and 1 are exact after a DRAIN marker, and
-    elsewhere lag as described above. LINK_DROPS counts the words of
-    discarded symbols, stray words, carriers beyond NCAR and the words
-    after a give-up (all words after the first giveup_at carriers), so it
-    can differ from the block by the few carriers that the receiver has
-    passed on when it gives up. STATUS bit 2 reads 0 and bit 3 follows
-    MODE bit 1.
+    elsewhere lag as described above. LINK_DROPS counts stray words,
+    partial words that the receiver's framing dropped
+    (RemoteSymbol.frame_drops), carriers beyond NCAR and the words after a
+    give-up (all words after the first giveup_at carriers), so it can
+    differ from the block by the few carriers that the receiver has passed
+    on when it gives up. The words of a discarded symbol are not counted.
+    Words that a full RX FIFO dropped (RemoteSymbol.full_drops) are counted,
+    and the caller leaves them out of the remote symbols. The RX FIFO fills
+    only behind a held start, which link.fill_while_held models with the
+    capacity RX_HELD_WORDS.
+    STATUS bit 2 reads 0 and bit 3 follows MODE bit 1.
     """
 
     def __init__(self, num_macs=10):
@@ -899,32 +939,63 @@ class IcicModel:
         candidates = [j for j, s in enumerate(symbols) if s.ctx.master and s.ctx.link_en]
         parsed = []
         outcome = []
+        decided = []
         drops_at = {}
         flush_at = []
         p = 0
+        now = 0
+        blocked = False
         for n, partner in enumerate(remote):
             parse = _parse_remote(partner.words)
             parsed.append(parse)
             at = candidates[p] if p < len(candidates) else None
             if partner.flush_before:
                 flush_at.append(at)
-            if parse.stray:
-                drops_at[at] = drops_at.get(at, 0) + parse.stray
-            if parse.index is None:
-                outcome.append("none")
+            stray = parse.stray + partner.frame_drops + partner.full_drops
+            if stray:
+                drops_at[at] = drops_at.get(at, 0) + stray
+            if parse.index is None or blocked:
+                outcome.append("none" if parse.index is None else "held")
+                decided.append(None)
                 continue
-            while p < len(candidates) and _newer(parse.index, symbols[candidates[p]].index):
-                p += 1
-            if p < len(candidates) and symbols[candidates[p]].index == parse.index:
-                symbols[candidates[p]].paired = n
-                outcome.append("paired")
-                p += 1
-            elif p < len(candidates):
-                drops_at[candidates[p]] = drops_at.get(candidates[p], 0) + parse.symbol_words
-                outcome.append("discarded")
+
+            # local symbol starts accepted when the start reaches the decision
+            if partner.after is not None:
+                now = max(now, partner.after)
             else:
-                outcome.append("held")
-        return parsed, outcome, drops_at, flush_at
+                own = p
+                while own < len(candidates) and _newer(parse.index, symbols[candidates[own]].index):
+                    own += 1
+                now = max(now, candidates[own] + 1 if own < len(candidates) else len(symbols))
+
+            # paired with the newest local symbol, held while within the lead
+            # (or before any local symbol), otherwise discarded
+            while True:
+                while (p < len(candidates) and candidates[p] < now
+                       and _newer(parse.index, symbols[candidates[p]].index)):
+                    p += 1
+                if now > len(symbols):
+                    result = "held"
+                    break
+                newest = symbols[now - 1] if now else None
+                if (newest is not None and newest.index == parse.index
+                        and p < len(candidates) and candidates[p] == now - 1):
+                    symbols[candidates[p]].paired = n
+                    p += 1
+                    result = "paired"
+                    break
+                if newest is None or _within_lead(parse.index, newest.index):
+                    if now == len(symbols):
+                        result = "held"
+                        break
+                    now += 1
+                    continue
+                result = "discarded"
+                break
+            outcome.append(result)
+            blocked = result == "held"
+            decided.append(None if blocked else now)
+        return parsed, outcome, decided, drops_at, flush_at
 
     # ------------------------------------------------------------------------
     # Symbol processing
@@ -948,7 +1019,7 @@ class IcicModel:
     def run(self, local_words, remote=None):
         remote = list(remote or [])
         symbols, requests, plan, registers, count, open_symbol = self._parse(local_words)
-        parsed, outcome, drops_at, flush_at = self._pair(symbols, remote)
+        parsed, outcome, decided, drops_at, flush_at = self._pair(symbols, remote)
         done = [s for s in symbols if s is not open_symbol]
 
         store_a = _Store()
@@ -1108,4 +1179,4 @@ class IcicModel:
         final[REG_LINK_DROPS] = now.link_drops
 
         return Result(out=out, tx=tx, symbols=done, registers=final,
-                      remote=outcome, open_symbol=open_symbol)
+                      remote=outcome, open_symbol=open_symbol, decided=decided)

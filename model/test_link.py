@@ -3,12 +3,18 @@
 # Link CRC, forwarding and remote pairing of the model
 # ============================================================================
 
+from collections import defaultdict
+
 import numpy as np
+import pytest
 
 from model.icic_model import (
-    DRAIN, REG_CRC_ERRORS, REG_LINK_DROPS, REG_MISSED, REG_MODE, REG_NCAR, REG_STATUS,
-    IcicModel, RemoteSymbol, carrier_word, crc16_bytes, crc16_words, crc_word,
-    read_word, symbol_word, with_crc, write_word,
+    DRAIN, LINK_LEAD, REG_CRC_ERRORS, REG_LINK_DROPS, REG_MISSED, REG_MODE, REG_NCAR, REG_STATUS,
+    RX_FIFO_WORDS, RX_HELD_WORDS, IcicModel, RemoteSymbol, carrier_word, crc16_bytes, crc16_words,
+    crc_word, read_word, symbol_word, with_crc, write_word,
+)
+from model.link import (
+    LinkReceiver, LinkTransmitter, edges, fill_while_held, remote_symbols, run_transmitter,
 )
 
 NCAR = 8
@@ -34,8 +40,8 @@ def remote(index, ncar=NCAR, **kw):
     return RemoteSymbol(with_crc(body(index, 1000 + index, ncar)), **kw)
 
 
-def run(indices, remotes, ncar=NCAR):
-    return IcicModel().run(local(indices, ncar) + [DRAIN], remotes)
+def run(indices, remotes, ncar=NCAR, mode=3):
+    return IcicModel().run(local(indices, ncar, mode) + [DRAIN], remotes)
 
 
 def trailers(res):
@@ -98,7 +104,7 @@ def test_older_remote_discarded():
     assert [s.paired for s in res.symbols] == [1, 2, 3]
     assert [s.hist_b_after for s in res.symbols] == [1, 2, 2]
     assert res.symbols[2].remote_used
-    assert res.registers[REG_LINK_DROPS] == NCAR + 2
+    assert res.registers[REG_LINK_DROPS] == 0
     assert res.registers[REG_MISSED] == 0
 
 
@@ -280,3 +286,230 @@ def test_link_counters_read_after_drain():
     res = IcicModel().run(words, remotes + [remote(9)])
     values = [data & 0xFFFF for hdr, data, _ in res.out if hdr and data >> 28 == 3]
     assert values == [1, 0, 0, 1 | 8]
+
+
+# ----------------------------------------------------------------------------
+# Lead bound
+# ----------------------------------------------------------------------------
+def test_lead_bound():
+    """A start decided while local 11 is the newest: lead 0 pairs, 1 waits one start, 2 is discarded."""
+    assert LINK_LEAD == 1
+    indices = [10, 11, 12, 13, 14]
+
+    inside = run(indices, [remote(11, after=2), remote(12), remote(13)])
+    assert inside.remote == ["paired"] * 3 and inside.decided == [2, 3, 4]
+    assert [s.paired for s in inside.symbols] == [None, 0, 1, 2, None]
+
+    at = run(indices, [remote(12, after=2), remote(13)])
+    assert at.remote == ["paired"] * 2 and at.decided == [3, 4]
+    assert [s.paired for s in at.symbols] == [None, None, 0, 1, None]
+
+    outside = run(indices, [remote(13, after=2), remote(14)])
+    assert outside.remote == ["discarded", "paired"] and outside.decided == [2, 5]
+    assert [s.paired for s in outside.symbols] == [None] * 4 + [1]
+    assert outside.registers[REG_LINK_DROPS] == 0
+
+
+def test_lead_bound_far_and_across_the_wrap():
+    far = run([40000, 40001, 40002], [remote(0, after=1), remote(40001), remote(40002)])
+    assert far.remote == ["discarded", "paired", "paired"]
+    assert far.registers[REG_LINK_DROPS] == 0
+    for index in (40000 + 0x7FFF, 40000 + 0x8000):
+        res = run([40000, 40001], [remote(index & 0xFFFF, after=1), remote(40001)])
+        assert res.remote == ["discarded", "paired"]
+
+    wrap = run([65534, 65535, 0], [remote(0, after=2)])
+    assert wrap.remote == ["paired"] and wrap.decided == [3]
+    assert wrap.symbols[2].paired == 0
+
+
+def test_start_before_any_local_start():
+    """After reset a start is held for the first local start, which decides it as usual."""
+    cases = {5: ("paired", 1), 6: ("paired", 2), 7: ("discarded", 1), 4: ("discarded", 1)}
+    for index, (outcome, decided) in cases.items():
+        res = run([5, 6, 7], [remote(index, after=0)])
+        assert (res.remote[0], res.decided[0]) == (outcome, decided)
+    assert run([], [remote(5, after=0)]).remote == ["held"]
+
+
+def test_wrong_index_never_blocks_pairing():
+    """A start far ahead of the local symbols is discarded, so the next one pairs at once."""
+    remotes = [remote(i) for i in range(3)] + [remote(0x8002, after=4)] + [remote(i) for i in range(4, 8)]
+    res = run(range(8), remotes)
+    assert "held" not in res.remote
+    assert res.remote[3] == "discarded"
+    assert [s.paired for s in res.symbols] == [0, 1, 2, None, 4, 5, 6, 7]
+    assert [s.remote_used for s in res.symbols] == [False, False, True, False, False, False, True, True]
+
+
+# ----------------------------------------------------------------------------
+# Resets of either die
+# ----------------------------------------------------------------------------
+def remote_words(index):
+    return with_crc(body(index, 1000 + index))
+
+
+SENT = sum((remote_words(i) for i in range(4)), [])
+RESTARTED = sum((remote_words(i) for i in range(6, 10)), [])
+WORD = {"start": 3 * (NCAR + 2), "carrier": 3 * (NCAR + 2) + 5, "crc": 4 * (NCAR + 2) - 1}
+RESTART = 40
+
+
+def transmit(words, cut=None, restart_words=()):
+    """The partner's transmitter with rst_n asserted at cycle cut and its link restarted later."""
+    schedule = {2: {"link_en": True, "words": words}}
+    if cut is not None:
+        schedule[cut] = {"rst_n": False, "link_en": False}
+        schedule[cut + 16] = {"rst_n": True}
+        schedule[cut + RESTART] = {"link_en": True, "words": restart_words}
+    length = (cut or 0) + RESTART + 8 * (len(words) + len(restart_words)) + 120
+    return run_transmitter(LinkTransmitter(), schedule, length)
+
+
+def cut_in_beat(words, number, beats, restart_words):
+    """Trace with the transmitter reset after the given beats of word number."""
+    launch = {}
+    for cycle, (_, _, _, tag) in enumerate(transmit(words)):
+        launch.setdefault(tag, cycle)
+    aim = launch[(number, beats)]
+    for cut in range(aim - 4, aim + 8):
+        trace = transmit(words, cut, restart_words)
+        launched = defaultdict(set)
+        for cycle, _, _, _, tag in edges(trace):
+            if tag is not None and cycle < cut + RESTART:
+                launched[tag[0]].add(tag[1])
+        if len(launched[number]) == beats and number + 1 not in launched:
+            return trace, cut + RESTART
+    raise AssertionError("no cut after %d beats of word %d" % (beats, number))
+
+
+def receive(trace, restart=None, release=None):
+    """Receiver log, split at the restart; release is the edge at which a reset of the receiver ends."""
+    receiver = LinkReceiver()
+    if release is not None:
+        receiver.assert_reset()
+    mark = None
+    for position, (cycle, rising, data, frame, _) in enumerate(edges(trace)):
+        if position == release:
+            receiver.release_reset()
+        if mark is None and restart is not None and cycle >= restart:
+            mark = len(receiver.log)
+        receiver.edge(rising, data, frame)
+    if mark is None:
+        mark = len(receiver.log)
+    return receiver, remote_symbols(receiver.log[:mark]), remote_symbols(receiver.log[mark:])
+
+
+def first_use_after(res, index):
+    return next(s.index for s in res.symbols if s.index > index and s.remote_used)
+
+
+@pytest.mark.parametrize("beats", [1, 2, 3, 4])
+@pytest.mark.parametrize("kind", ["start", "carrier", "crc"])
+def test_partner_reset_in_every_beat(kind, beats):
+    """The partner's rst_n cuts a word of its symbol 3 and it forwards again from symbol 6."""
+    trace, restart = cut_in_beat(SENT, WORD[kind], beats, RESTARTED)
+    receiver, before, later = receive(trace, restart)
+
+    # whole words only, the cut one dropped or taken whole at the restart
+    whole = SENT[:WORD[kind] + (beats == 4)]
+    assert receiver.words == whole + RESTARTED
+    assert receiver.drops == (beats < 4)
+
+    # the partner restarts while local symbol 5 is the newest
+    later[0].after = 6
+    res = run(range(10), before + later)
+    assert "held" not in res.remote
+    assert res.decided[-4] == 7
+    assert first_use_after(res, 3) == 8
+    assert [s.hist_b_before for s in res.symbols[6:]] == [0, 1, 2, 2]
+
+    # a start sent whole arrives at the restart and is discarded uncounted
+    assert res.registers[REG_LINK_DROPS] == int(beats < 4 or kind != "start")
+    assert res.registers[REG_MISSED] == 3
+    assert res.registers[REG_CRC_ERRORS] == 0
+    assert res.symbols[3].remote_used == (kind != "start")
+
+
+@pytest.mark.parametrize("beats", [1, 2, 3, 4])
+@pytest.mark.parametrize("kind", ["start", "carrier", "crc"])
+def test_reset_of_this_die_cuts_in_every_beat(kind, beats):
+    """This die's rst_n cuts its own word: the partner, a slave, drops it and holds nothing."""
+    trace, restart = cut_in_beat(SENT, WORD[kind], beats, RESTARTED)
+    receiver, _, _ = receive(trace, restart)
+    assert receiver.words == SENT[:WORD[kind] + (beats == 4)] + RESTARTED
+    assert receiver.drops == (beats < 4)
+
+    # A carrier or CRC sent whole arrives at the restart while the slave
+    # still skips the discarded symbol 3, so it is taken as one of its words.
+    symbols = remote_symbols(receiver.log)
+    symbols[-4].after = 6
+    res = run(range(10), symbols, mode=2)
+    assert set(res.remote) == {"discarded"}
+    assert res.registers[REG_LINK_DROPS] == int(beats < 4)
+
+
+@pytest.mark.parametrize("release", range(0, 4 * (NCAR + 2), 3))
+def test_reset_of_this_die_recovers(release):
+    """This die leaves its reset while the partner sends symbol 2 and starts again at symbol 5."""
+    words = sum((remote_words(i) for i in range(10)), [])
+    trace = transmit(words)
+    first_edge = 2 * 2 + 2 * 4 * (NCAR + 2)
+    receiver, received, _ = receive(trace, release=first_edge + release)
+    assert receiver.words == words[len(words) - len(receiver.words):]
+    assert receiver.drops <= 2
+
+    received[0].after = 0
+    res = IcicModel().run(local(range(5, 10)) + [DRAIN], received)
+    assert "held" not in res.remote
+    assert [s.paired is not None for s in res.symbols] == [True] * 5
+    assert [s.hist_b_before for s in res.symbols] == [0, 1, 2, 2, 2]
+    assert first_use_after(res, 4) == 7
+    stray = next(n for n, word in enumerate(receiver.words) if word >> 28 == symbol_word(0) >> 28)
+    assert res.registers[REG_LINK_DROPS] == stray + receiver.drops
+
+
+# ----------------------------------------------------------------------------
+# Full RX FIFO behind a held start
+# ----------------------------------------------------------------------------
+HELD_NCAR = RX_HELD_WORDS - 2
+
+
+def test_held_words():
+    assert (RX_FIFO_WORDS, RX_HELD_WORDS) == (256, 258)
+    words = with_crc(body(7, 7, HELD_NCAR)) + with_crc(body(8, 8, HELD_NCAR))
+    held = fill_while_held(words)
+    assert len(held) == 1 and held[0].words == words[:RX_HELD_WORDS]
+    assert held[0].full_drops == HELD_NCAR + 2
+
+    shorter = with_crc(body(7, 7, HELD_NCAR - 1)) + with_crc(body(8, 8, HELD_NCAR - 1))
+    held = fill_while_held(shorter)
+    assert [len(s.words) for s in held] == [RX_HELD_WORDS - 1, 1]
+    assert held[-1].full_drops == HELD_NCAR
+
+
+def test_held_symbol_fills_the_fifo_exactly():
+    """A symbol held for the first local start pairs whole, and the words behind it are counted."""
+    words = with_crc(body(5, 1005, HELD_NCAR)) + [carrier_word(1, 2)] * 3
+    held = fill_while_held(words)
+    held[0].after = 0
+    res = run([5, 6, 7], held + [remote(6, HELD_NCAR), remote(7, HELD_NCAR)], ncar=HELD_NCAR)
+    assert res.remote == ["paired"] * 3
+    assert [s.crc_good for s in res.symbols] == [True] * 3
+    assert first_use_after(res, 4) == 7
+    assert res.registers[REG_LINK_DROPS] == 3
+
+
+def test_symbol_lost_to_a_full_fifo():
+    """Start s-1 waits for the master's first local start s, and s is lost: branch B again at s+3."""
+    words = with_crc(body(4, 1004, HELD_NCAR)) + with_crc(body(5, 1005, HELD_NCAR))
+    held = fill_while_held(words)
+    held[0].after = 0
+    remotes = held + [remote(i, HELD_NCAR) for i in (6, 7, 8)]
+    res = run([5, 6, 7, 8], remotes, ncar=HELD_NCAR)
+    assert res.remote == ["discarded", "paired", "paired", "paired"]
+    assert [s.paired is not None for s in res.symbols] == [False, True, True, True]
+    assert first_use_after(res, 4) == 8
+    assert res.registers[REG_LINK_DROPS] == HELD_NCAR + 2
+    assert res.registers[REG_MISSED] == 1
+

@@ -141,6 +141,7 @@ module lnk_rx
   logic [2:0]  dbin_q;
   logic [2:0]  dgray_q;
   logic        pair_start;
+  logic        pair_end;
   logic        pair_idle;
   logic        word_done;
   logic        fifo_full;
@@ -148,11 +149,12 @@ module lnk_rx
   logic        rx_drop;
 
   assign pair_start = rise_frame_q & fall_frame_q;
+  assign pair_end   = ~rise_frame_q & fall_frame_q;
   assign pair_idle  = ~rise_frame_q & ~fall_frame_q;
-  assign word_done  = half_q & pair_idle;
+  assign word_done  = half_q & pair_end;
   assign fifo_full  = (wgray_q == {~rgray_rx[8:7], rgray_rx[6:0]});
   assign fifo_write = word_done & ~fifo_full;
-  assign rx_drop    = (word_done & fifo_full) | (half_q & ~pair_idle) | (~half_q & ~pair_start & ~pair_idle);
+  assign rx_drop    = (word_done & fifo_full) | (half_q & ~pair_end) | (~half_q & ~pair_start & ~pair_idle);
 
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
@@ -302,7 +304,9 @@ module lnk_rx
   // The open local symbols are the three slots from sol_seq on. Only master
   // symbols with the link enabled, not yet paired and not given up take part.
   // The newest open index is remembered, so that a remote symbol whose local
-  // partner has already come and gone is discarded rather than held.
+  // partner has already come and gone is discarded rather than held. A start
+  // is held only one index ahead of it, or before any local start since
+  // reset, so that the RX FIFO never waits beyond the next local start.
   logic [NUM_SLOTS-1:0] taken_q;
   logic [NUM_SLOTS-1:0] quit_q;
   logic [15:0]          newest_q;
@@ -317,7 +321,7 @@ module lnk_rx
   logic                 any_match;
   logic [SEQ_W-1:0]     match_slot;
   logic [15:0]          index_delta;
-  logic                 newer;
+  logic                 within_lead;
 
   always_comb begin
     for (int j = 0; j < 3; j++) begin
@@ -332,7 +336,7 @@ module lnk_rx
   assign any_match   = |match;
   assign match_slot  = match[0] ? open_slot[0] : (match[1] ? open_slot[1] : open_slot[2]);
   assign index_delta = head_q[15:0] - newest_q;
-  assign newer       = ~newest_valid_q | (~index_delta[15] & (index_delta != 16'h0000));
+  assign within_lead = ~newest_valid_q | (index_delta == 16'h0001);
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -353,7 +357,7 @@ module lnk_rx
         newest_valid_q <= 1'b1;
       end
       dec_pair_q <= any_match;
-      dec_hold_q <= ~any_match & newer;
+      dec_hold_q <= ~any_match & within_lead;
       dec_slot_q <= match_slot;
     end
   end

@@ -131,8 +131,12 @@ module lnk_tx
     .X  (lane_clear_n)
   );
 
+  // Outside a stop the divider halts only behind a park, decided from the
+  // lane side's own copies. Halting on link_en itself could cut an idle pair
+  // that the lane side had just started, and the gate's late edge then
+  // stretched a high phase of lnk_tx_clk to three periods.
   always_ff @(posedge clk) begin
-    halt_q <= stop_seq[2] | (lane_idle & ~link_en & ~avail);
+    halt_q <= stop_seq[2] | (lane_idle & (warm_q == 2'd0) & ~link_en_lane_q & ~lane_avail);
   end
 
   // --------------------------------------------------------------------------
@@ -318,7 +322,7 @@ module lnk_tx
           beat_q  <= PAIR_START;
           phase_q <= 1'b0;
           lane_q  <= fifo_b_dout[7:0];
-          frame_q <= 1'b0;
+          frame_q <= 1'b1;
           trail_q <= TRAIL_PAIRS;
         end
       endcase

@@ -167,9 +167,11 @@ module solver
 
   // The solver gives up when a single wait for branch B reaches its limit,
   // when branch A runs too far ahead while a carrier waits, or when the
-  // receiver flushes while branch B is still being read.
+  // receiver flushes while branch B is still being read. The flush counts
+  // in every fetch state, since it can pass while a carrier is in the setup
+  // and the receiver then fills the stores of branch B with zeros.
   assign start_giveup = (fetch_wait_b && (wait_spent || lag_spent))
-                     || ((fetch_q == F_REQ_B) && rx_flush && !gave_up_q)
+                     || ((sym_q == SYM_RUN) && !fetch_done && b_active && rx_flush)
                      || (end_wait && wait_spent);
 
   always_ff @(posedge clk or negedge rst_n) begin

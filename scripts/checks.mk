@@ -9,10 +9,9 @@
 CHECKS_DIR    := build/checks
 CHECK_RESULTS ?= $(or $(FLOW_RESULTS),build/flow/results/ihp-sg13g2/icic/base)
 
-# Layout under test, the ECO's routed layout by default, with its DEF
-# beside it. The placement items read the base's placed DEFs, since the
-# ECO keeps the base's placement.
-CHECK_DB      ?= $(ECO_LAYOUT).odb
+# Layout under test, the release's routed layout by default, with its DEF
+# beside it. The placement items read the placed DEFs of the same build.
+CHECK_DB      ?= $(LAYOUT).odb
 CHECK_CORNERS := slow fast
 
 # A corner's parasitics: CHECK_SPEF_slow, CHECK_SPEF_typ or CHECK_SPEF_fast,
@@ -106,7 +105,7 @@ route-wire-check:
 # ----------------------------------------------------------------------------
 # $(1) database, $(2) typical-corner SPEF, $(3) work folder, $(4) report
 define run_idle_power
-	python3 scripts/idle_power.py --sim "$(CHECK_NETLIST_SIM)" --pnr "$(CHECK_PNR)" --design $(ECO_DESIGN) \
+	python3 scripts/idle_power.py --sim "$(CHECK_NETLIST_SIM)" --pnr "$(CHECK_PNR)" --design design.json \
 	  --db $(1) --spef $(2) --out $(3) --report $(4)
 endef
 
@@ -116,8 +115,8 @@ idle-power: $(call spef_of,typ)
 # ----------------------------------------------------------------------------
 # Control outputs through reset, four-state RTL
 # ----------------------------------------------------------------------------
-reset-check: $(ECO_DESIGN)
-	python3 scripts/reset_check.py --sim "$(CHECK_SIM)" --design $(ECO_DESIGN) --out $(CHECKS_DIR)/reset
+reset-check:
+	python3 scripts/reset_check.py --sim "$(CHECK_SIM)" --design design.json --out $(CHECKS_DIR)/reset
 
 # ----------------------------------------------------------------------------
 # Shift through every scan chain of the layout's netlist
@@ -139,7 +138,7 @@ scan-shift: $(SCAN_NETLIST)
 # $(1) netlist of the layout, $(2) the layout's name, $(3) work folder,
 # $(4) report
 define run_macro_power
-	python3 scripts/macro_power.py --sim "$(CHECK_NETLIST_SIM)" --design $(ECO_DESIGN) --netlist $(1) --layout $(2) \
+	python3 scripts/macro_power.py --sim "$(CHECK_NETLIST_SIM)" --design design.json --netlist $(1) --layout $(2) \
 	  --out $(3) --report $(4)
 endef
 

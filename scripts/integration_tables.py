@@ -640,7 +640,7 @@ parser.add_argument("--run", help="release run whose record runs/RUN.rst gives t
 parser.add_argument("--runs", default=str(ROOT / "runs"), help="folder of the run records")
 parser.add_argument("--views", default=str(ROOT / "views"), help="folder of the hand-off views and MANIFEST.rst")
 parser.add_argument("--signoff-csv", default=str(ROOT / "runs/signoff.csv"), help="figures written by the run")
-parser.add_argument("--name", default="icic_eco",
+parser.add_argument("--name", default="icic",
                     help="configuration whose rows of the figures file the release run wrote")
 parser.add_argument("--out", default=str(ROOT / "doc/integration_tables.rst"))
 args = parser.parse_args()

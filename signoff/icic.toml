@@ -1,6 +1,6 @@
 # ============================================================================
 # icic.toml
-# Sign-off configuration of release 1.0.1, the frozen design
+# Sign-off configuration of the block
 # ============================================================================
 
 include = "signoff/icic.limits.toml"
@@ -82,7 +82,34 @@ reason = "lockup latches where the clock edge changes along a scan chain"
 # Power and decks
 # ----------------------------------------------------------------------------
 [power]
-workload = "test=workload"
+workload = "+test=workload"
 
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Hand-off views, committed against those that make handoff builds
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/icic.lef"
+built     = "build/handoff/icic.lef"
+
+[[rebuilt]]
+committed = "views/icic_*.lib"
+built     = "build/handoff/icic_*.lib"
+
+[[rebuilt]]
+committed = "views/icic_*.sdc"
+built     = "build/handoff/icic_*.sdc"
+
+[[rebuilt]]
+committed = "views/link_skew.rst"
+built     = "build/handoff/link_skew.rst"
+
+[[rebuilt]]
+committed = "views/idle_power.rst"
+built     = "build/handoff/idle_power.rst"
+
+[[rebuilt]]
+committed = "views/macro_power.rst"
+built     = "build/handoff/macro_power.rst"

@@ -19,7 +19,13 @@ module icic_tb;
   localparam logic [3:0] IN_READY    = 4'h3;
   localparam logic [3:0] IN_FILL     = 4'h4;
   localparam logic [3:0] IN_TRAILER  = 4'h5;
+  localparam logic [3:0] IN_RESET_TX = 4'h6;
+  localparam logic [3:0] IN_ALIGN_TX = 4'h7;
   localparam logic [3:0] IN_END      = 4'hF;
+
+  // Words that IN_RESET_TX cuts
+  localparam int    CUT_KINDS = 3;
+  localparam string CUT_NAMES [CUT_KINDS] = '{"symbol start", "carrier", "CRC"};
 
   // car_out entries: [63:60] kind, [59:52] flags, [47:40] rel, [32] hdr, [31:0] data
   localparam logic [3:0] OUT_WORD    = 4'h0;
@@ -29,6 +35,12 @@ module icic_tb;
   localparam int FLAG_MASK  = 1;
   localparam int FLAG_FIRST = 2;
   localparam int FLAG_LAST  = 3;
+
+  // Changes of lnk_rx_rst_n, as counted by word kind and beat
+  localparam int    RX_NONE    = -1;
+  localparam int    RX_ASSERT  = 0;
+  localparam int    RX_RELEASE = 1;
+  localparam string RX_NAMES [2] = '{"asserted", "released"};
 
   localparam logic [1:0] READY_ALWAYS = 2'd0;
   localparam logic [1:0] READY_NEVER  = 2'd1;
@@ -87,6 +99,7 @@ module icic_tb;
   // Bench state
   // --------------------------------------------------------------------------
   string       test_name;
+  string       case_dir;
   real         period_ns;
   logic        started;
   event        sample;
@@ -134,6 +147,26 @@ module icic_tb;
   logic        monitor_done;
   int          monitor_words;
   int          monitor_expected;
+  int          monitor_starts;
+  int          monitor_cuts;
+  int          monitor_cut_beats;
+  int          monitor_cut_position;
+
+  int          cut_kind;
+  int          cut_target;
+  int          cuts_seen;
+  logic [2:0]  cut_kinds_asked;
+  int          cut_count [CUT_KINDS][5];
+
+  int          lane_beat;
+  logic [31:0] lane_word;
+  int          rx_change;
+  int          rx_change_beat;
+  int          rx_reset_count [2][CUT_KINDS][5];
+
+  logic        aligned;
+  longint      tx_rise_cycle;
+  int          phase_count [4];
 
   longint      input_first  [MAX_MEASURED];
   longint      output_first [MAX_MEASURED];
@@ -161,18 +194,22 @@ module icic_tb;
   );
 
   link_monitor u_monitor (
-    .clk_core     (clk_core),
-    .test_mode    (test_mode),
-    .rst_n        (rst_n),
-    .reset_acted  (reset_acted),
-    .core_resets  (core_resets),
-    .lnk_tx_clk   (lnk_tx_clk),
-    .lnk_tx_d     (lnk_tx_d),
-    .lnk_tx_frame (lnk_tx_frame),
-    .done         (monitor_done),
-    .words        (monitor_words),
-    .expected     (monitor_expected),
-    .errors       (monitor_errors)
+    .clk_core       (clk_core),
+    .test_mode      (test_mode),
+    .rst_n          (rst_n),
+    .reset_acted    (reset_acted),
+    .core_resets    (core_resets),
+    .lnk_tx_clk     (lnk_tx_clk),
+    .lnk_tx_d       (lnk_tx_d),
+    .lnk_tx_frame   (lnk_tx_frame),
+    .done           (monitor_done),
+    .words          (monitor_words),
+    .expected       (monitor_expected),
+    .segment_starts (monitor_starts),
+    .cuts           (monitor_cuts),
+    .cut_beats      (monitor_cut_beats),
+    .cut_position   (monitor_cut_position),
+    .errors         (monitor_errors)
   );
 
   // --------------------------------------------------------------------------
@@ -218,6 +255,26 @@ module icic_tb;
     inputs_marked = 0;
     firsts_marked = 0;
     lasts_marked  = 0;
+    cut_kind        = -1;
+    cut_target      = -1;
+    cuts_seen       = 0;
+    cut_kinds_asked = '0;
+    aligned         = 1'b0;
+    tx_rise_cycle   = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      phase_count[phase] = 0;
+    end
+    lane_beat       = 0;
+    lane_word       = '0;
+    rx_change       = RX_NONE;
+    rx_change_beat  = 0;
+    for (int kind = 0; kind < CUT_KINDS; kind++) begin
+      for (int beats = 0; beats < 5; beats++) begin
+        cut_count[kind][beats] = 0;
+        rx_reset_count[0][kind][beats] = 0;
+        rx_reset_count[1][kind][beats] = 0;
+      end
+    end
     for (int i = 0; i < MAX_MEASURED; i++) begin
       input_first[i]  = 0;
       output_first[i] = 0;
@@ -227,11 +284,14 @@ module icic_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    if (!$value$plusargs("cases=%s", case_dir)) begin
+      case_dir = "tests/cases";
+    end
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 9.259;
     end
-    $readmemh({"tests/cases/", test_name, "_in.hex"}, in_mem);
-    $readmemh({"tests/cases/", test_name, "_out.hex"}, out_mem);
+    $readmemh({case_dir, "/", test_name, "_in.hex"}, in_mem);
+    $readmemh({case_dir, "/", test_name, "_out.hex"}, out_mem);
     in_count  = int'(in_mem[0][31:0]);
     out_count = int'(out_mem[0][31:0]);
     watchdog  = longint'(in_mem[0][55:32]) * 256;
@@ -242,7 +302,7 @@ module icic_tb;
              test_name, in_count, out_count, period_ns, test_mode);
     if ($isunknown({in_mem[0], out_mem[0]}) || in_count < 1 || in_count > ENTRIES
         || out_count < 1 || out_count > ENTRIES) begin
-      $display("no case files for test %s under tests/cases", test_name);
+      $display("no case files for test %s under %s", test_name, case_dir);
       $display("BENCH FAIL");
       $finish;
     end
@@ -441,6 +501,40 @@ module icic_tb;
           pending = 1'b1;
           due = cycle;
         end
+
+        // rst_n a number of cycles after the first beat of the word that this die
+        // transmits just ahead of the word to cut
+        IN_RESET_TX: begin
+          take_away();
+          if (monitor_starts >= int'(entry[15:0])) begin
+            fail($sformatf("word %0d of the segment had left before rst_n could be placed on word %0d",
+                           int'(entry[15:0]) - 1, int'(entry[15:0])));
+          end
+          while (monitor_starts < int'(entry[15:0])) begin
+            @(negedge clk_core);
+          end
+          repeat (int'(entry[23:16])) @(negedge clk_core);
+          cut_kind = int'(entry[53:52]);
+          cut_target = int'(entry[15:0]);
+          cut_kinds_asked[cut_kind] = 1'b1;
+          pulse_reset(int'(entry[51:32]), in_mem[in_index + 1][31:0]);
+          pending = 1'b1;
+          due = cycle;
+        end
+
+        // The next word is offered a number of cycles after a rising edge of
+        // lnk_tx_clk, and taken at the edge after that
+        IN_ALIGN_TX: begin
+          take_away();
+          repeat (int'(entry[31:0])) @(negedge clk_core);
+          @(posedge lnk_tx_clk);
+          @(negedge clk_core);
+          repeat (int'(entry[51:32])) @(negedge clk_core);
+          offer(in_mem[in_index + 1][31:0]);
+          aligned = 1'b1;
+          pending = 1'b1;
+          due = cycle;
+        end
         IN_WAIT_OUT: begin
           take_away();
           wait_outputs(int'(entry[31:0]));
@@ -460,6 +554,73 @@ module icic_tb;
     end
     take_away();
     car_in_done = 1'b1;
+  end
+
+  // Cycles from the last rising edge of lnk_tx_clk to the edge that takes an
+  // aligned word, so that every phase of lnk_tx_clk is seen
+  always @(posedge lnk_tx_clk) begin
+    tx_rise_cycle = cycle;
+  end
+
+  always @(posedge clk_core) begin
+    if (aligned && car_in_valid && car_in_ready === 1'b1) begin
+      phase_count[(cycle - tx_rise_cycle) % 4]++;
+      aligned = 1'b0;
+    end
+  end
+
+  // Beats sent of each word cut by a reset of this die, by kind. A word in
+  // flight must be the one asked for.
+  always @(monitor_cuts) begin
+    if (cut_kind >= 0 && monitor_cuts > cuts_seen) begin
+      $display("rst_n cut a %s word after %0d beats, restart at cycle %0d", CUT_NAMES[cut_kind],
+               monitor_cut_beats, cycle);
+      if (monitor_cut_beats > 0 && monitor_cut_position != cut_target) begin
+        fail($sformatf("rst_n cut word %0d of the segment, not the %s word %0d", monitor_cut_position,
+                       CUT_NAMES[cut_kind], cut_target));
+      end else begin
+        cut_count[cut_kind][monitor_cut_beats]++;
+      end
+      cut_kind = -1;
+    end
+    cuts_seen = monitor_cuts;
+  end
+
+  // Beat of the partner's word in which lnk_rx_rst_n changes, judged from
+  // the lanes as the receiver captures them. A change belongs to the beat
+  // captured at the next edge of lnk_rx_clk, and its word's kind is known
+  // once all four beats are in.
+  always @(lnk_rx_rst_n) begin
+    if (released && !test_mode) begin
+      rx_change = lnk_rx_rst_n ? RX_RELEASE : RX_ASSERT;
+    end
+  end
+
+  always @(lnk_rx_clk) begin
+    int kind;
+
+    if (!test_mode) begin
+      if (lane_beat == 0 && lnk_rx_clk && lnk_rx_frame) begin
+        lane_beat = 1;
+      end else if (lane_beat > 0) begin
+        lane_beat++;
+      end
+      if (lane_beat > 0) begin
+        lane_word = {lane_word[23:0], lnk_rx_d};
+      end
+      if (rx_change != RX_NONE) begin
+        rx_change_beat = (rx_change << 4) | lane_beat;
+        rx_change = RX_NONE;
+      end
+      if (lane_beat == 4) begin
+        kind = lane_word[31] ? (lane_word[30:28] == 3'd0 ? 0 : (lane_word[30:28] == 3'd4 ? 2 : -1)) : 1;
+        if (rx_change_beat[3:0] != 0 && kind >= 0) begin
+          rx_reset_count[rx_change_beat >> 4][kind][rx_change_beat & 4'hF]++;
+        end
+        rx_change_beat = 0;
+        lane_beat = 0;
+      end
+    end
   end
 
   // Junk on the idle data lines, so that a word taken without valid shows
@@ -607,6 +768,58 @@ module icic_tb;
     return errors + partner_errors + monitor_errors;
   endfunction
 
+  function automatic int rx_resets_in(input int kind);
+    int total;
+
+    total = 0;
+    for (int beat = 1; beat <= 4; beat++) begin
+      total += rx_reset_count[RX_ASSERT][kind][beat] + rx_reset_count[RX_RELEASE][kind][beat];
+    end
+    return total;
+  endfunction
+
+  // Every kind of word asked for was cut after one, two, three and four beats,
+  // lnk_rx_rst_n changed in every beat of each kind of word it fell in, and
+  // aligned words were taken in every phase of lnk_tx_clk
+  task automatic report_coverage();
+    if (phase_count[0] + phase_count[1] + phase_count[2] + phase_count[3] > 0) begin
+      $display("aligned words taken 1 to 4 cycles after a rising edge of lnk_tx_clk: %0d, %0d, %0d and %0d",
+               phase_count[1], phase_count[2], phase_count[3], phase_count[0]);
+      for (int phase = 0; phase < 4; phase++) begin
+        if (phase_count[phase] == 0) begin
+          fail($sformatf("no aligned word was taken in cycle %0d after a rising edge of lnk_tx_clk",
+                         phase == 0 ? 4 : phase));
+        end
+      end
+    end
+    for (int kind = 0; kind < CUT_KINDS; kind++) begin
+      if (rx_resets_in(kind) > 0) begin
+        for (int action = RX_ASSERT; action <= RX_RELEASE; action++) begin
+          $display("receiver resets %s in a %s word: %0d, %0d, %0d and %0d in beats 1 to 4",
+                   RX_NAMES[action], CUT_NAMES[kind], rx_reset_count[action][kind][1],
+                   rx_reset_count[action][kind][2], rx_reset_count[action][kind][3],
+                   rx_reset_count[action][kind][4]);
+          for (int beat = 1; beat <= 4; beat++) begin
+            if (rx_reset_count[action][kind][beat] == 0) begin
+              fail($sformatf("lnk_rx_rst_n was not %s in beat %0d of a %s word", RX_NAMES[action], beat,
+                             CUT_NAMES[kind]));
+            end
+          end
+        end
+      end
+      if (cut_kinds_asked[kind]) begin
+        $display("cuts of a %s word: %0d, %0d, %0d and %0d after 1 to 4 beats, %0d before its first",
+                 CUT_NAMES[kind], cut_count[kind][1], cut_count[kind][2], cut_count[kind][3],
+                 cut_count[kind][4], cut_count[kind][0]);
+        for (int beats = 1; beats <= 4; beats++) begin
+          if (cut_count[kind][beats] == 0) begin
+            fail($sformatf("no %s word was cut after beat %0d", CUT_NAMES[kind], beats));
+          end
+        end
+      end
+    end
+  endtask
+
   task automatic report_figures();
     longint symbol_cycles;
     longint latency_cycles;
@@ -664,6 +877,9 @@ module icic_tb;
     end
     if (figures) begin
       report_figures();
+    end
+    if (reason == "") begin
+      report_coverage();
     end
     $display("summary: test %s, %0d cycles, %0d car_in words, %0d car_out words, %0d lnk_tx words, %0d errors",
              test_name, cycle, accepted, out_words, monitor_words, total_errors() + (reason != ""));

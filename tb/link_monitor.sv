@@ -17,6 +17,10 @@ module link_monitor (
   output logic       done,
   output int         words,
   output int         expected,
+  output int         segment_starts,
+  output int         cuts,
+  output int         cut_beats,
+  output int         cut_position,
   output int         errors
 );
 
@@ -32,11 +36,20 @@ module link_monitor (
   // are seven edges after the edge that captures it.
   localparam int TRAILING_EDGES = 7;
 
+  // Two idle pairs after a start of lnk_tx_clk, and clock and lanes low within
+  // four clk_core cycles of rst_n. The first reset starts from an unknown state,
+  // in which the transmitter's divider has no asynchronous reset, and is given
+  // eight.
+  localparam int START_IDLE_BEATS  = 4;
+  localparam int RESET_QUIET       = 4;
+  localparam int FIRST_RESET_QUIET = 8;
+
   logic [63:0] mem [ENTRIES];
   int          count;
   int          index;
   int          segment;
   string       test_name;
+  string       case_dir;
 
   real         period;
   real         phase;
@@ -50,11 +63,20 @@ module link_monitor (
   longint      reset_cycles;
   real         release_time;
 
-  int          beat;
-  logic [31:0] word;
+  logic [8:0]  rise_beat;
+  logic [8:0]  fall_beat;
+  logic        word_open;
+  logic [15:0] word_half;
   int          edges_after_word;
   logic        word_pending;
   logic        cut_by_reset;
+  int          start_beats;
+  int          start_rises;
+  logic        cut_pending;
+  logic        cut_has_word;
+  logic [31:0] cut_word;
+  logic        cut_dropped;
+  int          segment_first;
 
   initial begin
     done             = 1'b0;
@@ -73,15 +95,31 @@ module link_monitor (
     running          = 1'b0;
     reset_cycles     = 0;
     release_time     = 0.0;
-    beat             = 0;
-    word             = 32'h0;
+    rise_beat        = '0;
+    fall_beat        = '0;
+    word_open        = 1'b0;
+    word_half        = 16'h0;
     edges_after_word = 0;
     word_pending     = 1'b0;
     cut_by_reset     = 1'b0;
+    start_beats      = START_IDLE_BEATS;
+    start_rises      = 0;
+    cut_pending      = 1'b0;
+    cut_has_word     = 1'b0;
+    cut_word         = 32'h0;
+    cut_dropped      = 1'b0;
+    segment_starts   = 0;
+    cuts             = 0;
+    cut_beats        = -1;
+    cut_position     = -1;
+    segment_first    = 1;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
-    $readmemh({"tests/cases/", test_name, "_tx.hex"}, mem);
+    if (!$value$plusargs("cases=%s", case_dir)) begin
+      case_dir = "tests/cases";
+    end
+    $readmemh({case_dir, "/", test_name, "_tx.hex"}, mem);
     count = int'(mem[0][31:0]);
     expected = 0;
     for (int i = 1; i < count; i++) begin
@@ -121,8 +159,15 @@ module link_monitor (
   // --------------------------------------------------------------------------
   // Words
   // --------------------------------------------------------------------------
+  // A word is written at the rising edge after its fourth beat, one edge after
+  // the edge that captured that beat.
   task automatic take_word(input logic [31:0] value);
-    if (index >= count || mem[index][63:60] != TX_WORD) begin
+    if (cut_pending && start_rises > 0) begin
+      if (!cut_has_word || value != cut_word) begin
+        fail($sformatf("word %08h written when lnk_tx_clk started again, expected %s", value,
+                       cut_has_word ? $sformatf("%08h or none", cut_word) : "none"));
+      end
+    end else if (index >= count || mem[index][63:60] != TX_WORD) begin
       fail($sformatf("unexpected word %08h", value));
     end else begin
       if (value != mem[index][31:0]) begin
@@ -133,21 +178,76 @@ module link_monitor (
     words++;
     done = (mem[index][63:60] == TX_END);
     word_pending = 1'b1;
-    edges_after_word = 0;
+    edges_after_word = 1;
     cut_by_reset = 1'b0;
   endtask
 
-  // Skip what a reset of the block cut short, and start the next segment
+  // Only the word that a reset of the block cut may be dropped, and only once
+  task automatic drop_word(input string message);
+    if (cut_pending && start_rises > 0 && !cut_dropped) begin
+      cut_dropped = 1'b1;
+    end else begin
+      fail(message);
+    end
+  endtask
+
+  // Pairs of beats, judged at the next rising edge as the partner's receiver does
+  task automatic judge_pair();
+    logic start;
+    logic finish;
+    logic idle;
+
+    start  = rise_beat[8] && fall_beat[8];
+    finish = !rise_beat[8] && fall_beat[8];
+    idle   = !rise_beat[8] && !fall_beat[8];
+    if (word_open) begin
+      if (finish) begin
+        take_word({word_half, rise_beat[7:0], fall_beat[7:0]});
+      end else if (start) begin
+        drop_word("frame high on a third beat");
+      end else if (idle) begin
+        drop_word("frame low on a fourth beat");
+      end else begin
+        drop_word("frame high on a third beat and low on a fourth");
+      end
+    end else if (!start && !idle) begin
+      drop_word(rise_beat[8] ? "frame high on one beat only" : "frame high on a beat captured by a falling edge");
+    end
+    word_open = start;
+    word_half = {rise_beat[7:0], fall_beat[7:0]};
+  endtask
+
+  // Beats of the cut word that were sent, from the pair that the first rising edge
+  // after the start judges: 1 (high, low), 2 (high, high), 3 (word open, low, low)
+  // or 4 (word open, low, high)
+  function automatic int beats_sent();
+    if (word_open) begin
+      return fall_beat[8] ? 4 : 3;
+    end
+    if (rise_beat[8]) begin
+      return fall_beat[8] ? 2 : 1;
+    end
+    return 0;
+  endfunction
+
+  // Skip what a reset of the block cut short, and start the next segment. A word
+  // cut by the reset is judged once lnk_tx_clk runs again.
   always @(negedge clk_core) begin
     if (rst_n === 1'b1 && segment < core_resets) begin
+      cut_pending  = 1'b1;
+      cut_dropped  = 1'b0;
+      cut_has_word = index < count && mem[index][63:60] == TX_WORD;
+      cut_word     = mem[index][31:0];
+      cut_position = index - segment_first;
+      segment_starts = 0;
       while (index < count && mem[index][63:60] == TX_WORD) begin
         index++;
       end
       if (index < count && mem[index][63:60] == TX_SEGMENT) begin
         index++;
       end
+      segment_first = index;
       segment++;
-      beat = 0;
       done = (mem[index][63:60] == TX_END);
     end
   end
@@ -161,16 +261,30 @@ module link_monitor (
   always @(posedge lnk_tx_clk or negedge lnk_tx_clk) begin
     if (reset_acted && !$isunknown(lnk_tx_clk)) begin
 
-      // Phases of the forwarded clock
-      if (edge_seen && period > 0.0) begin
+      // Phases of the forwarded clock. A low phase longer than one phase is a
+      // stop, which lasts two phases at least. In test mode rst_n clears the
+      // clock at once.
+      if (edge_seen && period > 0.0 && !(test_mode && rst_n !== 1'b1)) begin
         if (!lnk_tx_clk && ($realtime - last_rise < phase - 0.05 * period
                             || $realtime - last_rise > phase + 0.05 * period)) begin
           fail($sformatf("high phase of %0.3f ns, expected %0.3f ns", $realtime - last_rise, phase));
+        end
+        if (lnk_tx_clk && $realtime - last_fall > phase + 0.05 * period
+            && $realtime - last_fall < 2.0 * phase - 0.05 * period) begin
+          fail($sformatf("low phase of %0.3f ns, expected %0.3f ns or a stop of %0.3f ns or more",
+                         $realtime - last_fall, phase, 2.0 * phase));
         end
         if (lnk_tx_clk && $realtime - last_fall < phase - 0.05 * period) begin
           fail($sformatf("low phase of %0.3f ns, shorter than %0.3f ns", $realtime - last_fall, phase));
         end
       end
+
+      // A start from a stopped clock
+      if (lnk_tx_clk && (!edge_seen || $realtime - last_fall > phase + 0.5 * period)) begin
+        start_beats = 0;
+        start_rises = 0;
+      end
+
       if (lnk_tx_clk) begin
         last_rise = $realtime;
       end else begin
@@ -184,46 +298,42 @@ module link_monitor (
         edges_after_word++;
       end
 
-      // Framing
-      if (rst_n !== 1'b1) begin
-        beat = 0;
-        cut_by_reset = 1'b1;
-      end else if ($isunknown({lnk_tx_d, lnk_tx_frame})) begin
-        fail("lanes unknown at an edge");
+      if ($isunknown({lnk_tx_d, lnk_tx_frame})) begin
+        if (rst_n === 1'b1) begin
+          fail("lanes unknown at an edge");
+        end
       end else begin
-        case (beat)
-          0: begin
-            if (lnk_tx_frame && !lnk_tx_clk) begin
-              fail("frame high on a beat captured by a falling edge");
-            end else if (lnk_tx_frame) begin
-              word[31:24] = lnk_tx_d;
-              beat = 1;
-            end
+
+        // Two idle pairs after every start
+        if (start_beats < START_IDLE_BEATS) begin
+          if ({lnk_tx_d, lnk_tx_frame} !== '0) begin
+            fail($sformatf("lanes %02h, frame %0d on beat %0d after a start of lnk_tx_clk, expected an idle pair",
+                           lnk_tx_d, lnk_tx_frame, start_beats + 1));
           end
-          1: begin
-            word[23:16] = lnk_tx_d;
-            beat = lnk_tx_frame ? 2 : 0;
-            if (!lnk_tx_frame) begin
-              fail("frame high on one beat only");
-            end
+          start_beats++;
+        end
+
+        // Framing, with the word cut by a reset judged at the first two rising
+        // edges after the start
+        if (lnk_tx_clk) begin
+          if (cut_pending && start_beats == 1 && start_rises == 0) begin
+            cut_beats = beats_sent();
+            cuts++;
           end
-          2: begin
-            word[15:8] = lnk_tx_d;
-            beat = lnk_tx_frame ? 0 : 3;
-            if (lnk_tx_frame) begin
-              fail("frame high on a third beat");
-            end
+          if (start_rises < 2) begin
+            start_rises++;
           end
-          default: begin
-            word[7:0] = lnk_tx_d;
-            beat = 0;
-            if (lnk_tx_frame) begin
-              fail("frame high on a fourth beat");
-            end else begin
-              take_word(word);
-            end
+          judge_pair();
+          if (cut_pending && start_rises == 2) begin
+            cut_pending = 1'b0;
           end
-        endcase
+          rise_beat = {lnk_tx_frame, lnk_tx_d};
+          if (lnk_tx_frame) begin
+            segment_starts++;
+          end
+        end else begin
+          fall_beat = {lnk_tx_frame, lnk_tx_d};
+        end
       end
     end else if (reset_acted && rst_n === 1'b1) begin
       fail("lnk_tx_clk unknown");
@@ -255,8 +365,9 @@ module link_monitor (
       end
 
       // A stopped transmitter holds its clock and lanes low
-      if (reset_cycles >= 8 && {lnk_tx_clk, lnk_tx_d, lnk_tx_frame} !== '0) begin
-        fail("lnk_tx_clk or lanes not low during rst_n");
+      if (reset_cycles >= (release_time > 0.0 ? RESET_QUIET : FIRST_RESET_QUIET)
+          && {lnk_tx_clk, lnk_tx_d, lnk_tx_frame} !== '0) begin
+        fail($sformatf("lnk_tx_clk or lanes not low %0d cycles into rst_n", reset_cycles));
       end
       if (rst_n === 1'b1 && period > 0.0 && edge_seen && $realtime - last_edge > 3.5 * period) begin
         if (running) begin

@@ -23,12 +23,14 @@ module link_partner (
   localparam int ENTRIES = 16384;
 
   // Entries: [95:92] op, [91:72] sync word, [71:52] delay, [51:32] parameter, [31:0] word
-  localparam logic [3:0]  LINK_WORD  = 4'h0;
-  localparam logic [3:0]  LINK_STOP  = 4'h1;
-  localparam logic [3:0]  LINK_RESET = 4'h2;
-  localparam logic [3:0]  LINK_CLOCK = 4'h3;
-  localparam logic [3:0]  LINK_END   = 4'hF;
-  localparam logic [19:0] NO_SYNC    = 20'hFFFFF;
+  localparam logic [3:0]  LINK_WORD    = 4'h0;
+  localparam logic [3:0]  LINK_STOP    = 4'h1;
+  localparam logic [3:0]  LINK_RESET   = 4'h2;
+  localparam logic [3:0]  LINK_CLOCK   = 4'h3;
+  localparam logic [3:0]  LINK_CUT     = 4'h4;
+  localparam logic [3:0]  LINK_RESTART = 4'h5;
+  localparam logic [3:0]  LINK_END     = 4'hF;
+  localparam logic [19:0] NO_SYNC      = 20'hFFFFF;
 
   // 27 MHz forwarded clock: each half period is two quarters of 9.259 ns, one
   // of them 1 ps longer on the low half, so that a period is 37.037 ns.
@@ -52,6 +54,11 @@ module link_partner (
   int          index;
   logic [7:0]  junk;
   string       test_name;
+  string       case_dir;
+  int          words_in_reset;
+  int          assert_beat;
+  int          release_beat;
+  logic        placed;
 
   // --------------------------------------------------------------------------
   // Local words taken on car_in, for the partner's schedule
@@ -107,12 +114,36 @@ module link_partner (
   endtask
 
   // Words and idle pairs start on a falling edge, so that a word's first beat
-  // is captured by the rising edge: bits 31:24 first, frame high on two beats.
-  task automatic send_word(input logic [31:0] word, input logic [3:0] frames, input int reset_action);
-    beat(word[31:24], frames[3], reset_action);
-    beat(word[23:16], frames[2], RESET_NONE);
-    beat(word[15:8],  frames[1], RESET_NONE);
-    beat(word[7:0],   frames[0], RESET_NONE);
+  // is captured by the rising edge: bits 31:24 first, frame high on beats 1, 2
+  // and 4. A reset action falls in the beat numbered by action_beat.
+  task automatic send_word(input logic [31:0] word, input logic [3:0] frames, input int reset_action,
+                           input int action_beat = 1);
+    for (int n = 1; n <= 4; n++) begin
+      beat(word[39 - 8 * n -: 8], frames[4 - n], n == action_beat ? reset_action : RESET_NONE);
+    end
+  endtask
+
+  // A stop as the partner's rst_n makes it: the first beats of a word, low lanes
+  // from the next beat on, and the clock stopped low after its high phase.
+  task automatic cut_word(input logic [31:0] word, input logic [3:0] frames, input int beats);
+    for (int n = 0; n < beats; n++) begin
+      beat(word[31 - 8 * n -: 8], frames[3 - n], RESET_NONE);
+    end
+    if (beats % 2 == 1) begin
+      beat(8'h00, 1'b0, RESET_NONE);
+    end
+    #(QUARTER);
+    lnk_rx_d     = 8'h00;
+    lnk_rx_frame = 1'b0;
+  endtask
+
+  // The clock starts with a rising edge and two idle pairs follow, so that the
+  // next word starts on a falling edge
+  task automatic restart();
+    #(START_OFFSET);
+    lnk_rx_clk = 1'b1;
+    beat(8'h00, 1'b0, RESET_NONE);
+    idle_pair();
   endtask
 
   // --------------------------------------------------------------------------
@@ -134,9 +165,12 @@ module link_partner (
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    if (!$value$plusargs("cases=%s", case_dir)) begin
+      case_dir = "tests/cases";
+    end
     #1.0;
     lnk_rx_rst_n = 1'b0;
-    $readmemh({"tests/cases/", test_name, "_link.hex"}, mem);
+    $readmemh({case_dir, "/", test_name, "_link.hex"}, mem);
     count = int'(mem[0][31:0]);
     if ($isunknown(mem[0]) || count < 1 || count > ENTRIES) begin
       $display("no partner schedule for test %s", test_name);
@@ -192,29 +226,57 @@ module link_partner (
           while (!is_due(entry)) begin
             @(posedge clk_core);
           end
-          #(START_OFFSET);
-          lnk_rx_clk = 1'b1;
-          beat(8'h00, 1'b0, RESET_NONE);
-          idle_pair();
+          restart();
         end
+        LINK_CUT: begin
+          while (!is_due(entry)) begin
+            idle_pair();
+          end
+          cut_word(entry[31:0], entry[35:32], int'(entry[43:36]));
+        end
+        LINK_RESTART: begin
+          while (!is_due(entry)) begin
+            @(posedge clk_core);
+          end
+          restart();
+        end
+        // Parameter: [7:0] words sent in reset, [9:8] and [11:10] the beat of
+        // the assertion and of the release less one, [12] placed in beats
         LINK_RESET: begin
           while (!is_due(entry)) begin
             idle_pair();
           end
+          words_in_reset = int'(entry[39:32]);
+          assert_beat    = int'(entry[41:40]) + 1;
+          release_beat   = int'(entry[43:42]) + 1;
+          placed         = entry[44];
+
+          // Two idle pairs let the receiver write the word before the
+          // assertion, which a reset in its first beat would otherwise cut
+          if (placed) begin
+            repeat (2) idle_pair();
+          end
 
           // Words sent while the receiver is held in reset are lost
-          if (entry[51:32] == '0) begin
+          if (words_in_reset == 0) begin
             beat(junk, 1'b0, RESET_ASSERT);
             beat(junk, 1'b0, RESET_NONE);
           end
-          for (int n = 0; n < int'(entry[51:32]); n++) begin
+          for (int n = 0; n < words_in_reset; n++) begin
             index++;
-            send_word(mem[index][31:0], mem[index][35:32], n == 0 ? RESET_ASSERT : RESET_NONE);
+            send_word(mem[index][31:0], mem[index][35:32], n == 0 ? RESET_ASSERT : RESET_NONE,
+                      assert_beat);
           end
 
-          // The next word starts in the first beat after the release
           index++;
-          send_word(mem[index][31:0], mem[index][35:32], RESET_RELEASE);
+          send_word(mem[index][31:0], mem[index][35:32], RESET_RELEASE, release_beat);
+
+          // The word behind the release follows at once, so that the receiver
+          // leaves its reset inside it or inside the release word
+          if (placed) begin
+            index++;
+            send_word(mem[index][31:0], mem[index][35:32], RESET_NONE);
+          end
         end
         LINK_END: begin
           done = 1'b1;

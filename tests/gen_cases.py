@@ -15,6 +15,7 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
 from model.icic_model import DRAIN, IcicModel, RemoteSymbol, crc16_words  # noqa: E402
+from model.link import fill_while_held  # noqa: E402
 
 COMMAND = "python3 tests/gen_cases.py"
 
@@ -185,8 +186,14 @@ IN_WAIT_OUT = 0x2
 IN_READY = 0x3
 IN_FILL = 0x4
 IN_TRAILER = 0x5
+IN_RESET_TX = 0x6
+IN_ALIGN_TX = 0x7
 IN_FLAG_FIRST = 0x01
 IN_FLAG_TIMED = 0x01
+
+# Words of this die's forwarded symbol that a reset may cut, as IN_RESET_TX flags
+TX_KINDS = {"start": 0, "carrier": 1, "crc": 2}
+TX_CARRIER = 5
 
 READY_ALWAYS = 0
 READY_NEVER = 1
@@ -207,12 +214,16 @@ TX_WORD = 0x0
 TX_SEGMENT = 0x3
 
 # partner: [95:92] op, [91:72] sync word, [71:52] delay, [51:32] parameter, [31:0] word
+# The parameter of a word is its frame pattern, and that of a cut the beats sent
+# above the pattern.
 LINK_WORD = 0x0
 LINK_STOP = 0x1
 LINK_RESET = 0x2
 LINK_CLOCK = 0x3
+LINK_CUT = 0x4
+LINK_RESTART = 0x5
 NO_SYNC = 0xFFFFF
-FRAME_NORMAL = 0b1100
+FRAME_NORMAL = 0b1101
 FRAME_BROKEN = 0b1000
 
 END = 0xF
@@ -224,7 +235,8 @@ class Segment:
     def __init__(self):
         self.local = []
         self.remote = []
-        self.variant = None     # (position in remote, alternative RemoteSymbol)
+        self.variants = []      # (position in remote, alternative RemoteSymbol)
+        self.starts = 0         # local symbol starts so far
 
 
 class Case:
@@ -255,6 +267,9 @@ class Case:
         self.fill_timed = False   # that fill runs unhindered and is checked to the cycle
         self.fill_empty = False   # the short symbol has no carrier of its own
         self.test_mode = False    # test_mode held at 1 from the start
+        self.tx_cuts = []         # (entry, segment, kind) of each reset placed on a transmitted word
+        self.restart_pending = None   # RemoteSymbol whose decision waits for the partner's restart
+        self.recoveries = []      # (segment, first symbol both dies forward, first that uses branch B)
 
     # -- car_in side ---------------------------------------------------------
     def local_word(self, word, gap=1, flags=0):
@@ -296,6 +311,34 @@ class Case:
         self.fill_timed = False
         self.cycles += cycles + 200
 
+    def reset_at_tx(self, kind, offset, cycles=12):
+        """Assert rst_n offset cycles after the first beat of the transmitted word before a target.
+
+        The target is a word of the last forwarded symbol of the segment: its start, carrier
+        TX_CARRIER or its CRC. The word's place in the segment's link stream is filled in
+        from the model when the case is written.
+        """
+        self.tx_cuts.append((len(self.car_in), len(self.segments) - 1, kind))
+        self.car_in.append((IN_RESET_TX, TX_KINDS[kind], cycles, offset << 16))
+        self.segments.append(Segment())
+        self.master = True
+        self.fill = 0
+        self.fill_timed = False
+        self.cycles += cycles + 600
+
+    def cut_reset(self, cut_tx, after_reset):
+        if cut_tx is None:
+            self.reset()
+        else:
+            self.reset_at_tx(*cut_tx)
+        if after_reset is not None:
+            after_reset(self)
+
+    def align_tx(self, offset, wait=0):
+        """Offer the next word offset cycles after a rising edge of lnk_tx_clk, at least wait cycles on."""
+        self.car_in.append((IN_ALIGN_TX, 0, offset, wait))
+        self.cycles += wait + offset + 400
+
     def leave_open(self, index, bits):
         self.open_fields[index] = self.open_fields.get(index, 0) | bits
 
@@ -307,17 +350,41 @@ class Case:
     def link_word(self, word, sync=NO_SYNC, delay=0, frame=FRAME_NORMAL):
         self.partner.append((LINK_WORD, sync, delay, frame, word))
 
+    def remote_only(self, number, index, sync, delay=100):
+        """A whole symbol that only the partner forwards, sent once local word sync is taken."""
+        carriers, pilot, polarity = self.broadcast.symbol(number, self.ncar)
+        words = [symbol_word(index)] + carrier_words(self.remote_channel.receive(carriers), pilot, polarity)
+        words.append(crc_word(crc16_words(words)))
+        if not self.clock_started:
+            self.start_clock()
+        for word in words:
+            self.link_word(word, sync, delay)
+        return words
+
     def link_stop(self, sync, delay, trailing=4):
         self.partner.append((LINK_STOP, sync, delay, trailing, 0))
 
-    def link_reset(self, sync, delay, words_in_reset):
-        self.partner.append((LINK_RESET, sync, delay, words_in_reset, 0))
+    def link_reset(self, sync, delay, words_in_reset, beat=None):
+        """Receiver reset over words_in_reset words. With beat, it is asserted and released in
+        that beat of a word, after two idle pairs, and the word behind the release follows at once."""
+        param = words_in_reset
+        if beat is not None:
+            param |= ((beat - 1) << 8) | ((beat - 1) << 10) | (1 << 12)
+        self.partner.append((LINK_RESET, sync, delay, param, 0))
+
+    def link_cut(self, word, beats, sync, delay, frame=FRAME_NORMAL):
+        self.partner.append((LINK_CUT, sync, delay, (beats << 4) | frame, word))
+
+    def link_restart(self, sync, delay):
+        self.partner.append((LINK_RESTART, sync, delay, 0, 0))
 
     # -- symbols -------------------------------------------------------------
     def gaps(self, count, pace):
         """Schedule gaps: 'burst' one word a cycle, 'guard' the shortest-guard rate, or a mean gap."""
         if pace == "burst":
             return [1] * count
+        if isinstance(pace, list):
+            return list(pace)
         if pace == "guard":
             edges = [(j * 56133) // count for j in range(count + 1)]
             return [max(1, edges[j + 1] - edges[j]) for j in range(count)]
@@ -326,16 +393,25 @@ class Case:
 
     def symbol(self, number, index=None, ncar=None, pace=20, remote="normal", delay=100, pause=0,
                cut=None, after_reset=None, given=None, timed_fill=False, inserts=None, measure=False,
-               symbol_extra=(0, 0), tweak=None, shape=None):
+               symbol_extra=(0, 0), tweak=None, shape=None, cut_tx=None):
         """One local symbol with the matching remote symbol.
 
         remote: None (partner silent), 'normal', or a dict of changes: index, crc_flip,
         carrier_flip (position, mask), garble (position), short (count), stop (after,
         restart offset from the header, optional delay in cycles), late (cycles), flush
-        (position, words in reset), flush_before.
+        (position, words in reset), rx_reset (word, words in reset, beat), flush_before,
+        cut (word, beats), restart, early
+        (True or 'all'), extra (index of a start sent ahead of this symbol's own).
+        cut stops the partner as its rst_n would, after that many beats of that word of
+        the symbol, and nothing more of the symbol is sent. restart starts its link again
+        before the symbol. early sends the start (or 'all' its words) as soon as the local
+        word before this symbol's start has been taken, so that it waits in the RX FIFO
+        for this symbol's start. extra sends another symbol of that index at the same
+        moment, ahead of this one's.
         cut: carriers given before a block reset, after which after_reset(case) runs and
-        the rest arrives as stray carriers. given: carriers given before the next header
-        (a short symbol). timed_fill: the zero fill of that short symbol is checked to
+        the rest arrives as stray carriers. With cut_tx (kind, offset) the reset waits
+        for this die's transmitter and cuts a word of this symbol (reset_at_tx).
+        given: carriers given before the next header (a short symbol). timed_fill: the zero fill of that short symbol is checked to
         the cycle, so no earlier symbol may still be in the block when it runs.
         inserts: {position: [words]} put before that carrier.
         shape changes the carrier words of both dies, tweak those of this die alone.
@@ -364,18 +440,21 @@ class Case:
             self.car_in.append((IN_FILL, IN_FLAG_TIMED if self.fill_timed else 0, self.fill, low))
             self.fill = 0
             self.fill_timed = False
+        previous_word = self.words - 1
         header_at = self.local_word(symbol_word(index, *symbol_extra), gaps[0])
+        segment.starts += 1
+        starts = segment.starts
         positions = []
         for k, word in enumerate(local_words[:given]):
             if cut is not None and k == cut:
                 segment.local.extend(local_words[cut:])
-                self.reset()
-                if after_reset is not None:
-                    after_reset(self)
+                self.cut_reset(cut_tx, after_reset)
             for extra in inserts.get(k, []):
                 self.local_word(extra, 1)
             flags = IN_FLAG_FIRST if (measure and k == 0) else 0
             positions.append(self.local_word(word, gaps[k + 1], flags))
+        if cut is not None and cut == len(local_words[:given]):
+            self.cut_reset(cut_tx, after_reset)
         if measure:
             self.figures = True
         if given is not None and given < ncar and self.master:
@@ -408,17 +487,43 @@ class Case:
         syncs = [header_at] + positions[:len(sent) - 2] + [positions[-1]]
         late = changes.get("late", 0)
 
+        # The partner's link starts again after its reset, and a start that the cut
+        # left whole reaches the RX FIFO with the restart, behind this symbol's start
+        if changes.get("restart"):
+            self.link_restart(header_at, delay)
+            if self.restart_pending is not None:
+                self.restart_pending.after = starts
+                self.restart_pending = None
+
+        # A start sent while the previous local symbol is the newest one
+        if "extra" in changes:
+            extra = [symbol_word(changes["extra"])] + list(remote_words[:4])
+            extra.append(crc_word(crc16_words(extra)))
+            for word in extra:
+                self.link_word(word, previous_word, delay)
+            segment.remote.append(RemoteSymbol(words=extra, after=starts - 1))
+        if changes.get("early") == "all":
+            syncs = [previous_word] * len(syncs)
+        elif changes.get("early"):
+            syncs[0] = previous_word
+
         received = list(sent)
         if "garble" in changes:
             del received[1 + changes["garble"]]
+        cut_word, cut_beats = changes.get("cut", (None, 0))
         for j, word in enumerate(sent):
             sync = syncs[0] if late else syncs[j]
             wait = delay + late
+            if j == cut_word:
+                self.link_cut(word, cut_beats, sync, wait)
+                break
             if "stop" in changes and j == 1 + changes["stop"][0]:
                 restart = changes["stop"]
                 self.link_stop(header_at + restart[1], restart[2] if len(restart) > 2 else 0)
             if "flush" in changes and j == 1 + changes["flush"][0]:
                 self.link_reset(sync, wait, changes["flush"][1])
+            if "rx_reset" in changes and j == changes["rx_reset"][0]:
+                self.link_reset(sync, wait, changes["rx_reset"][1], changes["rx_reset"][2])
             broken = "garble" in changes and j == 1 + changes["garble"]
             self.link_word(word, sync, wait, FRAME_BROKEN if broken else FRAME_NORMAL)
 
@@ -427,13 +532,27 @@ class Case:
             giveup = changes["stop"][0]
         if "late" in changes:
             giveup = 0
-        remote_symbol = RemoteSymbol(words=received, giveup_at=giveup,
-                                     flush_before=changes.get("flush_before", False))
+
+        # A cut word is dropped by the framing, or taken whole when its fourth beat was
+        # sent. The solver has given up the symbol by the restart, at the cut carrier or
+        # at the CRC.
+        drops = 0
+        if cut_word is not None:
+            received = received[:cut_word + (cut_beats == 4)]
+            drops = int(cut_beats < 4)
+            if cut_word > 0:
+                giveup = min(cut_word - 1, ncar)
+        remote_symbol = RemoteSymbol(words=received, giveup_at=giveup, frame_drops=drops,
+                                     flush_before=changes.get("flush_before", False),
+                                     after=starts - 1 if changes.get("early") else None)
+        if cut_word == 0 and cut_beats == 4:
+            self.restart_pending = remote_symbol
         segment.remote.append(remote_symbol)
         if "flush" in changes:
             alternative = RemoteSymbol(words=received, giveup_at=0)
-            segment.variant = (len(segment.remote) - 1, alternative)
+            segment.variants.append((len(segment.remote) - 1, alternative))
         self.cycles += (ncar + 2) * 12 + delay + late + 3000
+        self.sent = sent
 
 
 # ----------------------------------------------------------------------------
@@ -450,24 +569,35 @@ def run_model(segment, remote):
     return IcicModel(num_macs=NUM_MACS).run(list(segment.local), list(remote) if remote else None)
 
 
-def merge_variant(primary, alternative, flushed_index):
-    """Entries for a symbol whose give-up point the flush timing decides.
+def merge_variants(primary, alternatives):
+    """Entries for symbols whose give-up point the flush timing decides.
 
-    Carriers of that symbol are first the primary's and, from some carrier on, the
-    alternative's. Its trailer is the alternative's with remote used and remote late
-    left open. Read-back words take the alternative, which has the give-up counted.
+    alternatives holds (outputs, symbol index) for each flushed symbol. Carriers of
+    that symbol are first the primary's and, from some carrier on, the alternative's.
+    Its trailer is the alternative's with remote used and remote late left open.
+    Read-back words take the alternative, which has the give-up counted. Outside its
+    own symbol at most one alternative may differ from the primary.
     """
-    if len(primary) != len(alternative):
-        raise SystemExit("variant outputs differ in length")
+    for alternative, _ in alternatives:
+        if len(primary) != len(alternative):
+            raise SystemExit("variant outputs differ in length")
     entries = []
     inside = None
-    for (hdr, data, rel), (alt_hdr, alt_data, alt_rel) in zip(primary, alternative):
+    for position, (hdr, data, rel) in enumerate(primary):
         kind = data >> 28 if hdr else None
         if hdr and kind == 1:
             inside = data & 0xFFFF
-        if (hdr, data, rel) == (alt_hdr, alt_data, alt_rel):
+        differing = [(alternative[position], flushed) for alternative, flushed in alternatives
+                     if alternative[position] != (hdr, data, rel)]
+        if not differing:
             entries.append(out_entry(OUT_WORD, hdr, data, rel))
-        elif not hdr and not alt_hdr and inside == flushed_index:
+            if hdr and kind == 2:
+                inside = None
+            continue
+        if len(differing) > 1:
+            raise SystemExit(f"two variants differ at output word {position}: {data:08x}")
+        (alt_hdr, alt_data, alt_rel), flushed_index = differing[0]
+        if not hdr and not alt_hdr and inside == flushed_index:
             entries.append(out_entry(OUT_WORD, hdr, data, rel, OUT_FLAG_ALT))
             entries.append(out_entry(OUT_ALT, alt_hdr, alt_data, alt_rel))
         elif hdr and kind == 2 and alt_data >> 28 == 2 and inside == flushed_index:
@@ -550,17 +680,15 @@ def expected(case):
     tx_entries = []
     for number, segment in enumerate(case.segments):
         result = run_model(segment, segment.remote)
-        if segment.variant is None:
-            out_entries += [out_entry(OUT_WORD, hdr, data, rel) for hdr, data, rel in result.out]
-        else:
-            position, alternative = segment.variant
+        alternatives = []
+        for position, alternative in segment.variants:
             remote = list(segment.remote)
             remote[position] = alternative
             other = run_model(segment, remote)
             if other.tx != result.tx:
                 raise SystemExit("variant forwards other words")
-            flushed = alternative.words[0] & 0xFFFF
-            out_entries += merge_variant(result.out, other.out, flushed)
+            alternatives.append((other.out, alternative.words[0] & 0xFFFF))
+        out_entries += merge_variants(result.out, alternatives)
         tx_entries += [(TX_WORD << 60) | word for word in result.tx]
         if number < len(case.segments) - 1:
             out_entries.append(OUT_SEGMENT << 60)
@@ -583,9 +711,50 @@ def write_hex(path, entries, digits, first=None):
     path.write_text("\n".join(lines) + "\n")
 
 
+def word_type(word):
+    """Bits 31:28: 0x8 a symbol start, 0xC a CRC word, below 0x8 a carrier."""
+    return word >> 28
+
+
+def tx_positions(case):
+    """Words ahead of each cut word in its segment's link stream.
+
+    The bench counts the first beats of the segment's transmitted words and asserts
+    rst_n the given cycles after the first beat of the word just ahead of the target.
+    """
+    positions = {}
+    for entry, number, kind in case.tx_cuts:
+        segment = case.segments[number]
+        tx = run_model(segment, segment.remote).tx
+        start = max(j for j, word in enumerate(tx) if word_type(word) == 0x8)
+        crc = next(j for j in range(start, len(tx)) if word_type(tx[j]) == 0xC)
+        target = {"start": start, "carrier": start + 1 + TX_CARRIER, "crc": crc}[kind]
+        if target < 1 or target >= len(tx):
+            raise SystemExit(f"{case.name}: no word ahead of the {kind} word to cut")
+        positions[entry] = case.car_in[entry][3] | target
+    return positions
+
+
+def check_recovery(case):
+    """The model against the block specification: branch B is used again from symbol s+2."""
+    for number, first, used in case.recoveries:
+        segment = case.segments[number]
+        symbols = run_model(segment, segment.remote).symbols
+        later = [s.index for s in symbols if s.remote_used and _after(s.index, first)]
+        if not later or later[0] != used:
+            raise SystemExit(f"{case.name}: model uses branch B again at {later[:1]}, "
+                             f"specification at {used:#06x} (first symbol {first:#06x})")
+
+
+def _after(index, first):
+    return ((index - first) & 0xFFFF) < 0x8000
+
+
 def write_case(case, folder):
+    check_recovery(case)
     out_entries, tx_entries = expected(case)
     counts = wait_counts(case)
+    counts.update(tx_positions(case))
     car_in = [(op, flags, arg, counts.get(position, word)) for position, (op, flags, arg, word) in enumerate(case.car_in)]
     in_entries = [(op << 60) | (flags << 52) | ((arg & 0xFFFFF) << 32) | (word & 0xFFFFFFFF)
                   for op, flags, arg, word in car_in]
@@ -651,8 +820,22 @@ def idle():
     return case
 
 
-def reset_core():
-    case = Case("reset_core", seed=103, ncar=48)
+def receiver_flush(case):
+    """A receiver reset while symbol 3 streams on branch B."""
+    case.ncar = 96
+    setup(case, 96)
+    for number in range(3):
+        case.symbol(number, 0x0300 + number, pace=20)
+    case.symbol(3, 0x0303, pace=20, remote={"flush": (64, 3)})
+    case.symbol(4, 0x0304, pace=20, remote={"flush_before": True})
+    for number in range(5, 7):
+        case.symbol(number, 0x0300 + number, pace=20)
+    closing_reads(case, LINK_READS)
+
+
+def core_reset_in_symbol(case):
+    """rst_n after 24 of 48 carriers on car_in, the rest arriving as strays."""
+    case.ncar = 48
     setup(case, 48)
     for number in range(4):
         case.symbol(number, 0x0200 + number, pace=20)
@@ -667,20 +850,164 @@ def reset_core():
     for number in range(5, 9):
         case.symbol(number, 0x0200 + number, pace=20 if number % 2 else "burst")
     closing_reads(case, LINK_READS)
-    return case
 
 
-def reset_link():
-    case = Case("reset_link", seed=104, ncar=96)
-    setup(case, 96)
+# rst_n placed after the first beat of the word ahead of the cut one. From 6
+# to 13 cycles the model's transmitter sends 1, 1, 2, 2, 3, 3, 4 and 4 beats of
+# the cut word.
+TX_CUT_OFFSETS = range(6, 14)
+CUT_NCAR = 16
+
+
+def reset_reads(case):
+    case.wait_out()
+    for address in (REG_MISSED, REG_LINK_DROPS, REG_CRC_ERRORS, REG_STATUS):
+        case.read(address, 8)
+    case.wait_out()
+
+
+def this_die_cuts(case, index):
+    """rst_n of this die in every beat of a start, a carrier and a CRC word that it sends.
+
+    The reset is placed on car_in right after the cut word, and the rest of that
+    symbol's carriers arrive as strays after the release. The partner's start of the
+    first symbol after each reset arrives before this die's, so that it waits for it in
+    the RX FIFO. The partner sends the whole symbol ahead of the cut one early and
+    leaves out the cut symbol, so that its lanes are idle across the reset.
+    """
+    def restart(case):
+        setup(case, CUT_NCAR, first_gap=1)
+
+    case.ncar = CUT_NCAR
+    case.reset()
+    restart(case)
+    cuts = {"start": 0, "carrier": TX_CARRIER + 1, "crc": CUT_NCAR}
+    for kind, cut in cuts.items():
+        for offset in TX_CUT_OFFSETS:
+            first = index
+            case.symbol(index, index, pace=20, pause=600, remote={"early": True})
+            case.symbol(index + 1, index + 1, pace=20)
+            reset_reads(case)
+            case.symbol(index + 2, index + 2, pace="burst", pause=600, remote={"early": "all"})
+            case.recoveries.append((len(case.segments) - 1, first, first + 2))
+
+            # The transmitter sends the words of a symbol back to back only while car_in
+            # runs ahead of it. A symbol start follows the burst of the symbol before,
+            # a CRC word its last carrier, and carriers an empty pipeline.
+            if kind == "carrier":
+                case.wait_out()
+            case.symbol(index + 3, index + 3, pace="burst", remote=None, cut=cut, cut_tx=(kind, offset),
+                        after_reset=restart)
+            index += 4
+    return index
+
+
+def partner_cuts(case, index):
+    """The partner's rst_n in every beat of a start, a carrier and a CRC word.
+
+    Its link starts again with the third symbol after the cut one. The pause lets the
+    solver give up the cut symbol first, so that a cut word sent whole reaches the RX
+    FIFO after the give-up.
+    """
+    case.ncar = CUT_NCAR
+    setup(case, CUT_NCAR, first_gap=1)
     for number in range(3):
-        case.symbol(number, 0x0300 + number, pace=20)
-    # The receiver reset lands while symbol 3 streams on branch B
-    case.symbol(3, 0x0303, pace=20, remote={"flush": (64, 3)})
-    case.symbol(4, 0x0304, pace=20, remote={"flush_before": True})
-    for number in range(5, 7):
-        case.symbol(number, 0x0300 + number, pace=20)
-    closing_reads(case, LINK_READS)
+        case.symbol(index + number, index + number, pace=20)
+    index += 3
+    for word in (0, 1 + TX_CARRIER, 1 + CUT_NCAR):
+        for beats in (1, 2, 3, 4):
+            case.symbol(index, index, pace=20, remote={"cut": (word, beats)})
+            case.symbol(index + 1, index + 1, pace=20, pause=3000, remote=None)
+            case.symbol(index + 2, index + 2, pace=20, remote=None)
+            case.symbol(index + 3, index + 3, pace=20, remote={"restart": True})
+            for number in (4, 5):
+                case.symbol(index + number, index + number, pace=20)
+            case.recoveries.append((len(case.segments) - 1, index + 3, index + 5))
+            reset_reads(case)
+            index += 6
+    return index
+
+
+# Words that the receiver loses from the one in whose beat lnk_rx_rst_n is
+# released, and the counts in LINK_DROPS, with the next word sent at once. The
+# receiver leaves its reset at the second rising edge of lnk_rx_clk after the
+# release. From beat 1 on it finds beat 4 of that word alone, from beats 2 and 3
+# beats 2 to 4 of the next word as two broken pairs, and from beat 4 that
+# word's beat 4 alone (interface specification, sections 5.2 and 5.4).
+RELEASE_LOSS = {1: (1, 1), 2: (2, 2), 3: (2, 2), 4: (2, 1)}
+RX_RESET_CARRIER = TX_CARRIER
+
+
+def receiver_resets(case, index):
+    """lnk_rx_rst_n asserted and released in every beat of a start, a carrier and a CRC word.
+
+    Every reset falls on a symbol that uses branch B. It is asserted in a beat of
+    a word and released in the same beat of the next word of that kind: the next
+    symbol's start, the next carrier or the next symbol's CRC. The receiver's view
+    of the partner's words replaces the whole symbols of the model, and a symbol
+    given up by the flush ends local-only from a carrier that the timing decides.
+    """
+    ncar = CUT_NCAR
+    case.ncar = ncar
+    setup(case, ncar, first_gap=1)
+    for number in range(3):
+        case.symbol(index + number, index + number, pace=20)
+    index += 3
+
+    for kind in ("start", "carrier", "crc"):
+        for beat in (1, 2, 3, 4):
+            segment = case.segments[-1]
+            lost, drops = RELEASE_LOSS[beat]
+            first = index
+            if kind == "start":
+                # Symbol first is sent whole inside the reset, and the next start
+                # carries the release
+                case.symbol(index, index, pace=20, pause=600, remote={"rx_reset": (0, ncar + 2, beat)})
+                segment.remote.pop()
+                case.symbol(index + 1, index + 1, pace=20)
+                segment.remote[-1] = RemoteSymbol(words=case.sent[lost:], frame_drops=drops)
+                first = index + 2
+            elif kind == "carrier":
+                word = 1 + RX_RESET_CARRIER
+                case.symbol(index, index, pace=20, remote={"rx_reset": (word, 1, beat)})
+                segment.remote[-1] = RemoteSymbol(words=case.sent[:word])
+                segment.variants.append((len(segment.remote) - 1, RemoteSymbol(words=case.sent[:1], giveup_at=0)))
+                segment.remote.append(RemoteSymbol(words=case.sent[word + 1 + lost:], frame_drops=drops))
+                first = index + 1
+            else:
+                # The reset runs from this symbol's CRC through the next symbol to
+                # that one's CRC, and the start after it follows at once
+                word = 1 + ncar
+                case.symbol(index, index, pace=20, remote={"rx_reset": (word, ncar + 2, beat)})
+                segment.remote[-1] = RemoteSymbol(words=case.sent[:word])
+                segment.variants.append((len(segment.remote) - 1, RemoteSymbol(words=case.sent[:1], giveup_at=0)))
+                case.symbol(index + 1, index + 1, pace=20)
+                segment.remote.pop()
+                case.symbol(index + 2, index + 2, pace=20)
+                if lost == 1:
+                    segment.remote[-1] = RemoteSymbol(words=case.sent, frame_drops=drops, after=segment.starts - 1)
+                    first = index + 2
+                else:
+                    segment.remote[-1] = RemoteSymbol(words=case.sent[1:], frame_drops=drops)
+                    first = index + 3
+            number = index + {"start": 2, "carrier": 1, "crc": 3}[kind]
+            while number <= first + 2:
+                case.symbol(number, number, pace=20)
+                number += 1
+            case.recoveries.append((len(case.segments) - 1, first, first + 2))
+            reset_reads(case)
+            index = number
+    return index
+
+
+def link_reset():
+    case = Case("link_reset", seed=103)
+    receiver_flush(case)
+    core_reset_in_symbol(case)
+    index = this_die_cuts(case, 0x1000)
+    index = partner_cuts(case, index)
+    receiver_resets(case, index)
+    closing_reads(case)
     return case
 
 
@@ -724,6 +1051,52 @@ def partner_stop():
     return case
 
 
+# A symbol of 256 carriers, with its start and CRC word, fills exactly the 258
+# words that the receiver holds behind a held start.
+HELD_NCAR = 256
+
+
+def receiver_capacity(case):
+    """Remote words sent while a start waits for the first local start after a reset.
+
+    Each part begins with a reset of this die. In the first the held symbol fills the
+    receiver exactly and three stray words behind it are dropped, and the symbol then
+    pairs with its local start. In the second the partner sends symbols s-1 and s
+    while the master waits. The start of s-1 is held until local s discards it, and s
+    is lost to the full FIFO, so branch B is used again at s+3.
+    """
+    ncar = HELD_NCAR
+    case.ncar = ncar
+    case.reset()
+    setup(case, ncar)
+    first = 0x0C00
+    sync = case.words - 1
+    case.symbol(0, first, pace=20, pause=3000, remote={"early": "all"})
+    strays = [carrier_word(-300 * j, 200 * j) for j in range(1, 4)]
+    for word in strays:
+        case.link_word(word, sync, 100)
+    held = fill_while_held(case.sent + strays)
+    held[0].after = 0
+    case.segments[-1].remote[-1:] = held
+    for number in (1, 2):
+        case.symbol(number, first + number, pace=20)
+    case.recoveries.append((len(case.segments) - 1, first, first + 2))
+    reset_reads(case)
+
+    case.reset()
+    setup(case, ncar, first_gap=1)
+    lost = first + 4
+    sent = case.remote_only(3, lost - 1, case.words - 1) + case.remote_only(4, lost, case.words - 1)
+    held = fill_while_held(sent)
+    held[0].after = 0
+    case.segments[-1].remote.extend(held)
+    case.symbol(4, lost, pace=20, pause=6000, remote=None)
+    for number in range(5, 8):
+        case.symbol(number, first + number, pace=20)
+    case.recoveries.append((len(case.segments) - 1, lost, lost + 3))
+    reset_reads(case)
+
+
 def pairing():
     case = Case("pairing", seed=107, ncar=64)
     setup(case, 64)
@@ -732,6 +1105,21 @@ def pairing():
     case.symbol(3, 0x0603, pace=20, remote={"index": 0x0603 - 100})
     for number in range(4, 7):
         case.symbol(number, 0x0600 + number, pace=20)
+
+    # Lead bound. A start one ahead of the newest local symbol waits for the next
+    # local start and pairs with it, and one two ahead or 0x8002 ahead is discarded
+    # with its words, which LINK_DROPS leaves out.
+    case.symbol(19, 0x0613, pace=20)
+    case.symbol(20, 0x0614, pace=20, pause=600, remote={"early": True})
+    case.symbol(21, 0x0615, pace=20, pause=600, remote={"extra": 0x0616})
+    case.symbol(22, 0x0616, pace=20, pause=600, remote={"extra": (0x0615 + 0x8002) & 0xFFFF})
+    case.symbol(23, 0x0617, pace=20, pause=600, remote={"early": True})
+    case.symbol(24, 0x0618, pace=20)
+    case.wait_out()
+    case.read(REG_LINK_DROPS, 8)
+    case.read(REG_MISSED, 8)
+    case.wait_out()
+
     # The late remote symbol may arrive before or after the solver has left
     # symbol 7, so whether window B of its trailer is set is left open. Symbol
     # 8 starts late enough for its remote symbol to follow the late one.
@@ -741,6 +1129,45 @@ def pairing():
     for number in range(9, 11):
         case.symbol(number, 0x0600 + number, pace=20)
     closing_reads(case, LINK_READS)
+
+    # Receiver capacity, after a reset so that the part above runs as before
+    receiver_capacity(case)
+    return case
+
+
+def tx_clk_stop():
+    case = Case("tx_clk_stop", seed=113, ncar=8)
+    setup(case, 8)
+
+    # MODE bit 1 cleared in each of the four phases of lnk_tx_clk, twice over, and
+    # set again once the clock has stopped
+    for offset in range(8):
+        case.align_tx(offset, 60)
+        case.write(REG_MODE, MODE_MASTER, 0)
+        case.write(REG_MODE, LINKED, 80)
+
+    # Pulses of 1, 2, 3 and 5 cycles, each in every phase
+    for width in (1, 2, 3, 5):
+        for offset in range(4):
+            case.align_tx(offset, 60)
+            case.write(REG_MODE, MODE_MASTER, 0)
+            case.write(REG_MODE, LINKED, width)
+
+    # Cleared while the words of a symbol wait to be sent, so that the transmitter
+    # finishes them and its trailing pairs first
+    case.symbol(0, 0x0B00, pace="burst", remote=None)
+    case.write(REG_MODE, MODE_MASTER, 1)
+    case.read(REG_ID, 400)
+
+    # A symbol whose carriers reach the transmitter after it has stopped wakes it
+    case.write(REG_MODE, LINKED, 1)
+    case.symbol(1, 0x0B01, remote=None, pace=[1, 1, 1, 1, 1, 400, 1, 1, 1],
+                inserts={4: [write_word(REG_MODE, MODE_MASTER)]})
+    case.read(REG_ID, 400)
+    case.write(REG_MODE, LINKED, 1)
+    case.symbol(2, 0x0B02, pace=20, remote=None)
+    case.write(REG_MODE, MODE_MASTER, 1)
+    closing_reads(case)
     return case
 
 
@@ -897,7 +1324,7 @@ def test_mode():
     return case
 
 
-CASES = [workload, idle, reset_core, reset_link, crc_injection, partner_stop, pairing, config,
+CASES = [workload, idle, link_reset, tx_clk_stop, crc_injection, partner_stop, pairing, config,
          window_static, backpressure, headers, test_mode]
 
 
