@@ -99,12 +99,21 @@ SIM              = $(POPPY) sim $(SIM_FLAGS)
 # ----------------------------------------------------------------------------
 # Place and route
 # ----------------------------------------------------------------------------
-# The stock flow runs every layout step on the router's own binary.
+# The stock flow runs every layout step on the router's own binary. The
+# tree builder takes the skew target of flow/config.mk as its -max_skew,
+# which bounds the skew that it would otherwise spend on timing, and
+# -latency_as_skew builds the latency set on the SRAM clock pins
+# (flow/cts.tcl) as early clocks.
 LAYPNR          ?= /usr/local/bin/laypnr
 PNR_THREADS     ?= 4
 PNR_FLOW         = $(MAKE) -f $(FLOW_HOME)/Makefile \
                    OPENROAD_EXE=$(LAYPNR) \
-                   NUM_CORES=$(PNR_THREADS)
+                   NUM_CORES=$(PNR_THREADS) \
+                   CTS_TOOL_ARGS='-max_skew $$(CTS_SKEW_TARGET) -latency_as_skew'
+
+# The hold repair of the timing round on the routed layout leaves ends that
+# meet the margin as they are (flow/eco.tcl).
+PNR_HOLD_OPTIONS = -hold_missed_only
 
 # ----------------------------------------------------------------------------
 # Project checks
