@@ -1,6 +1,6 @@
 # ============================================================================
 # icic_flow.sdc
-# Layout constraints for repairs in both modes
+# Layout constraints of the functional mode
 # ============================================================================
 
 # The layout repairs against the functional constraints with scan_en left
@@ -10,3 +10,5 @@
 source [file join [file dirname [info script]] icic_func.sdc]
 
 unset_case_analysis [get_ports scan_en]
+
+source [file join [file dirname [info script]] icic_sram_hold.sdc]

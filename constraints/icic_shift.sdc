@@ -20,6 +20,12 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports lnk_rx_rst_n]
 
+# The tester holds the functional inputs static while the chains shift, so
+# they are held here too and their paths carry no shift-mode check. Only
+# the scan ports change in this mode.
+set_case_analysis 0 [get_ports {car_in_data* car_in_valid car_out_ready}]
+set_case_analysis 0 [get_ports {lnk_rx_clk lnk_rx_d* lnk_rx_frame}]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

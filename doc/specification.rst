@@ -558,6 +558,23 @@ reset synchronizer passes its reset pin, so that shifting through the
 synchronizer flops never resets a domain. Every flop is on one of 16 scan
 chains, and no chain ends on a synchronizer's first stage.
 
+The chains are stitched by place after the first global placement. The
+ten flops that capture the receiver's lanes and frame on the falling edge
+of lnk_rx_clk take the falling edge of clk_core in test mode. They head
+one chain, so that the edge changes once along it, from falling to
+rising, and the rising-edge flop after them captures half a shift cycle
+after they launch. The chains need no lockup latch, and shift setup is a
+real slack on every chain.
+
+During shift the tester holds every functional input static, so the shift
+constraints hold them by case analysis and time only the scan ports
+against their budgets. Every output keeps its budget of 0 to 10 ns, and
+with it its hold check. The layout repairs shift hold together with func
+hold at the fast corner, in one round on the extracted wires that ends
+with func setup, so that no round of shift alone runs after the last func
+timing. Hold is repaired to the sign-off margin, except at the SRAM
+inputs, which keep 0.1 ns more at the fast corner.
+
 8 Internal interfaces
 =====================
 

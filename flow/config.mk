@@ -95,19 +95,37 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The gates are held at the root and the SRAM clock pins are built this far
-# ahead of the registers, in ns. Timing repair waits for the constraints to
-# be read again on the built tree.
+# The gates are held near the root, the bank gates at their registers, and
+# the SRAM clock pins are built this far ahead of the registers, in ns.
+# Timing repair waits for the constraints to be read again on the built
+# tree.
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
-export CTS_ARGS               = -max_skew 0.3 -latency_as_skew
 export MACRO_CLOCK_AHEAD      = 1.1
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Hold into the SRAMs needs the margin at the fast corner. The setup margin
-# covers the spread of the estimates against the extraction at global route
-# (0.08 ns, runs/rc_correlation.rst).
-export HOLD_SLACK_MARGIN  = 0.1
+# Tree plan (specification, clock tree section): clusters of eight sinks,
+# the cell fanout limit, driven by the smallest buffer, trunk buffers up to
+# size 8, and one size-16 root buffer at the clk_core pin. CTS_TOOL_ARGS
+# adds the skew target and the early macro clocks in the router's own
+# terms (tools/tools.mk).
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_LIST         = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_LEAF_BUF         = sg13g2_buf_2
+export CTS_ROOT_BUF         = sg13g2_buf_16
+export CTS_SKEW_TARGET      = 0.45
+export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets \
+                              -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                              -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                              -buf_list {$(CTS_BUF_LIST)} -sink_clustering_buffer $(CTS_LEAF_BUF) \
+                              -root_buf $(CTS_ROOT_BUF) $(CTS_TOOL_ARGS)
+
+# Hold is repaired to the sign-off margin, and the SRAM inputs get 0.1 ns
+# more through the layout's constraints (constraints/icic_sram_hold.sdc).
+# The setup margin covers the spread of the estimates against the
+# extraction at global route (0.08 ns, runs/rc_correlation.rst).
+export HOLD_SLACK_MARGIN  = 0
 export SETUP_SLACK_MARGIN = 0.1
 
 # Slew and load repairs keep 10% of each limit in hand for the extracted

@@ -1,6 +1,6 @@
 # ============================================================================
 # cts.tcl
-# Clock gates at the root and early macro clocks
+# Clock gates and early macro clocks
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -38,8 +38,42 @@ foreach gate $gates {
   $gate setPlacementStatus PLACED
   incr index
 }
+
+# ----------------------------------------------------------------------------
+# Bank clock gates
+# ----------------------------------------------------------------------------
+# Each gate of a load-enable bank stands at the middle of the registers
+# that it clocks, so that the bank is one compact subtree below it.
+set bank_gates {}
+foreach inst [$block getInsts] {
+  if { [string match {*u_bank_cg_*} [$inst getName]] && [[$inst getMaster] findMTerm GCLK] != "NULL" } {
+    lappend bank_gates $inst
+  }
+}
+foreach gate $bank_gates {
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set sink [$iterm getInst]
+    if { $sink == $gate } {
+      continue
+    }
+    lassign [$sink getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr sinks
+  }
+  if { $sinks == 0 } {
+    utl::error FLW 843 "Bank clock gate [$gate getName] clocks no register."
+  }
+  $gate setLocation [expr { $sum_x / $sinks }] [expr { $sum_y / $sinks }]
+  $gate setPlacementStatus PLACED
+}
+puts "Bank clock gates: [llength $bank_gates]"
+
 detailed_placement
-foreach gate $gates {
+foreach gate [concat $gates $bank_gates] {
   $gate setPlacementStatus FIRM
   lassign [$gate getLocation] x y
   puts [format "Clock gate %-24s at %8.2f %8.2f" [$gate getName] [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
@@ -49,7 +83,7 @@ foreach gate $gates {
 # Macro clock pins
 # ----------------------------------------------------------------------------
 # A negative latency on each SRAM clock pin of clk_core, which the tree
-# builder turns into skew (-latency_as_skew in CTS_ARGS) and then removes.
+# builder turns into skew and then removes (tools/tools.mk).
 # The macros are then clocked from a higher level of the tree, ahead of the
 # registers, for the read paths and the macros' input hold.
 set macro_pins {}

@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Setup, hold and load repair on the routed design
+# Timing round on the routed layout, both modes
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -14,40 +14,41 @@ read_db $::env(ECO_SOURCE)
 source $::env(LAYER_PARASITICS_FILE)
 
 proc eco_slack_summary { label } {
-  set figures {}
-  foreach side {max min} {
-    lappend figures [sta::time_sta_ui [sta::worst_slack_cmd $side]] \
-      [sta::time_sta_ui [sta::total_negative_slack_cmd $side]] [sta::endpoint_violation_count $side]
+  foreach scene [sta::scenes] {
+    set figures {}
+    foreach side {max min} {
+      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    puts [format "ECO %-12s %-10s setup WNS %7.3f TNS %8.3f   hold WNS %7.3f TNS %8.3f" $label [$scene name] {*}$figures]
   }
-  puts [format "ECO %-12s setup WNS %7.3f TNS %8.3f ends %4d   hold WNS %7.3f TNS %8.3f ends %4d" $label {*}$figures]
 }
 
 # ----------------------------------------------------------------------------
 # Extracted wires
 # ----------------------------------------------------------------------------
 # The route estimate is set first so that nets the repair touches are
-# estimated again. Every other net then takes the extracted values, one file
-# a corner where sign-off has extracted them, else from the kit's rules.
+# estimated again. Every other net then takes the extraction of its corner.
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
 
-set spef_dir [expr { [info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : "" }]
-if { $spef_dir ne "" } {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [lindex [glob $spef_dir/${corner}_*.spef] 0]
-  }
-} else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/7_eco_start.spef
-  read_spef $::env(RESULTS_DIR)/7_eco_start.spef
+set spef_dir $::env(ECO_SPEF_DIR)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [lindex [glob $spef_dir/${corner}_*.spef] 0]
 }
+read_spef -name shift_fast [lindex [glob $spef_dir/fast_*.spef] 0]
 
-# The port budgets count from the registers' mean clock arrival, so the
-# constraints are read once the extracted wires are in.
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+# The layout's constraints time both corners, and the shift constraints the
+# fast corner, where shift hold is decided. Both are read after the
+# extraction because the port budgets follow the clock arrivals.
 set ::clock_tree_built 1
-source $::env(ECO_SDC)
+read_sdc -mode func $::env(ECO_SDC)
+read_sdc -mode shift $::env(ECO_SHIFT_SDC)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES) -spef shift_fast
 
 eco_slack_summary start
 report_clocks_and_slack 7_eco_start
@@ -83,50 +84,31 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------------
-# Functional patch
-# ----------------------------------------------------------------------------
-# ECO_PATCH names the edits of scripts/eco_patch.py: copied cones, ends
-# connected to them and logic that reaches no end. The repairs below then
-# treat the new cells as any other.
-if { [info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH) ne "" } {
-  source $::env(ECO_PATCH)
-  global_connect
-  eco_slack_summary patch
-  report_clocks_and_slack 7_eco_patch
-}
-
-# ----------------------------------------------------------------------------
 # Repairs
 # ----------------------------------------------------------------------------
-# Loads keep the same margin as the flow's own repairs, so the pin that
-# sign-off read at its 300 fF limit gets a stronger driver or a buffer.
-# A hold round (ECO_REPAIR = hold) in a mode of its own leaves loads and
-# setup to the round of the layout's constraints.
-set eco_repair [expr { [info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "all" }]
-if { $eco_repair ni {all hold} } {
-  error "eco: ECO_REPAIR '$eco_repair' is neither all nor hold"
-}
-if { $eco_repair eq "all" } {
-  repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
-  eco_slack_summary design
+# Loads keep the flow's own margins. Hold is repaired in both modes at once
+# and only where an end misses, since the repair would otherwise also pad
+# ends that meet their margin (303 buffers for three ends on this design,
+# ECO_HOLD_OPTIONS). Func setup comes last, so that no round of one mode
+# follows the last setup timing.
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+eco_slack_summary design
 
-  # The margins are the ECO's own (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN), since
-  # every net but the rerouted ones is timed on extracted wires.
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-  eco_slack_summary setup
-}
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+eco_slack_summary setup
 
-# Hold repair runs only where an end misses its margin, because the repair
-# also pads ends that already meet it (240 buffers on this design).
-if { [sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(ECO_HOLD_MARGIN) } {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+set hold_worst 1.0
+foreach scene [sta::scenes] {
+  set hold_worst [expr { min($hold_worst, [sta::time_sta_ui [sta::worst_slack_scene $scene min]]) }]
+}
+if { $hold_worst < $::env(ECO_HOLD_MARGIN) } {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
   eco_slack_summary hold
 }
 
-if { $eco_repair eq "all" } {
-  repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
-  eco_slack_summary final_design
-}
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+eco_slack_summary final
 
 # ----------------------------------------------------------------------------
 # Legalize the changed cells
@@ -223,13 +205,9 @@ check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
-# After a round in another mode, the final stage times the layout's own
-# constraints again, which the stage finds beside the database.
-if { $eco_repair eq "all" } {
-  write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-} else {
-  set sdc_file [open $::env(RESULTS_DIR)/6_1_fill.sdc w]
-  puts $sdc_file "set ::clock_tree_built 1"
-  puts $sdc_file "source [file normalize $::env(RESULTS_DIR)/1_2_yosys.sdc]"
-  close $sdc_file
-}
+# The final stage times the layout's own constraints again, which it finds
+# beside the database.
+set sdc_file [open $::env(RESULTS_DIR)/6_1_fill.sdc w]
+puts $sdc_file "set ::clock_tree_built 1"
+puts $sdc_file "source [file normalize $::env(RESULTS_DIR)/1_2_yosys.sdc]"
+close $sdc_file

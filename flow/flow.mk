@@ -1,6 +1,6 @@
 # ============================================================================
 # flow.mk
-# Layout targets from the netlist to the final DEF and GDS
+# Layout targets from netlist to final DEF and GDS
 # ============================================================================
 
 # The stock flow runs through PNR_FLOW of tools/tools.mk. The netlist and
@@ -26,14 +26,16 @@ FLOW_MAKE = $(PNR_FLOW) --no-print-directory \
 
 .PHONY: floorplan place place-image place-check cts grt route final route-image eco flow-clean route-clean
 
-# A new netlist or SDC starts the layout afresh
-# The layout's constraints source the functional ones from their own folder.
-$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC) $(SDC_FUNC)
+# A new netlist or SDC starts the layout afresh. The layout's constraints
+# source the mode files from their own folder.
+FLOW_SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC_FILES)
 	rm -rf $(FLOW_RESULTS)
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
-	cp $(SDC_FUNC) $(FLOW_RESULTS)/$(notdir $(SDC_FUNC))
+	cp $(FLOW_SDC_FILES) $(FLOW_RESULTS)/
 
 floorplan: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_MAKE) $(FLOW_RESULTS)/2_floorplan.odb
@@ -85,38 +87,32 @@ route-image:
 	$(ROUTE_IMAGE_CMD)
 
 # ----------------------------------------------------------------------------
-# Timing ECO on the routed design
+# Timing round on the routed layout
 # ----------------------------------------------------------------------------
-# A round runs in a variant of its own (ECO_VARIANT), which it leaves as
+# The round runs in a variant of its own (ECO_VARIANT), which it leaves as
 # 6_1_fill.odb, so the final stage reports, extracts and merges it as it
 # does the main layout, and the result is copied to 7_eco. ECO_SPEF_DIR
 # names the extracted corners of the layout that the round starts from
-# (CORNER_*.spef). Without them the round extracts with the kit's nominal
-# rules, which read the slow corner's setup optimistic. ECO_SDC_FILE gives
-# the mode that the round repairs and ECO_REPAIR what it repairs: all
-# (loads, setup and hold) or hold.
+# (CORNER_*.spef).
 ECO_VARIANT  ?= eco
 ECO_RESULTS   = $(FLOW_WORK)/results/ihp-sg13g2/icic/$(ECO_VARIANT)
 ECO_FROM     ?= $(FLOW_RESULTS)/6_final.odb
-ECO_SPEF_DIR ?=
-ECO_SDC_FILE ?= $(FLOW_RESULTS)/1_2_yosys.sdc
-ECO_REPAIR   ?= all
-ECO_PATCH    ?=
+ECO_SPEF_DIR ?= $(FLOW_RESULTS)/extracted
 ECO_INSTALL  ?= $(FLOW_RESULTS)/7_eco
 
-# Margins in ns. They cover only the rerouted nets, so they are far smaller
-# than the flow's margins for estimated wires.
-ECO_SETUP_MARGIN ?= 0.05
-ECO_HOLD_MARGIN  ?= 0.03
+# Margins in ns. Setup aims at the target of the register ends, 0.79 ns,
+# with 0.06 ns for the rerouted nets, and hold at the sign-off margin.
+ECO_SETUP_MARGIN ?= 0.85
+ECO_HOLD_MARGIN  ?= 0
 
 eco: $(ECO_FROM)
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/$(notdir $(SDC_FUNC)) $(ECO_RESULTS)/
+	cp $(FLOW_RESULTS)/*.sdc $(ECO_RESULTS)/
 	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
-	  ECO_SOURCE=$(abspath $(ECO_FROM)) ECO_SDC=$(abspath $(ECO_SDC_FILE)) ECO_REPAIR=$(ECO_REPAIR) \
-	  ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR))) ECO_PATCH=$(if $(ECO_PATCH),$(abspath $(ECO_PATCH))) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	  ECO_SOURCE=$(abspath $(ECO_FROM)) ECO_SDC=$(FLOW_RESULTS)/1_2_yosys.sdc \
+	  ECO_SHIFT_SDC=$(FLOW_RESULTS)/icic_flow_shift.sdc ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_OPTIONS='$(PNR_HOLD_OPTIONS)'
 	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	for ext in odb def gds v spef; do \
 	  if [ -f $(ECO_RESULTS)/6_final.$$ext ]; then cp $(ECO_RESULTS)/6_final.$$ext $(ECO_INSTALL).$$ext; fi; \

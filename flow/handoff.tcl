@@ -1,6 +1,6 @@
 # ============================================================================
 # handoff.tcl
-# Hand-off views of the routed block, one session a view
+# Hand-off views of the routed block, one session each
 # ============================================================================
 # HANDOFF_DB is the routed database and HANDOFF_DIR the output folder.
 # HANDOFF_STEP is "abstract" for the LEF and the netlists, "liberty" for

@@ -1,6 +1,6 @@
 # ============================================================================
 # pdn_pins.tcl
-# Supply pins at the west and east ends of the TopMetal2 straps
+# Supply pins at both ends of the TopMetal2 straps
 # ============================================================================
 
 # The grid makes each TopMetal2 strap a pin along its whole length, which

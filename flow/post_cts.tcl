@@ -5,6 +5,88 @@
 
 source [file join [file dirname [info script]] clock_report.tcl]
 
+# ----------------------------------------------------------------------------
+# Transmit lane leaves
+# ----------------------------------------------------------------------------
+# The nine lane flops and the inverter of the forwarded-clock toggle take
+# their clock from one buffer, so that lanes and clock share their path.
+# Ten sinks exceed the fanout limit of eight, so that buffer drives two
+# equal leaf buffers of five sinks each, placed together at the lanes.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set lane_sinks {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if { [regexp {^u_lnk_tx\.(lane_q\[[0-7]\]|frame_q)} $name] && [$inst findITerm CLK] != "NULL" } {
+    lappend lane_sinks [$inst findITerm CLK]
+  }
+}
+foreach inst [$block getInsts] {
+  if { [string match {u_lnk_tx.fwd_q*} [$inst getName]] } {
+    set toggle $inst
+  }
+}
+set toggle_inverter [[net_driver [[$toggle findITerm CLK] getNet]] getInst]
+if { [llength $lane_sinks] != 9 || ![string match {*_inv_*} [[$toggle_inverter getMaster] getName]] } {
+  utl::error FLW 851 "Found [llength $lane_sinks] lane flops and [[$toggle_inverter getMaster] getName] before the toggle, not 9 and an inverter."
+}
+
+# The lanes' own leaf buffer feeds the new trunk buffer
+set old_leaves [lsort -unique [lmap iterm $lane_sinks { [[net_driver [$iterm getNet]] getInst] getName }]]
+set source_net [[[$block findInst [lindex $old_leaves 0]] findITerm A] getNet]
+
+set sum_x 0
+set sum_y 0
+foreach iterm $lane_sinks {
+  lassign [[$iterm getInst] getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set lane_x [expr { $sum_x / 9 }]
+set lane_y [expr { $sum_y / 9 }]
+
+proc lane_buffer { name input location } {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $net
+}
+set trunk_net [lane_buffer lane_clock_trunk $source_net [list $lane_x $lane_y]]
+set leaf_a [lane_buffer lane_clock_leaf_a $trunk_net [list $lane_x $lane_y]]
+set leaf_b [lane_buffer lane_clock_leaf_b $trunk_net [list $lane_x $lane_y]]
+
+set sinks [concat [list [$toggle_inverter findITerm A]] [lsort -command {apply {{a b} {
+  string compare [[$a getInst] getName] [[$b getInst] getName]
+}}} $lane_sinks]]
+set index 0
+foreach iterm $sinks {
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [expr { $index < 5 ? $leaf_a : $leaf_b }]
+  incr index
+  if { [llength [$old_net getITerms]] == 1 } {
+    set old_buffer [[net_driver $old_net] getInst]
+    odb::dbInst_destroy $old_buffer
+    odb::dbNet_destroy $old_net
+  }
+}
+puts "Lane leaves: 9 lane flops and the toggle inverter on two leaves below lane_clock_trunk, from [join $old_leaves {, }]"
+
 # The port budgets count from the registers' mean clock arrival, which
 # exists only now, so the constraints are read again before the repair.
 set ::clock_tree_built 1

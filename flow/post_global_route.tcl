@@ -1,6 +1,6 @@
 # ============================================================================
 # post_global_route.tcl
-# Load limits after timing repair and the global route report
+# Load limits after timing repair, global route report
 # ============================================================================
 
 source [file join [file dirname [info script]] clock_report.tcl]

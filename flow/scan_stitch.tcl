@@ -134,20 +134,22 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 }
 
 # Falling-edge elements head the chain of the slab over their mean place,
-# followed by a lockup latch, so that the edge changes once, from falling to
-# rising, on that chain.
+# so that the edge changes once along it, from falling to rising, which
+# needs no lockup latch: the rising-edge flop that follows captures half a
+# shift cycle after the falling edge and holds until the next one.
 if { [llength $falling] > 0 } {
   set sum 0
   foreach entry $falling {
     incr sum [lindex $entry 0]
   }
   set mean_x [expr { $sum / [llength $falling] }]
-  set lockup_chain 0
-  while { $lockup_chain < $chain_count - 1 && [lindex $slab_x $lockup_chain] < $mean_x } {
-    incr lockup_chain
+  set head_chain 0
+  while { $head_chain < $chain_count - 1 && [lindex $slab_x $head_chain] < $mean_x } {
+    incr head_chain
   }
   set head [snake $falling $core_y $band 0]
-  lset chains $lockup_chain [concat $head [list LOCKUP] [lindex $chains $lockup_chain]]
+  lset chains $head_chain [concat $head [lindex $chains $head_chain]]
+  puts "Scan stitch: [llength $falling] falling-edge elements head chain $head_chain"
 }
 
 # A chain never ends on the first stage of a synchronizer
@@ -179,10 +181,6 @@ proc output_net { inst pin name } {
   return $net
 }
 
-set lockup_master [$db findMaster sg13g2_dllrq_1]
-set tie_master    [$db findMaster sg13g2_tiehi]
-set lockups 0
-
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set order [lindex $chains $chain]
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -191,32 +189,9 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     [$block findBTerm "scan_in\[$chain\]"] connect $previous
   }
 
-  set position 0
   foreach inst $order {
-    if { $inst == "LOCKUP" } {
-      # Transparent while the clock is low, clocked like the rising-edge
-      # flop that follows it and placed beside that flop, so that the long
-      # wire carries data and the clock stays local
-      set next [lindex $order [expr { $position + 1 }]]
-      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
-      set tie   [odb::dbInst_create $block $tie_master "scan_lockup_tie_$chain"]
-      set tie_net [odb::dbNet_create $block "scan_lockup_tie_net_$chain"]
-      [$tie findITerm L_HI] connect $tie_net
-      [$latch findITerm RESET_B] connect $tie_net
-      [$latch findITerm GATE_N] connect [[$next findITerm CLK] getNet]
-      [$latch findITerm D] connect $previous
-      set anchor [$next getLocation]
-      $latch setLocation {*}$anchor
-      $latch setPlacementStatus PLACED
-      $tie setLocation {*}$anchor
-      $tie setPlacementStatus PLACED
-      set previous [output_net $latch Q "scan_lockup_net_$chain"]
-      incr lockups
-    } else {
-      [$inst findITerm SCD] connect $previous
-      set previous [output_net $inst Q "scan_q_[$inst getId]"]
-    }
-    incr position
+    [$inst findITerm SCD] connect $previous
+    set previous [output_net $inst Q "scan_q_[$inst getId]"]
   }
 
   # The scan output leaves its tie cell for the last element of the chain
@@ -240,7 +215,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 }
 
 global_connect
-puts "Scan stitch: $chain_count chains, $lockups lockup latches"
+puts "Scan stitch: $chain_count chains"
 
 # Placed netlist with scan, before port buffers, tree and repair
 write_def $::env(RESULTS_DIR)/3_1_place_scan.def

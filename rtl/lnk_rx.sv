@@ -1,6 +1,6 @@
 // ============================================================================
 // lnk_rx.sv
-// Link receiver: capture, RX FIFO, pairing and branch B stream
+// Link receiver: capture, RX FIFO, pairing and branch B
 // ============================================================================
 
 module lnk_rx

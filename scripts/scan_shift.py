@@ -138,13 +138,19 @@ if missing:
 
 text = netlist.read_text()
 driver = {}
+cells_by_output = {}
+clock_of = {}
 scan_flops = 0
 instances = 0
 for cell, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
     instances += 1
     pins = dict(re.findall(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", body, re.S))
+    for output in ("X", "Y", "GCLK"):
+        if output in pins:
+            cells_by_output[pins[output]] = (cell, pins)
     if "SCD" in pins:
         scan_flops += 1
+        clock_of[name] = pins.get("CLK")
     for prefix, source, sink, inverts in PASSING:
         if cell.startswith(prefix) and sink in pins:
             driver[pins[sink]] = (cell, name, pins.get(source), inverts)
@@ -153,12 +159,51 @@ if scan_flops == 0:
     fail("no scan flop in the netlist")
 
 # ----------------------------------------------------------------------------
+# Clock edge of a scan flop in shift mode
+# ----------------------------------------------------------------------------
+# Walks from a clock pin's net to the clk_core port through buffers,
+# inverters, clock gates and the test clock muxes, which test_mode = 1
+# turns to their A1 input. Returns True for a flop on the falling edge.
+def traces_to(net, port, limit=100):
+    for _ in range(limit):
+        if net == port:
+            return True
+        cell, pins = cells_by_output.get(net, (None, None))
+        if cell is None or not cell.startswith(("sg13g2_buf", "sg13g2_inv")):
+            return False
+        net = pins.get("A")
+    return False
+
+
+def falling_edge(net):
+    inverted = False
+    for _ in range(100):
+        if net == "clk_core":
+            return inverted
+        cell, pins = cells_by_output.get(net, (None, None))
+        if cell is None:
+            fail(f"clock net {net} not traced to clk_core")
+        if cell.startswith("sg13g2_inv"):
+            inverted = not inverted
+            net = pins.get("A")
+        elif cell.startswith(("sg13g2_buf", "sg13g2_dlygate")):
+            net = pins.get("A")
+        elif "gcp" in cell:
+            net = pins.get("CLK")
+        elif cell.startswith("sg13g2_mux2"):
+            net = pins.get("A1") if traces_to(pins.get("S"), "test_mode") else pins.get("A0")
+        else:
+            fail(f"clock net {net} driven by {cell}, not traced to clk_core")
+    fail(f"clock net {net} not traced to clk_core")
+
+
+# ----------------------------------------------------------------------------
 # Chains, traced back from each scan output
 # ----------------------------------------------------------------------------
 chains = []
 for chain in range(CHAINS):
     net = f"scan_out[{chain}]"
-    flops = latches = inverted = steps = 0
+    flops = latches = falling = inverted = steps = 0
     while net != f"scan_in[{chain}]":
         steps += 1
         if steps > instances:
@@ -169,13 +214,15 @@ for chain in range(CHAINS):
         if flops == 0 and cell.startswith("sg13g2_sdf") and "sync_q[0]" in name:
             fail(f"chain {chain} ends on the first stage of a synchronizer, {name}")
         flops += cell.startswith("sg13g2_sdf")
+        if cell.startswith("sg13g2_sdf"):
+            falling += falling_edge(clock_of[name])
         latches += cell.startswith(("sg13g2_dll", "sg13g2_dlh"))
         inverted ^= inverts
-    # A lockup latch follows the falling-edge flops at the head of a chain,
-    # which take their bit half a cycle early, so that chain is a cycle short.
-    lag = flops - (1 if latches else 0)
+    # Falling-edge flops at the head of a chain take their bit half a cycle
+    # early, so that chain is a cycle short.
+    lag = flops - (1 if falling else 0)
     chains.append((flops, latches, inverted, lag))
-    print(f"chain {chain:2d}: {flops:5d} flops, {latches} lockup latches, "
+    print(f"chain {chain:2d}: {flops:5d} flops, {falling} on the falling edge, {latches} latches, "
           f"{'inverting' if inverted else 'same polarity'}, expected lag {lag}")
 
 on_chains = sum(flops for flops, *_ in chains)

@@ -63,21 +63,6 @@ to     = ["u_lnk_rx.u_rx_rst_sync.sync_q", "u_lnk_rx.u_sync_flush.sync_q"]
 modes  = ["func"]
 reason = "receiver reset: a reset synchronizer in the lnk_rx_clk domain and a synchronized flush in clk_core"
 
-[[crossing]]
-scheme = "other"
-from   = ["u_lnk_rx.fall_*"]
-to     = ["scan_lockup_*"]
-modes  = ["func"]
-reason = "scan path only: the lockup latch after a falling-edge capture flop of the lanes or the frame feeds only the scan input of the next chain element, which scan_en = 0 deselects in func mode"
-
-# ----------------------------------------------------------------------------
-# Listed structure
-# ----------------------------------------------------------------------------
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches where the clock edge changes along a scan chain"
-
 # ----------------------------------------------------------------------------
 # Power and decks
 # ----------------------------------------------------------------------------
