@@ -112,8 +112,10 @@ layout: $(LAYOUT).odb
 SIGNOFF      ?= signoff
 SIGNOFF_CFG  := signoff/icic.toml
 CI_OUT       := $(BUILD)/signoff/ci
+CI_JOBS      ?= 6
 
-.PHONY: ci model-test function-check early-check equivalence-layout equivalence-layout-fault place-check-fault
+.PHONY: ci ci-steps ci-layout-steps ci-layout model-test function-check early-check \
+        equivalence-layout equivalence-layout-fault place-check-fault
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -167,9 +169,24 @@ equivalence-layout-fault: $(LAYOUT).odb
 route-check: $(LAYOUT).odb
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only slack,routing -j 8 --out $(CI_OUT)/route
 
-# The placement gets the early and floorplan checks, and the routed layout
-# the route checks and both steps of equivalence.
-ci: model-test function-check early-check place-check equivalence route-check route-wire-check equivalence-layout
+# Steps side by side
+# The model tests, the function checks and the layout steps start together,
+# and each step's output is printed whole when the step ends. The layout
+# steps synthesize once, prove the netlist while the layout is built, and
+# then run the placement and layout checks at once. The .WAIT markers need
+# GNU make 4.4 or later.
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-steps
+
+ci-steps: model-test function-check ci-layout-steps
+
+ci-layout-steps: $(NETLIST) .WAIT equivalence ci-layout .WAIT \
+                 early-check place-check route-check route-wire-check equivalence-layout
+
+# The stock flow runs its GDS steps as goals of one make call, which race
+# when jobs run side by side, so the layout is built with one job.
+ci-layout:
+	$(MAKE) --no-print-directory -j1 layout
 
 # ----------------------------------------------------------------------------
 # Sign-off: every check of the command, then the project's own checks

@@ -21,10 +21,14 @@ fault that a bench run of the receiver reset in every beat found. F1 to F5
 are findings of the review of the first whole pass, which covered the
 layout and the records. G1 to G8 are findings of the review of release
 1.0, which read the repository and ran ``make signoff`` from a fresh
-clone. G9 was found while answering G5. The table lists each failing case, its severity,
-the fix now in the specification (ETAWAH-ICIC inter-carrier interference
-canceller, cited as "block specification") and the test or run that covers
-it. A cover marked "planned" has no run yet.
+clone. G9 was found while answering G5. H1 to H8 are findings of the
+review of release 1.1, and J1 to J8 of the review of release 1.1.1. Each
+of these reviews read the release's commit and records and ran ``make
+signoff`` from a fresh clone without tags. K1 to K5 are the style findings
+of the review of release 1.1.1. The table lists each failing case, its
+severity, the fix now in the specification (ETAWAH-ICIC inter-carrier
+interference canceller, cited as "block specification") and the test or
+run that covers it. A cover marked "planned" has no run yet.
 
 .. list-table::
    :header-rows: 1
@@ -295,3 +299,68 @@ it. A cover marked "planned" has no run yet.
      - low
      - The README is short and the history stands in the release notes. The patch script fills the lists of a plain Tcl template (scripts/eco_patch.tcl)
      - run eco_function_3 (the template gives the same routed DEF)
+   * - J1
+     - The ECO's goals bound cells added, removed and moved and nets rerouted at exactly 205, 76, 3 and 567, which were the measured figures. No record said that the 567 nets are the 362 rerouted nets of the ECO report and the nets of the 205 new cells. The one resized cell had no goal, and 179 copied cone cells stood where about 18 were needed, which cost the end fetch_q[1] about 0.69 ns
+     - medium
+     - Release 1.2 is a new layout of the 1.1.1 RTL, so it carries no copied cone. The release notes of 1.1.1 state where the goals came from and how the 567 nets divide
+     - Release notes of version 1.1.1 (ETAWAH-ICIC release 1.1.1, section 3)
+   * - J2
+     - The records blamed the cost of the shift hold round (G3) on hold buffers on lnk_rx_d, but the worst func end after that round is the output lnk_tx_d[2], at +0.564 ns (its lane margin of 0.848 ns less the 0.28 ns uncertainty). The shift constraints give every input and every output a 0 ns minimum delay on clk_core, and no record listed the 95 added cells or the func ends before and after the round
+     - medium
+     - A record gives the worst func ends of the layout before and after the shift round and the cells that the round adds. The shift constraints then keep budgets on the scan ports only and hold the functional inputs and outputs static, with the reason written
+     - run shift_round_1 (planned)
+   * - J3
+     - The layout configuration sets the clock tree arguments to two of the router's own options (a skew bound of 0.3 ns and latency taken as skew) outside the tools folder. That replaces the stock argument list, so sink clustering and clock net repair are off. The 0.3 ns bound is derived nowhere (limit 0.6 ns, measured 0.153 ns), no buffer list, cluster size, diameter or root buffer is planned, and the clock tree takes 35.3 of 85.6 mW at full load
+     - medium
+     - The router's options stand in the tools folder. The skew target is derived, and the clustering and buffers of the tree are planned and recorded with the tree's buffers, levels and wire
+     - The clock tree plan of the block specification and the records of the release 1.2 layout runs (planned)
+   * - J4
+     - Two full-load power figures disagree by 29 mW. Sign-off gives 115.3 mW, the project's report 85.6 mW of standard cells and 0.46 mW of macros, and the macro model 4.48 mW. Nothing reconciled their windows, activity sources or what each counts
+     - medium
+     - One record reconciles the figures and gives one hand-off figure, which is also the baseline of any power work
+     - run power_baseline_1 (planned)
+   * - J5
+     - With NUM_MACS = 3 the pass maximum is 1, and tap buffer 1 is never written or read (run mutant_proofs_2). The CMAC unit still keeps taps_q[2][10], about 960 clocked flops over the three units
+     - medium
+     - Tap buffer 1 is built only where pass_max(NUM_MACS) is greater than 1, and the proof takes its pass maximum from the RTL's
+     - run clock_gating_1 (planned)
+   * - J6
+     - The icic rows of runs/signoff.csv held release 1.1's figures, while signoff/icic.toml named the 1.0.1 base (113,514 cells, +0.089 ns hold)
+     - medium
+     - Each configuration's rows come from its own layout
+     - the icic rows of runs/signoff.csv from the release run of release 1.2 (planned)
+   * - J7
+     - The README gave the layout's netlist as proved equal to the RTL without a limit. The RTL side of the two-step chain is synthesis's reference with synthesis hints, and sign-off's rtl item leaves 566 of 53,662 compare points (u_eq.u_mac.prod_im) on random cycles
+     - medium
+     - Those points are closed, or the limit is stated where the claim stands
+     - run mutant_proofs_3 (planned)
+   * - J8
+     - CI took 1,602 to 2,055 s against its aim of 30 minutes, and a record called an hour acceptable
+     - low
+     - CI runs its independent steps side by side. The model tests, the function checks and synthesis start together, the layout is built once while the netlist is proved, and the placement and layout checks then run together. CI prints its whole time at the end, and the time is recorded against 30 minutes
+     - run ci_time_1
+   * - K1
+     - The README and the run records of release 1.1.1 had unnumbered sections
+     - low
+     - The README's sections are numbered as a datasheet's, and new run records number theirs
+     - README sections 1 to 3, run ci_time_1
+   * - K2
+     - The README gave its closed and open items as fragments after a label and a colon
+     - low
+     - The items stand in a table, introduced by a sentence, with the state and the review case or run of each
+     - README section 2
+   * - K3
+     - A run record (ci_checks_1) repeated the equivalence checker's exit codes outside the tools folder
+     - low
+     - The record names the verdicts only, and the exit codes stand once in the tool notes
+     - Tools, section 4, and run ci_checks_1
+   * - K4
+     - Three new scripts (swap_gate.py, move_macro.py and drop_outputs.py) repeated their banner in a docstring that summarized their options
+     - low
+     - The docstrings are removed, and each script keeps a short help line
+     - run ci_time_1 (drop_outputs.py in CI, and the fault targets with swap_gate.py and move_macro.py)
+   * - K5
+     - The CI script defended routine lines in comments and repeated the kit and flow folder defaults that the Makefile sets
+     - low
+     - The defaults and the comments on routine lines are removed. A comment stays on the build folder, which must exist before any step starts
+     - run ci_time_1 (CI in an empty environment)

@@ -1,6 +1,6 @@
 # ============================================================================
 # test_framing.py
-# Link framing, transmitter stops and receiver alignment of the model
+# Model link framing, transmitter stops and receiver alignment
 # ============================================================================
 
 from collections import defaultdict

@@ -31,7 +31,7 @@ Target                           What it runs
                                  a netlist taken as it is). ``scripts/drop_outputs.py`` takes
                                  ``scan_out`` off copies of it and of ``EQ_SYNTH``, and the
                                  checker proves the two with ``scan_en`` held at 0 and
-                                 ``test_mode`` free. Only exit 0 passes.
+                                 ``test_mode`` free. Only a proof passes.
 ``equivalence-layout-fault``     The same, after ``scripts/swap_gate.py`` has turned the AND2
                                  nearest the D pin of the first register that matches
                                  ``EQ_FAULT_REGISTER`` into an OR2. It passes only when the
@@ -75,9 +75,9 @@ memory in parentheses.
 ==================================================  ======================================================  ============================
 Target and input                                    Result                                                  Wall
 ==================================================  ======================================================  ============================
-``equivalence``, release netlist                    equivalent, exit 0                                      27.9 s (27.8 s, 1.47 GB)
-``equivalence-layout``, 7_eco.odb                   equivalent, 53,731 compare points, exit 0               11.1 s (9.3 s, 0.39 GB)
-``equivalence-layout``, hand-off ``icic.v``         equivalent, exit 0                                      9.2 s (8.5 s, 0.36 GB)
+``equivalence``, release netlist                    equivalent                                              27.9 s (27.8 s, 1.47 GB)
+``equivalence-layout``, 7_eco.odb                   equivalent, 53,731 compare points                       11.1 s (9.3 s, 0.39 GB)
+``equivalence-layout``, hand-off ``icic.v``         equivalent                                              9.2 s (8.5 s, 0.36 GB)
 ``early-check``, base 3_place.def                   SIGNOFF PARTIAL, sdc, constrained, exceptions passed    139.1 s
 ``place-check``, base placement                     18 passed, 1 not run: signal wires, exit 0              7.4 s
 ==================================================  ======================================================  ============================
@@ -108,8 +108,8 @@ Bad input                                           Result                      
 ==================================================  ==========================================================  ========
 ``remap33232`` (AND2 to OR2), cone of               difference at ``car_out_valid``, gate named as suspect,     32.4 s
 ``u_out.car_out_data[0]``                           fault target passes
-``_125967_`` (AND2 to OR2), cone of                 no answer (exit 2), so the proof fails, and the fault       51.3 s
-``u_solver.u_setup.prod_q[0][10]``                  target fails too, as it wants exit 1
+``_125967_`` (AND2 to OR2), cone of                 no answer, so the proof fails, and the fault target         51.3 s
+``u_solver.u_setup.prod_q[0][10]``                  fails too, as it wants a difference
 ``u_gs_a1.u_macro`` 30 um east of its keep-out      macro keep-outs FAIL, exit 1, fault target passes           8.8 s
 ``u_gs_a1.u_macro`` not moved (PLACE_FAULT_DX=0)    every item passes, fault target fails                       7.5 s
 ==================================================  ==========================================================  ========
@@ -131,7 +131,8 @@ The lines of the fault targets:
 ``remap33232`` is a gate of the functional ECO. The solver fault shows
 that a change deep in a datapath can end as no answer rather than as a
 difference, because the registers are free and no run from power-up to an
-output was found. CI fails on it all the same, since only exit 0 passes.
+output was found. CI fails on it all the same, since only a proof passes.
+The checker's exit codes are listed with the tool notes (Tools, section 4).
 
 Not run
 -------

@@ -241,6 +241,7 @@ bench_link_reset_1          Bench runs link_reset and tx_clk_stop of release 1.1
 bench_link_reset_2          Receiver reset in every beat, and the solver's flush give-up (R30)
 bench_rx_capacity_1         Receiver capacity of 258 words behind a held start, in run pairing
 ci_checks_1                 CI's layout equivalence, early and placement checks, each seen failing
+ci_time_1                   CI's steps side by side, 1,226 s against 30 minutes
 integration_tables_2        Generated tables from one release run, checked against the manifest
 macro_power_1               SRAM macro power estimate, and the floorplan check's net classes
 mutant_proofs_2             Survivors of the delivered RTL and their proofs

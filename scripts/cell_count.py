@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # cell_count.py
-# Cells, flops and area per unit of a flat netlist
+# Cells, flops and area per unit, flat netlist
 # ============================================================================
 
 import argparse

@@ -3,9 +3,6 @@
 # drop_outputs.py
 # Netlist copy without the named output ports
 # ============================================================================
-"""Turns the named output ports of a flat netlist's top module into plain
-wires, so that an equivalence check can leave out outputs that only the
-netlist has (the scan chain outputs)."""
 
 import argparse
 import re
@@ -13,7 +10,7 @@ import sys
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Netlist copy with output ports made wires")
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("ports", nargs="+")

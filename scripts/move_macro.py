@@ -3,9 +3,6 @@
 # move_macro.py
 # Placed DEF copy with one macro moved
 # ============================================================================
-"""Writes a copy of a placed DEF in which one component is moved by a given
-offset, turned to another orientation, or both. Its keep-out blockages stay
-where they were, so that the floorplan checks can be seen to fail."""
 
 import argparse
 import re
@@ -15,7 +12,7 @@ PLACEMENT = r"(\+\s*(?:FIXED|PLACED)\s*\(\s*)(-?\d+)(\s+)(-?\d+)(\s*\)\s*)(\w+)"
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Placed DEF copy with one component moved")
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--component", default="u_gs_a1.u_macro")
@@ -39,6 +36,8 @@ def main():
     x = int(match.group(3)) + round(args.dx * units)
     y = int(match.group(5)) + round(args.dy * units)
     orient = args.orient or match.group(7)
+    # Only the component line changes. Its keep-out blockages stay behind, so
+    # the floorplan check sees the macro off its own keep-out.
     placed = match.group(1) + match.group(2) + str(x) + match.group(4) + str(y) + match.group(6) + orient
     text = text[:match.start()] + placed + text[match.end():]
     with open(args.target, "w") as handle:

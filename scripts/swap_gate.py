@@ -3,10 +3,6 @@
 # swap_gate.py
 # Netlist copy with one gate of another function
 # ============================================================================
-"""Writes a copy of a flat netlist in which one gate in the data cone of a
-register is given another cell, by default an AND2 turned into an OR2, so
-that an equivalence check can be seen to fail. The gate nearest the D pin
-of the first register that matches --register is taken."""
 
 import argparse
 import re
@@ -20,7 +16,7 @@ OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO")
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Netlist copy with one gate swapped")
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--from-cell", default="sg13g2_and2_1")
