@@ -281,12 +281,14 @@ back. Carrier k goes to unit k mod NUM_MACS, and the units start their
 carriers in turn. A unit takes one product per cycle, so its accumulator,
 a 32-bit complex add with saturation, closes in one cycle. Rows run in tap
 order within a pass, and every row of pass p+1 reads taps of pass p only,
-so the unit holds two tap sets. A row reads taps of its own branch only,
-and the last of them that row 0 of pass p+1 needs (tap 2, the end of row
-2) is written 26 cycles before that row starts, less the unit's pipeline
-latency. The unit therefore never waits between passes. A unit loads its
-next carrier only after the equalizer has taken the final taps of the
-previous one.
+so the unit holds two tap sets when the pass maximum is above 1. With a
+pass maximum of 1 the only pass reads the MRC taps, and the unit holds a
+single tap set, which the RTL builds from NUM_MACS. A row reads taps of
+its own branch only, and the last of them that row 0 of pass p+1 needs
+(tap 2, the end of row 2) is written 26 cycles before that row starts,
+less the unit's pipeline latency. The unit therefore never waits between
+passes. A unit loads its next carrier only after the equalizer has taken
+the final taps of the previous one.
 
 With M = NUM_MACS and P passes, and one cycle for a unit to load its next
 carrier, the array needs (38*P + 1)/M cycles per carrier. The pass maximum
@@ -653,6 +655,31 @@ clock ANDs every ready or acknowledge that it gives to another unit with
 its ``clk_en`` input, which is the enable of the current cycle, so that no
 transfer is taken in a cycle without a clock edge.
 
+Behind the coarse gates, the wide register banks that load seldom have
+bank gates of their own inside their unit, each through the cell_clock_gate
+wrapper with test_mode as its test enable. Each bank keeps its load enable,
+and the gate's enable covers every load, so the function is the same with
+the gate held open (test_mode = 1). A gate's enable comes from registers
+through at most a short decode. Where the load enable itself waits on
+longer logic, the gate takes a wider enable from registers, as given in
+the table below.
+
+=======================================  ==========  =====================================
+Gate                                     Registers   Enable
+=======================================  ==========  =====================================
+``u_cmac[i].u_bank_cg_operands``         804         setup result valid and unit i next
+``u_cmac[i].u_bank_cg_taps``             320         write-back of a tap row
+``u_solver.u_bank_cg_tap_w``             320         a unit result ready, or a P = 0 carrier
+``u_solver.u_bank_cg_fetch_a``, ``_b``   64 each     read data of branch A or B
+``u_solver.u_setup.u_bank_cg_history``   2,428       window shift at the end of a step
+``u_tracker_*.u_bank_cg_st1``            46          carrier taken
+``u_tracker_*.u_bank_cg_hold``           32          pilot in stage 1
+``u_tracker_*.u_bank_cg_late``           76          write in stage 5
+=======================================  ==========  =====================================
+
+Register counts are bits of the RTL at NUM_MACS = 3. With two tap sets
+the tap gate drives 640 registers.
+
 8.5 Remote control
 ------------------
 
@@ -798,7 +825,9 @@ the transmitter and the core side of the receiver. Their enables come
 straight from registers of u_cfg on ordinary leaf clocks. Such an enable
 loses the difference between leaf and root insertion (about 2 ns) and
 still has about 7 ns for clock-to-output, up to 2 mm of buffered wire and
-the gate's setup.
+the gate's setup. The bank gates of section 8.4 stand among their own
+registers below the coarse gates, so their enables lose only the insertion
+below the gate. No other clock gates are inferred.
 
 The macro clock pins are taken from a higher level of the clk_core tree
 than the flops, so that they are clocked ahead of the registers. At the
@@ -893,6 +922,20 @@ release 1.0.1, carried into their routed layout by a functional ECO (run
 eco_function_2, arranged with its patches and its own sign-off
 configuration in run eco_function_3). Release 1.1.1 changes no RTL. Its
 patch extends the testbench and the model (run bench_rx_capacity_1).
+
+After release 1.1.1 two changes cut registers and clock power without
+changing the function (run clock_gating_1). The units of an array whose
+pass maximum is 1 keep one tap set (section 4), which takes 969 registers
+out of the block at NUM_MACS = 3, and the wide register banks that load
+seldom got bank gates (section 8.4). Their reasons are the second tap set
+of each unit in the synthesized netlist, 320 flops that were never written
+or read, and the power report of the hand-off views, in which registers
+and the clock tree take 76.3 of the 85.6 mW at full load. The site of control mutant 96 no
+longer exists. The mutants check then catches 26 of 30 drawn mutants and
+all 20 control mutants. Survivors 8, 10 and 12 are those above. Survivor
+32 inverts bit 4 of tracker B's position in the window's
+``tracker_ready`` (u_window_b), which the bench does not reach and which
+no proof covers yet.
 
 11.2 Outline
 ------------

@@ -17,9 +17,9 @@ export FORMAL_RTL
 FORMAL_SOURCES := $(wildcard $(FORMAL_RTL)/*.sv)
 
 .PHONY: mutant-proofs clamp-proofs slot-reset-proofs slot-order-proofs slot-readers
-.PHONY: pick-proofs buffer-proofs
+.PHONY: pick-proofs
 
-mutant-proofs: clamp-proofs slot-reset-proofs slot-order-proofs slot-readers pick-proofs buffer-proofs
+mutant-proofs: clamp-proofs slot-reset-proofs slot-order-proofs slot-readers pick-proofs
 	@echo "mutant proofs: all tasks gave their expected verdict"
 
 # ----------------------------------------------------------------------------
@@ -106,28 +106,6 @@ pick-proofs: $(MUTANT_SRC)/out_port_eligible_4_1.sv $(MUTANT_SRC)/out_port_eligi
 	        > $(FORMAL_DIR)/reply_pick_$(task).log 2>&1 \
 	        || { tail -5 $(FORMAL_DIR)/reply_pick_$(task).log; exit 1; };)
 	grep -h "DONE" $(FORMAL_DIR)/reply_pick_*.log
-
-# ----------------------------------------------------------------------------
-# CMAC write-back buffer
-# ----------------------------------------------------------------------------
-# Survivor 96 holds wb_buf at 0 in the tap write of u_cmac[0]. The proof on
-# the unit rests on one pass per load, which the register map and the solver
-# tasks prove for the block's array width.
-BUFFER_SITE  := if (wb_valid && (wb_buf == 1'(b)) && (wb_row == 4'(t))) begin
-BUFFER_TASKS := cmac_proof cmac_two_pass map_passes map_passes_wide solver_loads solver_loads_two
-
-$(MUTANT_SRC)/cmac_buffer_0.sv: $(FORMAL_SOURCES) formal/make_mutant.py FORCE
-	mkdir -p $(MUTANT_SRC)
-	python3 formal/make_mutant.py $(FORMAL_RTL)/cmac.sv $@ \
-	    --module cmac --rename cmac_mutant --old "$(BUFFER_SITE)" \
-	    --new "if (wb_valid && (1'b0 == 1'(b)) && (wb_row == 4'(t))) begin"
-
-buffer-proofs: $(MUTANT_SRC)/cmac_buffer_0.sv
-	$(foreach task,$(BUFFER_TASKS),\
-	    $(SBY) -f -d $(FORMAL_DIR)/tap_buffer_$(task) formal/tap_buffer.sby $(task) \
-	        > $(FORMAL_DIR)/tap_buffer_$(task).log 2>&1 \
-	        || { tail -5 $(FORMAL_DIR)/tap_buffer_$(task).log; exit 1; };)
-	grep -h "DONE" $(FORMAL_DIR)/tap_buffer_*.log
 
 # ----------------------------------------------------------------------------
 # Equivalence trial, with the tools

@@ -30,9 +30,9 @@ cfg: read_slang --top cfg_regs -G NUM_MACS=3 -G PASS_MAX=1 --ignore-assertions i
 cfg_proof: read_slang --top slot_reset_cfg_miter icic_pkg.sv slot_reset_cfg_miter.sv
 cfg_unmasked: read_slang --top slot_reset_cfg_miter -G MASKED=0 icic_pkg.sv slot_reset_cfg_miter.sv
 cfg: prep -top slot_reset_cfg_miter
-tracker_a: read_slang --top tracker -G EXT_HIST=0 --ignore-assertions icic_pkg.sv tracker.sv tracker_update.sv
-tracker_a_unordered: read_slang --top tracker -G EXT_HIST=0 --ignore-assertions icic_pkg.sv tracker.sv tracker_update.sv
-tracker_b: read_slang --top tracker -G EXT_HIST=1 --ignore-assertions icic_pkg.sv tracker.sv tracker_update.sv
+tracker_a: read_slang --top tracker -G EXT_HIST=0 --ignore-assertions icic_pkg.sv cell_clock_gate_open.sv tracker.sv tracker_update.sv
+tracker_a_unordered: read_slang --top tracker -G EXT_HIST=0 --ignore-assertions icic_pkg.sv cell_clock_gate_open.sv tracker.sv tracker_update.sv
+tracker_b: read_slang --top tracker -G EXT_HIST=1 --ignore-assertions icic_pkg.sv cell_clock_gate_open.sv tracker.sv tracker_update.sv
 tracker_a: read_slang --top slot_reset_tracker_miter icic_pkg.sv slot_reset_tracker_miter.sv
 tracker_b: read_slang --top slot_reset_tracker_miter icic_pkg.sv slot_reset_tracker_miter.sv
 tracker_a_unordered: read_slang --top slot_reset_tracker_miter -G ORDERED=0 icic_pkg.sv slot_reset_tracker_miter.sv
@@ -46,6 +46,7 @@ setundef -zero -init
 $FORMAL_RTL/icic_pkg.sv
 cfg: $FORMAL_RTL/cfg_regs.sv
 cfg: formal/slot_reset_cfg_miter.sv
+tracker: formal/cell_clock_gate_open.sv
 tracker: $FORMAL_RTL/tracker.sv
 tracker: $FORMAL_RTL/tracker_update.sv
 tracker: formal/slot_reset_tracker_miter.sv

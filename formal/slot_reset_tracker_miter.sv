@@ -86,6 +86,7 @@ module slot_reset_tracker_miter
       .clk      (clk),
       .clk_en   (clk_en),
       .rst_n    (rst_n),
+      .test_mode (1'b0),
       .ctx_q    (copy == 0 ? ctx : ctx_mutant),
       .s_valid  (s_valid),
       .s_ready  (s_ready[copy]),

@@ -3,10 +3,14 @@
 // Pass engine of one carrier, complex multiply-accumulate
 // ============================================================================
 
-module cmac (
+module cmac #(
+  parameter int PASS_MAX = 15
+) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
+  input  logic         offer,
   input  logic         load,
   input  logic [129:0] ld_diag,
   input  logic [231:0] ld_e,
@@ -107,7 +111,18 @@ module cmac (
   logic [3:0]         passes_q;
   logic [11:0]        meta_q;
 
-  always_ff @(posedge clk) begin
+  // The offer comes from registers of the solver and covers every load, so
+  // the gate does not wait for the array's hand-off logic behind load.
+  logic clk_operands;
+
+  cell_clock_gate u_bank_cg_operands (
+    .clk     (clk),
+    .en      (offer),
+    .test_en (test_mode),
+    .gclk    (clk_operands)
+  );
+
+  always_ff @(posedge clk_operands) begin
     if (load) begin
       for (int i = 0; i < 10; i++) begin
         diag_q[i] <= ld_diag[13*i +: 13];
@@ -133,14 +148,10 @@ module cmac (
   // --------------------------------------------------------------------------
   // Issue sequencer
   // --------------------------------------------------------------------------
-  // Pass p reads buffer (P - p) mod 2 and writes the other, so that the last
-  // pass always ends in buffer 0, which holds the result until it is taken.
   logic [5:0] issue_q;
   logic [3:0] pass_q;
-  logic       read_buf;
 
   assign last_issue = busy && (issue_q == 6'(PASS_LAST)) && (pass_q == passes_q - 4'd1);
-  assign read_buf   = passes_q[0] ^ pass_q[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,19 +179,71 @@ module cmac (
   // --------------------------------------------------------------------------
   // Tap buffers
   // --------------------------------------------------------------------------
-  logic [31:0] taps_q [2][10];
+  // A single pass reads only the MRC taps, so an array whose pass maximum is
+  // 1 keeps one buffer, which every pass writes.
+  localparam int BUFFERS = (PASS_MAX > 1) ? 2 : 1;
+
+  logic [31:0] taps_q [BUFFERS][10];
+  logic [31:0] prev_taps [10];
 
   logic        wb_valid;
-  logic        wb_buf;
   logic [3:0]  wb_row;
   logic [31:0] wb_tap;
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      for (int t = 0; t < 10; t++) begin
-        if (wb_valid && (wb_buf == 1'(b)) && (wb_row == 4'(t))) begin
-          taps_q[b][t] <= wb_tap;
+  logic clk_taps;
+
+  cell_clock_gate u_bank_cg_taps (
+    .clk     (clk),
+    .en      (wb_valid),
+    .test_en (test_mode),
+    .gclk    (clk_taps)
+  );
+
+  if (BUFFERS == 2) begin : g_two_buffers
+    // Pass p reads buffer (P - p) mod 2 and writes the other, so that the
+    // last pass always ends in buffer 0, which holds the result until it is
+    // taken.
+    logic read_buf;
+    logic op_buf_q;
+    logic pr_buf_q;
+    logic acc_buf_q;
+
+    assign read_buf = passes_q[0] ^ pass_q[0];
+
+    // Write buffer, along the product pipeline
+    always_ff @(posedge clk) begin
+      op_buf_q  <= ~read_buf;
+      pr_buf_q  <= op_buf_q;
+      acc_buf_q <= pr_buf_q;
+    end
+
+    always_ff @(posedge clk_taps) begin
+      for (int b = 0; b < 2; b++) begin
+        for (int t = 0; t < 10; t++) begin
+          if (wb_valid && (acc_buf_q == 1'(b)) && (wb_row == 4'(t))) begin
+            taps_q[b][t] <= wb_tap;
+          end
         end
+      end
+    end
+
+    always_comb begin
+      for (int t = 0; t < 10; t++) begin
+        prev_taps[t] = taps_q[read_buf][t];
+      end
+    end
+  end else begin : g_one_buffer
+    always_ff @(posedge clk_taps) begin
+      for (int t = 0; t < 10; t++) begin
+        if (wb_valid && (wb_row == 4'(t))) begin
+          taps_q[0][t] <= wb_tap;
+        end
+      end
+    end
+
+    always_comb begin
+      for (int t = 0; t < 10; t++) begin
+        prev_taps[t] = taps_q[0][t];
       end
     end
   end
@@ -248,7 +311,7 @@ module cmac (
       w_col = 32'd0;
       for (int t = 0; t < 10; t++) begin
         if (entry.col == 4'(t)) begin
-          w_col = taps_q[read_buf][t];
+          w_col = prev_taps[t];
         end
       end
     end
@@ -265,7 +328,6 @@ module cmac (
   logic               op_first_q;
   logic               op_last_q;
   logic [3:0]         op_row_q;
-  logic               op_buf_q;
 
   always_ff @(posedge clk) begin
     op_a_q     <= t_re;
@@ -277,7 +339,6 @@ module cmac (
     op_first_q <= entry.first;
     op_last_q  <= entry.last;
     op_row_q   <= entry.row;
-    op_buf_q   <= ~read_buf;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -303,7 +364,6 @@ module cmac (
   logic               pr_first_q;
   logic               pr_last_q;
   logic [3:0]         pr_row_q;
-  logic               pr_buf_q;
 
   assign k1 = op_c_q * op_ab_q;
   assign k2 = op_a_q * op_dmc_q;
@@ -316,7 +376,6 @@ module cmac (
     pr_first_q <= op_first_q;
     pr_last_q  <= op_last_q;
     pr_row_q   <= op_row_q;
-    pr_buf_q   <= op_buf_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -339,7 +398,6 @@ module cmac (
   logic signed [31:0] acc_im_q;
   logic               acc_last_q;
   logic [3:0]         acc_row_q;
-  logic               acc_buf_q;
 
   function automatic logic signed [31:0] sat32(input logic signed [33:0] v);
     if (v > 34'sh0_7FFF_FFFF) begin
@@ -371,7 +429,6 @@ module cmac (
     acc_re_q  <= sat32(sum_re);
     acc_im_q  <= sat32(sum_im);
     acc_row_q <= pr_row_q;
-    acc_buf_q <= pr_buf_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -397,7 +454,6 @@ module cmac (
   endfunction
 
   assign wb_valid = acc_last_q;
-  assign wb_buf   = acc_buf_q;
   assign wb_row   = acc_row_q;
   assign wb_tap   = {round_tap(acc_re_q), round_tap(acc_im_q)};
 
@@ -432,6 +488,9 @@ module cmac (
   // the array.
   /* verilator lint_off SYNCASYNCNET */
   load_has_passes: assert property (@(posedge clk) disable iff (!rst_n) load |-> (ld_passes != 4'd0));
+
+  // Operand gate open at every load
+  load_offered: assert property (@(posedge clk) disable iff (!rst_n) load |-> offer);
   /* verilator lint_on SYNCASYNCNET */
 
   always_comb begin

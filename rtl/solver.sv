@@ -11,6 +11,7 @@ module solver
   input  logic                 clk,
   input  logic                 clk_en,
   input  logic                 rst_n,
+  input  logic                 test_mode,
 
   input  ctx_t                 ctx_q [NUM_SLOTS],
   input  logic [NUM_SLOTS-1:0] ctx_valid,
@@ -78,6 +79,7 @@ module solver
 
   localparam int UNIT_W    = (NUM_MACS > 1) ? $clog2(NUM_MACS) : 1;
   localparam int LAG_LIMIT = 125;
+  localparam int PASS_MAX  = pass_max(NUM_MACS);
 
   // ==========================================================================
   // Symbol control
@@ -460,12 +462,38 @@ module solver
     end
   end
 
-  always_ff @(posedge clk) begin
-    if ((fetch_q == F_WAIT_A) && gs_a_rd_valid) begin
+  // Read data of each branch, behind its own gate
+  logic fetch_a;
+  logic fetch_b;
+  logic clk_fetch_a;
+  logic clk_fetch_b;
+
+  assign fetch_a = (fetch_q == F_WAIT_A) && gs_a_rd_valid;
+  assign fetch_b = (fetch_q == F_WAIT_B) && gs_b_rd_valid;
+
+  cell_clock_gate u_bank_cg_fetch_a (
+    .clk     (clk),
+    .en      (fetch_a),
+    .test_en (test_mode),
+    .gclk    (clk_fetch_a)
+  );
+
+  cell_clock_gate u_bank_cg_fetch_b (
+    .clk     (clk),
+    .en      (fetch_b),
+    .test_en (test_mode),
+    .gclk    (clk_fetch_b)
+  );
+
+  always_ff @(posedge clk_fetch_a) begin
+    if (fetch_a) begin
       item_ga <= gs_a_rd_data[63:32];
       item_sa <= gs_a_rd_data[31:0];
     end
-    if ((fetch_q == F_WAIT_B) && gs_b_rd_valid) begin
+  end
+
+  always_ff @(posedge clk_fetch_b) begin
+    if (fetch_b) begin
       item_gb <= gs_b_rd_data[63:32];
       item_sb <= gs_b_rd_data[31:0];
     end
@@ -505,6 +533,7 @@ module solver
   solver_setup u_setup (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .item_valid  (item_valid),
     .item_ready  (item_ready),
     .item_ga     (it_ga),
@@ -535,6 +564,7 @@ module solver
   // ==========================================================================
   // CMAC array, carrier k on unit k mod NUM_MACS
   // ==========================================================================
+  logic [NUM_MACS-1:0]        unit_offer;
   logic [NUM_MACS-1:0]        unit_load;
   logic [NUM_MACS-1:0]        unit_busy;
   logic [NUM_MACS-1:0]        unit_last;
@@ -544,9 +574,13 @@ module solver
   logic [NUM_MACS-1:0][319:0] unit_taps;
   logic [NUM_MACS-1:0][11:0]  unit_meta;
 
-  cmac u_cmac [NUM_MACS-1:0] (
+  cmac #(
+    .PASS_MAX (PASS_MAX)
+  ) u_cmac [NUM_MACS-1:0] (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .offer       (unit_offer),
     .load        (unit_load),
     .ld_diag     (set_diag),
     .ld_e        (set_e),
@@ -605,9 +639,12 @@ module solver
   assign direct_take = set_valid && direct && all_idle && out_free;
   assign set_take    = (set_valid && !direct && unit_can_load) || direct_take;
 
+  // The offer opens the unit's operand gate. It is known from registers,
+  // ahead of the load, which waits on the equalizer's ready.
   always_comb begin
     for (int u = 0; u < NUM_MACS; u++) begin
-      unit_load[u] = set_valid && !direct && unit_can_load && (next_unit_q == UNIT_W'(u));
+      unit_offer[u] = set_valid && (next_unit_q == UNIT_W'(u));
+      unit_load[u]  = unit_offer[u] && !direct && unit_can_load;
     end
   end
 
@@ -687,7 +724,22 @@ module solver
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The gate opens whenever a result or a direct carrier is waiting. The
+  // load itself also needs out_free, which waits on the equalizer's ready,
+  // too late for the gate's enable.
+  logic tap_w_open;
+  logic clk_tap_w;
+
+  assign tap_w_open = out_ready || (set_valid && direct);
+
+  cell_clock_gate u_bank_cg_tap_w (
+    .clk     (clk),
+    .en      (tap_w_open),
+    .test_en (test_mode),
+    .gclk    (clk_tap_w)
+  );
+
+  always_ff @(posedge clk_tap_w) begin
     if (handoff || direct_take) begin
       for (int t = 0; t < 10; t++) begin
         tap_w_q[t] <= out_taps[32*(9-t) +: 32];

@@ -8,6 +8,7 @@ module solver_setup
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         item_valid,
   output logic         item_ready,
@@ -160,39 +161,46 @@ module solver_setup
   // Position data
   // --------------------------------------------------------------------------
   // Index 0 is position j (or j-1 for the coefficients a), higher indexes
-  // are older positions. Complex values are packed {re, im}.
+  // are older positions. Complex values are packed {re, im}. The older
+  // slots are written on the gated clock of the window and the newest on
+  // the unit clock. The arrays are packed, so that no tool takes them for
+  // a memory with two write clocks.
   logic [31:0] g_new_a;
   logic [31:0] g_new_b;
-  logic [27:0] q_a  [0:1];
-  logic [27:0] q_b  [0:1];
-  logic [31:0] u_a  [0:1];
-  logic [31:0] u_b  [0:1];
-  logic [29:0] v_a  [0:2];
-  logic [29:0] v_b  [0:2];
-  logic [31:0] gg_a [0:3];
-  logic [31:0] gg_b [0:3];
-  logic [31:0] sq_a [0:3];
-  logic [31:0] sq_b [0:3];
-  logic [29:0] am_a [0:2];
-  logic [29:0] am_b [0:2];
-  logic [31:0] a0_a [0:3];
-  logic [31:0] a0_b [0:3];
-  logic [29:0] ap_a [0:4];
-  logic [29:0] ap_b [0:4];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [1:0][27:0] q_a;
+  logic [1:0][27:0] q_b;
+  logic [1:0][31:0] u_a;
+  logic [1:0][31:0] u_b;
+  logic [2:0][29:0] v_a;
+  logic [2:0][29:0] v_b;
+  logic [3:0][31:0] gg_a;
+  logic [3:0][31:0] gg_b;
+  logic [3:0][31:0] sq_a;
+  logic [3:0][31:0] sq_b;
+  logic [2:0][29:0] am_a;
+  logic [2:0][29:0] am_b;
+  logic [3:0][31:0] a0_a;
+  logic [3:0][31:0] a0_b;
+  logic [4:0][29:0] ap_a;
+  logic [4:0][29:0] ap_b;
 
-  // Terms of the normal equations, slot 5 the newest position
-  logic [31:0]        dn_a  [0:5];
-  logic [31:0]        dn_b  [0:5];
-  logic [5:0]         lp_a  [0:5];
-  logic [5:0]         lp_b  [0:5];
-  logic signed [31:0] ea_re [1:5];
-  logic signed [31:0] ea_im [1:5];
-  logic signed [31:0] eb_re [1:5];
-  logic signed [31:0] eb_im [1:5];
-  logic signed [29:0] fa_re [2:5];
-  logic signed [29:0] fa_im [2:5];
-  logic signed [29:0] fb_re [2:5];
-  logic signed [29:0] fb_im [2:5];
+  // Terms of the normal equations, slot 5 the newest position. A slot of
+  // these packed arrays reads as unsigned, so the E and F terms are taken
+  // with $signed.
+  logic [5:0][31:0] dn_a;
+  logic [5:0][31:0] dn_b;
+  logic [5:0][5:0]  lp_a;
+  logic [5:0][5:0]  lp_b;
+  logic [5:1][31:0] ea_re;
+  logic [5:1][31:0] ea_im;
+  logic [5:1][31:0] eb_re;
+  logic [5:1][31:0] eb_im;
+  logic [5:2][29:0] fa_re;
+  logic [5:2][29:0] fa_im;
+  logic [5:2][29:0] fb_re;
+  logic [5:2][29:0] fb_im;
+  /* verilator lint_on MULTIDRIVEN */
 
   // --------------------------------------------------------------------------
   // Issue schedule of the shared multipliers
@@ -618,7 +626,18 @@ module solver_setup
   // --------------------------------------------------------------------------
   // Window registers
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  // Older positions move only at the end of a step, on their own gate. The
+  // newest slots are written by the products and stay on the unit clock.
+  logic clk_history;
+
+  cell_clock_gate u_bank_cg_history (
+    .clk     (clk),
+    .en      (shift_now),
+    .test_en (test_mode),
+    .gclk    (clk_history)
+  );
+
+  always_ff @(posedge clk_history) begin
     if (shift_now) begin
       q_a[1]  <= q_a[0];
       q_b[1]  <= q_b[0];
@@ -661,7 +680,9 @@ module solver_setup
         lp_b[i] <= lp_b[i+1];
       end
     end
+  end
 
+  always_ff @(posedge clk) begin
     if (item_ready) begin
       g_new_a <= item_ga;
       g_new_b <= item_gb;
@@ -851,26 +872,26 @@ module solver_setup
     end
     for (int i = 1; i < 5; i++) begin
       if (lane_step == 4'(i)) begin
-        lane_in[1] = 34'(ea_re[i]);
-        lane_in[2] = 34'(ea_im[i]);
+        lane_in[1] = 34'($signed(ea_re[i]));
+        lane_in[2] = 34'($signed(ea_im[i]));
       end
       if (lane_step == 4'(i + 4)) begin
-        lane_in[1] = car_local_q ? zero_b : 34'(eb_re[i]);
-        lane_in[2] = car_local_q ? zero_b : 34'(eb_im[i]);
+        lane_in[1] = car_local_q ? zero_b : 34'($signed(eb_re[i]));
+        lane_in[2] = car_local_q ? zero_b : 34'($signed(eb_im[i]));
       end
     end
     for (int i = 2; i < 5; i++) begin
       if (lane_step == 4'(i - 1)) begin
-        lane_in[3] = 34'(fa_re[i]);
+        lane_in[3] = 34'($signed(fa_re[i]));
       end
       if (lane_step == 4'(i + 2)) begin
-        lane_in[3] = car_local_q ? zero_b : 34'(fb_re[i]);
+        lane_in[3] = car_local_q ? zero_b : 34'($signed(fb_re[i]));
       end
       if (lane_step == 4'(i + 5)) begin
-        lane_in[3] = 34'(fa_im[i]);
+        lane_in[3] = 34'($signed(fa_im[i]));
       end
       if (lane_step == 4'(i + 8)) begin
-        lane_in[3] = car_local_q ? zero_b : 34'(fb_im[i]);
+        lane_in[3] = car_local_q ? zero_b : 34'($signed(fb_im[i]));
       end
     end
     lane_s[0] = (lane_step >= 4'd6) ? s_b_q : s_a_q;

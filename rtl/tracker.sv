@@ -11,6 +11,7 @@ module tracker
   input  logic             clk,
   input  logic             clk_en,
   input  logic             rst_n,
+  input  logic             test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
   // Index, passes, noise and the link fields belong to other units.
   input  ctx_t             ctx_q [NUM_SLOTS],
@@ -96,7 +97,16 @@ module tracker
       end
     end
 
-  always_ff @(posedge clk)
+  logic clk_st1;
+
+  cell_clock_gate u_bank_cg_st1 (
+    .clk     (clk),
+    .en      (take),
+    .test_en (test_mode),
+    .gclk    (clk_st1)
+  );
+
+  always_ff @(posedge clk_st1)
     if (take) begin
       st1_data  <= s_data;
       st1_first <= first_in;
@@ -168,8 +178,20 @@ module tracker
       hold_has <= has1;
     end
 
-  always_ff @(posedge clk)
-    if (st1_valid & st1_data.pilot) begin
+  logic hold_load;
+  logic clk_hold;
+
+  assign hold_load = st1_valid & st1_data.pilot;
+
+  cell_clock_gate u_bank_cg_hold (
+    .clk     (clk),
+    .en      (hold_load),
+    .test_en (test_mode),
+    .gclk    (clk_hold)
+  );
+
+  always_ff @(posedge clk_hold)
+    if (hold_load) begin
       hold_re <= measured_re;
       hold_im <= measured_im;
     end
@@ -415,7 +437,18 @@ module tracker
     else
       late_valid <= (late_valid & ~late_go) | defer;
 
-  always_ff @(posedge clk)
+  // The gate opens on every write in stage 5, because defer depends on the
+  // read decode and the context and would reach the gate too late.
+  logic clk_late;
+
+  cell_clock_gate u_bank_cg_late (
+    .clk     (clk),
+    .en      (st5_valid),
+    .test_en (test_mode),
+    .gclk    (clk_late)
+  );
+
+  always_ff @(posedge clk_late)
     if (defer) begin
       late_bank <= st5_bank;
       late_addr <= st5_addr;

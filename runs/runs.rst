@@ -246,5 +246,6 @@ integration_tables_2        Generated tables from one release run, checked again
 macro_power_1               SRAM macro power estimate, and the floorplan check's net classes
 mutant_proofs_2             Survivors of the delivered RTL and their proofs
 release_1                   Release run of version 1.0
+clock_gating_1              One tap set at a pass maximum of 1, and the bank clock gates
 ==========================  ==================================================================
 

@@ -18,7 +18,7 @@ CHECK_CORNERS := slow fast
 # else the extraction below
 spef_of = $(or $(CHECK_SPEF_$(1)),$(CHECKS_DIR)/parasitics/$(basename $(notdir $(CHECK_DB))).$(1).spef)
 
-.PHONY: checks check-clocks link-skew idle-power reset-check scan-shift route-wire-check macro-power
+.PHONY: checks check-clocks link-skew idle-power reset-check scan-shift route-wire-check macro-power enable-duty
 
 checks: check-clocks link-skew idle-power reset-check scan-shift route-wire-check
 
@@ -117,6 +117,14 @@ idle-power: $(call spef_of,typ)
 # ----------------------------------------------------------------------------
 reset-check:
 	python3 scripts/reset_check.py --sim "$(CHECK_SIM)" --design design.json --out $(CHECKS_DIR)/reset
+
+# ----------------------------------------------------------------------------
+# Load enable and bank gate duty, RTL bench runs
+# ----------------------------------------------------------------------------
+# The synthesized netlist gives the flops behind each bank gate.
+enable-duty: $(NETLIST)
+	python3 scripts/enable_duty.py --sim "$(CHECK_SIM)" --design design.json --netlist $(NETLIST) \
+	  --out $(CHECKS_DIR)/duty
 
 # ----------------------------------------------------------------------------
 # Shift through every scan chain of the layout's netlist
