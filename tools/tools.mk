@@ -104,16 +104,16 @@ SIM              = $(POPPY) sim $(SIM_FLAGS)
 # which bounds the skew that it would otherwise spend on timing, and
 # -latency_as_skew builds the latency set on the SRAM clock pins
 # (flow/cts.tcl) as early clocks.
+#
+# Every hold repair of the flow's hooks leaves ends that meet the margin as
+# they are (REPAIR_HOLD_OPTIONS).
 LAYPNR          ?= /usr/local/bin/laypnr
 PNR_THREADS     ?= 4
 PNR_FLOW         = $(MAKE) -f $(FLOW_HOME)/Makefile \
                    OPENROAD_EXE=$(LAYPNR) \
                    NUM_CORES=$(PNR_THREADS) \
-                   CTS_TOOL_ARGS='-max_skew $$(CTS_SKEW_TARGET) -latency_as_skew'
-
-# The hold repair of the timing round on the routed layout leaves ends that
-# meet the margin as they are (flow/eco.tcl).
-PNR_HOLD_OPTIONS = -hold_missed_only
+                   CTS_TOOL_ARGS='-max_skew $$(CTS_SKEW_TARGET) -latency_as_skew' \
+                   REPAIR_HOLD_OPTIONS='-hold_missed_only'
 
 # ----------------------------------------------------------------------------
 # Project checks
