@@ -860,6 +860,46 @@ Idle means no carriers, the link disabled and lnk_rx_clk stopped. With no
 symbol in flight every datapath gate is closed, so only ingest, u_cfg,
 out_port, the reset synchronizer and the tree up to the gates stay clocked.
 
+10.1 Clock tree plan
+--------------------
+
+The tree is built to a skew target of 0.45 ns. The register skew limit is
+0.6 ns at the slow corner, and the target keeps 0.15 ns of it for what the
+tree builder cannot see: routed clock wires in place of its estimates and
+the slow corner's 5% derates on the branches that two registers do not
+share. The port-register rule holds the registers on port paths within
+0.5 ns of their mean arrival, which any tree within the target meets.
+Skew costs hold margin only between registers on different leaves, and
+short paths mostly join registers of one cluster, so the hold repair pays
+little for it. The spare skew between this target and the 0.3 ns of
+release 1.1.1, whose tree measured 0.153 ns, is spent on fewer and
+smaller buffers.
+
+The table gives the plan.
+
+=========================  ===================  ===============================================================
+Item                       Value                Reason
+=========================  ===================  ===============================================================
+Sinks per leaf cluster     8                    The kit's fanout limit of 8, which sign-off applies to clocks
+Cluster diameter           60 um                Eight flops hold 1,600 um2 of logic, 56 um across the diagonal
+Leaf buffer                sg13g2_buf_2         Least power, clock slew within the 150 ps limit at typ
+Trunk buffers              sg13g2_buf_2 to _8   No size-16 buffer below the root
+Root buffer                sg13g2_buf_16        At the north clk_core pin, driving the trunk across the die
+Skew target                0.45 ns              As derived above
+Macro clock pins           1.1 ns ahead         Section 10, within the window of 0.8 to 1.5 ns
+Coarse gates               at the root          Section 10
+Bank gates                 at their registers   Each gated bank is one subtree below its gate
+=========================  ===================  ===============================================================
+
+The nine lane flops of the transmitter and the inverter of the
+forwarded-clock toggle take their clock from one trunk buffer, which drives
+two equal leaf buffers of five sinks each, since ten sinks exceed the
+fanout limit. Lanes and forwarded clock then share their path down to the
+last stage. The lanes' setup slack at the partner is (10.259 ns less the
+latest lane arrival) less 0.28 ns, and their hold slack (the earliest
+arrival less 8.259 ns) less 0.05 ns, so lanes that arrive together near
+9.14 ns balance the two.
+
 11 RTL freeze and outline
 =========================
 

@@ -144,8 +144,9 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
 # ----------------------------------------------------------------------------
 # Routing and finishing
 # ----------------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/post_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 
 # Fillers only: the kit's decap cells break Metal1 spacing beside some cells

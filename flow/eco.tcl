@@ -87,10 +87,8 @@ foreach net [$block getNets] {
 # Repairs
 # ----------------------------------------------------------------------------
 # Loads keep the flow's own margins. Hold is repaired in both modes at once
-# and only where an end misses, since the repair would otherwise also pad
-# ends that meet their margin (303 buffers for three ends on this design,
-# ECO_HOLD_OPTIONS). Func setup comes last, so that no round of one mode
-# follows the last setup timing.
+# and only where an end misses (REPAIR_HOLD_OPTIONS). Func setup comes last,
+# so that no round of one mode follows the last setup timing.
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 eco_slack_summary design
 
@@ -102,7 +100,7 @@ foreach scene [sta::scenes] {
   set hold_worst [expr { min($hold_worst, [sta::time_sta_ui [sta::worst_slack_scene $scene min]]) }]
 }
 if { $hold_worst < $::env(ECO_HOLD_MARGIN) } {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(REPAIR_HOLD_OPTIONS)
   eco_slack_summary hold
 }
 

@@ -112,7 +112,7 @@ eco: $(ECO_FROM)
 	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
 	  ECO_SOURCE=$(abspath $(ECO_FROM)) ECO_SDC=$(FLOW_RESULTS)/1_2_yosys.sdc \
 	  ECO_SHIFT_SDC=$(FLOW_RESULTS)/icic_flow_shift.sdc ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_OPTIONS='$(PNR_HOLD_OPTIONS)'
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	for ext in odb def gds v spef; do \
 	  if [ -f $(ECO_RESULTS)/6_final.$$ext ]; then cp $(ECO_RESULTS)/6_final.$$ext $(ECO_INSTALL).$$ext; fi; \

@@ -87,6 +87,22 @@ foreach iterm $sinks {
 }
 puts "Lane leaves: 9 lane flops and the toggle inverter on two leaves below lane_clock_trunk, from [join $old_leaves {, }]"
 
+# ----------------------------------------------------------------------------
+# Repair on the built tree
+# ----------------------------------------------------------------------------
+# The setup repair after placement also pads hold against ideal clocks,
+# which the tree then decides, so those cells go before the repair.
+set placement_hold {}
+foreach inst [$block getInsts] {
+  if { [regexp {^hold[0-9]+$} [$inst getName]] } {
+    lappend placement_hold [$inst getName]
+  }
+}
+if { [llength $placement_hold] > 0 } {
+  remove_buffers {*}$placement_hold
+}
+puts "Placement hold cells removed: [llength $placement_hold]"
+
 # The port budgets count from the registers' mean clock arrival, which
 # exists only now, so the constraints are read again before the repair.
 set ::clock_tree_built 1
@@ -94,8 +110,8 @@ source $::env(RESULTS_DIR)/1_2_yosys.sdc
 estimate_parasitics -placement
 report_clocks_and_slack 4_1_cts_built
 
-# Setup and hold at both corners
-repair_timing_helper
+# Setup and hold at both corners, padding only the ends that miss hold
+repair_timing_helper {*}$::env(REPAIR_HOLD_OPTIONS)
 
 # ----------------------------------------------------------------------------
 # Hold ends left by the repair

@@ -5,6 +5,8 @@
 
 source [file join [file dirname [info script]] clock_report.tcl]
 
+# This replaces the stock step's repair (SKIP_INCREMENTAL_REPAIR), whose hold
+# repair also pads ends that meet the margin (924 cells on one layout).
 # Timing repair adds buffers after the last repair of slew and load, and
 # some of them drive within a few percent of their limit. Sign-off extracts
 # the slow corner at maximum RC, about 11% over the nominal rules, which in
@@ -15,7 +17,7 @@ source [file join [file dirname [info script]] clock_report.tcl]
 global_route -start_incremental
 repair_design -cap_margin 20 -slew_margin $::env(SLEW_MARGIN)
 estimate_parasitics -global_routing
-repair_timing_helper
+repair_timing_helper {*}$::env(REPAIR_HOLD_OPTIONS)
 repair_design -cap_margin 20 -slew_margin $::env(SLEW_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_limits.rpt

@@ -18,7 +18,7 @@ CHECK_CORNERS := slow fast
 # else the extraction below
 spef_of = $(or $(CHECK_SPEF_$(1)),$(CHECKS_DIR)/parasitics/$(basename $(notdir $(CHECK_DB))).$(1).spef)
 
-.PHONY: checks check-clocks link-skew idle-power reset-check scan-shift route-wire-check macro-power enable-duty
+.PHONY: checks check-clocks clock-tree link-skew idle-power reset-check scan-shift route-wire-check macro-power enable-duty
 
 checks: check-clocks link-skew idle-power reset-check scan-shift route-wire-check
 
@@ -34,6 +34,16 @@ check-clocks: $(call spef_of,slow) $(call spef_of,fast)
 	  status=$$?; grep -E '^(check clocks|clock |clk_core|macro|lnk_rx_clk)' $(CHECKS_DIR)/clocks.$$corner.log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Buffers, levels and wire of each clock tree
+# ----------------------------------------------------------------------------
+clock-tree:
+	mkdir -p $(CHECKS_DIR)
+	CHECK_DB=$(CHECK_DB) CHECK_REPORT=$(CHECKS_DIR)/clock_tree.txt \
+	  $(CHECK_PNR) scripts/clock_tree.tcl > $(CHECKS_DIR)/clock_tree.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/clock_tree.log; exit 1; }
+	cat $(CHECKS_DIR)/clock_tree.txt
 
 # ----------------------------------------------------------------------------
 # Parasitics of the layout under test

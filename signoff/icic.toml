@@ -64,6 +64,34 @@ modes  = ["func"]
 reason = "receiver reset: a reset synchronizer in the lnk_rx_clk domain and a synchronized flush in clk_core"
 
 # ----------------------------------------------------------------------------
+# Targets of release 1.2
+# ----------------------------------------------------------------------------
+# Func setup at the slow corner over every end, the link ports included,
+# shift setup without time borrowed, and power on the workload at most 90%
+# of release 1.1.1's 115.3 mW by the same measure (run power_baseline_1).
+# The split of register ends from port ends and the project's power groups
+# are no figures of the run, so the README gives them from the project's
+# reports.
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.70
+
+[[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min = 0.001
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "power_mw"
+max = 103.8
+
+[[goal]]
+figure = "synth_cells"
+
+# ----------------------------------------------------------------------------
 # Power and decks
 # ----------------------------------------------------------------------------
 [power]
