@@ -24,7 +24,7 @@ FLOW_MAKE = $(PNR_FLOW) --no-print-directory \
             SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
             -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place place-image place-check cts grt route final route-image eco flow-clean route-clean
+.PHONY: floorplan place place-image place-check cts grt route final route-image layout-image eco flow-clean route-clean
 
 # A new netlist or SDC starts the layout afresh. The layout's constraints
 # source the mode files from their own folder.
@@ -85,6 +85,12 @@ final: $(FLOW_RESULTS)/1_2_yosys.v
 
 route-image:
 	$(ROUTE_IMAGE_CMD)
+
+# The README's picture, drawn from the release's layout after its timing
+# round (7_eco)
+layout-image:
+	klayout -zz -r flow/place_image.py -rd def_file=$(FLOW_RESULTS)/7_eco.def \
+	  -rd lefs="$(FLOW_LEFS)" -rd out=$(abspath doc/layout.png)
 
 # ----------------------------------------------------------------------------
 # Timing round on the routed layout

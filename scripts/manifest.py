@@ -25,6 +25,7 @@ CONTENTS = [
     ("icic_shift_*.lib", "Timing view of the scan shift mode"),
     ("link_skew.rst", "Per-lane link skew, slow and fast corners"),
     ("idle_power.rst", "Idle against full-load power, typical corner"),
+    ("macro_power.rst", "SRAM macro power from the macro model, typical corner"),
 ]
 
 

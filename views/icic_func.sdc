@@ -24,12 +24,12 @@ if {![info exists icic_path]} { set icic_path "" }
 if {![info exists icic_clocks]} { set icic_clocks 1 }
 
 # Arrival of clk_core at the reference register, early and late (ns)
-set icic_core_latency(slow,early)   2.0067
-set icic_core_latency(slow,late)    2.2180
-set icic_core_latency(typ,early)    1.2822
-set icic_core_latency(typ,late)     1.4172
-set icic_core_latency(fast,early)   0.8718
-set icic_core_latency(fast,late)    0.9636
+set icic_core_latency(slow,early)   2.4569
+set icic_core_latency(slow,late)    2.7155
+set icic_core_latency(typ,early)    1.5471
+set icic_core_latency(typ,late)     1.7100
+set icic_core_latency(fast,early)   1.0305
+set icic_core_latency(fast,late)    1.1390
 
 if {![info exists icic_core_latency($icic_corner,late)]} {
     error "icic_corner is '$icic_corner', not one of slow, typ and fast"

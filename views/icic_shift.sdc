@@ -24,12 +24,12 @@ if {![info exists icic_path]} { set icic_path "" }
 if {![info exists icic_clocks]} { set icic_clocks 1 }
 
 # Arrival of clk_core at the reference register, early and late (ns)
-set icic_core_latency(slow,early)   2.0066
-set icic_core_latency(slow,late)    2.2179
-set icic_core_latency(typ,early)    1.2821
-set icic_core_latency(typ,late)     1.4171
-set icic_core_latency(fast,early)   0.8717
-set icic_core_latency(fast,late)    0.9635
+set icic_core_latency(slow,early)   2.4568
+set icic_core_latency(slow,late)    2.7155
+set icic_core_latency(typ,early)    1.5470
+set icic_core_latency(typ,late)     1.7099
+set icic_core_latency(fast,early)   1.0305
+set icic_core_latency(fast,late)    1.1389
 
 if {![info exists icic_core_latency($icic_corner,late)]} {
     error "icic_corner is '$icic_corner', not one of slow, typ and fast"
@@ -66,6 +66,16 @@ if {$icic_clocks} {
 set_clock_uncertainty -setup 0.280000 clk_core
 set_clock_uncertainty -hold 0.050000 clk_core
 set_propagated_clock [get_clocks {clk_core}]
+set_case_analysis 0 [icic_ports {car_in_data[0] car_in_data[10] car_in_data[11] car_in_data[12] \
+    car_in_data[13] car_in_data[14] car_in_data[15] car_in_data[16] \
+    car_in_data[17] car_in_data[18] car_in_data[19] car_in_data[1] \
+    car_in_data[20] car_in_data[21] car_in_data[22] car_in_data[23] \
+    car_in_data[24] car_in_data[25] car_in_data[26] car_in_data[27] \
+    car_in_data[28] car_in_data[29] car_in_data[2] car_in_data[30] \
+    car_in_data[31] car_in_data[3] car_in_data[4] car_in_data[5] \
+    car_in_data[6] car_in_data[7] car_in_data[8] car_in_data[9] car_in_valid \
+    car_out_ready lnk_rx_clk lnk_rx_d[0] lnk_rx_d[1] lnk_rx_d[2] lnk_rx_d[3] \
+    lnk_rx_d[4] lnk_rx_d[5] lnk_rx_d[6] lnk_rx_d[7] lnk_rx_frame}]
 set_case_analysis 1 [icic_ports {lnk_rx_rst_n rst_n scan_en test_mode}]
 
 # ----------------------------------------------------------------------------
