@@ -23,9 +23,9 @@ pick_unordered: abc pdr
 pick_entry_0: abc pdr
 
 [script]
-pick_proof:     read_slang --top reply_pick_miter --ignore-assertions icic_pkg.sv ingest.sv cfg_regs.sv out_port.sv out_port_mutant.sv reply_pick_miter.sv
-pick_unordered: read_slang --top reply_pick_miter -G ORDERED=0 --ignore-assertions icic_pkg.sv ingest.sv cfg_regs.sv out_port.sv out_port_mutant.sv reply_pick_miter.sv
-pick_entry_0:   read_slang --top reply_pick_miter --ignore-assertions icic_pkg.sv ingest.sv cfg_regs.sv out_port.sv out_port_mutant.sv reply_pick_miter.sv
+pick_proof:     read_slang --top reply_pick_miter -f block_width.f --ignore-assertions icic_pkg.sv ingest.sv cfg_regs.sv out_port.sv out_port_mutant.sv reply_pick_miter.sv
+pick_unordered: read_slang --top reply_pick_miter -G ORDERED=0 -f block_width.f --ignore-assertions icic_pkg.sv ingest.sv cfg_regs.sv out_port.sv out_port_mutant.sv reply_pick_miter.sv
+pick_entry_0:   read_slang --top reply_pick_miter -f block_width.f --ignore-assertions icic_pkg.sv ingest.sv cfg_regs.sv out_port.sv out_port_mutant.sv reply_pick_miter.sv
 pick_proof:     read_slang --top reply_pick_check reply_pick_check.sv
 pick_unordered: read_slang --top reply_pick_check -G INVARIANT=0 reply_pick_check.sv
 pick_entry_0:   read_slang --top reply_pick_check -G INVARIANT=0 reply_pick_check.sv
@@ -44,6 +44,7 @@ $FORMAL_RTL/cfg_regs.sv
 $FORMAL_RTL/out_port.sv
 formal/reply_pick_miter.sv
 formal/reply_pick_check.sv
+block_width.f build/formal/block_width.f
 pick_proof:     out_port_mutant.sv build/formal/mutants/out_port_eligible_4_1.sv
 pick_unordered: out_port_mutant.sv build/formal/mutants/out_port_eligible_4_1.sv
 pick_entry_0:   out_port_mutant.sv build/formal/mutants/out_port_eligible_0_0.sv

@@ -6,7 +6,9 @@
 module reply_pick_miter
   import icic_pkg::*;
 #(
-  parameter bit ORDERED = 1
+  parameter int NUM_MACS,
+  parameter int PASS_MAX,
+  parameter bit ORDERED  = 1
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -116,8 +118,8 @@ module reply_pick_miter
   logic                 inc_read_drop;
 
   cfg_regs #(
-    .NUM_MACS (3),
-    .PASS_MAX (1)
+    .NUM_MACS (NUM_MACS),
+    .PASS_MAX (PASS_MAX)
   ) u_cfg (
     .clk             (clk),
     .rst_n           (rst_n),

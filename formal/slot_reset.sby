@@ -21,12 +21,12 @@ cfg: abc pdr
 tracker: abc scorr -F 6; pdr
 
 [script]
-cfg: read_slang --top cfg_regs -G NUM_MACS=3 -G PASS_MAX=1 --ignore-assertions icic_pkg.sv cfg_regs.sv
+cfg: read_slang --top cfg_regs -f block_width.f --ignore-assertions icic_pkg.sv cfg_regs.sv
 cfg: rename cfg_regs cfg_regs_mutant
 cfg: cd cfg_regs_mutant
 cfg: connect -port $driver$ctx_q[2].win_ovr_en ALOAD 1'1
 cfg: cd ..
-cfg: read_slang --top cfg_regs -G NUM_MACS=3 -G PASS_MAX=1 --ignore-assertions icic_pkg.sv cfg_regs.sv
+cfg: read_slang --top cfg_regs -f block_width.f --ignore-assertions icic_pkg.sv cfg_regs.sv
 cfg_proof: read_slang --top slot_reset_cfg_miter icic_pkg.sv slot_reset_cfg_miter.sv
 cfg_unmasked: read_slang --top slot_reset_cfg_miter -G MASKED=0 icic_pkg.sv slot_reset_cfg_miter.sv
 cfg: prep -top slot_reset_cfg_miter
@@ -45,6 +45,7 @@ setundef -zero -init
 [files]
 $FORMAL_RTL/icic_pkg.sv
 cfg: $FORMAL_RTL/cfg_regs.sv
+cfg: block_width.f build/formal/block_width.f
 cfg: formal/slot_reset_cfg_miter.sv
 tracker: formal/cell_clock_gate_open.sv
 tracker: $FORMAL_RTL/tracker.sv

@@ -245,6 +245,7 @@ ci_time_1                   CI's steps side by side, 1,226 s against 30 minutes
 integration_tables_2        Generated tables from one release run, checked against the manifest
 macro_power_1               SRAM macro power estimate, and the floorplan check's net classes
 mutant_proofs_2             Survivors of the delivered RTL and their proofs
+mutant_proofs_3             Mutant proofs tried on the equivalence checker, and the multiplier
 release_1                   Release run of version 1.0
 clock_gating_1              One tap set at a pass maximum of 1, and the bank clock gates
 ==========================  ==================================================================
