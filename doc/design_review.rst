@@ -307,28 +307,28 @@ run that covers it. A cover marked "planned" has no run yet.
    * - J2
      - The records blamed the cost of the shift hold round (G3) on hold buffers on lnk_rx_d, but the worst func end after that round is the output lnk_tx_d[2], at +0.564 ns (its lane margin of 0.848 ns less the 0.28 ns uncertainty). The shift constraints give every input and every output a 0 ns minimum delay on clk_core, and no record listed the 95 added cells or the func ends before and after the round
      - medium
-     - A record gives the worst func ends of the layout before and after the shift round and the cells that the round adds. The shift constraints then keep budgets on the scan ports only and hold the functional inputs and outputs static, with the reason written
-     - run shift_round_1 (planned)
+     - A record gives the worst func ends of the layout before and after the shift round and the cells that the round added, and names the cause: the round padded the transmit lanes, which met hold, and shrank their port buffers. The shift constraints hold the functional inputs static by case analysis, with the reason written, and every output keeps its budget and hold check. The layout meets those checks without padding, since hold is repaired in both modes in one round that ends with func setup and pads only ends that miss
+     - runs shift_round_1 and layout_1
    * - J3
      - The layout configuration sets the clock tree arguments to two of the router's own options (a skew bound of 0.3 ns and latency taken as skew) outside the tools folder. That replaces the stock argument list, so sink clustering and clock net repair are off. The 0.3 ns bound is derived nowhere (limit 0.6 ns, measured 0.153 ns), no buffer list, cluster size, diameter or root buffer is planned, and the clock tree takes 35.3 of 85.6 mW at full load
      - medium
      - The router's options stand in the tools folder. The skew target is derived, and the clustering and buffers of the tree are planned and recorded with the tree's buffers, levels and wire
-     - The clock tree plan of the block specification and the records of the release 1.2 layout runs (planned)
+     - Block specification, section 10.1, runs clock_tree_1 and layout_1, and Tools, section 1
    * - J4
      - Two full-load power figures disagree by 29 mW. Sign-off gives 115.3 mW, the project's report 85.6 mW of standard cells and 0.46 mW of macros, and the macro model 4.48 mW. Nothing reconciled their windows, activity sources or what each counts
      - medium
      - One record reconciles the figures and gives one hand-off figure, which is also the baseline of any power work
-     - run power_baseline_1 (planned)
+     - run power_baseline_1
    * - J5
      - With NUM_MACS = 3 the pass maximum is 1, and tap buffer 1 is never written or read (run mutant_proofs_2). The CMAC unit still keeps taps_q[2][10], about 960 clocked flops over the three units
      - medium
      - Tap buffer 1 is built only where pass_max(NUM_MACS) is greater than 1, and the proof takes its pass maximum from the RTL's
-     - run clock_gating_1 (planned)
+     - run clock_gating_1
    * - J6
      - The icic rows of runs/signoff.csv held release 1.1's figures, while signoff/icic.toml named the 1.0.1 base (113,514 cells, +0.089 ns hold)
      - medium
      - Each configuration's rows come from its own layout
-     - the icic rows of runs/signoff.csv from the release run of release 1.2 (planned)
+     - the icic rows of runs/signoff.csv, written by run make_signoff_5
    * - J7
      - The README gave the layout's netlist as proved equal to the RTL without a limit. The RTL side of the two-step chain is synthesis's reference with synthesis hints, and sign-off's rtl item leaves 566 of 53,662 compare points (u_eq.u_mac.prod_im) on random cycles
      - medium

@@ -766,6 +766,13 @@ area is that of the standard-cell rows, and the soft blockages over the pin
 channels count as free core. The target is 62% within 1 point. The density
 after the clock tree and repair is reported beside it.
 
+Release 1.2 keeps the die, pins and macro places of release 1.1.1, so
+that a chip floorplan built for it takes release 1.2 unchanged. Its
+netlist is smaller by the single tap set (section 8.4), and on the kept
+die it fills 59.5% before the tree and repair and 60.1% after them (run
+make_signoff_5). The floorplan check accepts a utilization under the
+target on the kept die alone.
+
 The table gives the areas of the built floorplan, measured on the placed
 netlist.
 
