@@ -68,7 +68,8 @@ reason = "receiver reset: a reset synchronizer in the lnk_rx_clk domain and a sy
 # ----------------------------------------------------------------------------
 # Func setup at the slow corner over every end, the link ports included,
 # shift setup without time borrowed, and power on the workload at most 90%
-# of release 1.1.1's 115.3 mW by the same measure (run power_baseline_1).
+# of the reconciled full-load baseline of 90.1 mW (run power_baseline_1).
+# That is stricter than 90% of release 1.1.1's 115.3 mW by this measure.
 # The split of register ends from port ends and the project's power groups
 # are no figures of the run, so the README gives them from the project's
 # reports.
@@ -86,7 +87,7 @@ min = 0.0
 
 [[goal]]
 figure = "power_mw"
-max = 103.8
+max = 81.1
 
 [[goal]]
 figure = "synth_cells"
