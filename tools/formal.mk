@@ -69,9 +69,12 @@ endef
 # ----------------------------------------------------------------------------
 # The block's reference of $(SYNTH_DIR) against the candidate netlist $(2),
 # with the synthesis stages $(3) as hints, in run folder $(1). The job is
-# the block's own with a shorter budget. Only exit 0 passes.
+# the block's own with a shorter budget. Only exit 0 passes. With
+# BLOCK_TRIAL_RESET set, both designs are compared after that reset, held
+# four ticks.
 BLOCK_TRIAL_WALL_S  ?= 900
 BLOCK_TRIAL_THREADS ?= 3
+BLOCK_TRIAL_RESET   ?=
 
 define block_equivalence
 	rm -rf $(1)
@@ -81,6 +84,7 @@ define block_equivalence
 	cp -r $(3) $(1)/in/stages
 	cp $(LIB_SLOW) $(MACRO_LIBS_SLOW) $(1)/in/
 	sed -e 's/@THREADS@/$(BLOCK_TRIAL_THREADS)/' -e 's/^budget_wall_s: .*/budget_wall_s: $(BLOCK_TRIAL_WALL_S)/' \
+	    $(if $(BLOCK_TRIAL_RESET),-e 's/^mode: .*/mode: reset\nreset: {$(BLOCK_TRIAL_RESET)}\nreset_cycles: 4/') \
 	    $(EQCHECK_JOB) > $(1)/in/job.yaml
 	cd $(1) && /usr/bin/time -f 'wall %e s, peak %M kB' \
 	    $(EQCHECK) --config in/job.yaml > eqcheck.log 2>&1; \
