@@ -21,7 +21,8 @@ FORMAL_SOURCES := $(wildcard $(FORMAL_RTL)/*.sv)
 .PHONY: pick-proofs buffer-proofs eq-mac-proof
 .PHONY: clamp-equivalence pick-equivalence slot-reset-equivalence
 
-mutant-proofs: clamp-proofs slot-reset-proofs slot-order-proofs slot-readers pick-proofs buffer-proofs
+mutant-proofs: clamp-proofs slot-reset-proofs slot-order-proofs slot-readers pick-proofs buffer-proofs \
+               window-ready-proofs
 	@echo "mutant proofs: PASS, every task gave its expected verdict"
 
 # ----------------------------------------------------------------------------
@@ -240,6 +241,11 @@ slot-reset-equivalence: $(NETLIST)
 	python3 formal/tie_reset.py $(NETLIST) $(SLOT_BLOCK_DIR)/icic_synth.v \
 	    --register 'u_cfg.ctx_q[188]'
 	$(call block_equivalence,$(SLOT_BLOCK_DIR)/equivalence,$(SLOT_BLOCK_DIR)/icic_synth.v,$(SYNTH_DIR)/stages)
+
+# ----------------------------------------------------------------------------
+# Window B ready
+# ----------------------------------------------------------------------------
+include formal/window_ready.mk
 
 # ----------------------------------------------------------------------------
 # Checker commands
