@@ -298,6 +298,19 @@ views: handoff
 	  $(HANDOFF_BUILT) $(HANDOFF_TEXT)
 
 # Generated tables of doc/integration.rst from the views and run records
+# ----------------------------------------------------------------------------
+# Kept pinout
+# ----------------------------------------------------------------------------
+# The layout fixes the signal pins where release 1.1.1's abstract has them.
+# Regenerating needs the history of that commit.
+PIN_RELEASE := 3d64816
+.PHONY: pin-positions
+pin-positions:
+	mkdir -p $(BUILD)
+	git show $(PIN_RELEASE):views/icic.lef > $(BUILD)/pins_$(PIN_RELEASE).lef
+	python3 scripts/pin_positions.py $(BUILD)/pins_$(PIN_RELEASE).lef \
+	  --source "views/icic.lef of commit $(PIN_RELEASE), release 1.1.1" --out flow/pin_positions.tcl
+
 .PHONY: integration-tables
 INTEGRATION_RUN ?=
 integration-tables:

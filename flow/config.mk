@@ -89,6 +89,11 @@ export PLACE_DENSITY          = 0.70
 export SCAN_CHAIN_COUNT              = 16
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pin_place.tcl
+
+# Signal pins stay where release 1.1.1 has them, so that a chip floorplan
+# made for that release takes this one unchanged. Leave PIN_POSITIONS empty
+# to place them in the regions of pin_place.tcl.
+export PIN_POSITIONS                 = $(FLOW_DIR)/pin_positions.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/link_place.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
 

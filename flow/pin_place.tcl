@@ -3,6 +3,12 @@
 # Pin regions by side, clear of the macros
 # ============================================================================
 
+# Kept pinout
+if { [info exists ::env(PIN_POSITIONS)] && $::env(PIN_POSITIONS) != "" } {
+  source $::env(PIN_POSITIONS)
+  return
+}
+
 # Regions follow the placed macros: north pins between the two columns,
 # the carrier ports at the mouth of each column's single pin channel, the
 # link in the gap between the FIFOs.
