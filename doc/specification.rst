@@ -818,6 +818,12 @@ The north and south pins are on Metal2 and the west and east pins on
 Metal3. Signals use Metal1 to Metal5, and Metal5 is the only signal layer
 over the macros.
 
+The regions placed the pins of release 1.0. From release 1.2 on, every
+signal pin is fixed where the abstract of release 1.1.1 has it (the
+generated pin list of the flow), because the die and the macros did not
+change and a chip floorplan made for the earlier release must take the
+block as it stands.
+
 The grid has Metal1 rails, Metal5 straps over every macro (crossing its
 Metal4 supply pins) and across the core, TopMetal1 vertical and TopMetal2
 horizontal straps, fed from TopMetal2 straps at the west and east edges.
@@ -981,8 +987,12 @@ and the clock tree take 76.3 of the 85.6 mW at full load. The site of control mu
 longer exists. The mutants check then catches 26 of 30 drawn mutants and
 all 20 control mutants. Survivors 8, 10 and 12 are those above. Survivor
 32 inverts bit 4 of tracker B's position in the window's
-``tracker_ready`` (u_window_b), which the bench does not reach and which
-no proof covers yet.
+``tracker_ready`` (u_window_b). It can release the first carrier of a
+symbol up to two cycles before the tracker's report, and a proof shows
+that it still filters every carrier with its own symbol's window while the
+link receiver keeps its pace (run mutant_proofs_4). That the earlier store
+write never reaches the ports rests on the bench runs, and the receiver's
+pace with stopped clocks is not proved.
 
 11.2 Outline
 ------------
