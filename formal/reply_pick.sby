@@ -1,6 +1,6 @@
 # ============================================================================
 # reply_pick.sby
-# Reply queue pick mutant of the output port, proof tasks
+# Output port reply pick mutant, proof tasks
 # ============================================================================
 
 [tasks]

@@ -1,6 +1,6 @@
 // ============================================================================
 // slot_reset_tracker_miter.sv
-// Tracker fed by the register map and by its slot reset mutant
+// Tracker against its slot reset mutant
 // ============================================================================
 
 module slot_reset_tracker_miter

@@ -1,6 +1,6 @@
 // ============================================================================
 // window_ready_miter.sv
-// Branch B window and its ready mutant on one tracker
+// Window B against its ready mutant
 // ============================================================================
 
 module window_ready_miter

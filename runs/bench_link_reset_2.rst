@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. bench_link_reset_2.rst
-.. Receiver reset in every beat, and the solver's flush give-up
+.. Receiver reset in every beat, and flush give-up
 .. ===========================================================================
 
 =================================================

@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. eco_function_1.rst
-.. Functional ECO of release 1.1 on the routed layout of 1.0.1
+.. Functional ECO of release 1.1 on 1.0.1's layout
 .. ===========================================================================
 
 =====================================

@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. eco_function_2.rst
-.. Functional ECO of release 1.1 with the solver's flush give-up
+.. Functional ECO of release 1.1 with flush give-up
 .. ===========================================================================
 
 ======================================

@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. make_signoff_3.rst
-.. Release 1.1 from a clone without tags, CI and sign-off
+.. Release 1.1 from a clean clone, CI and sign-off
 .. ===========================================================================
 
 =================================================

@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. make_signoff_4.rst
-.. Release 1.1.1 from a clone without tags, CI and sign-off
+.. Release 1.1.1 from a clean clone, CI and sign-off
 .. ===========================================================================
 
 ==================================================

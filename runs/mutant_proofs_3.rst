@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. mutant_proofs_3.rst
-.. Mutant proofs on the equivalence checker, and the multiplier unit
+.. Mutant proofs on the equivalence checker, and the multiplier
 .. ===========================================================================
 
 ========================
