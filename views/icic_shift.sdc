@@ -24,12 +24,12 @@ if {![info exists icic_path]} { set icic_path "" }
 if {![info exists icic_clocks]} { set icic_clocks 1 }
 
 # Arrival of clk_core at the reference register, early and late (ns)
-set icic_core_latency(slow,early)   2.4568
-set icic_core_latency(slow,late)    2.7155
-set icic_core_latency(typ,early)    1.5470
-set icic_core_latency(typ,late)     1.7099
-set icic_core_latency(fast,early)   1.0305
-set icic_core_latency(fast,late)    1.1389
+set icic_core_latency(slow,early)   2.4304
+set icic_core_latency(slow,late)    2.6863
+set icic_core_latency(typ,early)    1.5289
+set icic_core_latency(typ,late)     1.6899
+set icic_core_latency(fast,early)   1.0152
+set icic_core_latency(fast,late)    1.1221
 
 if {![info exists icic_core_latency($icic_corner,late)]} {
     error "icic_corner is '$icic_corner', not one of slow, typ and fast"
