@@ -333,7 +333,7 @@ run that covers it. A cover marked "planned" has no run yet.
      - The README gave the layout's netlist as proved equal to the RTL without a limit. The RTL side of the two-step chain is synthesis's reference with synthesis hints, and sign-off's rtl item leaves 566 of 53,662 compare points (u_eq.u_mac.prod_im) on random cycles
      - medium
      - Those points are closed, or the limit is stated where the claim stands
-     - run mutant_proofs_3 (planned)
+     - run mutant_proofs_3, and the limit beside the claim in README section 2
    * - J8
      - CI took 1,602 to 2,055 s against its aim of 30 minutes, and a record called an hour acceptable
      - low
@@ -360,7 +360,7 @@ run that covers it. A cover marked "planned" has no run yet.
      - The docstrings are removed, and each script keeps a short help line
      - run ci_time_1 (drop_outputs.py in CI, and the fault targets with swap_gate.py and move_macro.py)
    * - K5
-     - The CI script defended routine lines in comments and repeated the kit and flow folder defaults that the Makefile sets
+     - The CI script defended routine lines in comments and repeated the kit and flow folder defaults that the Makefile sets, and some banners held ten words or more
      - low
-     - The defaults and the comments on routine lines are removed. A comment stays on the build folder, which must exist before any step starts
-     - run ci_time_1 (CI in an empty environment)
+     - The defaults and the comments on routine lines are removed. A comment stays on the build folder, which must exist before any step starts. Every banner's description is cut below ten words
+     - run ci_time_1 (CI in an empty environment), and the banners of the source files

@@ -23,10 +23,12 @@ block delivers to it.
 1.1 Outline
 -----------
 
-The table below gives the outline of the delivered layout, the same in
-releases 1.0 to 1.1, since the ECO of release 1.1 keeps outline and pins,
-generated from its abstract and from the run records named in the last
-column (section 9.3).
+The table below gives the outline of the delivered layout, generated from
+its abstract and from the run records named in the last column (section
+9.3). The outline and the pins are the same in every release from 1.0 to
+1.2. The ECO of release 1.1 kept them, and the layout of release 1.2 fixes
+each signal pin where release 1.1.1 has it, so a chip floorplan made for
+an earlier release takes the block unchanged.
 
 .. include:: integration_tables.rst
    :start-after: .. begin table outline
@@ -34,7 +36,7 @@ column (section 9.3).
 
 The core is set 10 um inside each die edge, and its rows fill the core
 area of the table. The outline goal of the sign-off limits, a die of at
-most 6.5 mm2 with an aspect of 1.59 to 1.61, is met (make_signoff_4).
+most 6.5 mm2 with an aspect of 1.59 to 1.61, is met (make_signoff_5).
 Signals are routed on Metal2 to Metal5 and the supply grid reaches
 TopMetal2.
 
@@ -254,7 +256,7 @@ no asynchronous reset. During rst_n a six-cycle synchronous sequence lets
 a high phase of lnk_tx_clk finish and stops it low, so clk_core must run
 while rst_n is low. The four-state reset check holds rst_n low for 16
 cycles, judges the control outputs from the eighth clk_core edge of reset
-on and finds all six known (make_signoff_4). car_in_ready stays low during
+on and finds all six known (make_signoff_5). car_in_ready stays low during
 rst_n and for two cycles after its release. Words received during
 lnk_rx_rst_n are dropped, and the local branch goes on.
 
@@ -445,8 +447,8 @@ grid fed at the supply pins of section 2.2.
    :start-after: .. begin table supply
    :end-before: .. end table supply
 
-Idle standard-cell power is 9.6% of the full-load standard-cell power,
-against a limit of 15% (make_signoff_4, views/idle_power.rst). The macro
+Idle standard-cell power is 12.5% of the full-load standard-cell power,
+against a limit of 15% (make_signoff_5, views/idle_power.rst). The macro
 power of that report is discussed in section 7.1.
 
 7 Memories
@@ -546,7 +548,11 @@ enables select. It gives 4.479 mW at full load and 0.008 mW at idle, an
 estimate from the macro model. The report row of the idle power report
 rests on the weighting above. The idle share of section 6.3 counts the
 standard cells only and does not change.
-The sign-off power of section 6.3 was not examined for the same effect.
+Sign-off's power of section 6.3 weights the macros' tables in the same
+way, and it counts the registers' clock-pin energy twice (run
+power_baseline_1). The full-load figure for the hand-off is therefore the
+standard cells of the idle power report plus the macro estimate, 52.491
+and 4.479 mW, 57.0 mW in all at the typical corner (make_signoff_5).
 
 8 Test mode and scan
 ====================
@@ -589,12 +595,11 @@ clock of the mode. The pins below must be held while the chains shift.
 
 Chain i runs from scan_in[i] to scan_out[i], and every port is budgeted 0
 to 10.0 ns in this mode against the mean register arrival. The 16 chains
-hold 16,726 flops (make_signoff_4), and all 16 shift in the simulation of
-the routed netlist. The falling-edge flops (the falling-edge capture of
-the receiver and the forwarded-clock register) head a chain ahead of a
-lockup latch, and in the delivered layout ``u_lnk_rx.fall_frame_q`` comes
-just before the lockup latch ``scan_lockup_8`` (integration_tables_2). No
-chain ends on the first stage of a synchronizer. The length of each chain
+hold 15,757 flops (make_signoff_5), and all 16 shift in the simulation of
+the routed netlist. The ten falling-edge flops (the falling-edge capture
+of the receiver's lanes and frame) head chain 8, so the clock edge
+changes once along that chain, from falling to rising, and no chain has a
+lockup latch. No chain ends on the first stage of a synchronizer. The length of each chain
 is printed by the scan shift check but is not in a run record, so a test
 program must take it from the netlist.
 
@@ -674,10 +679,10 @@ integration-tables`` runs, into ``doc/integration_tables.rst``, and this
 document includes each of them from there. Every figure comes from the
 views in ``views/`` and from one release run, its record and the figures
 that it wrote to ``runs/signoff.csv`` under the name of its sign-off
-configuration (``--name``, by default icic_eco). The run is named by ``--run RUN``
+configuration (``--name``, by default icic). The run is named by ``--run RUN``
 (record ``runs/RUN.rst``) and is by default the make_signoff record with
 the highest number. The tables of this release come from run
-make_signoff_4.
+make_signoff_5.
 
 The views that the script reads (the LEF, the two SDC views and the link
 skew report) must equal in size and SHA-256 their entries in
@@ -706,7 +711,7 @@ does not hold, when a file, a pin, a table row or a value is missing or
 cannot be read, or when the die, the power or the cell count differ
 between the abstract, the record and the CSV. Its runs are recorded in
 runs integration_tables_1 and integration_tables_2, and for this release
-in run make_signoff_4.
+in run make_signoff_5.
 
 10 Known limits and open items
 ==============================
@@ -715,7 +720,7 @@ in run make_signoff_4.
 ---------------
 
 No item stands open on the pending list of the sign-off command, whose
-release run ends SIGNOFF PASS (make_signoff_4). Three of 30 mutants survive
+release run ends SIGNOFF PASS (make_signoff_5). Four of 30 mutants survive
 against a target of 26 caught (block specification, section 11).
 
 10.2 Other limits
@@ -726,9 +731,10 @@ transmitter's stop after a full lane clock period (Design review findings,
 R28 and R29) are built into release 1.1, covered by the model tests and by
 the bench runs link_reset and tx_clk_stop.
 
-The functional setup margin at the slow corner is +0.564 ns
-(make_signoff_4). In the shift mode the setup margin at the lockup latch
-reads 0 ns, because the latch borrows time (make_signoff_4).
+The functional setup margin at the slow corner is +0.790 ns over every
+end, the link ports included, and +0.885 ns at the register and macro
+ends. The shift setup margin is +6.902 ns, with no lockup latch and no
+time borrowed (make_signoff_5).
 
 A capture with test_mode = 1 and scan_en = 0 has no constraints, and no
 test patterns or fault coverage come with the block. No memory test is

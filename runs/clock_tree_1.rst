@@ -103,3 +103,25 @@ The trials priced trees at the slow corner with default activity on
 estimated wires. Only the chosen plan was built to the end and measured
 with the bench's activity. The insertion of 2.829 ns leaves 0.171 ns to
 its limit.
+
+5 Tree of the delivered layout
+==============================
+
+The delivered layout (run make_signoff_5) keeps the signal pins of release
+1.1.1, so its placement and tree differ from run5's. The same plan and
+``make clock-tree`` give the table below.
+
+=============  ======  =====  ======  ========  =====================================================
+Tree           Cells   Sinks  Levels  Wire mm   Cells by kind
+=============  ======  =====  ======  ========  =====================================================
+clk_core       4,793   15,661 17      436.5     3,852 buf_2, 102 buf_4, 789 buf_8, 26 buf_16, 24 gates
+lnk_rx_clk     48      80     7       3.1       29 buf_2, 3 buf_4, 5 buf_8, 1 buf_16, 9 inv_1, 1 mux
+Lane clock     16      30     6       1.4       8 buf_2, 3 buf_4, 3 buf_8, 1 inv_1, 1 mux
+=============  ======  =====  ======  ========  =====================================================
+
+At the slow corner the clk_core skew is 0.294 ns and its insertion 2.822
+ns, the SRAM clocks lead by 1.156 to 1.308 ns, and the lnk_rx_clk and lane
+clock skews are 0.133 and 0.205 ns. At the fast corner the clk_core skew
+is 0.158 ns and its insertion 1.199 ns. The tree takes 18.968 mW at full
+load and 2.670 mW at idle, of 52.491 mW of standard cells, which is 46%
+less than in release 1.1.1.

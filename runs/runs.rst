@@ -9,7 +9,10 @@ Runs
 
 Each row is one run of the flow on the full-size design. Slacks are at the
 slow corner in the func mode, with ideal clocks before the clock tree. A
-dash marks a figure that the stage does not give. The records beside this
+dash marks a figure that the stage does not give or that the run's record
+does not hold. The make_signoff rows give sign-off's count of synthesized
+cells and the layout_1 rows the project's count (scripts/cell_count.py),
+which reads 12 more in both releases. The records beside this
 table describe the runs that decided something.
 
 .. list-table::
@@ -226,6 +229,46 @@ table describe the runs that decided something.
      - \-
      - 0
      - 2.10
+   * - layout_1 run0 (folded 1.1.1 RTL)
+     - 3
+     - routed, no shift-only hold round
+     - 113,569
+     - +0.882 (sign-off)
+     - 0
+     - +0.024
+     - \-
+     - \-
+     - \-
+   * - layout_1 run3 (folded 1.1.1 RTL)
+     - 3
+     - routed, no lockup latch, planned clock tree
+     - 113,569
+     - +0.828 (sign-off)
+     - 0
+     - +0.044
+     - \-
+     - \-
+     - \-
+   * - layout_1 run5 (one tap set, bank gates)
+     - 3
+     - routed, the layout of release 1.2
+     - 109,723
+     - +0.828 (sign-off)
+     - 0
+     - +0.017
+     - \-
+     - 0
+     - \-
+   * - make_signoff_5 (clone without tags, release 1.2, kept pinout)
+     - 3
+     - layout, hand-off, whole sign-off, release run
+     - 109,711
+     - +0.790 (sign-off)
+     - 0
+     - +0.014
+     - \-
+     - 0
+     - 2.00
 
 Records of checks and proofs that are not layout runs:
 
@@ -248,5 +291,11 @@ mutant_proofs_2             Survivors of the delivered RTL and their proofs
 mutant_proofs_3             Mutant proofs tried on the equivalence checker, and the multiplier
 release_1                   Release run of version 1.0
 clock_gating_1              One tap set at a pass maximum of 1, and the bank clock gates
+shift_round_1               Cost of release 1.1.1's shift-mode hold round to func setup
+power_baseline_1            Full-load power of release 1.1.1 reconciled, and the hand-off figure
+layout_1                    First layouts of release 1.2, one change at a time
+clock_tree_1                Clock tree plan of release 1.2 and the tree as built
+make_signoff_5              Release 1.2 from a clone without tags, sign-off and release run
+mutant_proofs_4             Survivor 32, the ready of window B, proved in part
 ==========================  ==================================================================
 
