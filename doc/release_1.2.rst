@@ -76,7 +76,7 @@ Clock tree (J3)       Planned clusters, buffers and root buffer, a derived skew 
 Layout equivalence    Register by register (mode strict), now that no latch lacks a partner
 Mutant proofs         The equivalence checker carries the tap buffer proof, and the pass maximum
                       comes from the RTL. The equalizer's multiplier is proved unit by unit (J7)
-CI (J8)               Independent steps side by side, 866 s in a rehearsal (run make_signoff_5)
+CI (J8)               Independent steps side by side, 866 and 1,061 s in rehearsals (make_signoff_5)
 Floorplan check       Accepts the kept die's lower utilization (59.5%) on that die alone
 Pinout                Every signal pin fixed at its release 1.1.1 position from a pin list that
                       make pin-positions generates from that release's abstract

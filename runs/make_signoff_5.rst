@@ -195,7 +195,21 @@ wire_length_um           6,791,170          6,577,260
 ``.ci/run`` ran with an empty home folder and no environment but the
 search path, the terminal type and the temporary folder in a clone
 without tags of commit 3f5db5c, whose layout placed its pins anew, and
-passed in 866 s ("CI time: 866 s"), against the aim of 30 minutes.
+passed in 866 s ("CI time: 866 s"), against the aim of 30 minutes. The
+rehearsal was repeated in the same way on commit cd24f6a, which holds the
+kept pinout and the records of this run. It passed in 1,061 s, with both
+steps of the layout equivalence chain equivalent, the early and placement
+checks passed and the routed layout at the sign-off slack of the release
+run:
+
+.. code-block:: text
+
+   201 passed, 3 xfailed in 18.97s
+   PASS  mutants      2 of 2 items passed, 190 s
+   18 passed, 1 not run: signal wires
+   19 passed
+   figures: wire_length_um=6.5773e+06 period_ns=9.259 setup_slack_ns=0.74404 hold_slack_ns=0.014481
+   CI time: 1061 s
 
 6 Layout
 ========
