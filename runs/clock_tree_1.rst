@@ -48,13 +48,13 @@ gates, each placed at the middle of its registers, and the lane trunk of
 the specification, section 10.1. ``make clock-tree`` walks each tree of
 the routed layout as in func mode, and gives the table below.
 
-=============  ======  =====  ======  ========  =====================================================
-Tree           Cells   Sinks  Levels  Wire mm   Cells by kind
-=============  ======  =====  ======  ========  =====================================================
-clk_core       5,255   15,661 18      438.0     4,227 buf_2, 139 buf_4, 836 buf_8, 29 buf_16, 24 gates
-lnk_rx_clk     38      80     8       2.7       20 buf_2, 2 buf_4, 4 buf_8, 2 buf_16, 9 inv_1, 1 mux
-Lane clock     17      30     6       1.3       8 buf_2, 4 buf_4, 3 buf_8, 1 inv_1, 1 mux
-=============  ======  =====  ======  ========  =====================================================
+=============  ======  ======  ======  ========  =====================================================
+Tree           Cells   Sinks   Levels  Wire mm   Cells by kind
+=============  ======  ======  ======  ========  =====================================================
+clk_core       5,255   15,661  18      438.0     4,227 buf_2, 139 buf_4, 836 buf_8, 29 buf_16, 24 gates
+lnk_rx_clk     38      80      8       2.7       20 buf_2, 2 buf_4, 4 buf_8, 2 buf_16, 9 inv_1, 1 mux
+Lane clock     17      30      6       1.3       8 buf_2, 4 buf_4, 3 buf_8, 1 inv_1, 1 mux
+=============  ======  ======  ======  ========  =====================================================
 
 The gated banks need more leaf buffers than the ungated tree of trial E,
 since each gate's registers form clusters of their own. Most of them sit
@@ -66,9 +66,9 @@ the slow corner below.
 ===============  =========  ===================  =======  =======
 Clock            Registers  Arrival ns           Mean ns  Skew ns
 ===============  =========  ===================  =======  =======
-clk_core         15,649     2.605 to 2.829       2.750    0.224
-lnk_rx_clk       79         1.069 to 1.224       1.145    0.155
-Lane clock       29         3.881 to 4.084       3.951    0.202
+clk_core         15,649      2.605 to 2.829       2.750    0.224
+lnk_rx_clk       79          1.069 to 1.224       1.145    0.155
+Lane clock       29          3.881 to 4.084       3.951    0.202
 ===============  =========  ===================  =======  =======
 
 The clk_core skew is 0.224 ns against the limit of 0.6 ns and the target
@@ -111,13 +111,13 @@ The delivered layout (run make_signoff_5) keeps the signal pins of release
 1.1.1, so its placement and tree differ from run5's. The same plan and
 ``make clock-tree`` give the table below.
 
-=============  ======  =====  ======  ========  =====================================================
-Tree           Cells   Sinks  Levels  Wire mm   Cells by kind
-=============  ======  =====  ======  ========  =====================================================
-clk_core       4,793   15,661 17      436.5     3,852 buf_2, 102 buf_4, 789 buf_8, 26 buf_16, 24 gates
-lnk_rx_clk     48      80     7       3.1       29 buf_2, 3 buf_4, 5 buf_8, 1 buf_16, 9 inv_1, 1 mux
-Lane clock     16      30     6       1.4       8 buf_2, 3 buf_4, 3 buf_8, 1 inv_1, 1 mux
-=============  ======  =====  ======  ========  =====================================================
+=============  ======  ======  ======  ========  =====================================================
+Tree           Cells   Sinks   Levels  Wire mm   Cells by kind
+=============  ======  ======  ======  ========  =====================================================
+clk_core       4,793   15,661  17      436.5     3,852 buf_2, 102 buf_4, 789 buf_8, 26 buf_16, 24 gates
+lnk_rx_clk     48      80      7       3.1       29 buf_2, 3 buf_4, 5 buf_8, 1 buf_16, 9 inv_1, 1 mux
+Lane clock     16      30      6       1.4       8 buf_2, 3 buf_4, 3 buf_8, 1 inv_1, 1 mux
+=============  ======  ======  ======  ========  =====================================================
 
 At the slow corner the clk_core skew is 0.294 ns and its insertion 2.822
 ns, the SRAM clocks lead by 1.156 to 1.308 ns, and the lnk_rx_clk and lane

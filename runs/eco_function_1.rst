@@ -3,9 +3,9 @@
 .. Functional ECO of release 1.1 on 1.0.1's layout
 .. ===========================================================================
 
-=====================================
+======================================
 Functional ECO, release 1.1, first run
-=====================================
+======================================
 
 Release 1.1 changes the link transmitter and receiver (Design review
 findings, R28 and R29). The change was carried into the routed layout of
@@ -65,19 +65,19 @@ port or macro was added or removed.
 
 The table gives the cells of the change against the routed base.
 
-======================================  =====  =================================================
-Cells                                   Count  Kind
-======================================  =====  =================================================
-Added by the patch                      113    copied cones (22 o21ai, 16 inv, 15 nand2, 13 a22oi
-                                               and 15 other kinds)
-Added by the repair                     24     21 hold buffers, one fanout and two slew buffers
-Removed                                 69     64 cells of the old logic, 5 buffers of the base's
-                                               repair that served only it
-Resized                                 1      hold44479
-Moved                                   2      _137983_, u_rxfifo_ram.u_macro_887
+======================================  =======  =================================================
+Cells                                   Count    Kind
+======================================  =======  =================================================
+Added by the patch                      113      copied cones (22 o21ai, 16 inv, 15 nand2, 13 a22oi
+                                                 and 15 other kinds)
+Added by the repair                     24       21 hold buffers, one fanout and two slew buffers
+Removed                                 69       64 cells of the old logic, 5 buffers of the base's
+                                                 repair that served only it
+Resized                                 1        hold44479
+Moved                                   2        _137983_, u_rxfifo_ram.u_macro_887
 Unchanged (same master, same place)     129,787
 Fill cells replaced near the edits      578
-======================================  =====  =================================================
+======================================  =======  =================================================
 
 The copied cones hold more cells than the RTL change needs (about a dozen
 by the RTL's count), because each changed end takes its whole cone down to
@@ -126,6 +126,7 @@ eco_function_shift in the build of run make_signoff_2):
 
    slack fast  setup WNS   0.654  TNS     0.000  hold WNS   0.091  TNS     0.000   (before extraction)
    slack fast  setup WNS   0.654  TNS     0.000  hold WNS   0.080  TNS     0.000   (extracted)
+
 The full list is build/eco_function/report.json.
 
 4 Logic left alone

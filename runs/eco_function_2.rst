@@ -3,9 +3,9 @@
 .. Functional ECO of release 1.1 with flush give-up
 .. ===========================================================================
 
-======================================
+=======================================
 Functional ECO, release 1.1, second run
-======================================
+=======================================
 
 The RTL of release 1.1 gained one more change after run eco_function_1:
 the solver now gives up the remote symbol at a receiver flush in any fetch
@@ -44,19 +44,19 @@ run eco_function_1. The shift-mode hold round changed nothing.
 
 The table gives the cells of the change against the routed base.
 
-======================================  =====  =================================================
-Cells                                   Count  Kind
-======================================  =====  =================================================
-Added by the patch                      179    copied cones (26 o21ai, 23 inv, 21 nand2,
-                                               18 a22oi and others)
-Added by the repairs                    26     21 hold buffers, five load and slew buffers
-Removed                                 76     old logic of the changed ends and buffers that
-                                               served only it
-Resized                                 1      hold44479
-Moved                                   3      three tie cells of the RX FIFO macro
+======================================  =======  =================================================
+Cells                                   Count    Kind
+======================================  =======  =================================================
+Added by the patch                      179      copied cones (26 o21ai, 23 inv, 21 nand2,
+                                                 18 a22oi and others)
+Added by the repairs                    26       21 hold buffers, five load and slew buffers
+Removed                                 76       old logic of the changed ends and buffers that
+                                                 served only it
+Resized                                 1        hold44479
+Moved                                   3        three tie cells of the RX FIFO macro
 Unchanged (same master, same place)     129,779
 Fill cells replaced near the edits      794
-======================================  =====  =================================================
+======================================  =======  =================================================
 
 2 Nets and routes
 =================

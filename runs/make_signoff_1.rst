@@ -3,9 +3,9 @@
 .. make signoff from a clean clone, release 1.0.1
 .. ===========================================================================
 
-=====================================
+======================================
 make signoff from a clean clone, 1.0.1
-=====================================
+======================================
 
 A fresh clone of commit 844a419, with an empty build folder and no step
 run before, ran ``make signoff`` in one piece. It synthesized the RTL,

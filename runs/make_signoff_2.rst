@@ -3,9 +3,9 @@
 .. make signoff from a clean clone, release 1.1
 .. ===========================================================================
 
-===================================
+====================================
 make signoff from a clean clone, 1.1
-===================================
+====================================
 
 A fresh clone of commit ecf3089 (release 1.1, the RTL change and the ECO
 stage), with an empty build folder, ran ``make signoff
