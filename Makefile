@@ -297,24 +297,28 @@ views: handoff
 	python3 scripts/manifest.py --built $(HANDOFF_DIR) --views views --out views/MANIFEST.rst \
 	  $(HANDOFF_BUILT) $(HANDOFF_TEXT)
 
-# Generated tables of doc/integration.rst from the views and run records
 # ----------------------------------------------------------------------------
-# Kept pinout
+# Integration tables
 # ----------------------------------------------------------------------------
-# The layout fixes the signal pins where release 1.1.1's abstract has them.
-# Regenerating needs the history of that commit.
-PIN_RELEASE := 3d64816
-.PHONY: pin-positions
-pin-positions:
+# Generated tables of doc/integration.rst from the views and run records.
+# The pin moves are taken against release 1.2's abstract, which is read
+# from the history of its commit unless PIN_BASE_LEF names another file.
+PIN_BASE_RELEASE := a7098bc
+PIN_BASE_LEF     ?= $(BUILD)/pins_$(PIN_BASE_RELEASE).lef
+INTEGRATION_RUN  ?=
+INTEGRATION_OUT  ?= doc/integration_tables.rst
+
+$(BUILD)/pins_$(PIN_BASE_RELEASE).lef:
 	mkdir -p $(BUILD)
-	git show $(PIN_RELEASE):views/icic.lef > $(BUILD)/pins_$(PIN_RELEASE).lef
-	python3 scripts/pin_positions.py $(BUILD)/pins_$(PIN_RELEASE).lef \
-	  --source "views/icic.lef of commit $(PIN_RELEASE), release 1.1.1" --out flow/pin_positions.tcl
+	git show $(PIN_BASE_RELEASE):views/icic.lef > $@.tmp
+	mv $@.tmp $@
 
 .PHONY: integration-tables
-INTEGRATION_RUN ?=
-integration-tables:
-	python3 scripts/integration_tables.py $(if $(INTEGRATION_RUN),--run $(INTEGRATION_RUN)) --out doc/integration_tables.rst
+integration-tables: $(if $(filter command line,$(origin PIN_BASE_LEF)),,$(PIN_BASE_LEF))
+	python3 scripts/integration_tables.py $(if $(INTEGRATION_RUN),--run $(INTEGRATION_RUN)) \
+	  --base-lef $(PIN_BASE_LEF) --base-release 1.2 \
+	  $(if $(filter command line,$(origin PIN_BASE_LEF)),,--base-source "views/icic.lef of commit $(PIN_BASE_RELEASE)") \
+	  --out $(INTEGRATION_OUT)
 
 # ----------------------------------------------------------------------------
 # Hand-off SDC at the block's top and under a hierarchy

@@ -696,11 +696,11 @@ tracker B on ``hist_b``.
 9 Floorplan
 ===========
 
-The die is a rectangle of 3,224 x 2,015 um (6.496 mm2, aspect 1.60) with a
-10 um core inset, so the core is 3,204 x 1,995 um. Its long south edge faces
+The die is a rectangle of 3,200 x 2,000 um (6.400 mm2, aspect 1.60) with a
+10 um core inset, so the core is 3,180 x 1,980 um. Its long south edge faces
 the die edge at the link pads. The outline goals are a die area of at most
-6,500,000 um2 and an aspect ratio of 1.59 to 1.61. Section 11.2 explains how
-the outline follows from the measured standard-cell area.
+6,500,000 um2 and an aspect ratio of 1.59 to 1.61. Section 11.2 derives the
+outline from the placed cell area.
 
 9.1 Macro placement
 -------------------
@@ -724,18 +724,49 @@ Order  Branch A  Branch B  Orient  Pin edge  Space below the macro
 =====  ========  ========  ======  ========  ==============================================
 
 A pair channel lies between two pin edges that face each other, and a
-single channel serves one pin edge. The single channel is 80 um deep. The
-two pair channels share what the core height leaves, which is about 102 um
-each once the macros are snapped to the row grid. The three coefficient
+single channel serves one pin edge. The pair channels are 102.02 um deep
+once the macros are snapped to the row grid, as in release 1.2, and the
+single channel takes what the core height leaves. The three coefficient
 stores of a branch thus face two neighbouring channels.
 
+The core holds 523 rows, 1,976.94 um. The table gives the column from the
+south edge of the core.
+
+===============================================  ===========
+Item                                             Height (um)
+===============================================  ===========
+Five 1024x64 macros, 336.46 um each              1,682.30
+Two pair channels                                204.04
+Side halos of the macros of orders 2 and 3       22.64
+Single channel                                   64.22
+Above the macro of order 5, up to the last row   3.74
+Core rows                                        1,976.94
+===============================================  ===========
+
+The flow asks for a single channel of 65 um, which the row grid makes
+64.22 um. The single channel carries the 141 bus nets of one macro (64
+read data, 64 write data, 10 address and three enable nets). At the 3.8
+horizontal tracks per micron of depth that run floorplan_columns estimates
+after the global router's reserve and the Metal5 straps, it offers about
+245 tracks, so its bus takes about 58% of the mouth. Its depth holds the
+25 um pin keep-out, the four register rows of section 6.1 (15.12 um) and
+the 10 um side halo of the macro below, and leaves 14 um of rows. A pair
+channel carries 282 bus nets on about 390 tracks, the same as in release
+1.2. Run floorplan_columns saw a 97 um pair channel overflow, so the
+height that the smaller die takes comes from the single channel, which
+was 79.34 um deep in release 1.2.
+
 The two 256x32 FIFOs stand on the south edge in MX, with their pins to the
-north and the link gap of about 209 um between them. The TX FIFO
+north and the link gap of 184.69 um between them. The TX FIFO
 (u_txfifo_ram), which takes branch A's carriers, stands west of the gap,
 and the RX FIFO (u_rxfifo_ram), which feeds branch B, east of it. Their
 side halos meet those of the columns. The registers that capture and
 launch the link lanes, their port buffers and the receive clock mux are
-fenced at the foot of the gap. The north edge between the two columns
+fenced at the foot of the gap, in a region 40 um high between the FIFOs'
+side halos. At the gap of 184.69 um that region is 164.69 um wide
+(6,588 um2). In release 1.2 it held 62 cells of 2,248 um2, so it stays
+about a third full, and the 20 lane, clock and frame pins of the link fit
+in the 124.69 um that the 30 um pin clearance leaves. The north edge between the two columns
 holds no macro and is kept for the clock, reset and scan pins and for the
 root clock gates of section 10. The rest of the logic is placed in the
 band between the columns.
@@ -766,12 +797,10 @@ area is that of the standard-cell rows, and the soft blockages over the pin
 channels count as free core. The target is 62% within 1 point. The density
 after the clock tree and repair is reported beside it.
 
-Release 1.2 keeps the die, pins and macro places of release 1.1.1, so
-that a chip floorplan built for it takes release 1.2 unchanged. Its
-netlist is smaller by the single tap set (section 8.4), and on the kept
-die it fills 59.5% before the tree and repair and 60.1% after them (run
-make_signoff_5). The floorplan check accepts a utilization under the
-target on the kept die alone.
+The spare cells of section 12 are placed cells and count in the
+utilization, and their area is reported apart. The floorplan check judges
+the target on every die. Release 1.2 kept the die of release 1.1.1, which
+its smaller netlist filled to 59.5%, and that layout fails the check.
 
 The table gives the areas of the built floorplan, measured on the placed
 netlist.
@@ -818,11 +847,18 @@ The north and south pins are on Metal2 and the west and east pins on
 Metal3. Signals use Metal1 to Metal5, and Metal5 is the only signal layer
 over the macros.
 
-The regions placed the pins of release 1.0. From release 1.2 on, every
-signal pin is fixed where the abstract of release 1.1.1 has it (the
-generated pin list of the flow), because the die and the macros did not
-change and a chip floorplan made for the earlier release must take the
-block as it stands.
+Each group keeps its pins together and in a fixed order. On the north
+edge the pins run from west to east as scan_in[0], scan_out[0], scan_in[1]
+and so on, with the controls in the middle third between chains 7 and 8
+in the order rst_n, lnk_rx_rst_n, test_mode, clk_core and scan_en, so that
+clk_core stands near the middle of the edge above the root clock gates.
+The carrier ports run from south to north in bit order, data first, then
+the reliability, header and handshake ports. Each link group runs from
+west to east as d[0] to d[3], the forwarded clock, d[4] to d[7] and the
+frame, so that the clock stands in the middle of its nine lanes. The die
+of release 1.3 is smaller than that of release 1.2, so the pins stand
+elsewhere, and a chip floorplan made for release 1.2 must be changed (the
+integration notes list every pin's place in both releases).
 
 The grid has Metal1 rails, Metal5 straps over every macro (crossing its
 Metal4 supply pins) and across the core, TopMetal1 vertical and TopMetal2

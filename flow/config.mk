@@ -41,10 +41,11 @@ export NUM_CORES = 4
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Die of 3,224 x 2,015 um with the core 10 um inside it, from 62%
-# utilization of the placed cells (specification, floorplan section)
-export DIE_AREA  = 0 0 3224 2015
-export CORE_AREA = 10 10 3214 2005
+# Die of 3,200 x 2,000 um with the core 10 um inside it, from 62%
+# utilization of the placed cells and spares (specification, floorplan
+# section)
+export DIE_AREA  = 0 0 3200 2000
+export CORE_AREA = 10 10 3190 1990
 
 export MAKE_TRACKS        = $(FLOW_DIR)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -67,7 +68,7 @@ export MACRO_PLACE_HALO = 0 0
 # Column order of the macros (macro_place.tcl) and the depth of the pin
 # channel that serves one macro, in um
 export MACRO_ARRANGEMENT    ?= nested
-export MACRO_SINGLE_CHANNEL  = 80
+export MACRO_SINGLE_CHANNEL  = 65
 
 # Rows are cut back to the side halo, and the SRAM read capture registers
 # are fixed beside the macro pins
@@ -90,10 +91,6 @@ export SCAN_CHAIN_COUNT              = 16
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pin_place.tcl
 
-# Signal pins stay where release 1.1.1 has them, so that a chip floorplan
-# made for that release takes this one unchanged. Leave PIN_POSITIONS empty
-# to place them in the regions of pin_place.tcl.
-export PIN_POSITIONS                 = $(FLOW_DIR)/pin_positions.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/link_place.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
 

@@ -3,12 +3,6 @@
 # Pin regions by side, clear of the macros
 # ============================================================================
 
-# Kept pinout
-if { [info exists ::env(PIN_POSITIONS)] && $::env(PIN_POSITIONS) != "" } {
-  source $::env(PIN_POSITIONS)
-  return
-}
-
 # Regions follow the placed macros: north pins between the two columns,
 # the carrier ports at the mouth of each column's single pin channel, the
 # link in the gap between the FIFOs.
@@ -52,18 +46,24 @@ set north_step [expr { ($north_to - $north_from) / 3.0 }]
 
 # Scan ports go to the third nearest their chain, whose slabs run from west
 # to east. The clock and the controls take the middle third.
-set north_groups {
-  {0  5  {}}
-  {6  10 {clk_core rst_n lnk_rx_rst_n test_mode scan_en}}
-  {11 15 {}}
-}
-set from $north_from
-foreach group $north_groups {
-  lassign $group first last names
+proc scan_ports { first last } {
+  set names {}
   for { set chain $first } { $chain <= $last } { incr chain } {
     lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
   }
+  return $names
+}
+
+# Each group keeps its order from west to east. clk_core stands at the
+# middle of the edge, where the root clock gates are placed.
+set north_groups [list \
+  [scan_ports 0 5] \
+  [concat [scan_ports 6 7] rst_n lnk_rx_rst_n test_mode clk_core scan_en [scan_ports 8 10]] \
+  [scan_ports 11 15]]
+set from $north_from
+foreach names $north_groups {
   set_io_pin_constraint -pin_names $names -region [span top $from [expr { $from + $north_step }]]
+  set_io_pin_constraint -pin_names $names -group -order
   set from [expr { $from + $north_step }]
 }
 
@@ -110,12 +110,16 @@ proc channel_span { unit } {
 }
 
 lassign [channel_span u_sym_a1] west_from west_to
-set_io_pin_constraint -pin_names [concat [bits car_in_data 32] car_in_valid car_in_ready] \
+set west_pins [concat [bits car_in_data 32] car_in_valid car_in_ready]
+set_io_pin_constraint -pin_names $west_pins \
   -region [span left [expr { $west_from + $channel_clearance }] [expr { $west_to - $channel_clearance }]]
+set_io_pin_constraint -pin_names $west_pins -group -order
 
 lassign [channel_span u_sym_b1] east_from east_to
-set_io_pin_constraint -pin_names [concat [bits car_out_data 32] [bits car_out_rel 8] car_out_hdr car_out_valid car_out_ready] \
+set east_pins [concat [bits car_out_data 32] [bits car_out_rel 8] car_out_hdr car_out_valid car_out_ready]
+set_io_pin_constraint -pin_names $east_pins \
   -region [span right [expr { $east_from + $channel_clearance }] [expr { $east_to - $channel_clearance }]]
+set_io_pin_constraint -pin_names $east_pins -group -order
 
 # ----------------------------------------------------------------------------
 # South: link gap, transmitter west of the receiver
@@ -123,7 +127,12 @@ set_io_pin_constraint -pin_names [concat [bits car_out_data 32] [bits car_out_re
 set link_from [expr { [[macro_box u_txfifo_ram] xMax] / $dbu + $clearance }]
 set link_to   [expr { [[macro_box u_rxfifo_ram] xMin] / $dbu - $clearance }]
 set link_mid  [expr { ($link_from + $link_to) / 2 }]
-set_io_pin_constraint -pin_names [concat lnk_tx_clk [bits lnk_tx_d 8] lnk_tx_frame] \
-  -region [span bottom $link_from $link_mid]
-set_io_pin_constraint -pin_names [concat lnk_rx_clk [bits lnk_rx_d 8] lnk_rx_frame] \
-  -region [span bottom $link_mid $link_to]
+
+# Each forwarded clock stands in the middle of its nine lanes, so that the
+# lane wires to the fenced registers match the clock's.
+foreach {prefix from to} [list lnk_tx $link_from $link_mid lnk_rx $link_mid $link_to] {
+  set lanes [bits ${prefix}_d 8]
+  set names [concat [lrange $lanes 0 3] ${prefix}_clk [lrange $lanes 4 7] ${prefix}_frame]
+  set_io_pin_constraint -pin_names $names -region [span bottom $from $to]
+  set_io_pin_constraint -pin_names $names -group -order
+}

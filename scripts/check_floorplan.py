@@ -26,11 +26,6 @@ SIGNAL_LAYERS      = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SIGNAL_CUTS        = ["Via1", "Via2", "Via3", "Via4"]
 ROTATED            = {"W", "E", "FW", "FE"}
 
-# The die that 62% sized for release 1.1's netlist, which later releases
-# keep so that a chip floorplan takes them unchanged. On this die alone a
-# smaller netlist may fill less than the target.
-KEPT_DIE_UM = (0.0, 0.0, 3224.0, 2015.0)
-
 PIN_SIDES = [
     (r"clk_core|rst_n|lnk_rx_rst_n|test_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\]", "north"),
     (r"car_in_.*", "west"),
@@ -468,14 +463,10 @@ def utilization(design, lef):
 def check_utilization(report, placed, scan, lef):
     if scan is not None:
         value, cells, free = utilization(scan, lef)
-        die = tuple(value / scan["units"] for value in scan["die"])
-        kept = all(abs(a - b) < 0.01 for a, b in zip(die, KEPT_DIE_UM))
         within = abs(value - UTIL_TARGET_PCT) <= UTIL_TOLERANCE_PCT
-        under = value < UTIL_TARGET_PCT - UTIL_TOLERANCE_PCT and kept
-        note = "; under the target on the kept die of release 1.1" if under else ""
-        report.result("utilization", within or under,
+        report.result("utilization", within,
                       f"{value:.1f}% ({cells:.0f} of {free:.0f} um2 free; target {UTIL_TARGET_PCT:.0f} "
-                      f"+- {UTIL_TOLERANCE_PCT:.0f}, scan in, before tree and repair{note})")
+                      f"+- {UTIL_TOLERANCE_PCT:.0f}, scan in, before tree and repair)")
     value, cells, free = utilization(placed, lef)
     label = "density after repair" if scan is not None else "utilization"
     passed = True if scan is not None else abs(value - UTIL_TARGET_PCT) <= UTIL_TOLERANCE_PCT

@@ -267,6 +267,26 @@ def pin_table(path, size, pins):
     return rows, signal_size
 
 
+# Centre, edge and layer of each signal pin of an abstract
+def signal_pins(path, size, pins):
+    where = shown(path)
+    width, height = size
+    found = {}
+    for name, pin in pins.items():
+        if name in SUPPLIES or pin.get("USE") in ("POWER", "GROUND"):
+            continue
+        if len(pin["shapes"]) != 1:
+            raise InputError(f"{where}: pin {name} has {len(pin['shapes'])} shapes, one expected")
+        layer, box = pin["shapes"][0]
+        edges = edge_of(box, width, height)
+        if len(edges) != 1:
+            raise InputError(f"{where}: pin {name} is not on exactly one die edge: {box}")
+        found[name] = (edges[0][0], layer, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+    if not found:
+        raise InputError(f"{where}: no signal pin")
+    return found
+
+
 # ----------------------------------------------------------------------------
 # Simple tables
 # ----------------------------------------------------------------------------
@@ -642,6 +662,9 @@ parser.add_argument("--views", default=str(ROOT / "views"), help="folder of the 
 parser.add_argument("--signoff-csv", default=str(ROOT / "runs/signoff.csv"), help="figures written by the run")
 parser.add_argument("--name", default="icic",
                     help="configuration whose rows of the figures file the release run wrote")
+parser.add_argument("--base-lef", required=True, help="abstract of the release whose pin positions are compared")
+parser.add_argument("--base-release", default="1.2", help="name of that release in the table")
+parser.add_argument("--base-source", help="where that abstract came from, for the notes (default: its path)")
 parser.add_argument("--out", default=str(ROOT / "doc/integration_tables.rst"))
 args = parser.parse_args()
 
@@ -663,6 +686,10 @@ try:
     record = read_record(record_path, run, signoff_csv, recorded, manifest, manifest_path)
     size, pins, obstructions = read_lef(lef)
     pin_rows, signal_size = pin_table(lef, size, pins)
+    base_lef = Path(args.base_lef)
+    base_size, base_pins, _ = read_lef(base_lef)
+    signals = signal_pins(lef, size, pins)
+    base_signals = signal_pins(base_lef, base_size, base_pins)
     link = read_link_skew(link_skew)
     latency = {}
     latency["func"], periods = read_sdc(sdc["func"], ["clk_core", "lnk_rx_clk"])
@@ -725,6 +752,52 @@ positions = list_table([40, 12, 12, 10, 26], ["Pins", "Edge", "Layer", "Count", 
                        [list(row) for row in pin_rows])
 signal_note = [f"Every signal pin is {signal_size[0]:g} um along its edge and reaches {signal_size[1]:g} um "
                f"in from it ({lef_name})."]
+
+# ----------------------------------------------------------------------------
+# Pin moves against the earlier release
+# ----------------------------------------------------------------------------
+base = args.base_release
+base_name = args.base_source or shown(base_lef)
+only_new = sorted(set(signals) - set(base_signals))
+only_base = sorted(set(base_signals) - set(signals))
+if only_new or only_base:
+    fail("signal pins differ, " + " and ".join(
+        f"{', '.join(names)} only in {where}" for where, names in ((lef_name, only_new), (base_name, only_base))
+        if names))
+
+moves = []
+for name, (edge, layer, x, y) in signals.items():
+    base_edge, base_layer, base_x, base_y = base_signals[name]
+    distance = round(((x - base_x) ** 2 + (y - base_y) ** 2) ** 0.5, 3)
+    moves.append({"order": (EDGES.index(edge), x if edge in ("north", "south") else y), "name": name,
+                  "side": edge if edge == base_edge else f"{edge}, was {base_edge}",
+                  "layer": layer if layer == base_layer else f"{layer}, was {base_layer}",
+                  "places": (base_x, base_y, x, y), "distance": distance,
+                  "moved": distance > 0 or edge != base_edge or layer != base_layer})
+moves.sort(key=lambda move: move["order"])
+
+titles = ["Pin", "Side", "Layer", f"x, {base} (um)", f"y, {base} (um)", "x (um)", "y (um)", "Move (um)"]
+cells = [[move["name"], move["side"], move["layer"]] + [number(value, 3) for value in move["places"]]
+         + [number(move["distance"], 2)] for move in moves]
+widths = [max(len(row[column]) for row in [titles] + cells) for column in range(len(titles))]
+rule = "  ".join("=" * width for width in widths)
+move_table = [rule, "  ".join(f"{title:{width}s}" for title, width in zip(titles, widths)).rstrip(), rule]
+for row in cells:
+    move_table.append("  ".join(f"{cell:{width}s}" if column < 3 else f"{cell:>{width}s}"
+                                for column, (cell, width) in enumerate(zip(row, widths))).rstrip())
+move_table.append(rule)
+
+moved = [move for move in moves if move["moved"]]
+if moved:
+    largest = max(moved, key=lambda move: move["distance"])
+    move_summary = (f"{len(moved)} of {len(moves)} signal pins moved against release {base}, "
+                    f"the largest by {number(largest['distance'], 2)} um ({largest['name']})")
+else:
+    move_summary = f"no signal pin moved against release {base} ({len(moves)} pins compared)"
+base_width, base_height = base_size
+move_note = [f"Release {base}'s die is {number(base_width, 3)} x {number(base_height, 3)} um ({base_name}), "
+             f"and the delivered one is {number(width, 3)} x {number(height, 3)} um.",
+             f"{move_summary[0].upper()}{move_summary[1:]}."]
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -793,7 +866,7 @@ reference = list_table([16, 21, 21, 21, 21], ["Corner", "func, early (ns)", "fun
 # ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
-inputs = [shown(manifest_path), lef_name] + [shown(sdc[mode]) for mode in MODES] + \
+inputs = [shown(manifest_path), lef_name, base_name] + [shown(sdc[mode]) for mode in MODES] + \
     [link_name, shown(record_path), shown(signoff_csv)]
 out = Path(args.out)
 banner = [".. " + "=" * 75, f".. {out.name}", ".. Generated tables of the integration notes", ".. " + "=" * 75,
@@ -802,6 +875,7 @@ banner = [".. " + "=" * 75, f".. {out.name}", ".. Generated tables of the integr
           *[f"..   {name}" for name in inputs],
           ".. Do not edit: doc/integration.rst includes each table below by its markers.", ""]
 text = banner + block("outline", outline) + block("pins", positions + [""] + signal_note) \
+    + block("moves", move_table + [""] + move_note) \
     + block("clocks", clocks + [""] + skew) + block("link", links + [""] + link_note) \
     + block("supply", supply) + block("latency", reference)
 temporary = out.with_name(out.name + ".tmp")
@@ -809,4 +883,5 @@ temporary.write_text("\n".join(text))
 temporary.replace(out)
 print(f"integration tables: run {run}, layout icic.v {manifest['icic.v'][1][:12]}... of {shown(manifest_path)}, "
       f"{record['compared']} figures of {shown(signoff_csv)} checked against the record")
+print(f"integration tables: {move_summary}")
 print(f"integration tables: wrote {shown(out)} from {', '.join(inputs)}")

@@ -64,15 +64,14 @@ modes  = ["func"]
 reason = "receiver reset: a reset synchronizer in the lnk_rx_clk domain and a synchronized flush in clk_core"
 
 # ----------------------------------------------------------------------------
-# Targets of release 1.2
+# Targets of release 1.3
 # ----------------------------------------------------------------------------
 # Func setup at the slow corner over every end, the link ports included,
-# shift setup without time borrowed, and power on the workload at most 90%
-# of the reconciled full-load baseline of 90.1 mW (run power_baseline_1).
-# That is stricter than 90% of release 1.1.1's 115.3 mW by this measure.
-# The split of register ends from port ends and the project's power groups
-# are no figures of the run, so the README gives them from the project's
-# reports.
+# shift setup without time borrowed, power on the workload at most 3% above
+# release 1.2's 70.2 mW, and the die derived for 62% utilization
+# (specification, section 11.2). The register ends, the clock trees, the
+# RX lane margin and the project's power groups are no figures of the run,
+# so the README gives them from the project's reports.
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
 min = 0.70
@@ -87,7 +86,16 @@ min = 0.0
 
 [[goal]]
 figure = "power_mw"
-max = 81.1
+max = 72.3
+
+[[goal]]
+figure = "die_area_um2"
+max = 6400000
+
+[[goal]]
+figure = "die_aspect"
+min = 1.59
+max = 1.61
 
 [[goal]]
 figure = "synth_cells"
