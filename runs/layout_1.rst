@@ -75,7 +75,9 @@ Standard-cell power, full load     n/a              80.021 mW        54.614 mW
 Idle share                         n/a              8.1%             11.9%
 =================================  ===============  ===============  ===============
 
-Run5 is the layout that the release's sign-off builds. The register ends
+Run5 placed its pins anew. The layout of release 1.2 is run5's flow with
+the signal pins fixed where release 1.1.1 has them, and run make_signoff_5
+records it. The register ends
 are sign-off's setup item and every end adds its output item. The
 figures marked n/a were not measured on that layout. Sign-off's routing and
 antenna checks also passed on run5, and the floorplan, DRC, LVS and IR

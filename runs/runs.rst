@@ -251,7 +251,7 @@ table describe the runs that decided something.
      - \-
    * - layout_1 run5 (one tap set, bank gates)
      - 3
-     - routed, the layout of release 1.2
+     - routed, pins placed anew; release 1.2 keeps release 1.1.1's pins instead (make_signoff_5)
      - 109,723
      - +0.828 (sign-off)
      - 0

@@ -153,6 +153,40 @@ read_spef @SPEF@
 read_vcd -scope activity_tb/bench/dut @WINDOW@ @VCD@
 report_activity_annotation
 report_power -format json -digits 5 > @JSON@
+
+# Spare cells and their flops
+set spares [get_cells -quiet {@SPARES@}]
+set registers [dict create]
+foreach cell [all_registers -cells -edge_triggered] {
+  dict set registers [get_full_name $cell] 1
+}
+set flops {}
+set listing [open @SPARE_LIST@ w]
+foreach cell $spares {
+  set name [get_full_name $cell]
+  if {[dict exists $registers $name]} {
+    lappend flops $cell
+    puts $listing "$name [get_property $cell ref_name] flop"
+  } else {
+    puts $listing "$name [get_property $cell ref_name] cell"
+  }
+}
+close $listing
+if {[llength $spares] > 0} {
+  report_power -instances $spares -format json -digits 5 > @SPARE_JSON@
+}
+
+# The clock pins' share is the internal power that the spare flops keep once
+# every other pin of theirs is held still. Those pins fall to the default duty
+# of one half, which can move a flop's figure by a few percent.
+if {[llength $flops] > 0} {
+  foreach pin [get_pins -of_objects $flops] {
+    if {![get_property $pin is_clock]} {
+      set_power_activity -pins $pin -activity 0
+    }
+  }
+  report_power -instances $flops -format json -digits 5 > @SPARE_CLOCK_JSON@
+}
 """
 
 
@@ -193,6 +227,7 @@ parser.add_argument("--design", default=str(ROOT / "design.json"), help="design 
 parser.add_argument("--out", default=str(ROOT / "build/checks/power"))
 parser.add_argument("--report", help="report file to write")
 parser.add_argument("--timeout", type=int, default=3600, help="seconds for each step")
+parser.add_argument("--spares", default="spare_*", help="instance pattern of the spare cells")
 args = parser.parse_args()
 
 # ----------------------------------------------------------------------------
@@ -221,6 +256,68 @@ out = Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Lines of a report_power -instances JSON file by instance name, the
+# brackets' escapes taken off
+def instance_lines(path, run):
+    try:
+        entries = json.loads(path.read_text())
+    except (OSError, json.JSONDecodeError) as error:
+        fail(f"cannot read the spare power of the {run} run: {error}")
+    lines = {}
+    for entry in entries if isinstance(entries, list) else [None]:
+        try:
+            name = re.sub(r"\\(.)", r"\1", entry["name"])
+            values = {key: float(entry[key]) for key in ("internal", "total")}
+        except (KeyError, TypeError, ValueError):
+            fail(f"cannot read {path}: {entry}")
+        if name in lines:
+            fail(f"{path} gives {name} twice")
+        lines[name] = values
+    return lines
+
+
+def matched(run, names, lines, path):
+    missing = sorted(set(names) - set(lines))
+    if missing:
+        fail(f"no power line in the {run} run for {len(missing)} of the spare instances, "
+             f"{', '.join(missing[:5])}{' ...' if len(missing) > 5 else ''} ({path})")
+    extra = sorted(set(lines) - set(names))
+    if extra:
+        fail(f"{path} reports instances outside {args.spares}: {', '.join(extra[:5])}")
+
+
+# Spare cells of the pattern in one run: their count, flop count, total
+# power and the flops' clock-pin power in mW, or None when there are none
+def read_spares(run, listing, report, clock_report):
+    if not listing.is_file():
+        fail(f"no list of spare cells from the {run} run ({listing})")
+    kinds = {}
+    for line in listing.read_text().splitlines():
+        words = line.split()
+        if len(words) != 3 or words[2] not in ("flop", "cell"):
+            fail(f"cannot read {listing}: {line}")
+        kinds[words[0]] = words[2]
+    if not kinds:
+        return None
+    flops = [name for name, kind in kinds.items() if kind == "flop"]
+    named = [name for name, kind in kinds.items() if re.fullmatch(r"spare_\w+_flop_\d+", name) and kind != "flop"]
+    if named:
+        fail(f"spare instances named as flops are no edge-triggered registers: {', '.join(named[:5])}")
+
+    lines = instance_lines(report, run)
+    matched(run, kinds, lines, report)
+    spare = {"cells": len(kinds), "flops": len(flops),
+             "total": sum(lines[name]["total"] for name in kinds) * 1e3, "clock": None}
+    if flops:
+        lines = instance_lines(clock_report, run)
+        matched(run, flops, lines, clock_report)
+        spare["clock"] = sum(lines[name]["internal"] for name in flops) * 1e3
+    return spare
+
+
+# ----------------------------------------------------------------------------
 # Netlist of the database
 # ----------------------------------------------------------------------------
 netlist = out / "netlist.v"
@@ -242,6 +339,7 @@ file_list.write_text("".join(f"{path}\n" for path in MODELS + [netlist]
 runs = {"idle": bench_runs["+test=idle"],
         "workload": bench_runs["+test=workload"] + [f"+from_ns={start}", f"+to_ns={end}"]}
 power = {}
+spare_power = {}
 traffic = {}
 windows = {}
 for name, plusargs in runs.items():
@@ -300,11 +398,17 @@ for name, plusargs in runs.items():
     # Power at the typical corner
     # ------------------------------------------------------------------------
     report_json = out / f"{name}.power.json"
-    report_json.unlink(missing_ok=True)
+    spare_files = {kind: out / f"{name}.{kind}" for kind in ("spares.txt", "spares.json", "spare_clocks.json")}
+    for path in [report_json, *spare_files.values()]:
+        path.unlink(missing_ok=True)
     script = out / f"{name}.power.tcl"
     script.write_text(POWER.replace("@LIBS@", " ".join(str(lib) for lib in LIBS)).replace("@DB@", str(db))
                       .replace("@SDC@", str(sdc)).replace("@SPEF@", str(spef)).replace("@WINDOW@", window)
-                      .replace("@VCD@", str(vcd.resolve())).replace("@JSON@", str(report_json.resolve())))
+                      .replace("@VCD@", str(vcd.resolve())).replace("@JSON@", str(report_json.resolve()))
+                      .replace("@SPARES@", args.spares)
+                      .replace("@SPARE_LIST@", str(spare_files["spares.txt"].resolve()))
+                      .replace("@SPARE_JSON@", str(spare_files["spares.json"].resolve()))
+                      .replace("@SPARE_CLOCK_JSON@", str(spare_files["spare_clocks.json"].resolve())))
     done = run(args.pnr.split() + [script], out / f"{name}.power.log", args.timeout)
     if done.returncode != 0 or not report_json.is_file():
         fail(f"power of the {name} run failed, log in {out / f'{name}.power.log'}")
@@ -317,6 +421,7 @@ for name, plusargs in runs.items():
     except json.JSONDecodeError as error:
         fail(f"cannot read {report_json}: {error}")
     power[name] = table
+    spare_power[name] = read_spares(name, *spare_files.values())
     vcd.unlink()
 
 # ----------------------------------------------------------------------------
@@ -359,12 +464,37 @@ lines += [rule, ""]
 lines += ["The idle window is the longest stretch of the idle run without port traffic, link clock edges or",
           f"reset, less its first {IDLE_SETTLE_CYCLES} cycles. Power is given in mW, macros apart from the standard cells.",
           ""]
-rule = "=" * 16 + "  " + "=" * 9 + "  " + "=" * 9 + "  " + "=" * 10
-lines += [rule, f"{'Group':16s}  {'Idle':>9s}  {'Full load':>9s}  {'Idle share':>10s}", rule]
+rule = "=" * 21 + "  " + "=" * 14 + "  " + "=" * 14 + "  " + "=" * 10
+lines += [rule, f"{'Group':21s}  {'Idle':>14s}  {'Full load':>14s}  {'Idle share':>10s}", rule]
 for label, idle_mw, full_mw in rows:
     share = f"{idle_mw / full_mw * 100:9.1f}%" if full_mw > 0 else "         -"
-    lines.append(f"{label:16s}  {idle_mw:9.3f}  {full_mw:9.3f}  {share:>10s}")
-lines += [rule, "",
+    lines.append(f"{label:21s}  {idle_mw:14.3f}  {full_mw:14.3f}  {share:>10s}")
+
+# Spare rows, parts of the groups above
+idle_spares, full_spares = spare_power["idle"], spare_power["workload"]
+if (idle_spares is None) != (full_spares is None) or \
+        (idle_spares and (idle_spares["cells"], idle_spares["flops"]) != (full_spares["cells"], full_spares["flops"])):
+    fail("the idle and workload runs found different spare cells")
+if idle_spares is None:
+    for label in ("Spare cells", "Spare flop clock pins"):
+        lines.append(f"{label:21s}  {'no spare cells':>14s}  {'no spare cells':>14s}  {'-':>10s}")
+    spare_note = [f"The layout has no spare cells (no instance matches ``{args.spares}``)."]
+else:
+    spare_rows = [("Spare cells", idle_spares["total"], full_spares["total"]),
+                  ("Spare flop clock pins", idle_spares["clock"], full_spares["clock"])]
+    for label, idle_mw, full_mw in spare_rows:
+        if idle_mw is None:
+            lines.append(f"{label:21s}  {'no spare flops':>14s}  {'no spare flops':>14s}  {'-':>10s}")
+            continue
+        share = f"{idle_mw / full_mw * 100:9.1f}%" if full_mw > 0 else "         -"
+        lines.append(f"{label:21s}  {idle_mw:14.6f}  {full_mw:14.6f}  {share:>10s}")
+    cells, flops = idle_spares["cells"], idle_spares["flops"]
+    spare_note = [f"The layout has {cells} spare {'cell' if cells == 1 else 'cells'} (``{args.spares}``), "
+                  f"{flops or 'none'} of them {'a flop' if flops == 1 else 'flops'}. Their power is part of the groups above."]
+    if flops:
+        spare_note.append("The clock pins' figure is the internal power that the spare flops draw with their other "
+                          "pins held still.")
+lines += [rule, ""] + spare_note + ["",
           f"Verdict: {verdict}, idle standard-cell power is {ratio * 100:.1f}% of full load, "
           f"against at most {RATIO_MAX * 100:.0f}%.", ""]
 
