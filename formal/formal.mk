@@ -22,7 +22,7 @@ FORMAL_SOURCES := $(wildcard $(FORMAL_RTL)/*.sv)
 .PHONY: clamp-equivalence pick-equivalence slot-reset-equivalence
 
 mutant-proofs: clamp-proofs slot-reset-proofs slot-order-proofs slot-readers pick-proofs buffer-proofs \
-               window-ready-proofs
+               window-ready-proofs one-pass-proofs
 	@echo "mutant proofs: PASS, every task gave its expected verdict"
 
 # ----------------------------------------------------------------------------
@@ -246,6 +246,11 @@ slot-reset-equivalence: $(NETLIST)
 # Window B ready
 # ----------------------------------------------------------------------------
 include formal/window_ready.mk
+
+# ----------------------------------------------------------------------------
+# One pass per load
+# ----------------------------------------------------------------------------
+include formal/one_pass.mk
 
 # ----------------------------------------------------------------------------
 # Checker commands

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # register_cone.py
-# Data cones of chosen registers as a module of their own
+# Data cones of chosen registers, cut into one module
 # ============================================================================
 """Cuts the data cones of chosen registers out of a flat netlist."""
 

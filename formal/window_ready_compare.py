@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # window_ready_compare.py
-# Bench runs of the RTL and a window B variant, compared
+# Bench runs of RTL and window B variants, compared
 # ============================================================================
 
 import argparse

@@ -297,5 +297,6 @@ layout_1                    First layouts of release 1.2, one change at a time
 clock_tree_1                Clock tree plan of release 1.2 and the tree as built
 make_signoff_5              Release 1.2 from a clone without tags, sign-off and release run
 mutant_proofs_4             Survivor 32, the ready of window B, proved in part
+one_pass_1                  Every CMAC load within the pass maximum, proved from reset
 ==========================  ==================================================================
 

@@ -1,6 +1,6 @@
 # ============================================================================
 # unit_synth.tcl
-# One design unit to cells for a unit equivalence job
+# One unit to cells for an equivalence job
 # ============================================================================
 
 read_liberty $::env(LIB)
