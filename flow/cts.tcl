@@ -1,6 +1,6 @@
 # ============================================================================
 # cts.tcl
-# Clock gates and early macro clocks
+# Clock gates, early macro clocks and the receive clock
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -105,3 +105,8 @@ foreach inst [$block getInsts] {
 }
 set_clock_latency [expr { -$::env(MACRO_CLOCK_AHEAD) }] $macro_pins
 puts "Macro clock pins ahead by $::env(MACRO_CLOCK_AHEAD) ns: [llength $macro_pins]"
+
+# ----------------------------------------------------------------------------
+# Receive clock
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] rx_clock.tcl]

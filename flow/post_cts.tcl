@@ -3,7 +3,39 @@
 # Constraints on the built tree and timing repair
 # ============================================================================
 
+# Spare flops are held from here on. The tree builder reconnects their
+# clock pins, which it refuses on a dont_touch cell (ODB-0370), so they
+# stay free until the tree is built.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match spare_*_flop_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+
 source [file join [file dirname [info script]] clock_report.tcl]
+
+# Receive clock mux test input
+connect_rx_test_clock
+
+# ----------------------------------------------------------------------------
+# Root buffer
+# ----------------------------------------------------------------------------
+# The buffer on the clk_core port net is the only one that takes the larger
+# root cell. Every register path shares it, so the swap moves no skew.
+set block [ord::get_db_block]
+set root_buffers {}
+foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if { [string match {*_buf_*} [[$inst getMaster] getName]] } {
+    lappend root_buffers $inst
+  }
+}
+if { [llength $root_buffers] != 1 } {
+  utl::error FLW 852 "Found [llength $root_buffers] buffers on the clk_core port net, not 1."
+}
+set root_buffer [lindex $root_buffers 0]
+$root_buffer swapMaster [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUF)]
+puts "Root buffer [$root_buffer getName]: $::env(CLOCK_ROOT_BUF)"
 
 # ----------------------------------------------------------------------------
 # Transmit lane leaves
@@ -12,8 +44,7 @@ source [file join [file dirname [info script]] clock_report.tcl]
 # their clock from one buffer, so that lanes and clock share their path.
 # Ten sinks exceed the fanout limit of eight, so that buffer drives two
 # equal leaf buffers of five sinks each, placed together at the lanes.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
+set dbu [$block getDbUnitsPerMicron]
 
 proc net_driver { net } {
   foreach iterm [$net getITerms] {

@@ -3,6 +3,9 @@
 # Scan chains stitched by location after the first placement
 # ============================================================================
 
+# Spare cells come first, so that their flops join the chains
+source [file join [file dirname [info script]] spares.tcl]
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set chain_count $::env(SCAN_CHAIN_COUNT)

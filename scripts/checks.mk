@@ -1,6 +1,6 @@
 # ============================================================================
 # checks.mk
-# Clock, link, power, reset and scan checks
+# Clock, link, power, reset, scan and spare cell checks
 # ============================================================================
 
 # CHECK_PNR, CHECK_SIM and CHECK_NETLIST_SIM, the commands that run the
@@ -18,9 +18,10 @@ CHECK_CORNERS := slow fast
 # else the extraction below
 spef_of = $(or $(CHECK_SPEF_$(1)),$(CHECKS_DIR)/parasitics/$(basename $(notdir $(CHECK_DB))).$(1).spef)
 
-.PHONY: checks check-clocks clock-tree link-skew idle-power reset-check scan-shift route-wire-check macro-power enable-duty
+.PHONY: checks check-clocks clock-tree link-skew idle-power reset-check scan-shift route-wire-check macro-power enable-duty \
+        spare-check spare-check-fault spare-table
 
-checks: check-clocks link-skew idle-power reset-check scan-shift route-wire-check
+checks: check-clocks link-skew idle-power reset-check scan-shift route-wire-check spare-check
 
 # ----------------------------------------------------------------------------
 # Clock skew, insertion and macro offset, each corner
@@ -164,3 +165,35 @@ MACRO_POWER_REPORT ?= $(CHECKS_DIR)/macro_power.rst
 
 macro-power: $(SCAN_NETLIST)
 	$(call run_macro_power,$(SCAN_NETLIST),$(notdir $(CHECK_DB)),$(CHECKS_DIR)/macro_power,$(MACRO_POWER_REPORT))
+
+# ----------------------------------------------------------------------------
+# Spare cells against their creation
+# ----------------------------------------------------------------------------
+# The stitched placement holds each spare as it was made. The DEF under test
+# must keep every spare's master, place and tie-offs.
+SPARE_START ?= $(CHECK_RESULTS)/3_1_place_scan.def
+SPARE_DIR   := $(CHECKS_DIR)/spares
+
+spare-check:
+	python3 scripts/check_spares.py --start $(SPARE_START) --final $(ROUTED_DEF) --lef $(CELL_LEF)
+
+spare-table:
+	python3 scripts/spare_table.py $(ROUTED_DEF) --lef $(CELL_LEF) --output $(SPARE_DIR)/spare_table.rst
+
+# A copy of the DEF under test with one spare resized and another moved by
+# one site, which must fail on both
+SPARE_FAULT_RESIZE ?= spare_link_tx_0_nand2_0
+SPARE_FAULT_MOVE   ?= spare_solver_1_inv_0
+
+spare-check-fault:
+	mkdir -p $(SPARE_DIR)
+	sed -E 's/^( *- $(SPARE_FAULT_RESIZE) sg13g2_nand2)_1 /\1_2 /' $(ROUTED_DEF) > $(SPARE_DIR)/resized.def
+	python3 scripts/move_macro.py $(SPARE_DIR)/resized.def $(SPARE_DIR)/doctored.def --component $(SPARE_FAULT_MOVE) --dx 0.48
+	python3 scripts/check_spares.py --start $(SPARE_START) --final $(SPARE_DIR)/doctored.def --lef $(CELL_LEF) > $(SPARE_DIR)/doctored.log 2>&1; \
+	  status=$$?; cat $(SPARE_DIR)/doctored.log; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL  $(SPARE_FAULT_RESIZE) resized' $(SPARE_DIR)/doctored.log \
+	     && grep -q '^FAIL  $(SPARE_FAULT_MOVE) moved' $(SPARE_DIR)/doctored.log; then \
+	    echo "spare-check-fault: PASS, the resized and the moved spare fail"; \
+	  else \
+	    echo "spare-check-fault: FAIL, exit $$status without both findings"; exit 1; \
+	  fi

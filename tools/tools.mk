@@ -41,8 +41,10 @@ endef
 
 # Layout netlist against the synthesized netlist, in the functional mode:
 # scan_en is held low and the scan outputs are taken off copies of both
-# netlists. $(1) layout database (.odb) or netlist (.v), $(2) synthesized
-# netlist.
+# netlists. Spare flops have no partner in the synthesized netlist, and the
+# checker ends undecided on every register whose scan input they feed, so
+# the layout's copy has them replaced by tie cells on their chain nets.
+# $(1) layout database (.odb) or netlist (.v), $(2) synthesized netlist.
 EQLAYOUT_JOB       := tools/eqcheck_layout_job.yaml
 EQLAYOUT_WALL_S    ?= 1200
 EQLAYOUT_DIR        = $(realpath $(BUILD))/eqcheck_layout
@@ -56,6 +58,7 @@ define layout_equivalence_inputs
 	$(if $(filter %.odb,$(1)),printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(1)) $(3)/layout.v > $(3)/write.tcl,cp $(1) $(3)/layout.v)
 	$(if $(filter %.odb,$(1)),$(CHECK_PNR) $(3)/write.tcl > $(3)/write.log 2>&1 || { tail -20 $(3)/write.log; exit 1; })
 	python3 scripts/drop_outputs.py $(3)/layout.v $(3)/in/layout_noscan.v scan_out
+	python3 scripts/tie_spare_flops.py $(3)/in/layout_noscan.v $(3)/in/layout_noscan.v
 	python3 scripts/drop_outputs.py $(2) $(3)/in/synth_noscan.v scan_out
 	cp $(LIB_SLOW) $(MACRO_LIBS_SLOW) $(3)/in/
 	sed 's/@THREADS@/$(EQCHECK_THREADS)/' $(EQLAYOUT_JOB) > $(3)/in/job.yaml
