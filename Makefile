@@ -215,7 +215,7 @@ signoff: handoff-build
 	python3 scripts/check_verdicts.py $(HANDOFF_DIR)/link_skew.rst slow fast || { status=1; echo "link skew: FAIL"; }; \
 	grep -h '^Verdict' $(HANDOFF_DIR)/idle_power.rst; \
 	grep -q '^Verdict: PASS' $(HANDOFF_DIR)/idle_power.rst || { status=1; echo "idle power: FAIL"; }; \
-	$(MAKE) --no-print-directory -k check-clocks reset-check scan-shift route-wire-check handoff-sdc-check || status=1; \
+	$(MAKE) --no-print-directory -k check-clocks reset-check scan-shift route-wire-check spare-check handoff-sdc-check || status=1; \
 	echo "sign-off command: $$verdict"; \
 	if [ $$status -eq 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL"; fi; \
 	exit $$status
