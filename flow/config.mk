@@ -108,17 +108,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Tree plan (specification, clock tree section): clusters of eight sinks,
 # the cell fanout limit, driven by the smallest buffer, and trunk buffers up
-# to size 8. CTS_TOOL_ARGS adds the skew target and the early macro clocks
-# in the router's own terms (tools/tools.mk).
+# to size 16 for the long trunks across the core. CTS_TOOL_ARGS adds the
+# skew target and the early macro clocks in the router's own terms
+# (tools/tools.mk).
 #
 # The tree builder puts its root cell at the root of every gated net as
 # well as at clk_core, and sizes the upper levels of those subtrees with
-# it, so a size-16 root cell left 25 such buffers below the root. The
-# root cell is therefore a size-8 buffer, and post_cts.tcl makes the one
-# at the clk_core pin a size-16 buffer once the tree stands.
+# it. The root cell is therefore a size-8 buffer, and post_cts.tcl makes
+# the one at the clk_core pin a size-16 buffer once the tree stands.
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_LIST         = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_BUF_LIST         = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_LEAF_BUF         = sg13g2_buf_2
 export CTS_ROOT_BUF         = sg13g2_buf_8
 export CLOCK_ROOT_BUF       = sg13g2_buf_16
