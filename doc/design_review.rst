@@ -25,7 +25,11 @@ clone. G9 was found while answering G5. H1 to H8 are findings of the
 review of release 1.1, and J1 to J8 of the review of release 1.1.1. Each
 of these reviews read the release's commit and records and ran ``make
 signoff`` from a fresh clone without tags. K1 to K5 are the style findings
-of the review of release 1.1.1. The table lists each failing case, its
+of the review of release 1.1.1. L1 to L6 are findings of the review of
+release 1.2, which also ran ``make signoff`` from a clone without tags,
+and L7 is the open limit of release 1.2 that the plan of release 1.3
+named. P1 to P5 are findings of the reading of that plan before it was
+filed. The table lists each failing case, its
 severity, the fix now in the specification (ETAWAH-ICIC inter-carrier
 interference canceller, cited as "block specification") and the test or
 run that covers it. A cover marked "planned" has no run yet.
@@ -364,3 +368,63 @@ run that covers it. A cover marked "planned" has no run yet.
      - low
      - The defaults and the comments on routine lines are removed. A comment stays on the build folder, which must exist before any step starts. Every banner's description is cut below ten words
      - run ci_time_1 (CI in an empty environment), and the banners of the source files
+   * - L1
+     - The 1.2 netlist filled release 1.1.1's kept die to 59.5% against the specification's 62%, and the floorplan check was given an exception for that die so that the miss passed
+     - medium
+     - A new die of 3,200 x 2,000 um is derived for 62% with the spares included, and the check holds 62 +- 1% on every die. It fails on release 1.2's placement
+     - Block specification, sections 9.2 and 11.2, and run layout_2 (62.4%, and the failing check on release 1.2's placement)
+   * - L2
+     - The worst RX lane margin fell from 0.429 ns (release 1.1.1) to 0.194 ns, because clk_core's clustering was applied to lnk_rx_clk (48 cells, 7 levels, 1.150 ns of insertion)
+     - medium
+     - The receive clock has a plan of its own: each capture flop one cell below the receive mux, the tree built before clk_core's and held
+     - Block specification, section 10.2, and runs clock_tree_2 and make_signoff_6
+   * - L3
+     - The plan puts one buf_16 at the root, but the built tree had 26, and its insertion of 2.822 ns left 0.178 ns to the limit
+     - medium
+     - The tree builder's root cell also roots every gated net, so it is a buf_8 and the pin's buffer becomes a buf_16 after the tree. The plan allows size-16 trunk repeaters for the long trunks, with the measured reason. The gates' cost and the setup that skew costs are counted in section 10.1
+     - Block specification, section 10.1, and runs clock_tree_2 and make_signoff_6
+   * - L4
+     - The README named a clean-clone run as the source of figures that a failing recording run made, two records called run5 the layout of release 1.2, and the hand-off SDC check was recorded on older views
+     - low
+     - Every figure names the run that made it. The records say that release 1.2's layout is make_signoff_5's, and the hand-off SDC check is recorded again on release 1.3's views
+     - runs layout_1, runs.rst, handoff_sdc_2 and make_signoff_6
+   * - L5
+     - mutant_proofs_4 lists five things that its proof of survivor 32 does not cover, but the README listed two and the release notes one, and a README row named CI without a run
+     - low
+     - The README lists every item, and each row names its run
+     - README section 2.1
+   * - L6
+     - Three banners held ten words or more
+     - low
+     - The three descriptions are cut below ten words, and every banner of the repository was counted again
+     - tools/unit_synth.tcl, formal/register_cone.py and formal/window_ready_compare.py
+   * - L7
+     - The single tap set relies on a load carrying at most one pass, and nothing proved it
+     - medium
+     - The register map's clamp and the solver's loads are proved by induction to stay within the pass maximum, each with a bad input that fails
+     - run one_pass_1 (make one-pass-proofs, part of make mutant-proofs)
+   * - P1
+     - Spare cells must serve a stated purpose, since every cell serves the function and clock gates stand behind wrappers
+     - medium
+     - A specification section states that spares are for changes in metal and derives their amount, and no clock gate is made for spares
+     - Block specification, section 12
+   * - P2
+     - At the derived die with the 80 um single channel, the pair channels would fall to about 95 um, under what run floorplan_columns saw route
+     - medium
+     - The pair channels stay at 102.02 um and the single channel takes the difference, 64.22 um with its track count derived
+     - Block specification, sections 9.1 and 11.2, and run layout_2
+   * - P3
+     - The clock tree's baseline is trial E, not trial A, and weaker trunk buffers raised insertion in trials C and D
+     - medium
+     - The size-16 buffers are traced to the tree builder's root cell before any is removed, and trials on the delivered placement decide the trunk cells
+     - run clock_tree_2, sections 1 and 3
+   * - P4
+     - The spare flops' rules contradicted each other and the flow
+     - medium
+     - A spare flop is on a chain and drives only the next scan input, the synthesized netlist has no spare, and the utilization counts every placed cell. A trial layout passed equivalence, structure, crossings and the scan shift simulation before the rules were written
+     - Block specification, section 12, and run layout_2
+   * - P5
+     - A uniform spare mix without AOI, OAI or delay cells would not have served release 1.1's change
+     - medium
+     - The mix and the density follow release 1.1's change: dense groups at the link units and the solver's fetch control, and AOI, OAI and delay cells in every group
+     - Block specification, section 12.1

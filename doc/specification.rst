@@ -803,18 +803,20 @@ the target on every die. Release 1.2 kept the die of release 1.1.1, which
 its smaller netlist filled to 59.5%, and that layout fails the check.
 
 The table gives the areas of the built floorplan, measured on the placed
-netlist.
+netlist with scan and spares (run layout_2).
 
 ==========================================  ============
 Item                                        Area (um2)
 ==========================================  ============
-Core rows, 3,203.5 x 1,992.1 um             6,381,604
+Core rows, 3,179.52 x 1,976.94 um           6,285,720
 Ten 1024x64 macros (784.48 x 336.46 um)     2,639,461
 Two 256x32 macros (702.83 x 136.97 um)      192,533
 Halos inside the core                       324,830
-Core less macros and halos                  3,224,780
-Standard cells                              2,012,875
+Core less macros and halos                  3,128,896
+Standard cells, spares included             1,953,242
+Spare cells                                 33,460
 Utilization                                 62.4%
+Density after the tree and repair           63.0%
 ==========================================  ============
 
 9.3 Pins and layers
@@ -912,19 +914,53 @@ out_port, the reset synchronizer and the tree up to the gates stay clocked.
 10.1 Clock tree plan
 --------------------
 
-The tree is built to a skew target of 0.45 ns. The register skew limit is
-0.6 ns at the slow corner, and the target keeps 0.15 ns of it for what the
-tree builder cannot see: routed clock wires in place of its estimates and
-the slow corner's 5% derates on the branches that two registers do not
-share. The port-register rule holds the registers on port paths within
-0.5 ns of their mean arrival, which any tree within the target meets.
-Skew costs hold margin only between registers on different leaves, and
-short paths mostly join registers of one cluster, so the hold repair pays
-little for it. The spare skew between this target and the 0.3 ns of
-release 1.1.1, whose tree measured 0.153 ns, is spent on fewer and
-smaller buffers.
+The clk_core tree is built to a skew target of 0.45 ns. The register skew
+limit is 0.6 ns at the slow corner, and the target keeps 0.15 ns of it for
+what the tree builder cannot see: routed clock wires in place of its
+estimates and the slow corner's 5% derates on the branches that two
+registers do not share. The port-register rule holds the registers on
+port paths within 0.5 ns of their mean arrival, which any tree within the
+target meets.
 
-The table gives the plan.
+Skew and the derates are paid in register setup. A register path loses
+the lateness of its launch clock against its capture clock, less the
+credit for the clock path that both share. On the worst 200 register
+paths at the slow corner this costs 0.12 ns on average and 0.21 ns at
+most (run clock_tree_2), about the 0.2 ns that the first layout of release
+1.2 lost to the longer tree of this plan (run layout_1). The timing round
+aims its setup repair at 0.85 ns, so that cost is paid in repair cells and
+not out of the register target of 0.79 ns. Skew costs hold margin only
+between registers on different leaves, and short paths mostly join
+registers of one cluster, so the hold repair pays little for it. The
+spare skew between this target and the 0.3 ns of release 1.1.1, whose
+tree measured 0.153 ns, is spent on fewer and smaller buffers.
+
+Every clock gate is an sg13g2_slgcp_1, the kit's only clock gate with a
+test enable. A gate level costs the gate, 0.17 to 0.29 ns at the slow
+corner, and the buffer that the tree builder puts at the root of the gated
+net, 0.15 to 0.25 ns, where an ungated branch has one trunk buffer. A bank
+register passes a coarse gate and a bank gate, so the branches below the
+bank gates are the latest of the tree and the rest is padded to them.
+Each bank gate stands at the mean place of its registers, which gave an
+earlier tree than the corner of their box nearest the root, their median
+place or a place beside the coarse gates (run clock_tree_2).
+
+The tree builder also puts its root cell at the root of every gated net
+and sizes the upper levels of those subtrees with it. With a size-16 root
+cell, release 1.2's tree had 25 size-16 buffers below the root, and 137
+cells and three levels more than with a size-8 root cell on the same
+placement. The tree is therefore built with a size-8 root cell, and the
+buffer at the clk_core pin is made size 16 once the tree is built. Every
+register path shares that buffer, so the change moves no skew.
+
+The trunks of the gated subtrees cross up to 2 mm of the core, and a
+size-16 repeater drives such a trunk with less delay than a size-8 one.
+Allowed among the trunk cells, size-16 repeaters took the latest register
+0.22 ns earlier on the same placement, more than the 0.1 ns by which the
+tree builder's result moves between placements of equal merit, and left
+320 fewer tree cells (run clock_tree_2). The plan therefore allows them
+in the trunk, while no gated net starts with one. The table gives the
+plan.
 
 =========================  ===================  ===============================================================
 Item                       Value                Reason
@@ -932,8 +968,9 @@ Item                       Value                Reason
 Sinks per leaf cluster     8                    The kit's fanout limit of 8, which sign-off applies to clocks
 Cluster diameter           60 um                Eight flops hold 1,600 um2 of logic, 56 um across the diagonal
 Leaf buffer                sg13g2_buf_2         Least power, clock slew within the 150 ps limit at typ
-Trunk buffers              sg13g2_buf_2 to _8   No size-16 buffer below the root
-Root buffer                sg13g2_buf_16        At the north clk_core pin, driving the trunk across the die
+Trunk buffers              sg13g2_buf_2 to _16  Size 16 only as repeaters on long trunks
+Tree builder's root cell   sg13g2_buf_8         It also roots each gated net
+Root buffer                sg13g2_buf_16        At the north clk_core pin, set once the tree is built
 Skew target                0.45 ns              As derived above
 Macro clock pins           1.1 ns ahead         Section 10, within the window of 0.8 to 1.5 ns
 Coarse gates               at the root          Section 10
@@ -948,6 +985,42 @@ last stage. The lanes' setup slack at the partner is (10.259 ns less the
 latest lane arrival) less 0.28 ns, and their hold slack (the earliest
 arrival less 8.259 ns) less 0.05 ns, so lanes that arrive together near
 9.14 ns balance the two.
+
+10.2 Receive clock tree
+-----------------------
+
+lnk_rx_clk enters at the south edge and reaches the receive clock mux
+inside the link fence. Below the mux it has 80 sinks: nine rising-edge and
+nine falling-edge capture flops in the fence, 61 write-side flops 30 to
+500 um east of it, and the RX FIFO's write clock. A lane's margin is the
+receive window of 1.2 ns less the time by which the latest clock at a
+capture flop follows the earliest data there, both counted from their
+pins. The lanes' data paths take 0.10 to 0.12 ns at the slow corner, so
+the capture flops' clock insertion decides the margin, and each capture
+flop hangs one cell below the mux. The write side has the rest of the
+37.037 ns period for its paths and takes a trunk of its own. The tree is
+built before the clk_core tree and held, so that neither the tree builder
+nor the repairs rebuild or resize it. The table gives the plan.
+
+=========================  ===================================  ==========================================================
+Item                       Value                                Reason
+=========================  ===================================  ==========================================================
+Root                       receive clock mux, sg13g2_mux2_2     A root buffer at the pin cost 0.14 ns at the slow corner
+Rising capture leaves      two sg13g2_buf_4, five and four      Nine flops exceed the fanout limit of 8
+Falling capture leaves     two sg13g2_inv_4, five and four      Each edge is one cell below the mux
+Capture leaf places        in the link fence at their flops     Short leaf wires
+Write-side trunk           one sg13g2_buf_8 beside the mux      The long wire to the write side stays off the mux output
+Write-side leaves          sg13g2_buf_4, eight flops each       The fanout limit, each leaf's flops in one narrow strip
+Write-side hub             one sg13g2_buf_8 at the far leaves   At most eight loads on the trunk and the hub
+RX FIFO write clock        on the hub                           One stage ahead of its registers, for hold at its inputs
+=========================  ===================================  ==========================================================
+
+The worst receive lane margin must be at least 0.40 ns at the slow corner
+and at least 0.79 ns at the fast corner. In test mode the mux passes
+clk_core to every sink of this tree. Its clk_core input stays open while
+the clk_core tree is built, because the held tree below it otherwise made
+that tree deeper, and then joins the nearest clk_core leaf buffer with
+room.
 
 11 RTL freeze and outline
 =========================
@@ -1033,15 +1106,139 @@ pace with stopped clocks is not proved.
 11.2 Outline
 ------------
 
-The outline was sized from the standard-cell area of the placed netlist of
-the changed RTL (run floorplan_columns), with the macros and their halos
-counted as section 9.2 counts them. The areas of section 9.2 give a
-utilization within its target, and the die of section 9 meets both outline
-goals.
+The outline is sized from the standard-cell area of the placed netlist,
+scan flops included, and the area of the spare cells of section 12, with
+the macros and their halos counted as section 9.2 counts them. Release
+1.2's netlist placed 1,919,782 um2 of cells, and the spares add 33,460
+um2, so 1,953,242 um2 at 62% need 3,150,390 um2 of free core. The macros
+and their halos take 3,156,824 um2 of the core rows on any die on which
+the columns of section 9.1 fit, so the rows need about 6,307,000 um2.
 
-The first floorplan placed four coefficient macros in a north row
-4 x 784.48 + 3 x 40 = 3,258 um wide. That row fixed the core width at
-3,260 um, so the utilization was 56.7% (run place_num_macs_3), and it split
-each branch's coefficient stores between the row and the band edge. The
-columns of section 9.1 have no such row, and the core follows the cell
-area.
+The die keeps the aspect of 1.60 and the 10 um core inset. The die of
+3,200 x 2,000 um gives rows of 3,179.52 x 1,976.94 um (523 rows) and
+3,128,896 um2 of free core, which the cells fill to 62.4%, within the
+target of 62 +- 1%. The next die of the same aspect with one more row
+(3,208 x 2,005 um) would read 61.9%, which is no better within the target,
+and adds 32,040 um2. The die of 6.400 mm2 is thus 96,360
+um2 smaller than release 1.2's, whose netlist filled 59.5% of it without
+spares.
+
+The column of section 9.1 fixes the core height that the macros need
+with channels that route: five macros, two pair channels of 102.02 um,
+the side halos between the macros of orders 2 and 3, and a single channel
+of at least the 40 um that the pin keep-out and the register rows of
+section 6.1 take. The 523-row core leaves that channel 64.22 um. The
+width fixes the link gap between the FIFOs at 184.69 um, which section 9.1
+shows is enough for the link's fence and pins.
+
+The first floorplan of release 1.0 placed four coefficient macros in a
+north row 4 x 784.48 + 3 x 40 = 3,258 um wide. That row fixed the core
+width at 3,260 um, so the utilization was 56.7% (run place_num_macs_3),
+and it split each branch's coefficient stores between the row and the
+band edge. The columns of section 9.1 have no such row, and the core
+follows the cell area.
+
+12 Spare cells
+==============
+
+The layout carries spare cells so that a later change can be made in
+metal and vias alone, with every base-layer shape unchanged. Each spare is
+a placed standard cell whose inputs are tied through tie cells and whose
+output drives nothing, and the spares stand in groups of a fixed mix.
+Dense groups sit where release 1.1's functional change landed, in the
+link units and at the solver's fetch control, and grid groups cover the
+logic band between the macro columns. The synthesized netlist holds no
+spare. The spares count in the utilization of section 9.2, and their
+area and power are reported apart.
+
+12.1 Mix and amount
+-------------------
+
+Release 1.1's change (runs eco_function_1 and eco_function_2) touched the
+transmitter, the receiver and the solver's fetch control. Its copied cones
+were led by o21ai, inv, nand2 and a22oi cells, which made 88 of its 179
+cells, but the RTL change itself needs about a dozen gates in the link
+units and about six at the fetch control. Its repair added 21 hold buffers
+on u_lnk_tx.frame_q alone, for a worst miss of 0.244 ns, and five load and
+slew buffers. The dense groups hold two such changes, as the table shows.
+
+=========================================  ====================  ===========================
+Need                                       Two changes of 1.1's  Held by the dense groups
+=========================================  ====================  ===========================
+Logic gates in the link units              about 24              78 in six groups
+Logic gates at the fetch control           about 12              39 in three groups
+Load and slew buffers                      10                    18 buf_1 and 9 buf_4
+Hold delay at the transmitter, fast        twice 0.244 ns        12 delay cells, 2.9 to 3.2 ns
+Flip-flops                                 none                  9
+=========================================  ====================  ===========================
+
+A delay cell (sg13g2_dlygate4sd3_1) delays 0.24 to 0.27 ns at the fast
+corner, about five times a buf_1, so two cover the worst miss of release
+1.1. The duals of the leading kinds (nor2, a21oi) come in equal numbers,
+since a cone written by hand may need either polarity, and a mux and an
+XOR serve selects and compares. The table gives the mix of each group.
+
+=====  ====================  =====  =====
+Kind   Cell                  Dense  Grid
+=====  ====================  =====  =====
+inv    sg13g2_inv_1          2      1
+nand2  sg13g2_nand2_1        2      1
+nor2   sg13g2_nor2_1         2      1
+o21ai  sg13g2_o21ai_1        2      1
+a21oi  sg13g2_a21oi_1        2      1
+a22oi  sg13g2_a22oi_1        1      1
+mux2   sg13g2_mux2_1         1      1
+xor2   sg13g2_xor2_1         1      1
+buf    sg13g2_buf_1          2      1
+buf4   sg13g2_buf_4          1      1
+delay  sg13g2_dlygate4sd3_1  4      1
+flop   sg13g2_sdfrbpq_1      1      1
+tielo  sg13g2_tielo          5      3
+tiehi  sg13g2_tiehi          1      1
+=====  ====================  =====  =====
+
+12.2 Places
+-----------
+
+Three dense groups stand at the transmitter's cells, three at the
+receiver's and three at the solver's fetch-state registers (fetch_q,
+gave_up_q, giveup_q), each at the mean place of a third of its unit's
+cells. Grid groups stand on a square grid over the band between the
+column keep-outs. The pitch is the largest that keeps every point of the
+band within 150 um of route length (Manhattan distance) of a group, and
+grid points in a macro, a keep-out, a pin channel or the link fence are
+left out. Every register of the band then has a group within 150 um. The
+SRAM capture and port registers in the pin channels have none, since no
+spare stands in a channel. Each group stands in one row on the nearest
+run of free sites to its place.
+
+12.3 Connections
+----------------
+
+Every input of a spare gate is tied low through the group's own tie
+cells, at most eight inputs to a tie cell. The spare flop is the scan flop
+of the block's flops. Its data input is tied low and its reset high, its
+scan enable is scan_en, and the scan stitch puts it on a chain like any
+flop, so that its output drives only the next scan data input. It takes
+its clock from the net of the nearest register that a unit clock gate of
+section 10 drives, and a dense group looks among its own unit's
+registers first, so that the spare flops stop with their unit at idle. No
+clock gate is made for spares, and no spare flop is on lnk_rx_clk, on a
+falling edge or behind a bank gate.
+
+12.4 Flow rules
+---------------
+
+The spares are made after the first global placement and before the scan
+chains are stitched, each fixed in place. Spare gates and tie cells are
+set dont_touch when made, and spare flops once the clock tree is built,
+because the tree builder cannot connect a dont_touch flop. No repair
+uses, moves or resizes a spare. A check compares every spare of the final
+layout with its state when it was made: master, place and orientation,
+tied inputs, open gate outputs, and flop outputs that reach only the
+chain.
+
+A metal-only change can use the spares' gates and flops and the routing
+of the nets that it cuts and adds. It cannot add a flop on lnk_rx_clk, on
+a falling edge or behind a bank gate, and a change at an SRAM's capture
+registers must route up to 930 um to the nearest group.
