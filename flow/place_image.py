@@ -42,12 +42,14 @@ units = [
     ("", 0xa0a0a0),
 ]
 macro_colour = 0x404040
+spare_colour = 0x000000
 
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("icic")
 layers = [layout.layer(index + 1, 0) for index in range(len(units))]
 macro_layer = layout.layer(100, 0)
+spare_layer = layout.layer(102, 0)
 die_layer = layout.layer(101, 0)
 
 # ----------------------------------------------------------------------------
@@ -78,6 +80,11 @@ for line in section.split(";"):
         top.shapes(macro_layer).insert(box)
         continue
     plain = name.replace("\\", "")
+    if plain.startswith("spare_"):
+        # Spare cells are drawn 6 um taller so that each group shows at the
+        # picture's scale
+        top.shapes(spare_layer).insert(box.enlarged(0, 3000))
+        continue
     for index, (prefix, _) in enumerate(units):
         if plain.startswith(prefix):
             top.shapes(layers[index]).insert(box)
@@ -109,6 +116,7 @@ add_layer(die_layer, 0x000000, 0, 0x000000)
 add_layer(macro_layer, macro_colour, 5, 0x000000)
 for layer_index, (_, colour) in zip(layers, units):
     add_layer(layer_index, colour, 0, colour)
+add_layer(spare_layer, spare_colour, 0, spare_colour)
 
 view.max_hier()
 view.zoom_fit()

@@ -177,8 +177,13 @@ SPARE_DIR   := $(CHECKS_DIR)/spares
 spare-check:
 	python3 scripts/check_spares.py --start $(SPARE_START) --final $(ROUTED_DEF) --lef $(CELL_LEF)
 
+# The integration notes take the table of the delivered layout as
+# doc/spare_cells.rst (SPARE_TABLE=doc/spare_cells.rst).
+SPARE_TABLE ?= $(SPARE_DIR)/spare_table.rst
+
 spare-table:
-	python3 scripts/spare_table.py $(ROUTED_DEF) --lef $(CELL_LEF) --output $(SPARE_DIR)/spare_table.rst
+	mkdir -p $(dir $(SPARE_TABLE))
+	python3 scripts/spare_table.py $(ROUTED_DEF) --lef $(CELL_LEF) --output $(SPARE_TABLE)
 
 # A copy of the DEF under test with one spare resized and another moved by
 # one site, which must fail on both
