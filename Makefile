@@ -181,7 +181,7 @@ ci:
 ci-steps: model-test function-check ci-layout-steps
 
 ci-layout-steps: $(NETLIST) .WAIT equivalence ci-layout .WAIT \
-                 early-check place-check route-check route-wire-check equivalence-layout
+                 early-check place-check route-check route-wire-check spare-check equivalence-layout
 
 # The stock flow runs its GDS steps as goals of one make call, which race
 # when jobs run side by side, so the layout is built with one job.

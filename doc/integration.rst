@@ -25,10 +25,10 @@ block delivers to it.
 
 The table below gives the outline of the delivered layout, generated from
 its abstract and from the run records named in the last column (section
-9.3). The outline and the pins are the same in every release from 1.0 to
-1.2. The ECO of release 1.1 kept them, and the layout of release 1.2 fixes
-each signal pin where release 1.1.1 has it, so a chip floorplan made for
-an earlier release takes the block unchanged.
+9.3). Releases 1.0 to 1.2 share one outline and one pinout. Release 1.3
+has a smaller die, derived for the specification's utilization, and its
+pins are placed anew, so a chip floorplan made for an earlier release
+must be changed: section 2.3 gives every pin's move.
 
 .. include:: integration_tables.rst
    :start-after: .. begin table outline
@@ -36,7 +36,7 @@ an earlier release takes the block unchanged.
 
 The core is set 10 um inside each die edge, and its rows fill the core
 area of the table. The outline goal of the sign-off limits, a die of at
-most 6.5 mm2 with an aspect of 1.59 to 1.61, is met (make_signoff_5).
+most 6.5 mm2 with an aspect of 1.59 to 1.61, is met (make_signoff_6).
 Signals are routed on Metal2 to Metal5 and the supply grid reaches
 TopMetal2.
 
@@ -271,7 +271,7 @@ no asynchronous reset. During rst_n a six-cycle synchronous sequence lets
 a high phase of lnk_tx_clk finish and stops it low, so clk_core must run
 while rst_n is low. The four-state reset check holds rst_n low for 16
 cycles, judges the control outputs from the eighth clk_core edge of reset
-on and finds all six known (make_signoff_5). car_in_ready stays low during
+on and finds all six known (make_signoff_6). car_in_ready stays low during
 rst_n and for two cycles after its release. Words received during
 lnk_rx_rst_n are dropped, and the local branch goes on.
 
@@ -462,8 +462,8 @@ grid fed at the supply pins of section 2.2.
    :start-after: .. begin table supply
    :end-before: .. end table supply
 
-Idle standard-cell power is 12.5% of the full-load standard-cell power,
-against a limit of 15% (make_signoff_5, views/idle_power.rst). The macro
+Idle standard-cell power is 12.2% of the full-load standard-cell power,
+against a limit of 15% (make_signoff_6, views/idle_power.rst). The macro
 power of that report is discussed in section 7.1.
 
 7 Memories
@@ -566,8 +566,8 @@ standard cells only and does not change.
 Sign-off's power of section 6.3 weights the macros' tables in the same
 way, and it counts the registers' clock-pin energy twice (run
 power_baseline_1). The full-load figure for the hand-off is therefore the
-standard cells of the idle power report plus the macro estimate, 52.491
-and 4.479 mW, 57.0 mW in all at the typical corner (make_signoff_5).
+standard cells of the idle power report plus the macro estimate, 54.201
+and 4.479 mW, 58.7 mW in all at the typical corner (make_signoff_6).
 
 8 Test mode and scan
 ====================
@@ -610,8 +610,8 @@ clock of the mode. The pins below must be held while the chains shift.
 
 Chain i runs from scan_in[i] to scan_out[i], and every port is budgeted 0
 to 10.0 ns in this mode against the mean register arrival. The 16 chains
-hold 15,757 flops (make_signoff_5), and all 16 shift in the simulation of
-the routed netlist. The ten falling-edge flops (the falling-edge capture
+hold 15,910 flops, 153 of them spare flops (section 8.3), and all 16 shift
+in the simulation of the routed netlist (make_signoff_6). The ten falling-edge flops (the falling-edge capture
 of the receiver's lanes and frame) head chain 8, so the clock edge
 changes once along that chain, from falling to rising, and no chain has a
 lockup latch. No chain ends on the first stage of a synchronizer. The length of each chain
@@ -622,6 +622,23 @@ The transmit lanes and lnk_tx_clk toggle with the shifted data, so the
 partner's receiver must be held in reset while this die is in test mode.
 Only the shift mode is constrained. A capture with test_mode = 1 and
 scan_en = 0 is untimed (section 10.2).
+
+8.3 Spare cells
+---------------
+
+The layout holds 2,547 spare cells in 153 groups for changes in metal
+alone (block specification, section 12). Each group stands in one row,
+with its gate inputs tied low through tie cells of its own and its gate
+outputs open. Each group holds one scan flop, whose data input is tied
+low and reset tied high, on a unit's gated clock and on a scan chain like
+any other flop. A change that uses a spare flop must therefore keep or
+rebuild the chain through it, and a test program takes the chains from
+the delivered netlist. The spares are part of the delivered netlist and
+the hand-off views. Their area is 33,460 um2 and their power appears in
+the idle power report. The generated table of every group, its place,
+its cells and their instance names stands in the generated document
+"Spare cell groups", which ``make spare-table
+SPARE_TABLE=doc/spare_cells.rst`` writes from the delivered layout.
 
 9 Hand-off views
 ================
@@ -697,7 +714,7 @@ that it wrote to ``runs/signoff.csv`` under the name of its sign-off
 configuration (``--name``, by default icic). The run is named by ``--run RUN``
 (record ``runs/RUN.rst``) and is by default the make_signoff record with
 the highest number. The tables of this release come from run
-make_signoff_5.
+make_signoff_6.
 
 The pin moves of section 2.3 compare the delivered abstract with that of
 release 1.2, which make extracts from the history of commit a7098bc into
@@ -733,7 +750,7 @@ does not hold, when a file, a pin, a table row or a value is missing or
 cannot be read, or when the die, the power or the cell count differ
 between the abstract, the record and the CSV. Its runs are recorded in
 runs integration_tables_1 and integration_tables_2, and for this release
-in run make_signoff_5.
+in run make_signoff_6.
 
 10 Known limits and open items
 ==============================
@@ -741,9 +758,11 @@ in run make_signoff_5.
 10.1 Open items
 ---------------
 
-No item stands open on the pending list of the sign-off command, whose
-release run ends SIGNOFF PASS (make_signoff_5). Four of 30 mutants survive
-against a target of 26 caught (block specification, section 11).
+The release run of the sign-off command ends SIGNOFF PASS
+(make_signoff_6). The project's pending list holds two release targets
+that are missed, the clock-tree and standard-cell power at full load
+(20.327 and 54.201 mW against 19.5 and 54.0 mW). Four of 30 mutants
+survive against a target of 26 caught (block specification, section 11).
 
 10.2 Other limits
 -----------------
@@ -753,10 +772,11 @@ transmitter's stop after a full lane clock period (Design review findings,
 R28 and R29) are built into release 1.1, covered by the model tests and by
 the bench runs link_reset and tx_clk_stop.
 
-The functional setup margin at the slow corner is +0.790 ns over every
-end, the link ports included, and +0.885 ns at the register and macro
-ends. The shift setup margin is +6.902 ns, with no lockup latch and no
-time borrowed (make_signoff_5).
+The functional setup margin at the slow corner is +0.796 ns over every
+end, the link ports included, and +0.905 ns at the register and macro
+ends. The shift setup margin is +6.779 ns, with no lockup latch and no
+time borrowed (make_signoff_6). Hold is met by +0.003 ns at the fast
+corner in both modes.
 
 A capture with test_mode = 1 and scan_en = 0 has no constraints, and no
 test patterns or fault coverage come with the block. No memory test is
@@ -766,7 +786,7 @@ The SDC views state the reference latency of clk_core behind the carrier
 and scan budgets as numbers for each corner (section 2.1). Within a chip
 hierarchy a timer applies a budget on a block pin at the leaf pins inside
 the block, which leaves out the block's wire from that pin (run
-handoff_sdc_1). The Liberty views need no such reference.
+handoff_sdc_2). The Liberty views need no such reference.
 
 The macro power of the idle power report is about ten times too low at
 full load, as section 7.1 shows.

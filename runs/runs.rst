@@ -269,6 +269,36 @@ table describe the runs that decided something.
      - \-
      - 0
      - 2.00
+   * - layout_2 run a (die of release 1.3)
+     - 3
+     - routed, timing round
+     - 109,711
+     - +0.754 (sign-off, worst corner)
+     - 0
+     - +0.005
+     - \-
+     - \-
+     - \-
+   * - layout_2 run c (spares, both trees planned)
+     - 3
+     - routed, timing round, the layout of release 1.3
+     - 109,711
+     - +0.796 (sign-off)
+     - 0
+     - +0.003
+     - \-
+     - 0
+     - \-
+   * - make_signoff_6 (clone without tags, release 1.3)
+     - 3
+     - layout, hand-off, whole sign-off, release run
+     - 109,711
+     - +0.796 (sign-off)
+     - 0
+     - +0.003
+     - \-
+     - 0
+     - 2.03
 
 Records of checks and proofs that are not layout runs:
 
@@ -298,5 +328,9 @@ clock_tree_1                Clock tree plan of release 1.2 and the tree as built
 make_signoff_5              Release 1.2 from a clone without tags, sign-off and release run
 mutant_proofs_4             Survivor 32, the ready of window B, proved in part
 one_pass_1                  Every CMAC load within the pass maximum, proved from reset
+layout_2                    Layouts of release 1.3, spares, and the floorplan check on 1.2
+clock_tree_2                Sources of the size-16 buffers, receive tree, trees of release 1.3
+handoff_sdc_2               Hand-off SDC views of release 1.3 at the top and in a hierarchy
+make_signoff_6              Release 1.3 from a clone without tags, sign-off and release run
 ==========================  ==================================================================
 
