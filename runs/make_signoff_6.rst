@@ -10,8 +10,54 @@ Release 1.3 from a clone without tags
 1 Release run
 =============
 
-The release run judges the commit that holds this record and the figures
-of section 2. Its result is added to this record once it has run.
+``make signoff SIGNOFF_ARGS=--release`` ran in a fresh ``git clone
+--no-tags --depth 1`` of commit ed75a70, with an empty build folder, an
+empty home folder and no environment but the search path, the terminal
+type and the temporary folder, beside the locked limits. It synthesized
+the RTL, built the layout to the timing round (7_eco), built the hand-off,
+ran the whole sign-off command on signoff/icic.toml with the release bars
+and then every project check. It exited 0 after 2,467 s, and its routed
+DEF has the SHA-256 of the work tree's (3d29fc0e...), so the layout
+rebuilds exactly from the committed files. Lines of its output follow.
+
+.. code-block:: text
+
+   PASS  rebuilt      12 of 12 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 15 s
+   PASS  coverage     3 of 3 items passed, 159 s
+   PASS  equiv        6 of 6 items passed, 208 s
+   PASS  slack        36 of 36 items passed, 265 s
+   PASS  mutants      2 of 2 items passed, 371 s
+   PASS  gatesim      24 of 24 items passed, 701 s
+   PASS  power        4 of 4 items passed, 823 s
+   PASS  ir           2 of 2 items passed, 976 s
+   PASS  lvs          11 of 11 items passed, 1170 s
+   PASS  drc          3 of 3 items passed, 1206 s
+   PASS  rtl          7 of 7 items passed, 1323 s
+           note: not a full proof: 591 of 50755 compare points rest on 20000 random cycles ...
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS icic: 31 passed; not applicable: frozen, levels, faults
+   check verdicts: PASS at the slow corner
+   check verdicts: PASS at the fast corner
+   Verdict: PASS, idle standard-cell power is 12.2% of full load, against at most 15%.
+   check clocks: PASS at the slow corner
+   check clocks: PASS at the fast corner
+   reset check: PASS, 6 control outputs known after reset
+   scan shift: PASS, 16 chains, 15910 flops
+   PASS  utilization            62.4% (1953242 of 3128896 um2 free; target 62 +- 1, ...)
+   spare check: PASS, 2547 spare cells (153 flops) keep their master, place and tie-offs
+   handoff sdc check func_slow: PASS, 4 clocks, 129 of 134 ports timed; ...
+   handoff sdc check shift_fast: PASS, 1 clocks, 85 of 134 ports timed; ...
+   make signoff: PASS
+
+The frozen item has nothing to judge, since release 1.3 carries no ECO,
+the levels item has no hardened block, and no fault is listed for the
+faults item. The lock item was judged, so the locked testbench is the one
+that ran. The record item found all 18 recorded figures of section 2
+within 2%, and the project's pending list, which holds the two missed
+power targets as project rows, did not stop the release bars.
 
 2 Figures
 =========
@@ -122,8 +168,25 @@ least 0, power of at most 72.3 mW and the derived die.
 4 CI
 ====
 
-The CI rehearsal of the release commit is added to this record once it
-has run.
+``.ci/run`` ran with an empty home folder and no environment but the
+search path, the terminal type and the temporary folder in a clone
+without tags of commit ed75a70, the release commit, beside the release
+run of section 1. It passed in 956 s ("CI time: 956 s"), against the aim
+of 30 minutes. The equivalence checker proved the synthesized netlist
+equal to the RTL and the layout's netlist equal to the synthesized one,
+register by register with the spare flops tied (Tools, section 6). The
+early, placement and spare checks passed, and the routed layout gave the
+sign-off slack of the recording run:
+
+.. code-block:: text
+
+   201 passed, 3 xfailed in 20.37s
+   PASS  mutants      2 of 2 items passed, 197 s
+   18 passed, 1 not run: signal wires
+   spare check: PASS, 2547 spare cells (153 flops) keep their master, place and tie-offs
+   19 passed
+   figures: wire_length_um=6.621e+06 period_ns=9.259 setup_slack_ns=0.75044 hold_slack_ns=0.003343
+   CI time: 956 s
 
 5 Layout
 ========
