@@ -159,6 +159,13 @@ Address  Name         Type  Reset    Function
 MODE bits 0 and 1 of the context decide the role and the link use of a
 symbol. MODE bit 1 as it stands also starts and stops the transmitter.
 
+The error counters (0x12 to 0x16) of release 1.3 clear only with rst_n.
+A clear is planned as a change in metal alone, with this rule: a write to
+a counter's address clears that counter in the cycle after the write,
+whatever the value, and an event in the cycle of the clear is lost. The
+rule holds only in a block that carries the change, and the block
+specification, section 13, derives it.
+
 5 Link
 ======
 

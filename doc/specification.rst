@@ -1242,3 +1242,61 @@ A metal-only change can use the spares' gates and flops and the routing
 of the nets that it cuts and adds. It cannot add a flop on lnk_rx_clk, on
 a falling edge or behind a bank gate, and a change at an SRAM's capture
 registers must route up to 930 um to the nearest group.
+
+13 Counter clear
+================
+
+The error counters CRC_ERRORS, MISSED, LINK_DROPS, HDR_ERRORS and
+READ_DROPS saturate at 65,535 and clear only with rst_n, which also
+clears the symbol pipeline, the histories and the link. The firmware
+must be able to read each counter's count over an interval without rst_n
+and without disturbing reception. The clear is planned as a change in
+metal alone on release 1.3's layout, so the rule is chosen by the spare
+cells that can make it (run eco_count_1).
+
+13.1 Rules compared
+-------------------
+
+Each rule reaches the 80 counter flops. The netlist of release 1.3 has
+the write strobe (is_write) and each counter's address decode as nets, but
+none that combines them, and no reset leaf net serves only the counters.
+The table gives the cells of each rule after that reuse.
+
+==================================  =====================================  ==================================================
+Rule                                Cells                                  Hazards
+==================================  =====================================  ==================================================
+A write to a counter's address      5 nand2, 10 buffers, 80 clear gates    An event in the clear's cycle is lost. None in
+clears that counter (through D)     in 156 spare cells, no flop            test, shift or reset, since D is unused in shift
+One write clears all five           as above with 12 buffers               As above, and one interval for all five
+(through D)
+One write clears all five           1 flop, decode, test and reset gates,  The flop needs a clk_core leaf net and its reset,
+(through RESET_B)                   12 buffers, 80 RESET_B pins moved      test mode must block it, new recovery and removal
+                                                                           paths, and a reset made from data
+A read clears the counter           as the first row, on reg_rd            A read changes state, so no read can be repeated
+==================================  =====================================  ==================================================
+
+A clear through the reset pins needs the fewest cells, but its flop must
+leave its gated unit clock for a clk_core leaf, and the counters' reset
+would come from a data register as well as from rst_n. The clears
+through D need no flop and leave the reset and the scan paths as they
+are. The spare groups within 670 um of the counters, the reach that the
+worst counter end's slack allows, hold 19 mux2 and enough gate pairs for
+the 80 clear gates, and the longest detour is 363 um.
+
+13.2 Rule
+---------
+
+A write to CRC_ERRORS, MISSED, LINK_DROPS, HDR_ERRORS or READ_DROPS
+clears that counter in the cycle after the write, whatever the written
+value. An event in the cycle of the clear is lost, so the counter reads 0
+after it. The firmware reads a counter and then writes its address, and
+the count of the next interval starts there. Events between the read and
+the write are not counted in either interval. Writes to the other
+read-only and unused addresses stay ignored, and headers of an unknown
+type are never writes, so they clear nothing.
+
+In the logic each counter flop's D input is ANDed with the inverse of its
+clear, which is is_write and the counter's address. The clear adds no
+flop, reset or clock, so scan shift and the reset crossing rules are
+unchanged, and only the D ends' setup and hold need timing again. The
+clear is not in release 1.3, whose counters clear only with rst_n.

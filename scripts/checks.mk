@@ -202,3 +202,19 @@ spare-check-fault:
 	  else \
 	    echo "spare-check-fault: FAIL, exit $$status without both findings"; exit 1; \
 	  fi
+
+# Counter clear count
+# ----------------------------------------------------------------------------
+# Spare cells that a clear of the error counters needs and can reach on the
+# routed layout, with the slack of sign-off's func timing tables
+COUNT_TIMING ?= build/signoff/icic/timing/func
+COUNT_OUT    ?= $(CHECKS_DIR)/eco_count.txt
+
+.PHONY: eco-count
+eco-count:
+	mkdir -p $(dir $(COUNT_OUT))
+	python3 scripts/eco_count.py --netlist $(LAYOUT).v --def $(ROUTED_DEF) \
+	  --setup $(COUNT_TIMING)/slow_1p08V_125C/sta.tsv --hold $(COUNT_TIMING)/fast_1p32V_m40C/sta.tsv \
+	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib --rc flow/rc.tcl \
+	  > $(COUNT_OUT)
+	cat $(COUNT_OUT)
