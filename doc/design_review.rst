@@ -29,7 +29,9 @@ of the review of release 1.1.1. L1 to L6 are findings of the review of
 release 1.2, which also ran ``make signoff`` from a clone without tags,
 and L7 is the open limit of release 1.2 that the plan of release 1.3
 named. P1 to P5 are findings of the reading of that plan before it was
-filed. The table lists each failing case, its
+filed. M1 to M6 are findings of the review of release 1.3, which
+ran ``make signoff`` from a clone without tags, and Q1 to Q5 of the
+reading of the plan of release 1.3.1. The table lists each failing case, its
 severity, the fix now in the specification (ETAWAH-ICIC inter-carrier
 interference canceller, cited as "block specification") and the test or
 run that covers it. A cover marked "planned" has no run yet.
@@ -428,3 +430,58 @@ run that covers it. A cover marked "planned" has no run yet.
      - medium
      - The mix and the density follow release 1.1's change: dense groups at the link units and the solver's fetch control, and AOI, OAI and delay cells in every group
      - Block specification, section 12.1
+   * - M1
+     - The power misses were blamed on the spare flops' clock pins, which the power report counts with the registers, the trade of the size-16 trunk repeaters was not stated, run b had no power figure, p1 carried two changes, and the tree builder may use size-16 buffers at every level
+     - medium
+     - Run b's power is measured and the trade stated in section 10.1, the cause is corrected in the pending list, the README and release notes 1.3, and p1 is described as both changes. Confining size-16 buffers to named trunks is left to the next full layout
+     - run layout_3; planned for the size-16 confinement
+   * - M2
+     - No metal-only change can be made on this layout. The timing round places fill again, no configuration keeps the base layers, the spare check fails on any used spare, and spare reach was measured only at creation
+     - high
+     - Spare reach is measured on the routed layout by unit (run eco_count_1). The metal-only stage, its configuration and the check of used spares are not yet made
+     - run eco_count_1; planned for the stage
+   * - M3
+     - The README gave the release run as the source of figures that came from the recording run, and the run table had no rows for runs b, p1, p2 and p3
+     - low
+     - The README and release notes 1.3 name the recording run as the source and keep the release run apart, and the run table lists the four runs
+     - README section 1, runs/runs.rst
+   * - M4
+     - Two commits marked as tool changes also changed flow and check files, and a banner had ten words
+     - low
+     - Release notes 1.3 list what the two commits changed, tool changes stand in commits of their own, and the banner is cut
+     - release notes 1.3, section 7
+   * - M5
+     - Hold of +0.003 ns and insertion 0.017 ns under target rest on repair with zero margin
+     - medium
+     - The README states that both margins belong to release 1.3's database and that any change on it must time every end again. No change was made, so no path was timed again
+     - README section 2.1
+   * - M6
+     - The error counters clear only with rst_n, so a saturated counter stays saturated for the rest of the drive
+     - high
+     - A write to a counter's address clears it, in front of each D input, with 156 spare cells within reach (section 13). The change itself is not yet made
+     - run eco_count_1; planned for the change and its bench runs
+   * - Q1
+     - The plan promised a metal-only clear without counting the cells it needs
+     - medium
+     - The cells of four rules are counted on the routed layout, with the reach derived from the worst counter end's slack and the wire values
+     - run eco_count_1, section 13.1
+   * - Q2
+     - Spare flops run on gated unit clocks with their reset tied, so a clear captured by one could be lost
+     - medium
+     - The chosen rule needs no flop
+     - section 13.1, run eco_count_1
+   * - Q3
+     - An incremental route moves neighbours and clock trunks, which the thin hold and insertion margins cannot bear
+     - medium
+     - The metal-only stage is to hold every other net's wiring and check that only the map's nets were rerouted
+     - planned
+   * - Q4
+     - The layout equivalence job ties every spare flop, and CI judges only release 1.3's layout
+     - medium
+     - The job is to tie only unused spares from the committed map, and CI to judge the changed layout
+     - planned
+   * - Q5
+     - The locked bench cannot see a header of an unknown type clear a counter that holds a count
+     - medium
+     - The rule clears only on a write, and headers of unknown types are never writes. New runs under eco/ are to send such headers to each counter while it holds a count
+     - section 13.2; planned for the runs

@@ -126,3 +126,21 @@ integration tables read release 1.2's abstract from commit a7098bc.
   leaf pins inside the block (run handoff_sdc_2).
 * The frame pattern of release 1.1 does not work with a partner die of
   release 1.0 or 1.0.1.
+
+7 Corrections
+=============
+
+Two commits of this release that are marked as tool changes also changed
+other files. Commit 0d71125 changed formal/formal.mk, two formal scripts
+(register_cone.py and window_ready_compare.py) and runs/runs.rst beside
+the unit synthesis script. Commit 17c443c changed flow/config.mk,
+flow/cts.tcl, flow/post_cts.tcl, flow/scan_stitch.tcl and
+scripts/checks.mk beside the tools folder, and so carried the spare flops'
+tree rules and the spare check's first make target. The content of both
+is part of release 1.3 as built, and later commits keep tool changes
+apart.
+
+The figures of sections 2 and 3 come from the recording run of
+make_signoff_6 on the sources of commit 88ad7eb, not from its release
+run, which built the same routed DEF (SHA-256 3d29fc0e...) in a clone
+without tags of commit ed75a70.

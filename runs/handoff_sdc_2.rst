@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. handoff_sdc_2.rst
-.. Hand-off SDC views of release 1.3 and their hierarchy check
+.. Hand-off SDC views of release 1.3, hierarchy check
 .. ===========================================================================
 
 ===================================

@@ -279,6 +279,46 @@ table describe the runs that decided something.
      - \-
      - \-
      - \-
+   * - layout_2 run b (spares, receive tree, size-8 root, no size-16 trunk repeaters)
+     - 3
+     - routed, timing round
+     - 109,711
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - layout_2 run p1 (run c without size-16 trunk repeaters, spare flops on bank gates)
+     - 3
+     - routed, timing round
+     - 109,711
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - layout_2 run p2 (run c with spare flops on the nearest bank gate)
+     - 3
+     - routed, timing round
+     - 109,711
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - layout_2 run p3 (run c with a spare flop in every other grid group)
+     - 3
+     - routed, timing round
+     - 109,711
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - layout_2 run c (spares, both trees planned)
      - 3
      - routed, timing round, the layout of release 1.3
@@ -332,5 +372,6 @@ layout_2                    Layouts of release 1.3, spares, and the floorplan ch
 clock_tree_2                Sources of the size-16 buffers, receive tree, trees of release 1.3
 handoff_sdc_2               Hand-off SDC views of release 1.3 at the top and in a hierarchy
 make_signoff_6              Release 1.3 from a clone without tags, sign-off and release run
+eco_count_1                 Spare cells for a counter clear, reach and spare reach by unit
 ==========================  ==================================================================
 
