@@ -48,13 +48,17 @@ Sign-off power_mw on the workload                  70.2 mW             72.3 mW a
 Idle to full-load ratio                            12.5%               15% at most             12.2%
 =================================================  ==================  ======================  ==================
 
-Two targets are missed. Four layouts, with and without size-16 trunk
-repeaters, with the spare flops behind bank gates and with half the spare
-flops, all gave 20.2 to 21.1 mW of clock-tree power. The spare flops'
-clock pins take 0.35 mW, and the tree builder's result moves by up to
-0.4 mW between layouts of equal merit. The one layout that met the
-standard-cell target missed the insertion target (run layout_2, section
-3). Both stand on the project's pending list.
+Two targets are missed. Five layouts gave 20.2 to 21.1 mW of clock-tree
+power: run b without size-16 trunk repeaters, run c with them (the
+release), run p1 with neither the repeaters nor the spare flops on their
+unit gates (both changes at once), run p2 with the spare flops on bank
+gates and run p3 with half the spare flops. The one layout that met the
+standard-cell target, p1, missed the insertion target (run layout_2,
+section 3). The spare flops' clock pins take 0.348 mW, which the power
+report counts with the registers, not with the clock tree, and the
+tree's power moves by up to 0.9 mW with its buffer sizes and sinks (run
+layout_3). Both stand on the project's pending list. Section 7 corrects
+the cause that an earlier version of these notes gave.
 
 Every locked limit still holds. The clk_core skew is 0.232 ns at the slow corner (limit
 0.6 ns), the SRAM clocks lead by 1.130 to 1.294 ns (0.8 to 1.5 ns), the
@@ -144,3 +148,10 @@ The figures of sections 2 and 3 come from the recording run of
 make_signoff_6 on the sources of commit 88ad7eb, not from its release
 run, which built the same routed DEF (SHA-256 3d29fc0e...) in a clone
 without tags of commit ed75a70.
+
+An earlier version of section 2 blamed the clock-tree miss on the spare
+flops' clock pins. Those pins are in the register group of the power
+report, and the clock-tree group holds only the tree's cells and wires
+(run layout_3, section 2). Run b, run c without the size-16 trunk
+repeaters, draws 21.013 mW in the tree and 54.954 mW in the standard
+cells, more than the release, with an insertion of 2.916 ns.

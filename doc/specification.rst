@@ -962,6 +962,16 @@ tree builder's result moves between placements of equal merit, and left
 in the trunk, while no gated net starts with one. The table gives the
 plan.
 
+The repeaters trade insertion against power by an amount that depends on
+the tree's sinks. On release 1.3's placement they lowered the insertion
+from 2.916 to 2.683 ns and the tree's power from 21.013 to 20.327 mW, and
+the standard cells' from 54.954 to 54.201 mW (run layout_3). With the
+spare flops on the nearest bank gate they lowered the insertion by only
+0.056 ns and raised the tree's power by 0.885 mW and the standard cells'
+by 0.893 mW (runs p1 and p2 of run layout_2). The tree builder may use
+them at every level, where the plan allows them only on long trunks, and
+confining them to named trunks is left to the next full layout.
+
 =========================  ===================  ===============================================================
 Item                       Value                Reason
 =========================  ===================  ===============================================================
