@@ -83,6 +83,9 @@ cells: $(NETLIST)
 # ----------------------------------------------------------------------------
 include flow/flow.mk
 
+# Metal-only ECO on the routed layout
+include flow/metal_eco.mk
+
 # ----------------------------------------------------------------------------
 # Timing ECO on the routed design
 # ----------------------------------------------------------------------------
@@ -350,3 +353,52 @@ handoff-sdc-check:
 	  python3 scripts/handoff_sdc_check.py --label $(mode)_$(corner) --corner $(corner) \
 	    --view $(SDC_CHECK_VIEWS)/icic_$(mode).sdc --reports $(SDC_CHECK_DIR) --mode $(mode) || status=1;)) \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Release 1.3.1: counter clear on a patched copy
+# ----------------------------------------------------------------------------
+# The frozen sources of release 1.3 stay in place. The change is a patch
+# under eco/ that is applied to a copy, whose cases are generated again from
+# the patched model and whose design description names the copy.
+ECO_PATCH   ?= eco/release_1.3.1.patch
+ECO_SRC     := $(BUILD)/eco/src
+ECO_DESIGN  := $(BUILD)/eco/design.json
+ECO_CFG     := signoff/icic_1.3.1.toml
+ECO_OUT     := $(BUILD)/signoff/eco_function
+
+.PHONY: eco-sources eco-synth eco-model-test eco-function eco-function-fault
+
+eco-sources:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb tests model design.json $(ECO_SRC)/
+	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
+	rm -rf $(ECO_SRC)/tests/cases
+	python3 $(ECO_SRC)/tests/gen_cases.py --out $(ECO_SRC)/tests/cases
+	python3 scripts/eco_design.py --source $(ECO_SRC) --out $(ECO_DESIGN)
+
+# Synthesis of the patched RTL, proved equal to it, for files.synth
+eco-synth: eco-sources
+	$(MAKE) synth equivalence RTL_DIR=$(ECO_SRC)/rtl SYNTH_DIR=$(BUILD)/eco/synth
+
+eco-model-test: eco-sources
+	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model
+
+eco-function: eco-sources
+	$(SIGNOFF) run $(ECO_CFG) --only lock,design,bench,coverage,mutants -j 8 --out $(ECO_OUT)
+
+# The patched bench on release 1.3's register map, which must fail in the
+# headers run where a write clears a counter
+ECO_FAULT_SRC := $(BUILD)/eco/fault_src
+
+eco-function-fault: eco-sources
+	rm -rf $(ECO_FAULT_SRC)
+	cp -r $(ECO_SRC) $(ECO_FAULT_SRC)
+	cp rtl/cfg_regs.sv $(ECO_FAULT_SRC)/rtl/cfg_regs.sv
+	python3 scripts/eco_design.py --source $(ECO_FAULT_SRC) --out $(BUILD)/eco/fault_design.json
+	$(SIGNOFF) run $(ECO_CFG) -D eco_design=$(BUILD)/eco/fault_design.json --only bench -j 4 \
+	  --out $(ECO_OUT)_fault > $(BUILD)/eco/fault.log 2>&1; \
+	  status=$$?; cat $(BUILD)/eco/fault.log; \
+	  if [ $$status -ne 0 ] && grep -q 'fail run/test=headers' $(BUILD)/eco/fault.log; then \
+	    echo "eco function fault: PASS, the bench fails on the register map of release 1.3"; \
+	  else echo "eco function fault: FAIL, the bench did not fail in the headers run"; exit 1; fi

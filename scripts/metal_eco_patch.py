@@ -1,0 +1,424 @@
+#!/usr/bin/env python3
+# ============================================================================
+# metal_eco_patch.py
+# DEF edits of a metal-only ECO
+# ============================================================================
+
+import argparse
+import sys
+from pathlib import Path
+
+# Map lines: instance pin old_net new_net, with "-" for no net. A line
+# "- - NET NET" reroutes a net without changing its connections.
+
+
+def fail(message):
+    sys.exit(f"metal_eco_patch: {message}")
+
+
+def read_map(path):
+    changes = []
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 4:
+            fail(f"{path}:{number}: want 'instance pin old_net new_net', got {line.strip()!r}")
+        changes.append(tuple(words))
+    if not changes:
+        fail(f"{path}: no changes")
+    return changes
+
+
+def touched_nets(changes):
+    nets = []
+    for _, _, old, new in changes:
+        for net in (old, new):
+            if net != "-" and net not in nets:
+                nets.append(net)
+    return nets
+
+
+# ----------------------------------------------------------------------------
+# DEF sections
+# ----------------------------------------------------------------------------
+class Def:
+    def __init__(self, path):
+        self.path = path
+        self.lines = open(path).read().split("\n")
+        self.nets_start, self.nets_end = self.section("NETS")
+        self.special_start, self.special_end = self.section("SPECIALNETS")
+        self.order, self.nets = split_statements(self.lines[self.nets_start + 1:self.nets_end], path)
+        declared = int(self.lines[self.nets_start].split()[1])
+        if declared != len(self.order):
+            fail(f"{path}: NETS declares {declared}, holds {len(self.order)}")
+
+    def section(self, keyword):
+        start = end = None
+        for index, line in enumerate(self.lines):
+            words = line.split()
+            if start is None and len(words) == 3 and words[0] == keyword and words[2] == ";":
+                start = index
+            elif start is not None and words == ["END", keyword]:
+                end = index
+                break
+        if start is None or end is None:
+            fail(f"{self.path}: no {keyword} section")
+        return start, end
+
+    def vias(self):
+        start, end = self.section("VIAS")
+        return {line.split()[1] for line in self.lines[start + 1:end] if line.lstrip().startswith("- ")}
+
+
+def split_statements(lines, path):
+    order, statements, current = [], {}, None
+    for line in lines:
+        if current is None:
+            if not line.startswith("    - "):
+                fail(f"{path}: unparsed net line {line!r}")
+            current = [line]
+        else:
+            current.append(line)
+        if line.rstrip().endswith(";"):
+            name = current[0].split()[1]
+            if name in statements:
+                fail(f"{path}: net {name} twice")
+            order.append(name)
+            statements[name] = current
+            current = None
+    if current is not None:
+        fail(f"{path}: net {current[0].split()[1]} has no end")
+    return order, statements
+
+
+def parse_statement(lines):
+    words = " ".join(lines).split()
+    if words[0] != "-" or words[-1] != ";":
+        fail(f"unparsed net statement {lines[0]!r}")
+    name, index, pins = words[1], 2, []
+    while index < len(words) and words[index] == "(":
+        if words[index + 3] != ")":
+            fail(f"net {name}: unparsed connection {' '.join(words[index:index + 4])}")
+        pins.append((words[index + 1], words[index + 2]))
+        index += 4
+    properties, wiring = [], []
+    rest = words[index:-1]
+    position = 0
+    while position < len(rest):
+        if rest[position] != "+":
+            fail(f"net {name}: unparsed word {rest[position]!r}")
+        following = position + 1
+        while following < len(rest) and rest[following] != "+":
+            following += 1
+        item = rest[position + 1:following]
+        if item and item[0] in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+            wiring.append(item)
+        else:
+            properties.append(item)
+        position = following
+    return name, pins, properties, wiring
+
+
+def property_value(properties, key):
+    for item in properties:
+        if item[0] == key and len(item) > 1:
+            return item[1]
+    return None
+
+
+def write_statement(name, pins, properties, wiring_lines=()):
+    text = "    - " + name
+    for instance, pin in pins:
+        text += f" ( {instance} {pin} )"
+    for item in properties:
+        text += " + " + " ".join(item)
+    if not wiring_lines:
+        return [text + " ;"]
+    return [text] + list(wiring_lines[:-1]) + [wiring_lines[-1].rstrip() + " ;"]
+
+
+def replace_nets(design, order, statements):
+    head = design.lines[:design.nets_start] + [f"NETS {len(order)} ;"]
+    body = [line for name in order for line in statements[name]]
+    return head + body + design.lines[design.nets_end:]
+
+
+# ----------------------------------------------------------------------------
+# Patch: connections from the map, wires of the touched nets removed
+# ----------------------------------------------------------------------------
+def patch(arguments):
+    changes = read_map(arguments.map)
+    design = Def(arguments.base)
+    order, statements = list(design.order), dict(design.nets)
+    parsed = {}
+    for net in touched_nets(changes):
+        if net in statements:
+            parsed[net] = parse_statement(statements[net])[1:3]
+        else:
+            parsed[net] = ([], [["USE", "SIGNAL"]])
+            order.append(net)
+        if property_value(parsed[net][1], "USE") == "CLOCK":
+            fail(f"net {net} is a clock net")
+    for instance, pin, old, new in changes:
+        if instance == "-":
+            continue
+        if old != "-":
+            pins = parsed[old][0]
+            if (instance, pin) not in pins:
+                fail(f"{instance} {pin} is not on net {old}")
+            pins.remove((instance, pin))
+        else:
+            connection = f"( {instance} {pin} )"
+            for net, lines in design.nets.items():
+                if net not in parsed and connection in " ".join(lines):
+                    fail(f"{instance} {pin} is on net {net}, not free")
+        if new != "-" and new != old:
+            for net, (pins, _) in parsed.items():
+                if (instance, pin) in pins and net != old:
+                    fail(f"{instance} {pin} is still on net {net}")
+            parsed[new][0].append((instance, pin))
+    for net, (pins, properties) in parsed.items():
+        statements[net] = write_statement(net, pins, properties)
+        print(f"patched net {net}: {len(pins)} pins, wires removed")
+    Path(arguments.out).write_text("\n".join(replace_nets(design, order, statements)))
+    if arguments.nets_out:
+        Path(arguments.nets_out).write_text("".join(f"{net}\n" for net in parsed))
+
+
+# ----------------------------------------------------------------------------
+# Hold: every other net as a special net with its own shapes
+# ----------------------------------------------------------------------------
+def layer_widths(lef):
+    widths, layer, routing = {}, None, False
+    for line in open(lef):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "LAYER":
+            layer, routing = words[1], False
+        elif layer and words[:2] == ["TYPE", "ROUTING"]:
+            routing = True
+        elif layer and routing and len(words) == 3 and words[0] == "WIDTH" and layer not in widths:
+            widths[layer] = round(float(words[1]) * 1000)
+        elif layer and words == ["END", layer]:
+            layer = None
+    return widths
+
+
+def rule_widths(design):
+    rules, start, end = {}, None, None
+    for index, line in enumerate(design.lines[:design.special_start]):
+        if line.startswith("NONDEFAULTRULES "):
+            start = index
+        elif line.startswith("END NONDEFAULTRULES"):
+            end = index
+    if start is None:
+        return rules
+    rule = None
+    for line in design.lines[start + 1:end]:
+        words = line.split()
+        if words[:1] == ["-"]:
+            rule = rules.setdefault(words[1], {})
+        elif words[:2] == ["+", "LAYER"] and "WIDTH" in words:
+            rule[words[2]] = int(words[words.index("WIDTH") + 1])
+    return rules
+
+
+def point(words, index, previous):
+    # ( x y [ext] ) with * for the previous coordinate
+    if words[index] != "(":
+        fail(f"unparsed point at {' '.join(words[index:index + 5])}")
+    end = words.index(")", index)
+    values = words[index + 1:end]
+    if len(values) not in (2, 3):
+        fail(f"unparsed point {' '.join(words[index:end + 1])}")
+    x = previous[0] if values[0] == "*" else int(values[0])
+    y = previous[1] if values[1] == "*" else int(values[1])
+    extension = int(values[2]) if len(values) == 3 else None
+    return (x, y, extension), end + 1
+
+
+def special_shapes(name, wiring, widths, rule):
+    paths, rects = [], []
+    for item in wiring:
+        words = item[1:]
+        index = 0
+        while index < len(words):
+            if words[index] == "NEW":
+                index += 1
+            layer = words[index]
+            index += 1
+            width = rule.get(layer, widths.get(layer))
+            if width is None:
+                fail(f"net {name}: no width of layer {layer}")
+            while index < len(words) and words[index] in ("TAPER", "VIRTUAL"):
+                if words[index] == "VIRTUAL":
+                    fail(f"net {name}: VIRTUAL wire")
+                width = widths[layer]
+                index += 1
+            if words[index:index + 2] == ["TAPERRULE"]:
+                fail(f"net {name}: TAPERRULE")
+            start, index = point(words, index, (0, 0))
+            previous, after_via = start, False
+            while index < len(words) and words[index] != "NEW":
+                token = words[index]
+                if after_via:
+                    fail(f"net {name}: wire goes on after a via")
+                if token == "(":
+                    end, index = point(words, index, previous)
+                    paths.append((layer, width, previous, end))
+                    previous = end
+                elif token == "RECT":
+                    offsets = words[index + 2:index + 6]
+                    if words[index + 1] != "(" or words[index + 6] != ")":
+                        fail(f"net {name}: unparsed RECT")
+                    dx1, dy1, dx2, dy2 = (int(value) for value in offsets)
+                    rects.append((layer, previous[0] + dx1, previous[1] + dy1,
+                                  previous[0] + dx2, previous[1] + dy2))
+                    index += 7
+                elif token in ("MASK", "VIRTUAL"):
+                    fail(f"net {name}: {token} in wiring")
+                else:
+                    paths.append((layer, 0, previous, token))
+                    after_via = True
+                    index += 1
+    return paths, rects
+
+
+def even_rects(name, x1, y1, x2, y2):
+    # The DEF reader refuses a special RECT whose width and height are both
+    # odd, so such a patch becomes two overlapping ones of the same union.
+    if (x2 - x1) % 2 == 0 or (y2 - y1) % 2 == 0:
+        return [(x1, y1, x2, y2)]
+    if y2 - y1 > 1:
+        return [(x1, y1, x2, y2 - 1), (x1, y1 + 1, x2, y2)]
+    if x2 - x1 > 1:
+        return [(x1, y1, x2 - 1, y2), (x1 + 1, y1, x2, y2)]
+    fail(f"net {name}: RECT of one unit")
+
+
+def special_statement(name, pins, properties, paths, rects):
+    header = "    - " + name + "".join(f" ( {instance} {pin} )" for instance, pin in pins)
+    use = property_value(properties, "USE")
+    if use:
+        header += f" + USE {use}"
+    lines = [header]
+    first = True
+    rects = list(rects)
+    for layer, width, start, end in paths:
+        if not isinstance(end, str) and start[:2] == end[:2]:
+            half = width // 2
+            rects.append((layer, start[0] - half, start[1] - half, start[0] + half, start[1] + half))
+    paths = [path for path in paths if isinstance(path[3], str) or path[2][:2] != path[3][:2]]
+    for layer, width, start, end in paths:
+        keyword = "+ ROUTED" if first else "NEW"
+        first = False
+        if isinstance(end, str):
+            lines.append(f"      {keyword} {layer} 0 ( {start[0]} {start[1]} ) {end}")
+            continue
+        half = width // 2
+        if start[0] != end[0] and start[1] != end[1]:
+            fail(f"net {name}: diagonal wire")
+        start_extension = half if start[2] is None else start[2]
+        end_extension = half if end[2] is None else end[2]
+        lines.append(f"      {keyword} {layer} {width} ( {start[0]} {start[1]} {start_extension} )"
+                     f" ( {end[0]} {end[1]} {end_extension} )")
+    for layer, x1, y1, x2, y2 in rects:
+        for box in even_rects(name, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)):
+            lines.append(f"      + RECT {layer} ( {box[0]} {box[1]} ) ( {box[2]} {box[3]} )")
+    lines[-1] += " ;"
+    return lines
+
+
+def hold(arguments):
+    changes = read_map(arguments.map)
+    design = Def(arguments.patched)
+    touched = set(touched_nets(changes))
+    missing = touched - set(design.nets)
+    if missing:
+        fail(f"{arguments.patched}: no touched net {sorted(missing)[0]}")
+    widths = layer_widths(arguments.tech_lef)
+    rules = rule_widths(design)
+    held = []
+    for name in design.order:
+        if name in touched:
+            continue
+        _, pins, properties, wiring = parse_statement(design.nets[name])
+        rule = rules.get(property_value(properties, "NONDEFAULTRULE"), {})
+        paths, rects = special_shapes(name, wiring, widths, rule)
+        held.extend(special_statement(name, pins, properties, paths, rects))
+    special_count = int(design.lines[design.special_start].split()[1])
+    held_count = len(design.order) - len(touched)
+    lines = (design.lines[:design.special_start]
+             + [f"SPECIALNETS {special_count + held_count} ;"]
+             + design.lines[design.special_start + 1:design.special_end]
+             + held
+             + design.lines[design.special_end:design.nets_start]
+             + [f"NETS {len(touched)} ;"]
+             + [line for name in design.order if name in touched for line in design.nets[name]]
+             + design.lines[design.nets_end:])
+    Path(arguments.out).write_text("\n".join(lines))
+    print(f"held {held_count} nets as special nets, {len(touched)} left to route")
+
+
+# ----------------------------------------------------------------------------
+# Splice: routed nets of the scratch session into the patched DEF
+# ----------------------------------------------------------------------------
+def lef_vias(lef):
+    vias = set()
+    for line in open(lef):
+        words = line.split()
+        if len(words) >= 2 and not line[0].isspace() and words[0].upper() == "VIA":
+            vias.add(words[1])
+    return vias
+
+
+def splice(arguments):
+    changes = read_map(arguments.map)
+    design = Def(arguments.patched)
+    routed = Def(arguments.routed)
+    known = design.vias() | lef_vias(arguments.tech_lef)
+    statements = dict(design.nets)
+    for net in touched_nets(changes):
+        if net not in routed.nets:
+            fail(f"{arguments.routed}: no net {net}")
+        _, old_pins, _, _ = parse_statement(design.nets[net])
+        _, new_pins, _, wiring = parse_statement(routed.nets[net])
+        if sorted(old_pins) != sorted(new_pins):
+            fail(f"net {net}: the router's connections differ from the patch")
+        if not wiring:
+            fail(f"net {net}: not routed")
+        for item in wiring:
+            for word in item:
+                if word.startswith("Via") or word.startswith("via"):
+                    if word not in known:
+                        fail(f"net {net}: via {word} is not in the patched DEF or the tech LEF")
+        statements[net] = routed.nets[net]
+        print(f"spliced net {net}: {sum(len(item) for item in wiring)} wiring words")
+    Path(arguments.out).write_text("\n".join(replace_nets(design, design.order, statements)))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="DEF edits of a metal-only ECO")
+    steps = parser.add_subparsers(dest="step", required=True)
+    step = steps.add_parser("patch")
+    step.add_argument("--base", required=True)
+    step.add_argument("--map", required=True)
+    step.add_argument("--out", required=True)
+    step.add_argument("--nets-out")
+    step = steps.add_parser("hold")
+    step.add_argument("--patched", required=True)
+    step.add_argument("--map", required=True)
+    step.add_argument("--tech-lef", required=True)
+    step.add_argument("--out", required=True)
+    step = steps.add_parser("splice")
+    step.add_argument("--patched", required=True)
+    step.add_argument("--routed", required=True)
+    step.add_argument("--map", required=True)
+    step.add_argument("--tech-lef", required=True)
+    step.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    {"patch": patch, "hold": hold, "splice": splice}[arguments.step](arguments)
+
+
+if __name__ == "__main__":
+    main()
