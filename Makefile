@@ -402,3 +402,25 @@ eco-function-fault: eco-sources
 	  if [ $$status -ne 0 ] && grep -q 'fail run/test=headers' $(BUILD)/eco/fault.log; then \
 	    echo "eco function fault: PASS, the bench fails on the register map of release 1.3"; \
 	  else echo "eco function fault: FAIL, the bench did not fail in the headers run"; exit 1; fi
+
+# The spare map is generated from release 1.3's routed DEF, with the reach
+# of run eco_count_1 and the spares that the router found shut in
+ECO_REACH    := 670
+ECO_MAP      := eco/counter_clear_map.txt
+ECO_METAL    := $(BUILD)/eco/metal
+
+.PHONY: eco-clear-map eco-metal signoff-1.3.1
+
+eco-clear-map: $(LAYOUT).odb
+	python3 scripts/clear_map.py --def $(LAYOUT).def --reach $(ECO_REACH) --avoid eco/clear_map_avoid.txt --out $(ECO_MAP)
+
+# Release 1.3's layout, the patched synthesis, the change in metal, and the
+# checks of the change: wiring, spares and equivalence with the synthesis
+eco-metal: $(LAYOUT).odb eco-synth
+	$(MAKE) metal-eco metal-eco-gds METAL_ECO_MAP=$(ECO_MAP)
+	$(MAKE) spare-check ROUTED_DEF=$(ECO_METAL)/metal_eco.def SPARE_USED=$(ECO_MAP)
+	$(MAKE) equivalence-layout EQ_LAYOUT=$(ECO_METAL)/metal_eco.v EQ_SYNTH=$(BUILD)/eco/synth/icic_synth.v \
+	  EQLAYOUT_DIR=$(realpath $(BUILD))/eco/eqcheck_layout
+
+signoff-1.3.1: eco-metal
+	$(SIGNOFF) run $(ECO_CFG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/icic_1.3.1

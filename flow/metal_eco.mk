@@ -6,9 +6,9 @@
 # A map (instance pin old_net new_net) changes connections in the routed
 # DEF. Only the nets it names lose their wires and are routed again; every
 # cell, its place, the fill and all other wiring stay as they are.
-METAL_ECO_MAP     ?= eco/trial_map.txt
+METAL_ECO_MAP     ?= eco/counter_clear_map.txt
 METAL_ECO_BASE    ?= $(FLOW_RESULTS)/7_eco.def
-METAL_ECO_DIR     ?= $(abspath build/metal_eco)
+METAL_ECO_DIR     ?= $(abspath build/eco/metal)
 METAL_ECO_VARIANT ?= metal_eco
 METAL_ECO_THREADS ?= 4
 METAL_ECO_TECH    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef

@@ -107,6 +107,22 @@ def read_inputs(paths):
     return inputs
 
 
+def read_used(path):
+    """Spare pins that a metal-only change connects, with their new nets."""
+    used = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 4:
+            raise ValueError(f"{path}:{number}: want 'instance pin old_net new_net'")
+        if words[0].startswith("spare_"):
+            used[(plain(words[0]), words[1])] = plain(words[3])
+    if not used:
+        raise ValueError(f"{path}: no spare in the map")
+    return used
+
+
 def pin_direction(master, pin):
     if master.startswith(("sg13g2_tielo", "sg13g2_tiehi")):
         return "out"
@@ -118,12 +134,14 @@ def main():
     parser.add_argument("--start", required=True, help="DEF written when the spares were made")
     parser.add_argument("--final", required=True, help="final DEF under test")
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEF for the input pins")
+    parser.add_argument("--used", help="map of a metal-only change: instance pin old_net new_net")
     args = parser.parse_args()
 
     try:
         start, _ = read_def(args.start)
         final, nets = read_def(args.final)
         inputs = read_inputs(args.lef)
+        used = read_used(args.used) if args.used else {}
     except (OSError, ValueError) as error:
         print(f"FAIL  spare check could not read its input: {error}")
         return 1
@@ -170,7 +188,7 @@ def main():
     for net, pins in sorted(nets.items()):
         if not any(inst.startswith("spare_") for inst, _ in pins):
             continue
-        spare_pins = [(inst, pin) for inst, pin in pins if inst in start]
+        spare_pins = [(inst, pin) for inst, pin in pins if inst in start and (inst, pin) not in used]
         for inst, pin in spare_pins:
             master = start[inst][0]
             kind = SPARE.match(inst)
@@ -195,6 +213,14 @@ def main():
                 if not drivers:
                     failures.append(f"{inst}/{pin} is on net {net}, not on a tie cell of its group")
 
+    # Used spares connected as the map says
+    for (inst, pin), net in sorted(used.items()):
+        if inst not in start:
+            failures.append(f"{inst} in the map is not a spare of the start")
+        elif net_of.get((inst, pin)) != net:
+            failures.append(f"used {inst}/{pin} is on {net_of.get((inst, pin), 'no net')}, "
+                            f"the map gives {net}")
+
     for failure in failures[:50]:
         print(f"FAIL  {failure}")
     if len(failures) > 50:
@@ -203,8 +229,9 @@ def main():
     if failures:
         print(f"spare check: FAIL, {len(failures)} findings over {len(start)} spare cells")
         return 1
-    print(f"spare check: PASS, {len(start)} spare cells ({flops} flops) keep their master, place "
-          f"and tie-offs")
+    cells = len({inst for inst, _ in used})
+    print(f"spare check: PASS, {len(start)} spare cells ({flops} flops) keep their master and place, "
+          f"{cells} used as the map says and the rest their tie-offs")
     return 0
 
 

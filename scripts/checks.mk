@@ -19,7 +19,7 @@ CHECK_CORNERS := slow fast
 spef_of = $(or $(CHECK_SPEF_$(1)),$(CHECKS_DIR)/parasitics/$(basename $(notdir $(CHECK_DB))).$(1).spef)
 
 .PHONY: checks check-clocks clock-tree link-skew idle-power reset-check scan-shift route-wire-check macro-power enable-duty \
-        spare-check spare-check-fault spare-table
+        spare-check spare-check-fault spare-check-used-fault spare-table
 
 checks: check-clocks link-skew idle-power reset-check scan-shift route-wire-check spare-check
 
@@ -174,8 +174,27 @@ macro-power: $(SCAN_NETLIST)
 SPARE_START ?= $(CHECK_RESULTS)/3_1_place_scan.def
 SPARE_DIR   := $(CHECKS_DIR)/spares
 
+# SPARE_USED names the map of a metal-only change, whose spares must be
+# connected as it says
+SPARE_USED ?=
+
 spare-check:
-	python3 scripts/check_spares.py --start $(SPARE_START) --final $(ROUTED_DEF) --lef $(CELL_LEF)
+	python3 scripts/check_spares.py --start $(SPARE_START) --final $(ROUTED_DEF) --lef $(CELL_LEF) \
+	  $(if $(SPARE_USED),--used $(SPARE_USED))
+
+# A copy of the changed DEF with one used spare's output taken off its net,
+# which must fail
+SPARE_FAULT_USED ?= spare_grid_2_4_nand2_0
+
+spare-check-used-fault:
+	mkdir -p $(SPARE_DIR)
+	sed -E 's/ \( $(SPARE_FAULT_USED) Y \)//' $(ROUTED_DEF) > $(SPARE_DIR)/unconnected.def
+	python3 scripts/check_spares.py --start $(SPARE_START) --final $(SPARE_DIR)/unconnected.def --lef $(CELL_LEF) \
+	  --used $(SPARE_USED) > $(SPARE_DIR)/unconnected.log 2>&1; \
+	  status=$$?; cat $(SPARE_DIR)/unconnected.log; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL  used $(SPARE_FAULT_USED)/Y is on no net' $(SPARE_DIR)/unconnected.log; then \
+	    echo "spare check fault: PASS, the unconnected spare was found"; \
+	  else echo "spare check fault: FAIL, exit $$status"; exit 1; fi
 
 # The integration notes take the table of the delivered layout as
 # doc/spare_cells.rst (SPARE_TABLE=doc/spare_cells.rst).

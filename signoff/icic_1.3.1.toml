@@ -15,8 +15,8 @@ eco_design = "build/eco/design.json"
 # routed layout, which keeps every cell, its place and the fill
 [files]
 synth = "build/eco/synth/icic_synth.v"
-def   = "build/eco/metal/7_metal.def"
-gds   = "build/eco/metal/7_metal.gds"
+def   = "build/eco/metal/metal_eco.def"
+gds   = "build/eco/metal/metal_eco.gds"
 
 [frozen]
 start  = "build/flow/results/ihp-sg13g2/icic/base/7_eco.def"
@@ -80,8 +80,11 @@ reason = "receiver reset: a reset synchronizer in the lnk_rx_clk domain and a sy
 # ----------------------------------------------------------------------------
 # Release 1.3's targets stand. A metal-only change adds, removes, moves and
 # resizes no cell, since the clear uses placed spares as they are (block
-# specification, section 13). The goal on rerouted nets is set from the
-# spare map once it is generated.
+# specification, section 13). The spare map (eco/counter_clear_map.txt,
+# from scripts/clear_map.py) names 323 nets: 80 D nets cut at their flops,
+# the write strobe and 5 address nets, 15 clear nets, 80 cleared D nets, 62
+# nets inside the gate pairs and 80 tie nets of the used spares. No other
+# net may be rerouted.
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
 min = 0.70
@@ -122,6 +125,10 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 323
 
 [[goal]]
 figure = "synth_cells"
