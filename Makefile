@@ -419,6 +419,8 @@ eco-clear-map: $(LAYOUT).odb
 eco-metal: $(LAYOUT).odb eco-synth
 	$(MAKE) metal-eco metal-eco-gds METAL_ECO_MAP=$(ECO_MAP)
 	$(MAKE) spare-check ROUTED_DEF=$(ECO_METAL)/metal_eco.def SPARE_USED=$(ECO_MAP)
+	python3 scripts/changed_layers.py --base $(LAYOUT).def --eco $(ECO_METAL)/metal_eco.def --map $(ECO_MAP) \
+	  --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 	$(MAKE) equivalence-layout EQ_LAYOUT=$(ECO_METAL)/metal_eco.v EQ_SYNTH=$(BUILD)/eco/synth/icic_synth.v \
 	  EQLAYOUT_DIR=$(realpath $(BUILD))/eco/eqcheck_layout
 
