@@ -35,6 +35,9 @@ def fail(message):
 # ----------------------------------------------------------------------------
 # Routed DEF
 # ----------------------------------------------------------------------------
+MAX_FANOUT = 8
+
+
 def read_def(path):
     places = {}
     pins = {}
@@ -156,8 +159,33 @@ def main():
                 return group
         return None
 
+    fanout = collections.Counter(pins.values())
+
+    def loads(net):
+        return fanout[net] - 1
+
+    def driver(net):
+        for (instance, pin), name in pins.items():
+            if name == net and pin in ("X", "Y"):
+                return instance, places[instance][0]
+        fail(f"net {net} has no driver")
+
     used_groups = set()
     longest = 0.0
+    every_flop = [n for n in places if re.match(r"u_cfg\.\w+_q\\\[\d+\\\]\$", n)]
+    middle = (sum(places[n][1] for n in every_flop) / len(every_flop),
+              sum(places[n][2] for n in every_flop) / len(every_flop))
+
+    # The write strobe already drives six loads, so one buffer takes it to
+    # the five decode gates.
+    group = nearest(middle, ["buf"], args.reach)
+    if group is None:
+        fail("no buffer for the write strobe within reach")
+    write_buffer = take(group, "buf")
+    move(write_buffer, "A", WRITE_NET)
+    output(write_buffer, "buf", "eco_write")
+    used_groups.add(group)
+
     for counter, address in COUNTERS.items():
         flops = sorted(n for n in places if re.match(rf"u_cfg\.{counter}_q\\\[\d+\\\]\$", n))
         if len(flops) != 16:
@@ -170,10 +198,27 @@ def main():
             fail(f"{counter}: no nand2 within reach")
         decode = take(group, "nand2")
         clear = f"eco_clear_n_{counter}"
-        move(decode, "A", WRITE_NET)
-        move(decode, "B", ADDRESS_NETS[counter])
-        output(decode, "nand2", clear)
+        address_net = ADDRESS_NETS[counter]
         used_groups.add(group)
+
+        # An address net at the fanout limit is decoded again by a spare of
+        # its driver's kind on the driver's inputs
+        if loads(address_net) >= MAX_FANOUT:
+            source, master = driver(address_net)
+            kind = re.sub(r"^sg13g2_|_\d+$", "", master)
+            copy = take(group, kind) if kind in ("nor2", "nand2") else None
+            if copy is None:
+                fail(f"{address_net} is at the fanout limit and its {master} has no spare twin in {group}")
+            address_net = f"eco_address_{counter}"
+            for pin in ("A", "B"):
+                net = pins[(source, pin)]
+                if loads(net) >= MAX_FANOUT:
+                    fail(f"{net} at {source}/{pin} is at the fanout limit")
+                move(copy, pin, net)
+            output(copy, kind, address_net)
+        move(decode, "A", "eco_write")
+        move(decode, "B", address_net)
+        output(decode, "nand2", clear)
         branches = []
         for half in range(2):
             kind = None

@@ -81,10 +81,10 @@ reason = "receiver reset: a reset synchronizer in the lnk_rx_clk domain and a sy
 # Release 1.3's targets stand. A metal-only change adds, removes, moves and
 # resizes no cell, since the clear uses placed spares as they are (block
 # specification, section 13). The spare map (eco/counter_clear_map.txt,
-# from scripts/clear_map.py) names 323 nets: 80 D nets cut at their flops,
-# the write strobe and 5 address nets, 15 clear nets, 80 cleared D nets, 62
-# nets inside the gate pairs and 80 tie nets of the used spares. No other
-# net may be rerouted.
+# from scripts/clear_map.py) names 327 nets: 80 D nets cut at their flops,
+# the write strobe, 4 address nets and the 2 inputs of the fifth, 17 new
+# decode and clear nets, 80 cleared D nets, 62 nets inside the gate pairs
+# and 81 tie nets of the used spares. No other net may be rerouted.
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
 min = 0.70
@@ -128,7 +128,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 323
+max = 327
 
 [[goal]]
 figure = "synth_cells"
