@@ -129,16 +129,16 @@ CHECK_NETLIST_SIM ?= $(CHECK_SIM) -nospecify
 
 
 # The layout job on a copy of a metal-only change's netlist in which the
-# output of one used spare ($(3)) is cut from its net. It passes only if the
-# checker ends NOT-EQUIVALENT (exit 1).
+# inputs of one used spare ($(3)) are tied low again, as an unused spare's
+# are. It passes only if the checker ends NOT-EQUIVALENT (exit 1).
 EQLAYOUT_SPARE_DIR  = $(realpath $(BUILD))/eqcheck_layout_spare
 
 define run_layout_equivalence_spare_fault
 	$(call layout_equivalence_inputs,$(1),$(2),$(EQLAYOUT_SPARE_DIR))
-	sed -E -i '/^ *sg13g2_[a-z0-9_]+ $(3) /,/;/ s/\.(X|Y)\([^)]*\)/.\1(eco_cut_output)/' $(EQLAYOUT_SPARE_DIR)/in/layout_noscan.v
-	grep -q 'eco_cut_output' $(EQLAYOUT_SPARE_DIR)/in/layout_noscan.v || { echo "layout equivalence spare fault: $(3) not found"; exit 1; }
+	sed -E -i '/^ *sg13g2_[a-z0-9_]+ $(3) /,/;/ s/\.(A|B|A1|A2|B1|B2|S)\([^)]*\)/.\1(1'"'"'b0)/g' $(EQLAYOUT_SPARE_DIR)/in/layout_noscan.v
+	grep -A3 ' $(3) ' $(EQLAYOUT_SPARE_DIR)/in/layout_noscan.v | grep -q "1'b0" || { echo "layout equivalence spare fault: $(3) not found"; exit 1; }
 	cd $(EQLAYOUT_SPARE_DIR) && timeout $(EQLAYOUT_WALL_S) $(EQCHECK) --config in/job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -4 eqcheck.log; \
-	    if [ $$status -eq 1 ]; then echo "layout equivalence spare fault: PASS, the cut output of $(3) was found"; \
+	    if [ $$status -eq 1 ]; then echo "layout equivalence spare fault: PASS, the unconnected $(3) was found"; \
 	    else echo "layout equivalence spare fault: FAIL, exit $$status, where 1 is wanted"; exit 1; fi
 endef
