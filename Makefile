@@ -426,3 +426,11 @@ eco-metal: $(LAYOUT).odb eco-synth
 
 signoff-1.3.1: eco-metal
 	$(SIGNOFF) run $(ECO_CFG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/icic_1.3.1
+
+# The change's layout netlist with the clear decode of CRC_ERRORS cut off,
+# which the equivalence job must find
+ECO_SPARE_FAULT ?= spare_grid_2_4_nand2_0
+
+.PHONY: equivalence-layout-spare-fault
+equivalence-layout-spare-fault:
+	$(call run_layout_equivalence_spare_fault,$(ECO_METAL)/metal_eco.v,$(BUILD)/eco/synth/icic_synth.v,$(ECO_SPARE_FAULT))
