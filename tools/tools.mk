@@ -58,7 +58,7 @@ define layout_equivalence_inputs
 	$(if $(filter %.odb,$(1)),printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(1)) $(3)/layout.v > $(3)/write.tcl,cp $(1) $(3)/layout.v)
 	$(if $(filter %.odb,$(1)),$(CHECK_PNR) $(3)/write.tcl > $(3)/write.log 2>&1 || { tail -20 $(3)/write.log; exit 1; })
 	python3 scripts/drop_outputs.py $(3)/layout.v $(3)/in/layout_noscan.v scan_out
-	python3 scripts/tie_spare_flops.py $(3)/in/layout_noscan.v $(3)/in/layout_noscan.v
+	python3 scripts/tie_spare_flops.py $(3)/in/layout_noscan.v $(3)/in/layout_noscan.v $(if $(EQ_USED),--used $(abspath $(EQ_USED)))
 	python3 scripts/drop_outputs.py $(2) $(3)/in/synth_noscan.v scan_out
 	cp $(LIB_SLOW) $(MACRO_LIBS_SLOW) $(3)/in/
 	sed 's/@THREADS@/$(EQCHECK_THREADS)/' $(EQLAYOUT_JOB) > $(3)/in/job.yaml
