@@ -422,7 +422,7 @@ eco-metal: $(LAYOUT).odb eco-synth
 	python3 scripts/changed_layers.py --base $(LAYOUT).def --eco $(ECO_METAL)/metal_eco.def --map $(ECO_MAP) \
 	  --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 	$(MAKE) equivalence-layout EQ_LAYOUT=$(ECO_METAL)/metal_eco.v EQ_SYNTH=$(BUILD)/eco/synth/icic_synth.v \
-	  EQLAYOUT_DIR=$(realpath $(BUILD))/eco/eqcheck_layout
+	  EQ_USED=$(ECO_MAP) EQLAYOUT_DIR=$(realpath $(BUILD))/eco/eqcheck_layout
 
 signoff-1.3.1: eco-metal
 	$(SIGNOFF) run $(ECO_CFG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/icic_1.3.1
@@ -432,5 +432,6 @@ signoff-1.3.1: eco-metal
 ECO_SPARE_FAULT ?= spare_grid_2_4_nand2_0
 
 .PHONY: equivalence-layout-spare-fault
+equivalence-layout-spare-fault: EQ_USED = $(ECO_MAP)
 equivalence-layout-spare-fault:
 	$(call run_layout_equivalence_spare_fault,$(ECO_METAL)/metal_eco.v,$(BUILD)/eco/synth/icic_synth.v,$(ECO_SPARE_FAULT))
