@@ -117,7 +117,7 @@ SIGNOFF_CFG  := signoff/icic.toml
 CI_OUT       := $(BUILD)/signoff/ci
 CI_JOBS      ?= 6
 
-.PHONY: ci ci-steps ci-layout-steps ci-layout model-test function-check early-check \
+.PHONY: ci ci-steps ci-layout-steps ci-layout ci-eco model-test function-check early-check \
         equivalence-layout equivalence-layout-fault place-check-fault
 
 model-test:
@@ -184,7 +184,20 @@ ci:
 ci-steps: model-test function-check ci-layout-steps
 
 ci-layout-steps: $(NETLIST) .WAIT equivalence ci-layout .WAIT \
-                 early-check place-check route-check route-wire-check spare-check equivalence-layout
+                 early-check place-check route-check route-wire-check spare-check equivalence-layout ci-eco
+
+# Release 1.3.1: the patched bench, and the change in metal on release
+# 1.3's layout with its wiring, spare, layer and equivalence checks
+ci-eco:
+	$(MAKE) --no-print-directory eco-sources
+	$(SIGNOFF) run $(ECO_CFG) --only design,bench -j 4 --out $(CI_OUT)/eco_function
+	$(MAKE) --no-print-directory synth equivalence RTL_DIR=$(ECO_SRC)/rtl SYNTH_DIR=$(BUILD)/eco/synth
+	$(MAKE) --no-print-directory metal-eco METAL_ECO_MAP=$(ECO_MAP)
+	$(MAKE) --no-print-directory spare-check ROUTED_DEF=$(ECO_METAL)/metal_eco.def SPARE_USED=$(ECO_MAP)
+	python3 scripts/changed_layers.py --base $(LAYOUT).def --eco $(ECO_METAL)/metal_eco.def --map $(ECO_MAP) \
+	  --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+	$(MAKE) --no-print-directory equivalence-layout EQ_LAYOUT=$(ECO_METAL)/metal_eco.v \
+	  EQ_SYNTH=$(BUILD)/eco/synth/icic_synth.v EQ_USED=$(ECO_MAP) EQLAYOUT_DIR=$(realpath $(BUILD))/eco/eqcheck_layout
 
 # The stock flow runs its GDS steps as goals of one make call, which race
 # when jobs run side by side, so the layout is built with one job.
