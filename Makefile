@@ -448,3 +448,9 @@ ECO_SPARE_FAULT ?= spare_grid_2_4_nand2_0
 equivalence-layout-spare-fault: EQ_USED = $(ECO_MAP)
 equivalence-layout-spare-fault:
 	$(call run_layout_equivalence_spare_fault,$(ECO_METAL)/metal_eco.v,$(BUILD)/eco/synth/icic_synth.v,$(ECO_SPARE_FAULT))
+
+# The layout picture of release 1.3.1, with the change's spares and nets
+.PHONY: eco-layout-image
+eco-layout-image:
+	klayout -zz -r flow/place_image.py -rd def_file=$(ECO_METAL)/metal_eco.def \
+	  -rd lefs="$(FLOW_LEFS)" -rd out=$(abspath doc/layout_1.3.1.png) -rd map_file=$(ECO_MAP)

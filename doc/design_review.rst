@@ -438,8 +438,8 @@ run that covers it. A cover marked "planned" has no run yet.
    * - M2
      - No metal-only change can be made on this layout. The timing round places fill again, no configuration keeps the base layers, the spare check fails on any used spare, and spare reach was measured only at creation
      - high
-     - Spare reach is measured on the routed layout by unit (run eco_count_1). The metal-only stage, its configuration and the check of used spares are not yet made
-     - run eco_count_1; planned for the stage
+     - A metal-only stage routes only the nets of a generated spare map with every other net held, and a check compares every other line of the DEF with the base. The change has its own configuration with [frozen] base layers, and the spare check takes the map of used spares. Spare reach is measured on the routed layout by unit
+     - runs eco_count_1 and eco_clear_1, signoff/icic_1.3.1.toml
    * - M3
      - The README gave the release run as the source of figures that came from the recording run, and the run table had no rows for runs b, p1, p2 and p3
      - low
@@ -453,13 +453,13 @@ run that covers it. A cover marked "planned" has no run yet.
    * - M5
      - Hold of +0.003 ns and insertion 0.017 ns under target rest on repair with zero margin
      - medium
-     - The README states that both margins belong to release 1.3's database and that any change on it must time every end again. No change was made, so no path was timed again
-     - README section 2.1
+     - The README states that both margins belong to release 1.3's database. The change keeps every clock net and every other net's wiring, and sign-off times every end again, the 80 counter ends listed at every corner in both modes. No spare flop is used, so the +0.003 ns path keeps its cells and wiring
+     - run eco_clear_1, README section 2.1
    * - M6
      - The error counters clear only with rst_n, so a saturated counter stays saturated for the rest of the drive
      - high
-     - A write to a counter's address clears it, in front of each D input, with 156 spare cells within reach (section 13). The change itself is not yet made
-     - run eco_count_1; planned for the change and its bench runs
+     - A write to a counter's address clears it, in front of each D input (section 13). Release 1.3.1 makes the clear in metal with 159 spare cells, and the patched headers run clears each counter alone, in traffic and saturated
+     - runs eco_count_1 and eco_clear_1
    * - Q1
      - The plan promised a metal-only clear without counting the cells it needs
      - medium
@@ -473,15 +473,15 @@ run that covers it. A cover marked "planned" has no run yet.
    * - Q3
      - An incremental route moves neighbours and clock trunks, which the thin hold and insertion margins cannot bear
      - medium
-     - The metal-only stage is to hold every other net's wiring and check that only the map's nets were rerouted
-     - planned
+     - The metal-only stage holds every other net as special wiring while the router works, and a check finds every net outside the map unchanged, clock nets included. It was seen failing on a moved wire
+     - run eco_clear_1, section 3
    * - Q4
      - The layout equivalence job ties every spare flop, and CI judges only release 1.3's layout
      - medium
-     - The job is to tie only unused spares from the committed map, and CI to judge the changed layout
-     - planned
+     - The job ties only the spare flops that the map does not name, proves the change's layout netlist equal to the patched synthesis and fails with a used spare left unconnected. CI makes the change and proves it
+     - run eco_clear_1, section 4
    * - Q5
      - The locked bench cannot see a header of an unknown type clear a counter that holds a count
      - medium
-     - The rule clears only on a write, and headers of unknown types are never writes. New runs under eco/ are to send such headers to each counter while it holds a count
-     - section 13.2; planned for the runs
+     - The rule clears only on a write, and headers of unknown types are never writes. The patched headers run sends types 3, 5 and 7 to each counter's address while it holds a count
+     - section 13.2, run eco_clear_1

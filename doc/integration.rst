@@ -330,6 +330,22 @@ finishes its words and its trailing periods first (bench run partner_stop).
 lnk_rx_rst_n stays available to clear the receiver at any time, with the
 rules of section 4.
 
+4.4 Error counters
+------------------
+
+In release 1.3 the five error counters (CRC_ERRORS, MISSED, LINK_DROPS,
+HDR_ERRORS and READ_DROPS) clear only with rst_n. Release 1.3.1, the
+change in metal on release 1.3's layout, clears a counter when its
+address is written, whatever the value, in the cycle after the write. To
+measure an error rate over an interval, the firmware reads a counter and
+then writes its address, for each counter in turn. The count of the next
+interval starts at the write. Events between the read and the write, and
+an event in the cycle of the clear, are counted in neither interval, so
+the read and the write should follow each other on car_in. A counter
+still saturates at 65,535, and a write clears a saturated counter too.
+Writes to the other read-only addresses and headers of unknown types
+clear nothing.
+
 5 Link
 ======
 

@@ -159,12 +159,12 @@ Address  Name         Type  Reset    Function
 MODE bits 0 and 1 of the context decide the role and the link use of a
 symbol. MODE bit 1 as it stands also starts and stops the transmitter.
 
-The error counters (0x12 to 0x16) of release 1.3 clear only with rst_n.
-A clear is planned as a change in metal alone, with this rule: a write to
-a counter's address clears that counter in the cycle after the write,
-whatever the value, and an event in the cycle of the clear is lost. The
-rule holds only in a block that carries the change, and the block
-specification, section 13, derives it.
+A write to an error counter's address (0x12 to 0x16) clears that
+counter in the cycle after the write, whatever the value, and an event in
+the cycle of the clear is lost. Writes to the other read-only addresses
+stay ignored. Release 1.3.1 carries this clear as a change in metal, and
+in release 1.3 the counters clear only with rst_n. The block
+specification, section 13, derives the rule.
 
 5 Link
 ======

@@ -1310,3 +1310,8 @@ clear, which is is_write and the counter's address. The clear adds no
 flop, reset or clock, so scan shift and the reset crossing rules are
 unchanged, and only the D ends' setup and hold need timing again. The
 clear is not in release 1.3, whose counters clear only with rst_n.
+Release 1.3.1 makes it in metal and vias on release 1.3's routed layout,
+with 159 spare cells of 20 groups. Two existing drivers would have gone
+over the fanout limit of 8, so the write strobe reaches the five decode
+gates through a spare buffer, and the address decode of CRC_ERRORS, whose
+net already drives 8 loads, is copied on a spare NOR2 from its own inputs.

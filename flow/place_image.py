@@ -3,6 +3,7 @@
 # Layout picture of a placed DEF, coloured by unit
 # ============================================================================
 # klayout -zz -r flow/place_image.py -rd def_file=DEF -rd lefs="LEF ..." -rd out=PNG
+# An optional -rd map_file=MAP draws a metal-only change's spares and nets.
 
 import re
 
@@ -43,6 +44,7 @@ units = [
 ]
 macro_colour = 0x404040
 spare_colour = 0x000000
+change_colour = 0x00c8ff
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -51,6 +53,19 @@ layers = [layout.layer(index + 1, 0) for index in range(len(units))]
 macro_layer = layout.layer(100, 0)
 spare_layer = layout.layer(102, 0)
 die_layer = layout.layer(101, 0)
+change_layer = layout.layer(103, 0)
+
+# Spares and nets of a metal-only change
+changed_cells = set()
+changed_nets = set()
+map_path = globals().get("map_file", "")
+if map_path:
+    with open(map_path) as handle:
+        for line in handle:
+            words = line.split("#", 1)[0].split()
+            if len(words) == 4:
+                changed_cells.add(words[0].replace("\\", ""))
+                changed_nets.update(net for net in words[2:] if net != "-" and "_tie_" not in net)
 
 # ----------------------------------------------------------------------------
 # DEF components
@@ -80,6 +95,9 @@ for line in section.split(";"):
         top.shapes(macro_layer).insert(box)
         continue
     plain = name.replace("\\", "")
+    if plain in changed_cells and plain.startswith("spare_"):
+        top.shapes(change_layer).insert(box.enlarged(3000, 6000))
+        continue
     if plain.startswith("spare_"):
         # Spare cells are drawn 6 um taller so that each group shows at the
         # picture's scale
@@ -89,6 +107,20 @@ for line in section.split(";"):
         if plain.startswith(prefix):
             top.shapes(layers[index]).insert(box)
             break
+
+# Wires of the change's nets, drawn 1.5 um wide
+if changed_nets:
+    nets = text[text.index("\nNETS"):text.index("END NETS")]
+    for statement in nets.split(";"):
+        head = re.match(r"\s*-\s+(\S+)", statement)
+        if not head or head.group(1).replace("\\", "") not in changed_nets:
+            continue
+        for segment in re.finditer(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+|\*)\s+(-?\d+|\*)", statement):
+            xa, ya, xb, yb = segment.groups()
+            xb = xa if xb == "*" else xb
+            yb = ya if yb == "*" else yb
+            points = [pya.Point(int(xa), int(ya)), pya.Point(int(xb), int(yb))]
+            top.shapes(change_layer).insert(pya.Path(points, 1500))
 
 # ----------------------------------------------------------------------------
 # Picture
@@ -117,6 +149,7 @@ add_layer(macro_layer, macro_colour, 5, 0x000000)
 for layer_index, (_, colour) in zip(layers, units):
     add_layer(layer_index, colour, 0, colour)
 add_layer(spare_layer, spare_colour, 0, spare_colour)
+add_layer(change_layer, change_colour, 0, change_colour)
 
 view.max_hier()
 view.zoom_fit()
