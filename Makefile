@@ -454,3 +454,9 @@ equivalence-layout-spare-fault:
 eco-layout-image:
 	klayout -zz -r flow/place_image.py -rd def_file=$(ECO_METAL)/metal_eco.def \
 	  -rd lefs="$(FLOW_LEFS)" -rd out=$(abspath doc/layout_1.3.1.png) -rd map_file=$(ECO_MAP)
+
+# The spare table of release 1.3.1 with the change's spares marked
+.PHONY: eco-spare-table
+eco-spare-table:
+	python3 scripts/spare_table.py $(ECO_METAL)/metal_eco.def --lef $(CELL_LEF) --used $(ECO_MAP) \
+	  --output doc/spare_cells_1.3.1.rst

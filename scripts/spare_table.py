@@ -75,7 +75,15 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEF for the widths")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--used", help="map of a metal-only change; its spares are marked")
     args = parser.parse_args()
+
+    used = set()
+    if args.used:
+        for line in open(args.used):
+            words = line.split("#", 1)[0].split()
+            if len(words) == 4 and words[0].startswith("spare_"):
+                used.add(words[0].replace("\\", ""))
 
     try:
         sizes = read_sizes(args.lef)
@@ -108,7 +116,8 @@ def main():
         "=================",
         "",
         f"The layout holds {len(spares)} spare cells in {len(groups)} groups. Each group "
-        "stands in one row. Its place is the middle of that row span, in um.",
+        "stands in one row. Its place is the middle of that row span, in um."
+        + (f" The {len(used)} spares that the metal-only change uses are marked (used)." if used else ""),
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -130,7 +139,8 @@ def main():
         kinds = collections.Counter((cell[0], cell[3]) for cell in cells)
         kind_text = ", ".join(f"{count} {kind} ({master})" for (kind, master), count in
                               sorted(kinds.items(), key=lambda item: item[0][0] == "tie"))
-        names = ", ".join(cell[2] for cell in sorted(cells, key=lambda cell: (cell[0], cell[1])))
+        names = ", ".join(cell[2] + (" (used)" if cell[2] in used else "")
+                          for cell in sorted(cells, key=lambda cell: (cell[0], cell[1])))
         lines += [
             f"   * - {group}",
             f"     - {(x0 + x1) / 2:.2f}, {y0 + height / 2:.2f}",
