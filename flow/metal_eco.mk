@@ -42,7 +42,7 @@ metal-eco:
 	python3 scripts/metal_eco_patch.py splice --patched $(METAL_ECO_DIR)/patched.def --routed $(METAL_ECO_DIR)/routed.def \
 	  --map $(METAL_ECO_MAP) --tech-lef $(METAL_ECO_TECH) --out $(METAL_ECO_DIR)/metal_eco.def
 	$(METAL_ECO_ENV) METAL_ECO_DEF=$(METAL_ECO_DIR)/metal_eco.def METAL_ECO_DRC=$(METAL_ECO_DIR)/final_drc.rpt \
-	  METAL_ECO_VERILOG=$(METAL_ECO_DIR)/metal_eco.v \
+	  METAL_ECO_VERILOG=$(METAL_ECO_DIR)/metal_eco.v METAL_ECO_DB=$(METAL_ECO_DIR)/metal_eco.odb \
 	  $(CHECK_PNR) flow/metal_eco_final.tcl > $(METAL_ECO_DIR)/final.log 2>&1 || { tail -20 $(METAL_ECO_DIR)/final.log; exit 1; }
 	$(call metal_eco_rules,$(METAL_ECO_DIR)/final_drc.rpt)
 	$(MAKE) --no-print-directory metal-eco-check

@@ -11,3 +11,7 @@ set_thread_count $::env(METAL_ECO_THREADS)
 
 detailed_route -check_only -output_drc $::env(METAL_ECO_DRC)
 write_verilog $::env(METAL_ECO_VERILOG)
+
+if { [info exists ::env(METAL_ECO_DB)] } {
+  write_db $::env(METAL_ECO_DB)
+}
