@@ -460,3 +460,15 @@ eco-layout-image:
 eco-spare-table:
 	python3 scripts/spare_table.py $(ECO_METAL)/metal_eco.def --lef $(CELL_LEF) --used $(ECO_MAP) \
 	  --output doc/spare_cells_1.3.1.rst
+
+# Hand-off views of release 1.3.1 from the changed layout, beside release
+# 1.3's in views/
+ECO_HANDOFF := $(BUILD)/eco/handoff
+
+.PHONY: eco-views
+eco-views:
+	$(MAKE) handoff-build HANDOFF_LAYOUT=$(abspath $(ECO_METAL))/metal_eco HANDOFF_DIR=$(ECO_HANDOFF)
+	mkdir -p views/1.3.1
+	cp $(addprefix $(ECO_HANDOFF)/,$(HANDOFF_TEXT)) views/1.3.1/
+	python3 scripts/manifest.py --built $(ECO_HANDOFF) --views views/1.3.1 --out views/1.3.1/MANIFEST.rst \
+	  $(HANDOFF_BUILT) $(HANDOFF_TEXT)

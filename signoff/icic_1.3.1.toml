@@ -143,28 +143,28 @@ workload = "+test=workload"
 extra_rules = false
 
 # ----------------------------------------------------------------------------
-# Hand-off views, committed against those that make handoff builds
+# Hand-off views of the change, against those that make eco-views builds
 # ----------------------------------------------------------------------------
 [[rebuilt]]
-committed = "views/icic.lef"
-built     = "build/handoff/icic.lef"
+committed = "views/1.3.1/icic.lef"
+built     = "build/eco/handoff/icic.lef"
 
 [[rebuilt]]
-committed = "views/icic_*.lib"
-built     = "build/handoff/icic_*.lib"
+committed = "views/1.3.1/icic_*.lib"
+built     = "build/eco/handoff/icic_*.lib"
 
 [[rebuilt]]
-committed = "views/icic_*.sdc"
-built     = "build/handoff/icic_*.sdc"
+committed = "views/1.3.1/icic_*.sdc"
+built     = "build/eco/handoff/icic_*.sdc"
 
 [[rebuilt]]
-committed = "views/link_skew.rst"
-built     = "build/handoff/link_skew.rst"
+committed = "views/1.3.1/link_skew.rst"
+built     = "build/eco/handoff/link_skew.rst"
 
 [[rebuilt]]
-committed = "views/idle_power.rst"
-built     = "build/handoff/idle_power.rst"
+committed = "views/1.3.1/idle_power.rst"
+built     = "build/eco/handoff/idle_power.rst"
 
 [[rebuilt]]
-committed = "views/macro_power.rst"
-built     = "build/handoff/macro_power.rst"
+committed = "views/1.3.1/macro_power.rst"
+built     = "build/eco/handoff/macro_power.rst"
