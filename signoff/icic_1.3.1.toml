@@ -21,7 +21,9 @@ gds   = "build/eco/metal/metal_eco.gds"
 [frozen]
 start  = "build/flow/results/ihp-sg13g2/icic/base/7_eco.def"
 keep   = ["base_layers", "pins", "outline", "clock_tree"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+# The change's wiring lies on Metal1 to Metal5 and Via1 to Via4, and the
+# layers above them stay as they are.
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "the counter clear is made in metal and vias with spare cells of release 1.3"
 
 # ----------------------------------------------------------------------------
