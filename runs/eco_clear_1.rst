@@ -125,3 +125,103 @@ on their chain nets (none is used), was proved equal to the patched
 synthesis register by register with scan_en held at 0. With the inputs
 of the CRC_ERRORS decode tied low again the job ends not equivalent at
 the 16 bits of CRC_ERRORS (``make equivalence-layout-spare-fault``).
+
+5 Timing of the change
+======================
+
+Sign-off's timing tables give every end at every corner in both modes.
+scripts/counter_ends.py reads the 80 counter D ends from them. The clear
+gates delay the D inputs, so hold rises at every corner, and setup falls
+at the slow corner from +2.502 to +0.799 ns, 9 ps above the register-end
+target of +0.79 ns. The reach of run eco_count_1 counted the detour of
+the D nets only: the worst end (u_cfg.hdr_errors_q[6]) now lies on the
+clear path from the write strobe.
+
+.. code-block:: text
+
+   Release 1.3 (make_signoff_6)                   Release 1.3.1 (this run)
+   Mode    Corner           Ends   Setup   Hold      Setup    Hold
+   func    slow_1p08V_125C     80  +2.502  +0.688    +0.799  +1.025
+   func    typ_1p20V_25C       80  +4.993  +0.408    +4.022  +0.602
+   func    fast_1p32V_m40C     80  +6.389  +0.251    +5.843  +0.366
+   shift   slow_1p08V_125C     80 +33.243  +0.688   +31.540  +1.025
+   shift   typ_1p20V_25C       80 +35.734  +0.408   +34.763  +0.602
+   shift   fast_1p32V_m40C     80 +37.130  +0.250   +36.584  +0.366
+
+The worst hold of the block stays +0.003 ns at the fast corner in both
+modes, on the same scan path from spare_grid_8_5_flop_0 into
+u_solver.u_cmac[0].taps_q[0][0][30]. The change uses no spare flop, and
+that path keeps its cells and wiring. The project's clock check on the
+changed layout, with the hand-off's extraction, gives the clk_core tree
+of release 1.3:
+
+.. code-block:: text
+
+   clock clk_core          15802 registers  arrival  2.451 to  2.683 ns  mean  2.620  skew  0.232
+   clk_core insertion                             2.683 ns  limit  0.000 to  3.000  met
+   clk_core insertion, fast                       1.167 ns, skew 0.153 ns
+   macro offsets, slow                            1.131 to 1.295 ns
+   lnk_rx_clk insertion                           0.916 ns (slow), 0.383 ns (fast)
+
+6 Hand-off
+==========
+
+``make eco-views`` built the hand-off of the changed layout in
+views/1.3.1. Against release 1.3's views, the abstract lists the same
+136 pins with the supply pins first, the clock latencies of the SDC views
+are 0.5 to 1.5 ps later, and the worst transmit lane margin is 0.719 ns
+(1.3: 0.718 ns). The idle power report gives 20.366 mW of clock tree and
+54.254 mW of standard cells at full load (1.3: 20.327 and 54.201 mW),
+and an idle share of 12.3%. The layout netlist of the hand-off still
+lists the fill cells, which release 1.3's netlist leaves out.
+
+7 CI
+====
+
+CI ran in a clone without tags of commit b1b776b with an empty home
+folder and passed in 1,454 s against 30 minutes, with a sign-off run of
+this change on the same machine. It rebuilt release 1.3's routed DEF
+(SHA-256 3d29fc0e...) and the changed DEF of the work tree byte for byte
+(SHA-256 8b539dc7...), ran the patched bench and proved the change's
+layout netlist equal to the patched synthesis.
+
+8 Sign-off
+==========
+
+signoff/icic_1.3.1.toml ran whole on the changed layout in the work tree
+(``signoff run signoff/icic_1.3.1.toml``). A first run had failed the
+fanout item on the write strobe and the CRC_ERRORS address decode, and a
+second had listed the changed metal layers as frozen. The third run:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 767 s
+   PASS  equiv        6 of 6 items passed, 371 s
+   PASS  rtl          7 of 7 items passed, 1971 s
+   PASS  slack        36 of 36 items passed, 331 s
+   PASS  electrical   19 of 19 items passed, 323 s
+   PASS  lvs          11 of 11 items passed, 1693 s
+   PASS  drc          3 of 3 items passed, 1722 s
+   FAIL  goals        16 of 17 items passed, 0 s
+           fail power_mw: 72.305 (at most 72.3)
+   SIGNOFF FAIL icic_1.3.1 (not signed off): 30 passed; failed: goals, record; not applicable: levels, faults
+
+The goals on the change figures held: cells added, removed, moved and
+resized 0, and nets rerouted 327 against the map's 327. Setup is +0.796,
++0.769 and +0.750 ns over every end at the slow, typical and fast
+corners, shift setup +6.786 ns, hold +0.003 ns, IR drop 0.127%, and DRC
+and router violations 0. The rtl item rests 579 of 50,755 compare points
+on random cycles, as in release 1.3. Power on the workload is 72.305 mW
+against 72.3 mW, and the record item failed because no recording run was
+made. Both stand on the pending list. The run's whole time was about 33
+minutes.
+
+9 Not covered
+=============
+
+``make signoff-1.3.1`` did not run in a clean clone, and no release or
+recording run was made. No bench run places a link event in the cycle
+of a clear. The integration tables were not generated again, since pins
+and outline are release 1.3's. The spare reach after the change was not
+measured by unit; the 20 groups used keep their delay cells, flops and
+some buffers.

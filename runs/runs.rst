@@ -374,5 +374,6 @@ handoff_sdc_2               Hand-off SDC views of release 1.3 at the top and in 
 make_signoff_6              Release 1.3 from a clone without tags, sign-off and release run
 eco_count_1                 Spare cells for a counter clear, reach and spare reach by unit
 layout_3                    Power of run b, and the power group of the spare flops' clock pins
+eco_clear_1                 Counter clear made in metal on release 1.3, its checks and sign-off
 ==========================  ==================================================================
 
