@@ -197,7 +197,7 @@ ci-eco:
 	python3 scripts/changed_layers.py --base $(LAYOUT).def --eco $(ECO_METAL)/metal_eco.def --map $(ECO_MAP) \
 	  --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 	$(MAKE) --no-print-directory equivalence-layout EQ_LAYOUT=$(ECO_METAL)/metal_eco.v \
-	  EQ_SYNTH=$(BUILD)/eco/synth/icic_synth.v EQ_USED=$(ECO_MAP) EQLAYOUT_DIR=$(realpath $(BUILD))/eco/eqcheck_layout
+	  EQ_SYNTH=$(BUILD)/eco/synth/icic_synth.v EQ_USED=$(ECO_MAP) EQLAYOUT_DIR=$(realpath $(BUILD))/eco/layout_equivalence
 
 # The stock flow runs its GDS steps as goals of one make call, which race
 # when jobs run side by side, so the layout is built with one job.
@@ -435,7 +435,7 @@ eco-metal: $(LAYOUT).odb eco-synth
 	python3 scripts/changed_layers.py --base $(LAYOUT).def --eco $(ECO_METAL)/metal_eco.def --map $(ECO_MAP) \
 	  --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 	$(MAKE) equivalence-layout EQ_LAYOUT=$(ECO_METAL)/metal_eco.v EQ_SYNTH=$(BUILD)/eco/synth/icic_synth.v \
-	  EQ_USED=$(ECO_MAP) EQLAYOUT_DIR=$(realpath $(BUILD))/eco/eqcheck_layout
+	  EQ_USED=$(ECO_MAP) EQLAYOUT_DIR=$(realpath $(BUILD))/eco/layout_equivalence
 
 signoff-1.3.1: eco-metal
 	$(SIGNOFF) run $(ECO_CFG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/icic_1.3.1
