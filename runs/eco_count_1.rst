@@ -100,12 +100,12 @@ fits the spares within reach and needs no flop, so Q2's clock and reset
 hazards of a spare flop do not arise. The block specification, section
 13, takes this rule.
 
-The metal-only change itself was not made in this session. The patched
-RTL and bench under eco/, the metal-only stage, its sign-off
-configuration, the used-spare check and the layout equivalence with used
-spares are open, and the README lists them. The reach counts the D
-detour only: the clear nets' own paths from is_write were not timed, and
-the spare reach after a change was not measured.
+Run eco_clear_1 made the change from a generated map, with 159 cells:
+the router found four spare outputs shut in by the held wiring, and two
+existing drivers needed a buffer and a decode copy to stay within the
+fanout limit. The reach counts the D detour only. The clear nets' own
+paths from is_write were not timed here, and on the changed layout they
+set the worst counter end at +0.799 ns (run eco_clear_1, section 5).
 
 5 Spare reach by unit
 =====================
