@@ -11,6 +11,11 @@ METAL_ECO_BASE    ?= $(FLOW_RESULTS)/7_eco.def
 METAL_ECO_DIR     ?= $(abspath build/eco/metal)
 METAL_ECO_VARIANT ?= metal_eco
 METAL_ECO_THREADS ?= 4
+# Free tracks beside clock wires for the new routes, and their layers:
+# coupling onto a clock net, which switches twice a cycle, is what a new
+# wire costs most in power
+METAL_ECO_CLOCK_HALO        ?= 1
+METAL_ECO_CLOCK_HALO_LAYERS ?= Metal2,Metal3,Metal4,Metal5
 METAL_ECO_TECH    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 METAL_ECO_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/icic/$(METAL_ECO_VARIANT)
 METAL_ECO_LOGS     = $(FLOW_WORK)/logs/ihp-sg13g2/icic/$(METAL_ECO_VARIANT)
@@ -34,7 +39,8 @@ metal-eco:
 	python3 scripts/metal_eco_patch.py patch --base $(METAL_ECO_BASE) --map $(METAL_ECO_MAP) \
 	  --out $(METAL_ECO_DIR)/patched.def --nets-out $(METAL_ECO_DIR)/nets.txt
 	python3 scripts/metal_eco_patch.py hold --patched $(METAL_ECO_DIR)/patched.def --map $(METAL_ECO_MAP) \
-	  --tech-lef $(METAL_ECO_TECH) --out $(METAL_ECO_DIR)/hold.def
+	  --tech-lef $(METAL_ECO_TECH) --out $(METAL_ECO_DIR)/hold.def \
+	  --clock-halo $(METAL_ECO_CLOCK_HALO) --clock-halo-layers $(METAL_ECO_CLOCK_HALO_LAYERS)
 	$(METAL_ECO_ENV) METAL_ECO_HOLD_DEF=$(METAL_ECO_DIR)/hold.def METAL_ECO_NETS=$(METAL_ECO_DIR)/nets.txt \
 	  METAL_ECO_DRC=$(METAL_ECO_DIR)/route_drc.rpt METAL_ECO_ROUTED_DEF=$(METAL_ECO_DIR)/routed.def \
 	  $(CHECK_PNR) flow/metal_eco.tcl > $(METAL_ECO_DIR)/route.log 2>&1 || { tail -20 $(METAL_ECO_DIR)/route.log; exit 1; }

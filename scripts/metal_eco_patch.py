@@ -329,6 +329,56 @@ def special_statement(name, pins, properties, paths, rects):
     return lines
 
 
+def layer_pitches(lef):
+    pitches, layer = {}, None
+    for line in open(lef):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "LAYER":
+            layer = words[1]
+        elif layer and len(words) == 3 and words[0] == "PITCH" and layer not in pitches:
+            pitches[layer] = round(float(words[1]) * 1000)
+        elif layer and words == ["END", layer]:
+            layer = None
+    return pitches
+
+
+def clock_halo(paths, layers, tracks, pitches):
+    # A routing blockage over the first tracks on each side of a clock wire.
+    # Clock nets switch twice a cycle, so a new wire on the next track adds
+    # its coupling to the clock tree's switching power; a wire kept beyond
+    # the halo couples far less. The blockages stand only in the router's
+    # scratch DEF, never in the layout.
+    boxes = []
+    for layer, width, start, end in paths:
+        if layer not in layers or isinstance(end, str) or start[:2] == end[:2]:
+            continue
+        reach = tracks * pitches[layer] + width // 2
+        if start[1] == end[1]:
+            low, high = sorted((start[0], end[0]))
+            boxes.append((layer, low - width // 2, start[1] - reach, high + width // 2, start[1] + reach))
+        else:
+            low, high = sorted((start[1], end[1]))
+            boxes.append((layer, start[0] - reach, low - width // 2, start[0] + reach, high + width // 2))
+    return boxes
+
+
+def blockages_with(lines, boxes):
+    # Layer blockages added to the DEF's BLOCKAGES section, or a new one
+    entries = [f"    - LAYER {layer} RECT ( {x1} {y1} ) ( {x2} {y2} ) ;" for layer, x1, y1, x2, y2 in boxes]
+    if not entries:
+        return lines
+    for index, line in enumerate(lines):
+        words = line.split()
+        if len(words) == 3 and words[0] == "BLOCKAGES" and words[2] == ";":
+            end = lines.index("END BLOCKAGES", index)
+            count = int(words[1]) + len(entries)
+            return lines[:index] + [f"BLOCKAGES {count} ;"] + lines[index + 1:end] + entries + lines[end:]
+    for index, line in enumerate(lines):
+        if line.split()[:1] == ["SPECIALNETS"]:
+            return lines[:index] + [f"BLOCKAGES {len(entries)} ;"] + entries + ["END BLOCKAGES"] + lines[index:]
+    fail("no SPECIALNETS section to put blockages before")
+
+
 def hold(arguments):
     changes = read_map(arguments.map)
     design = Def(arguments.patched)
@@ -338,7 +388,12 @@ def hold(arguments):
         fail(f"{arguments.patched}: no touched net {sorted(missing)[0]}")
     widths = layer_widths(arguments.tech_lef)
     rules = rule_widths(design)
-    held = []
+    pitches = layer_pitches(arguments.tech_lef)
+    halo_layers = arguments.clock_halo_layers.split(",") if arguments.clock_halo_layers else []
+    for layer in halo_layers:
+        if layer not in pitches:
+            fail(f"clock halo layer {layer} has no pitch in {arguments.tech_lef}")
+    held, boxes = [], []
     for name in design.order:
         if name in touched:
             continue
@@ -346,6 +401,8 @@ def hold(arguments):
         rule = rules.get(property_value(properties, "NONDEFAULTRULE"), {})
         paths, rects = special_shapes(name, wiring, widths, rule)
         held.extend(special_statement(name, pins, properties, paths, rects))
+        if arguments.clock_halo and property_value(properties, "USE") == "CLOCK":
+            boxes.extend(clock_halo(paths, halo_layers, arguments.clock_halo, pitches))
     special_count = int(design.lines[design.special_start].split()[1])
     held_count = len(design.order) - len(touched)
     lines = (design.lines[:design.special_start]
@@ -356,8 +413,11 @@ def hold(arguments):
              + [f"NETS {len(touched)} ;"]
              + [line for name in design.order if name in touched for line in design.nets[name]]
              + design.lines[design.nets_end:])
+    lines = blockages_with(lines, boxes)
     Path(arguments.out).write_text("\n".join(lines))
     print(f"held {held_count} nets as special nets, {len(touched)} left to route")
+    if arguments.clock_halo:
+        print(f"clock halo: {len(boxes)} blockages of {arguments.clock_halo} tracks on {','.join(halo_layers)}")
 
 
 # ----------------------------------------------------------------------------
@@ -410,6 +470,10 @@ def main():
     step.add_argument("--map", required=True)
     step.add_argument("--tech-lef", required=True)
     step.add_argument("--out", required=True)
+    step.add_argument("--clock-halo", type=int, default=0,
+                      help="tracks kept free on each side of a clock wire, 0 for none")
+    step.add_argument("--clock-halo-layers", default="",
+                      help="routing layers of the halo, with commas between them")
     step = steps.add_parser("splice")
     step.add_argument("--patched", required=True)
     step.add_argument("--routed", required=True)
