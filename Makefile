@@ -212,7 +212,7 @@ include scripts/checks.mk
 # Proofs that two surviving mutants change no output
 include formal/formal.mk
 
-.PHONY: signoff route-check
+.PHONY: signoff signoff-1.3 route-check
 
 # Every check runs, whatever an earlier one gave. The target fails unless
 # the command ends SIGNOFF PASS and each project check passes. SIGNOFF_ONLY
@@ -222,19 +222,32 @@ SIGNOFF_OUT  := $(BUILD)/signoff/icic
 SIGNOFF_ONLY ?=
 SIGNOFF_ARGS ?=
 
-signoff: handoff-build
-	@mkdir -p $(SIGNOFF_OUT).log.d; status=0; \
-	{ $(SIGNOFF) run $(SIGNOFF_CFG) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(SIGNOFF_ARGS) -j 12 --out $(SIGNOFF_OUT); \
-	  echo $$? > $(SIGNOFF_OUT).log.d/status; } 2>&1 | tee $(SIGNOFF_OUT).log.d/signoff.log; \
-	verdict=$$(tail -n 1 $(SIGNOFF_OUT).log.d/signoff.log); \
+# $(1) configuration, $(2) output folder, $(3) hand-off folder of the
+# layout, $(4) make arguments that point the project checks at the layout,
+# $(5) further project checks
+define signoff_recipe
+	@mkdir -p $(2).log.d; status=0; \
+	{ $(SIGNOFF) run $(1) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(SIGNOFF_ARGS) -j 12 --out $(2); \
+	  echo $$? > $(2).log.d/status; } 2>&1 | tee $(2).log.d/signoff.log; \
+	verdict=$$(tail -n 1 $(2).log.d/signoff.log); \
 	case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
-	python3 scripts/check_verdicts.py $(HANDOFF_DIR)/link_skew.rst slow fast || { status=1; echo "link skew: FAIL"; }; \
-	grep -h '^Verdict' $(HANDOFF_DIR)/idle_power.rst; \
-	grep -q '^Verdict: PASS' $(HANDOFF_DIR)/idle_power.rst || { status=1; echo "idle power: FAIL"; }; \
-	$(MAKE) --no-print-directory -k check-clocks reset-check scan-shift route-wire-check spare-check handoff-sdc-check || status=1; \
+	python3 scripts/check_verdicts.py $(3)/link_skew.rst slow fast || { status=1; echo "link skew: FAIL"; }; \
+	grep -h '^Verdict' $(3)/idle_power.rst; \
+	grep -q '^Verdict: PASS' $(3)/idle_power.rst || { status=1; echo "idle power: FAIL"; }; \
+	$(MAKE) --no-print-directory -k check-clocks reset-check scan-shift route-wire-check spare-check handoff-sdc-check \
+	  $(5) $(4) || status=1; \
 	echo "sign-off command: $$verdict"; \
 	if [ $$status -eq 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL"; fi; \
 	exit $$status
+endef
+
+# The delivered release is 1.3.1, whose layout starts from release 1.3's:
+# make signoff builds both and signs off the change (signoff-1.3.1 below).
+# make signoff-1.3 signs off release 1.3's layout, as its release commit did.
+signoff: signoff-1.3.1
+
+signoff-1.3: handoff-build
+	$(call signoff_recipe,$(SIGNOFF_CFG),$(SIGNOFF_OUT),$(HANDOFF_DIR),,)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -437,8 +450,16 @@ eco-metal: $(LAYOUT).odb eco-synth
 	$(MAKE) equivalence-layout EQ_LAYOUT=$(ECO_METAL)/metal_eco.v EQ_SYNTH=$(BUILD)/eco/synth/icic_synth.v \
 	  EQ_USED=$(ECO_MAP) EQLAYOUT_DIR=$(realpath $(BUILD))/eco/layout_equivalence
 
-signoff-1.3.1: eco-metal
-	$(SIGNOFF) run $(ECO_CFG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/icic_1.3.1
+# The change's sign-off, then the project's checks on the changed layout:
+# clocks on its extraction, reset on the patched RTL, scan shift on its
+# netlist, wiring and spares against the map, and its hand-off SDC
+ECO_CHECK_ARGS = CHECK_DB=$(ECO_METAL)/metal_eco.odb CHECK_SPEF_slow=$(ECO_HANDOFF)/icic_slow.spef \
+                 CHECK_SPEF_fast=$(ECO_HANDOFF)/icic_fast.spef CHECK_DESIGN=$(ECO_DESIGN) \
+                 SCAN_NETLIST=$(ECO_METAL)/metal_eco.v SPARE_USED=$(ECO_MAP) HANDOFF_DIR=$(ECO_HANDOFF)
+
+.PHONY: signoff-1.3.1
+signoff-1.3.1: eco-metal .WAIT eco-handoff
+	$(call signoff_recipe,$(ECO_CFG),$(BUILD)/signoff/icic_1.3.1,$(ECO_HANDOFF),$(ECO_CHECK_ARGS),metal-eco-check)
 
 # The change's layout netlist with the clear decode of CRC_ERRORS cut off,
 # which the equivalence job must find
@@ -461,13 +482,21 @@ eco-spare-table:
 	python3 scripts/spare_table.py $(ECO_METAL)/metal_eco.def --lef $(CELL_LEF) --used $(ECO_MAP) \
 	  --output doc/spare_cells_1.3.1.rst
 
+# Spare reach by unit on the changed layout, before the change and for the
+# spares that it leaves
+.PHONY: eco-spare-reach
+eco-spare-reach:
+	python3 scripts/spare_reach.py --def $(ECO_METAL)/metal_eco.def --used $(ECO_MAP)
+
 # Hand-off views of release 1.3.1 from the changed layout, beside release
 # 1.3's in views/
 ECO_HANDOFF := $(BUILD)/eco/handoff
 
-.PHONY: eco-views
-eco-views:
+.PHONY: eco-handoff eco-views
+eco-handoff:
 	$(MAKE) handoff-build HANDOFF_LAYOUT=$(abspath $(ECO_METAL))/metal_eco HANDOFF_DIR=$(ECO_HANDOFF)
+
+eco-views: eco-handoff
 	mkdir -p views/1.3.1
 	cp $(addprefix $(ECO_HANDOFF)/,$(HANDOFF_TEXT)) views/1.3.1/
 	python3 scripts/manifest.py --built $(ECO_HANDOFF) --views views/1.3.1 --out views/1.3.1/MANIFEST.rst \

@@ -12,6 +12,8 @@ CHECK_RESULTS ?= $(or $(FLOW_RESULTS),build/flow/results/ihp-sg13g2/icic/base)
 # Layout under test, the release's routed layout by default, with its DEF
 # beside it. The placement items read the placed DEFs of the same build.
 CHECK_DB      ?= $(LAYOUT).odb
+# Design description of the RTL that the reset check simulates
+CHECK_DESIGN  ?= design.json
 CHECK_CORNERS := slow fast
 
 # A corner's parasitics: CHECK_SPEF_slow, CHECK_SPEF_typ or CHECK_SPEF_fast,
@@ -127,7 +129,7 @@ idle-power: $(call spef_of,typ)
 # Control outputs through reset, four-state RTL
 # ----------------------------------------------------------------------------
 reset-check:
-	python3 scripts/reset_check.py --sim "$(CHECK_SIM)" --design design.json --out $(CHECKS_DIR)/reset
+	python3 scripts/reset_check.py --sim "$(CHECK_SIM)" --design $(CHECK_DESIGN) --out $(CHECKS_DIR)/reset
 
 # ----------------------------------------------------------------------------
 # Load enable and bank gate duty, RTL bench runs
