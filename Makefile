@@ -499,5 +499,5 @@ eco-handoff:
 eco-views: eco-handoff
 	mkdir -p views/1.3.1
 	cp $(addprefix $(ECO_HANDOFF)/,$(HANDOFF_TEXT)) views/1.3.1/
-	python3 scripts/manifest.py --built $(ECO_HANDOFF) --views views/1.3.1 --out views/1.3.1/MANIFEST.rst \
+	python3 scripts/manifest.py --built $(ECO_HANDOFF) --views views/1.3.1 --out views/1.3.1/MANIFEST.rst --command "make eco-views" \
 	  $(HANDOFF_BUILT) $(HANDOFF_TEXT)

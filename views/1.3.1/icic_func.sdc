@@ -24,12 +24,12 @@ if {![info exists icic_path]} { set icic_path "" }
 if {![info exists icic_clocks]} { set icic_clocks 1 }
 
 # Arrival of clk_core at the reference register, early and late (ns)
-set icic_core_latency(slow,early)   2.3443
-set icic_core_latency(slow,late)    2.5910
-set icic_core_latency(typ,early)    1.4777
-set icic_core_latency(typ,late)     1.6332
-set icic_core_latency(fast,early)   0.9899
-set icic_core_latency(fast,late)    1.0941
+set icic_core_latency(slow,early)   2.3433
+set icic_core_latency(slow,late)    2.5900
+set icic_core_latency(typ,early)    1.4771
+set icic_core_latency(typ,late)     1.6326
+set icic_core_latency(fast,early)   0.9895
+set icic_core_latency(fast,late)    1.0937
 
 if {![info exists icic_core_latency($icic_corner,late)]} {
     error "icic_corner is '$icic_corner', not one of slow, typ and fast"

@@ -24,12 +24,12 @@ if {![info exists icic_path]} { set icic_path "" }
 if {![info exists icic_clocks]} { set icic_clocks 1 }
 
 # Arrival of clk_core at the reference register, early and late (ns)
-set icic_core_latency(slow,early)   2.3478
-set icic_core_latency(slow,late)    2.5950
-set icic_core_latency(typ,early)    1.4800
-set icic_core_latency(typ,late)     1.6358
-set icic_core_latency(fast,early)   0.9914
-set icic_core_latency(fast,late)    1.0958
+set icic_core_latency(slow,early)   2.3469
+set icic_core_latency(slow,late)    2.5939
+set icic_core_latency(typ,early)    1.4794
+set icic_core_latency(typ,late)     1.6351
+set icic_core_latency(fast,early)   0.9911
+set icic_core_latency(fast,late)    1.0954
 
 if {![info exists icic_core_latency($icic_corner,late)]} {
     error "icic_corner is '$icic_corner', not one of slow, typ and fast"
