@@ -17,13 +17,22 @@ METAL_ECO_THREADS ?= 4
 METAL_ECO_CLOCK_HALO        ?= 1
 METAL_ECO_CLOCK_HALO_LAYERS ?= Metal2,Metal3,Metal4,Metal5
 METAL_ECO_TECH    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+METAL_ECO_CELLS   := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 METAL_ECO_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/icic/$(METAL_ECO_VARIANT)
 METAL_ECO_LOGS     = $(FLOW_WORK)/logs/ihp-sg13g2/icic/$(METAL_ECO_VARIANT)
 
 METAL_ECO_ENV = METAL_ECO_LEFS="$(FLOW_LEFS)" METAL_ECO_THREADS=$(METAL_ECO_THREADS) \
                 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 
-.PHONY: metal-eco metal-eco-check metal-eco-check-fault metal-eco-gds
+# The final session prints the count of nets that break an antenna rule
+define metal_eco_antennas
+	@grep -q '^Metal ECO antennas: [0-9]* nets' $(1) || { echo "metal ECO antennas: FAIL, no count in $(1)"; exit 1; }
+	@count=$$(sed -n 's/^Metal ECO antennas: \([0-9]*\) nets.*/\1/p' $(1)); \
+	if [ "$$count" = 0 ]; then echo "metal ECO antennas: PASS, no net breaks a rule"; \
+	else echo "metal ECO antennas: FAIL, $$count nets break a rule, see $(dir $(1))antenna.rpt"; exit 1; fi
+endef
+
+.PHONY: metal-eco metal-eco-antennas metal-eco-check metal-eco-check-fault metal-eco-gds
 
 # The router's report of a clean layout is an empty file
 define metal_eco_rules
@@ -40,7 +49,8 @@ metal-eco:
 	  --out $(METAL_ECO_DIR)/patched.def --nets-out $(METAL_ECO_DIR)/nets.txt
 	python3 scripts/metal_eco_patch.py hold --patched $(METAL_ECO_DIR)/patched.def --map $(METAL_ECO_MAP) \
 	  --tech-lef $(METAL_ECO_TECH) --out $(METAL_ECO_DIR)/hold.def \
-	  --clock-halo $(METAL_ECO_CLOCK_HALO) --clock-halo-layers $(METAL_ECO_CLOCK_HALO_LAYERS)
+	  --clock-halo $(METAL_ECO_CLOCK_HALO) --clock-halo-layers $(METAL_ECO_CLOCK_HALO_LAYERS) \
+	  --cell-lef $(METAL_ECO_CELLS)
 	$(METAL_ECO_ENV) METAL_ECO_HOLD_DEF=$(METAL_ECO_DIR)/hold.def METAL_ECO_NETS=$(METAL_ECO_DIR)/nets.txt \
 	  METAL_ECO_DRC=$(METAL_ECO_DIR)/route_drc.rpt METAL_ECO_ROUTED_DEF=$(METAL_ECO_DIR)/routed.def \
 	  $(CHECK_PNR) flow/metal_eco.tcl > $(METAL_ECO_DIR)/route.log 2>&1 || { tail -20 $(METAL_ECO_DIR)/route.log; exit 1; }
@@ -49,9 +59,14 @@ metal-eco:
 	  --map $(METAL_ECO_MAP) --tech-lef $(METAL_ECO_TECH) --out $(METAL_ECO_DIR)/metal_eco.def
 	$(METAL_ECO_ENV) METAL_ECO_DEF=$(METAL_ECO_DIR)/metal_eco.def METAL_ECO_DRC=$(METAL_ECO_DIR)/final_drc.rpt \
 	  METAL_ECO_VERILOG=$(METAL_ECO_DIR)/metal_eco.v METAL_ECO_DB=$(METAL_ECO_DIR)/metal_eco.odb \
+	  METAL_ECO_ANTENNA=$(METAL_ECO_DIR)/antenna.rpt \
 	  $(CHECK_PNR) flow/metal_eco_final.tcl > $(METAL_ECO_DIR)/final.log 2>&1 || { tail -20 $(METAL_ECO_DIR)/final.log; exit 1; }
 	$(call metal_eco_rules,$(METAL_ECO_DIR)/final_drc.rpt)
+	$(call metal_eco_antennas,$(METAL_ECO_DIR)/final.log)
 	$(MAKE) --no-print-directory metal-eco-check
+
+metal-eco-antennas:
+	$(call metal_eco_antennas,$(METAL_ECO_DIR)/final.log)
 
 metal-eco-check:
 	python3 scripts/check_metal_eco.py --base $(METAL_ECO_BASE) --eco $(METAL_ECO_DIR)/metal_eco.def --map $(METAL_ECO_MAP)

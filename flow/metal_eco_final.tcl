@@ -10,6 +10,11 @@ read_def $::env(METAL_ECO_DEF)
 set_thread_count $::env(METAL_ECO_THREADS)
 
 detailed_route -check_only -output_drc $::env(METAL_ECO_DRC)
+
+# Antenna rules on the whole layout: the change's long wires can break them
+# where the wire ends at a gate, and the stage may add no diode
+set antenna_nets [check_antennas -report_file $::env(METAL_ECO_ANTENNA)]
+puts "Metal ECO antennas: $antenna_nets nets break a rule"
 write_verilog $::env(METAL_ECO_VERILOG)
 
 if { [info exists ::env(METAL_ECO_DB)] } {

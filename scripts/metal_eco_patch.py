@@ -343,11 +343,14 @@ def layer_pitches(lef):
 
 
 def clock_halo(paths, layers, tracks, pitches):
-    # A routing blockage over the first tracks on each side of a clock wire.
-    # Clock nets switch twice a cycle, so a new wire on the next track adds
-    # its coupling to the clock tree's switching power; a wire kept beyond
-    # the halo couples far less. The blockages stand only in the router's
-    # scratch DEF, never in the layout.
+    # Shapes over the first tracks on each side of a clock wire, added to
+    # that clock net's held wiring. Clock nets switch twice a cycle, so a
+    # new wire on the next track adds its coupling to the clock tree's
+    # switching power; a wire kept beyond the halo couples far less. The
+    # shapes are fixed wiring, which the router keeps clear of and does not
+    # count against the route where they overlap other held wiring, as a
+    # blockage would be. They stand only in the router's scratch DEF, never
+    # in the layout.
     boxes = []
     for layer, width, start, end in paths:
         if layer not in layers or isinstance(end, str) or start[:2] == end[:2]:
@@ -362,21 +365,77 @@ def clock_halo(paths, layers, tracks, pitches):
     return boxes
 
 
-def blockages_with(lines, boxes):
-    # Layer blockages added to the DEF's BLOCKAGES section, or a new one
-    entries = [f"    - LAYER {layer} RECT ( {x1} {y1} ) ( {x2} {y2} ) ;" for layer, x1, y1, x2, y2 in boxes]
-    if not entries:
-        return lines
-    for index, line in enumerate(lines):
+def cell_sizes(lef):
+    sizes, macro = {}, None
+    for line in open(lef):
         words = line.split()
-        if len(words) == 3 and words[0] == "BLOCKAGES" and words[2] == ";":
-            end = lines.index("END BLOCKAGES", index)
-            count = int(words[1]) + len(entries)
-            return lines[:index] + [f"BLOCKAGES {count} ;"] + lines[index + 1:end] + entries + lines[end:]
-    for index, line in enumerate(lines):
-        if line.split()[:1] == ["SPECIALNETS"]:
-            return lines[:index] + [f"BLOCKAGES {len(entries)} ;"] + entries + ["END BLOCKAGES"] + lines[index:]
-    fail("no SPECIALNETS section to put blockages before")
+        if len(words) >= 2 and words[0] == "MACRO":
+            macro = words[1]
+        elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+            sizes[macro] = (round(float(words[1]) * 1000), round(float(words[3]) * 1000))
+    return sizes
+
+
+def instance_boxes(design, names, sizes):
+    # Boxes of the named components in the DEF's COMPONENTS section
+    start, end = design.section("COMPONENTS")
+    boxes, statement = {}, []
+    for line in design.lines[start + 1:end]:
+        statement.append(line)
+        if not line.rstrip().endswith(";"):
+            continue
+        words = " ".join(statement).split()
+        statement = []
+        name = words[1]
+        if name not in names:
+            continue
+        if "(" not in words:
+            fail(f"component {name} is not placed")
+        index = words.index("(")
+        x, y = int(words[index + 1]), int(words[index + 2])
+        if words[2] not in sizes:
+            fail(f"component {name}: no size of {words[2]} in the cell LEF")
+        width, height = sizes[words[2]]
+        boxes[name] = (x, y, x + width, y + height)
+    missing = names - set(boxes)
+    if missing:
+        fail(f"{len(missing)} components of the touched nets not found, {sorted(missing)[0]} first")
+    return list(boxes.values())
+
+
+def clear_of(halo, keep_out, layers):
+    # Pieces of each halo shape on the given layers outside the keep-out
+    # boxes, cut along the wire's direction, so that pins of the touched
+    # nets keep their access
+    pieces = []
+    for layer, x1, y1, x2, y2 in halo:
+        if layer not in layers:
+            yield (layer, x1, y1, x2, y2)
+            continue
+        along_x = (x2 - x1) >= (y2 - y1)
+        low, high = (x1, x2) if along_x else (y1, y2)
+        cuts = []
+        for bx1, by1, bx2, by2 in keep_out:
+            if bx1 < x2 and bx2 > x1 and by1 < y2 and by2 > y1:
+                cuts.append((bx1, bx2) if along_x else (by1, by2))
+        position = low
+        for cut_low, cut_high in sorted(cuts):
+            if cut_low > position:
+                pieces.append((position, cut_low))
+            position = max(position, cut_high)
+        if position < high:
+            pieces.append((position, high))
+        for piece_low, piece_high in pieces_of(pieces):
+            if along_x:
+                yield (layer, piece_low, y1, piece_high, y2)
+            else:
+                yield (layer, x1, piece_low, x2, piece_high)
+        pieces = []
+
+
+def pieces_of(pieces):
+    # Pieces too short to matter are left out
+    return [(low, high) for low, high in pieces if high - low >= 100]
 
 
 def hold(arguments):
@@ -393,16 +452,29 @@ def hold(arguments):
     for layer in halo_layers:
         if layer not in pitches:
             fail(f"clock halo layer {layer} has no pitch in {arguments.tech_lef}")
-    held, boxes = [], []
+    held, halo_count = [], 0
+    keep_out = []
+    if arguments.clock_halo:
+        if not arguments.cell_lef:
+            fail("a clock halo needs --cell-lef for the sizes of the touched nets' cells")
+        instances = set()
+        for name in touched:
+            instances.update(instance for instance, _ in parse_statement(design.nets[name])[1] if instance != "PIN")
+        margin = round(arguments.clock_halo_clear * 1000)
+        keep_out = [(x1 - margin, y1 - margin, x2 + margin, y2 + margin)
+                    for x1, y1, x2, y2 in instance_boxes(design, instances, cell_sizes(arguments.cell_lef))]
     for name in design.order:
         if name in touched:
             continue
         _, pins, properties, wiring = parse_statement(design.nets[name])
         rule = rules.get(property_value(properties, "NONDEFAULTRULE"), {})
         paths, rects = special_shapes(name, wiring, widths, rule)
-        held.extend(special_statement(name, pins, properties, paths, rects))
         if arguments.clock_halo and property_value(properties, "USE") == "CLOCK":
-            boxes.extend(clock_halo(paths, halo_layers, arguments.clock_halo, pitches))
+            halo = list(clear_of(clock_halo(paths, halo_layers, arguments.clock_halo, pitches), keep_out,
+                                 arguments.clock_halo_clear_layers.split(",")))
+            halo_count += len(halo)
+            rects = rects + halo
+        held.extend(special_statement(name, pins, properties, paths, rects))
     special_count = int(design.lines[design.special_start].split()[1])
     held_count = len(design.order) - len(touched)
     lines = (design.lines[:design.special_start]
@@ -413,11 +485,11 @@ def hold(arguments):
              + [f"NETS {len(touched)} ;"]
              + [line for name in design.order if name in touched for line in design.nets[name]]
              + design.lines[design.nets_end:])
-    lines = blockages_with(lines, boxes)
     Path(arguments.out).write_text("\n".join(lines))
     print(f"held {held_count} nets as special nets, {len(touched)} left to route")
     if arguments.clock_halo:
-        print(f"clock halo: {len(boxes)} blockages of {arguments.clock_halo} tracks on {','.join(halo_layers)}")
+        print(f"clock halo: {halo_count} shapes of {arguments.clock_halo} tracks on {','.join(halo_layers)}, "
+              f"clear of {len(keep_out)} cells of the touched nets")
 
 
 # ----------------------------------------------------------------------------
@@ -474,6 +546,11 @@ def main():
                       help="tracks kept free on each side of a clock wire, 0 for none")
     step.add_argument("--clock-halo-layers", default="",
                       help="routing layers of the halo, with commas between them")
+    step.add_argument("--clock-halo-clear", type=float, default=1.0,
+                      help="um around each cell of a touched net that the halo leaves free")
+    step.add_argument("--clock-halo-clear-layers", default="Metal2",
+                      help="layers on which the halo leaves those cells free, with commas between them")
+    step.add_argument("--cell-lef", help="cell LEF with the sizes of the cells")
     step = steps.add_parser("splice")
     step.add_argument("--patched", required=True)
     step.add_argument("--routed", required=True)
