@@ -342,27 +342,83 @@ def layer_pitches(lef):
     return pitches
 
 
-def clock_halo(paths, layers, tracks, pitches):
-    # Shapes over the first tracks on each side of a clock wire, added to
-    # that clock net's held wiring. Clock nets switch twice a cycle, so a
-    # new wire on the next track adds its coupling to the clock tree's
-    # switching power; a wire kept beyond the halo couples far less. The
-    # shapes are fixed wiring, which the router keeps clear of and does not
-    # count against the route where they overlap other held wiring, as a
-    # blockage would be. They stand only in the router's scratch DEF, never
-    # in the layout.
-    boxes = []
+def clock_halo(paths, layers, tracks, pitches, spacing):
+    # Strips over the first tracks on each side of a clock wire, from the
+    # wire's spacing outwards. Clock nets switch twice a cycle, so a new
+    # wire on the next track adds its coupling to the clock tree's switching
+    # power; a wire kept beyond the halo couples far less. The strips become
+    # routing blockages of the router's scratch DEF alone, never of the
+    # layout, once they are cut clear of every held shape.
+    strips = []
     for layer, width, start, end in paths:
         if layer not in layers or isinstance(end, str) or start[:2] == end[:2]:
             continue
-        reach = tracks * pitches[layer] + width // 2
+        near = width // 2 + spacing
+        far = tracks * pitches[layer] + width // 2
         if start[1] == end[1]:
             low, high = sorted((start[0], end[0]))
-            boxes.append((layer, low - width // 2, start[1] - reach, high + width // 2, start[1] + reach))
+            y = start[1]
+            strips.append((layer, low - width // 2, y + near, high + width // 2, y + far))
+            strips.append((layer, low - width // 2, y - far, high + width // 2, y - near))
         else:
             low, high = sorted((start[1], end[1]))
-            boxes.append((layer, start[0] - reach, low - width // 2, start[0] + reach, high + width // 2))
-    return boxes
+            x = start[0]
+            strips.append((layer, x + near, low - width // 2, x + far, high + width // 2))
+            strips.append((layer, x - far, low - width // 2, x - near, high + width // 2))
+    return strips
+
+
+TILE = 5000
+
+
+def shape_index(shapes):
+    # Held shapes by layer and tile, each grown by the spacing beforehand
+    index = {}
+    for layer, x1, y1, x2, y2 in shapes:
+        tiles = index.setdefault(layer, {})
+        for tx in range(x1 // TILE, x2 // TILE + 1):
+            for ty in range(y1 // TILE, y2 // TILE + 1):
+                tiles.setdefault((tx, ty), []).append((x1, y1, x2, y2))
+    return index
+
+
+def near_shapes(index, layer, x1, y1, x2, y2):
+    tiles = index.get(layer, {})
+    found = set()
+    for tx in range(x1 // TILE, x2 // TILE + 1):
+        for ty in range(y1 // TILE, y2 // TILE + 1):
+            found.update(tiles.get((tx, ty), ()))
+    return found
+
+
+def held_shapes(paths, rects, widths, spacing):
+    # Metal of a held net, grown by the spacing: wires, patches, and a pad
+    # on each metal layer of a via
+    shapes = []
+    grow = spacing
+    for layer, width, start, end in paths:
+        if isinstance(end, str):
+            if not end.startswith("Via") or not end[3:4].isdigit():
+                fail(f"via {end} has no layer number in its name")
+            cut = int(end[3])
+            pad = 250 + grow
+            for metal in (f"Metal{cut}", f"Metal{cut + 1}"):
+                shapes.append((metal, start[0] - pad, start[1] - pad, start[0] + pad, start[1] + pad))
+            continue
+        half = width // 2
+        start_extension = half if start[2] is None else start[2]
+        end_extension = half if end[2] is None else end[2]
+        if start[1] == end[1]:
+            (low, low_ext), (high, high_ext) = sorted(((start[0], start_extension), (end[0], end_extension)))
+            shapes.append((layer, low - low_ext - grow, start[1] - half - grow,
+                           high + high_ext + grow, start[1] + half + grow))
+        else:
+            (low, low_ext), (high, high_ext) = sorted(((start[1], start_extension), (end[1], end_extension)))
+            shapes.append((layer, start[0] - half - grow, low - low_ext - grow,
+                           start[0] + half + grow, high + high_ext + grow))
+    for layer, x1, y1, x2, y2 in rects:
+        shapes.append((layer, min(x1, x2) - grow, min(y1, y2) - grow, max(x1, x2) + grow, max(y1, y2) + grow))
+    return shapes
 
 
 def cell_sizes(lef):
@@ -403,22 +459,18 @@ def instance_boxes(design, names, sizes):
     return list(boxes.values())
 
 
-def clear_of(halo, keep_out, layers):
-    # Pieces of each halo shape on the given layers outside the keep-out
-    # boxes, cut along the wire's direction, so that pins of the touched
-    # nets keep their access
-    pieces = []
-    for layer, x1, y1, x2, y2 in halo:
-        if layer not in layers:
-            yield (layer, x1, y1, x2, y2)
-            continue
+def clear_of(halo, cutters):
+    # Pieces of each halo strip outside the boxes that cutters(strip)
+    # gives, cut along the strip's length
+    for strip in halo:
+        layer, x1, y1, x2, y2 = strip
         along_x = (x2 - x1) >= (y2 - y1)
         low, high = (x1, x2) if along_x else (y1, y2)
         cuts = []
-        for bx1, by1, bx2, by2 in keep_out:
+        for bx1, by1, bx2, by2 in cutters(strip):
             if bx1 < x2 and bx2 > x1 and by1 < y2 and by2 > y1:
                 cuts.append((bx1, bx2) if along_x else (by1, by2))
-        position = low
+        pieces, position = [], low
         for cut_low, cut_high in sorted(cuts):
             if cut_low > position:
                 pieces.append((position, cut_low))
@@ -430,12 +482,28 @@ def clear_of(halo, keep_out, layers):
                 yield (layer, piece_low, y1, piece_high, y2)
             else:
                 yield (layer, x1, piece_low, x2, piece_high)
-        pieces = []
 
 
 def pieces_of(pieces):
     # Pieces too short to matter are left out
     return [(low, high) for low, high in pieces if high - low >= 100]
+
+
+def blockages_with(lines, boxes):
+    # Layer blockages added to the DEF's BLOCKAGES section, or a new one
+    entries = [f"    - LAYER {layer} RECT ( {x1} {y1} ) ( {x2} {y2} ) ;" for layer, x1, y1, x2, y2 in boxes]
+    if not entries:
+        return lines
+    for index, line in enumerate(lines):
+        words = line.split()
+        if len(words) == 3 and words[0] == "BLOCKAGES" and words[2] == ";":
+            end = lines.index("END BLOCKAGES", index)
+            count = int(words[1]) + len(entries)
+            return lines[:index] + [f"BLOCKAGES {count} ;"] + lines[index + 1:end] + entries + lines[end:]
+    for index, line in enumerate(lines):
+        if line.split()[:1] == ["SPECIALNETS"]:
+            return lines[:index] + [f"BLOCKAGES {len(entries)} ;"] + entries + ["END BLOCKAGES"] + lines[index:]
+    fail("no SPECIALNETS section to put blockages before")
 
 
 def hold(arguments):
@@ -452,8 +520,9 @@ def hold(arguments):
     for layer in halo_layers:
         if layer not in pitches:
             fail(f"clock halo layer {layer} has no pitch in {arguments.tech_lef}")
-    held, halo_count = [], 0
+    held, strips, shapes = [], [], []
     keep_out = []
+    spacing = 210
     if arguments.clock_halo:
         if not arguments.cell_lef:
             fail("a clock halo needs --cell-lef for the sizes of the touched nets' cells")
@@ -469,12 +538,17 @@ def hold(arguments):
         _, pins, properties, wiring = parse_statement(design.nets[name])
         rule = rules.get(property_value(properties, "NONDEFAULTRULE"), {})
         paths, rects = special_shapes(name, wiring, widths, rule)
-        if arguments.clock_halo and property_value(properties, "USE") == "CLOCK":
-            halo = list(clear_of(clock_halo(paths, halo_layers, arguments.clock_halo, pitches), keep_out,
-                                 arguments.clock_halo_clear_layers.split(",")))
-            halo_count += len(halo)
-            rects = rects + halo
         held.extend(special_statement(name, pins, properties, paths, rects))
+        if arguments.clock_halo:
+            shapes.extend(held_shapes(paths, rects, widths, spacing))
+            if property_value(properties, "USE") == "CLOCK":
+                strips.extend(clock_halo(paths, halo_layers, arguments.clock_halo, pitches, spacing))
+    boxes = []
+    if arguments.clock_halo:
+        index = shape_index(shapes)
+        clear_layers = set(arguments.clock_halo_clear_layers.split(","))
+        boxes = list(clear_of(strips, lambda strip: near_shapes(index, *strip)
+                              | (set(keep_out) if strip[0] in clear_layers else set())))
     special_count = int(design.lines[design.special_start].split()[1])
     held_count = len(design.order) - len(touched)
     lines = (design.lines[:design.special_start]
@@ -485,11 +559,13 @@ def hold(arguments):
              + [f"NETS {len(touched)} ;"]
              + [line for name in design.order if name in touched for line in design.nets[name]]
              + design.lines[design.nets_end:])
+    lines = blockages_with(lines, boxes)
     Path(arguments.out).write_text("\n".join(lines))
     print(f"held {held_count} nets as special nets, {len(touched)} left to route")
     if arguments.clock_halo:
-        print(f"clock halo: {halo_count} shapes of {arguments.clock_halo} tracks on {','.join(halo_layers)}, "
-              f"clear of {len(keep_out)} cells of the touched nets")
+        print(f"clock halo: {len(boxes)} blockages of {arguments.clock_halo} tracks on {','.join(halo_layers)}, "
+              f"cut clear of {len(shapes)} held shapes and, on {arguments.clock_halo_clear_layers}, "
+              f"of {len(keep_out)} cells of the touched nets")
 
 
 # ----------------------------------------------------------------------------
