@@ -25,9 +25,9 @@ if {![info exists icic_clocks]} { set icic_clocks 1 }
 
 # Arrival of clk_core at the reference register, early and late (ns)
 set icic_core_latency(slow,early)   2.3469
-set icic_core_latency(slow,late)    2.5939
+set icic_core_latency(slow,late)    2.5940
 set icic_core_latency(typ,early)    1.4794
-set icic_core_latency(typ,late)     1.6351
+set icic_core_latency(typ,late)     1.6352
 set icic_core_latency(fast,early)   0.9911
 set icic_core_latency(fast,late)    1.0954
 
