@@ -9,7 +9,7 @@ foreach lef $::env(METAL_ECO_LEFS) {
 read_def $::env(METAL_ECO_DEF)
 set_thread_count $::env(METAL_ECO_THREADS)
 
-detailed_route -check_only -output_drc $::env(METAL_ECO_DRC)
+drt::check_drc -output_file $::env(METAL_ECO_DRC)
 
 # Antenna rules on the whole layout: the change's long wires can break them
 # where the wire ends at a gate, and the stage may add no diode
