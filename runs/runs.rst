@@ -339,6 +339,16 @@ table describe the runs that decided something.
      - \-
      - 0
      - 2.03
+   * - make_signoff_7 (clone without tags, release 1.3.1, the counter clear in metal)
+     - 3
+     - release 1.3's layout, change in metal, hand-off, whole sign-off, release run
+     - 109,433
+     - +0.796 (sign-off)
+     - 0
+     - +0.003
+     - \-
+     - 0
+     - 2.03
 
 Records of checks and proofs that are not layout runs:
 
@@ -375,5 +385,7 @@ make_signoff_6              Release 1.3 from a clone without tags, sign-off and 
 eco_count_1                 Spare cells for a counter clear, reach and spare reach by unit
 layout_3                    Power of run b, and the power group of the spare flops' clock pins
 eco_clear_1                 Counter clear made in metal on release 1.3, its checks and sign-off
+eco_clear_2                 Power of the counter clear, the clock halo, and spare reach after it
+make_signoff_7              Release 1.3.1 from a clone without tags, sign-off and release run
 ==========================  ==================================================================
 
