@@ -334,7 +334,7 @@ views: handoff
 # from the history of its commit unless PIN_BASE_LEF names another file.
 PIN_BASE_RELEASE := a7098bc
 PIN_BASE_LEF     ?= $(BUILD)/pins_$(PIN_BASE_RELEASE).lef
-INTEGRATION_RUN  ?=
+INTEGRATION_RUN  ?= make_signoff_6
 INTEGRATION_OUT  ?= doc/integration_tables.rst
 
 $(BUILD)/pins_$(PIN_BASE_RELEASE).lef:
@@ -348,6 +348,14 @@ integration-tables: $(if $(filter command line,$(origin PIN_BASE_LEF)),,$(PIN_BA
 	  --base-lef $(PIN_BASE_LEF) --base-release 1.2 \
 	  $(if $(filter command line,$(origin PIN_BASE_LEF)),,--base-source "views/icic.lef of commit $(PIN_BASE_RELEASE)") \
 	  --out $(INTEGRATION_OUT)
+
+# Tables of release 1.3.1 from views/1.3.1 and its release record, with the
+# pins compared against release 1.3's abstract in views/
+.PHONY: eco-integration-tables
+eco-integration-tables:
+	python3 scripts/integration_tables.py --run make_signoff_7 --views views/1.3.1 --name icic_1.3.1 \
+	  --base-lef views/icic.lef --base-release 1.3 --base-source "views/icic.lef, release 1.3" --command "make eco-integration-tables" \
+	  --out doc/integration_tables_1.3.1.rst
 
 # ----------------------------------------------------------------------------
 # Hand-off SDC at the block's top and under a hierarchy

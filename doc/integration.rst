@@ -28,7 +28,13 @@ its abstract and from the run records named in the last column (section
 9.3). Releases 1.0 to 1.2 share one outline and one pinout. Release 1.3
 has a smaller die, derived for the specification's utilization, and its
 pins are placed anew, so a chip floorplan made for an earlier release
-must be changed: section 2.3 gives every pin's move.
+must be changed: section 2.3 gives every pin's move. Release 1.3.1 is
+release 1.3's layout with the counter clear made in metal, with the same
+outline and pins. The tables included here are release 1.3's; those of
+release 1.3.1, generated from views/1.3.1 and run make_signoff_7, are in
+doc/integration_tables_1.3.1.rst. Its clock latencies are 0.1 to 0.5 ps
+later, its worst transmit lane margin is 0.719 ns (1.3: 0.718 ns) and its
+synthesized cell count is that of the patched RTL; no pin moved.
 
 .. include:: integration_tables.rst
    :start-after: .. begin table outline
