@@ -438,8 +438,8 @@ run that covers it. A cover marked "planned" has no run yet.
    * - M2
      - No metal-only change can be made on this layout. The timing round places fill again, no configuration keeps the base layers, the spare check fails on any used spare, and spare reach was measured only at creation
      - high
-     - A metal-only stage routes only the nets of a generated spare map with every other net held, and a check compares every other line of the DEF with the base. The change has its own configuration with [frozen] base layers, and the spare check takes the map of used spares. Spare reach is measured on the routed layout by unit
-     - runs eco_count_1 and eco_clear_1, signoff/icic_1.3.1.toml
+     - A metal-only stage routes only the nets of a generated spare map with every other net held, and a check compares every other line of the DEF with the base. The change has its own configuration with [frozen] base layers, and the spare check takes the map of used spares. Spare reach is measured on the routed layout by unit, and again for the spares that the change leaves
+     - runs eco_count_1, eco_clear_1 and eco_clear_2, signoff/icic_1.3.1.toml
    * - M3
      - The README gave the release run as the source of figures that came from the recording run, and the run table had no rows for runs b, p1, p2 and p3
      - low

@@ -1315,3 +1315,9 @@ with 159 spare cells of 20 groups. Two existing drivers would have gone
 over the fanout limit of 8, so the write strobe reaches the five decode
 gates through a spare buffer, and the address decode of CRC_ERRORS, whose
 net already drives 8 loads, is copied on a spare NOR2 from its own inputs.
+The new wires keep one free track from every clock wire on Metal2 to
+Metal5, except beside the change's own cells on Metal2: on the next track
+their coupling made the clock nets switch 0.24 pF more, 0.037 mW, which
+put sign-off's power over its target. Four of the new nets end at a gate
+after a long Metal4 run, and a jumper to Metal5 keeps each within the
+antenna ratio.
