@@ -252,8 +252,9 @@ remote symbol that pairing discards are dropped without a count.
 The receiver leaves its reset two rising edges of lnk_rx_clk after rst_n
 and lnk_rx_rst_n are both high. lnk_rx_rst_n must stay low for at least
 three clk_core cycles. Such a pulse flushes the receiver and clears the
-history count of branch B (STATUS bit 1), so branch B returns from the
-third paired symbol after it. Pairing, the bound on how far a remote symbol
+history count of branch B (STATUS bit 1), so branch B returns once two
+paired symbols with complete remote symbols have ended after it (block
+specification, section 5.3). Pairing, the bound on how far a remote symbol
 may lead the local ones and the remote deadline follow the block
 specification (ETAWAH-ICIC inter-carrier interference canceller, section
 5).

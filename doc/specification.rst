@@ -298,9 +298,11 @@ carrier, the array needs (38*P + 1)/M cycles per carrier. The pass maximum
 is the largest P with ``P*38*2809/M + 1500 <= 56133``, where 1,500 cycles
 cover the pipeline fill and drain of a symbol. With carriers at the rate of
 the shortest guard interval and car_out ready, a symbol of 2,809 carriers
-must leave car_out within 56,133 cycles of its first carrier there, and
-within 59,133 cycles of the acceptance of its first carrier on car_in. Both
-figures count to the acceptance of its last carrier on car_out. The table
+must leave car_out within 56,133 cycles of its first carrier there, to
+which a wait for the remote branch (section 5.2) may add up to 2,500
+cycles, and in either case within 59,133 cycles of the acceptance of its
+first carrier on car_in. Both figures count to the acceptance of its last
+carrier on car_out. The table
 gives the steady state for a symbol of 2,809 carriers, from the schedule
 model (model/schedule.py).
 
